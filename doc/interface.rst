@@ -1,0 +1,345 @@
+Event processor interface
+=========================
+
+The event processor is driven by two clocks. You feed it one 16-sample word of
+dual-gain ADC data on every ``core_clk`` cycle, you configure it over a 32-bit
+packet input on ``link_clk``, and you read peak words, spectra, status packets
+and register responses from one 64-bit output stream on ``link_clk``. This
+document gives everything that is seen at the ports and in the registers. The
+numeric rules are stated once, here, and the reference model, the RTL and the
+testbench follow them.
+
+Ports
+-----
+
+=====================  ===  =====  ==========  ===================================================
+Port                   Dir  Width  Clock       Use
+=====================  ===  =====  ==========  ===================================================
+``core_clk``           in   1                  core clock, 114 MHz
+``core_rst_n``         in   1      async       core domain reset, active low
+``adc_hg``             in   192    core_clk    16 high-gain samples, lane k in bits 12k+11..12k
+``adc_lg``             in   192    core_clk    16 low-gain samples, same packing
+``adc_marker``         in   1      core_clk    an extraction starts at lane 0 of this word
+``link_clk``           in   1                  link clock, 100 MHz
+``link_rst_n``         in   1      async       link domain reset, active low
+``link_in_data``       in   32     link_clk    configuration packet word
+``link_in_valid``      in   1      link_clk    ``link_in_data`` is valid
+``link_in_ready``      out  1      link_clk    the block takes the word in this cycle
+``link_out_data``      out  64     link_clk    output word
+``link_out_kind``      out  2      link_clk    0 peak, 1 spectrum, 2 response, 3 status
+``link_out_last``      out  1      link_clk    the word ends a packet
+``link_out_valid``     out  1      link_clk    ``link_out_data`` is valid
+``link_out_ready``     in   1      link_clk    the host takes the word in this cycle
+``scan_en``            in   1      static      scan shift enable
+``test_mode``          in   1      static      reset bypass and clock-gate test enable
+``scan_core_in``       in   32     core_clk    core domain scan chain inputs
+``scan_core_out``      out  32     core_clk    core domain scan chain outputs
+``scan_link_in``       in   2      link_clk    link domain scan chain inputs
+``scan_link_out``      out  2      link_clk    link domain scan chain outputs
+=====================  ===  =====  ==========  ===================================================
+
+Samples are 12-bit two's complement. Lane 0 is the oldest sample of a word,
+so the sample stream is ``s[16t + k]`` for word ``t`` and lane ``k``. A word is
+taken on every rising edge of ``core_clk`` while the core is out of reset. There
+is no valid or ready on the sample side, and the block never stalls it.
+
+Both output and input streams use valid/ready handshakes. A word moves in a
+cycle where valid and ready are both high. Once ``link_out_valid`` is high it
+stays high, with the same data, kind and last, until the word is taken.
+
+``scan_en`` and ``test_mode`` are held low in functional operation. The scan
+ports have no function in that mode, and ``scan_core_out`` and
+``scan_link_out`` are then undefined.
+
+Processing
+----------
+
+Stitching
+~~~~~~~~~
+
+For every sample ``n`` the stitched sample ``s[n]`` is a 16-bit signed value.
+
+1. The low-gain sample delayed by ``D`` samples, ``lg[n - D]``, is multiplied
+   by the 12-bit unsigned gain ``G`` (4.8 format). The 24-bit product ``x`` is
+   divided by 256 and rounded to nearest, with ties away from zero:
+   ``y = (x + 128) >> 8`` for ``x >= 0`` and ``y = -((-x + 128) >> 8)`` for ``x < 0``.
+2. If any high-gain sample ``hg[m]`` with ``n - 2 <= m <= n + 2`` is +2047 or
+   -2048, ``s[n] = sat16(y)``. Otherwise ``s[n] = hg[n]``, sign-extended.
+
+The neighbourhood runs across lanes and words. Samples from before the last
+core reset count as zero in the delay line and as never full-scale in the
+neighbourhood.
+
+Extractions
+~~~~~~~~~~~
+
+An extraction starts at lane 0 of each word whose ``adc_marker`` is high and
+runs until the next marker. Its samples are numbered by the index
+``i = 0, 1, 2, ...`` from its first sample. Extractions are numbered from 0 at
+the first marker after a core reset, modulo 65536. Samples before the first
+marker after a core reset belong to no extraction, and their apexes are
+ignored. An apex with ``i > 2^20 - 1`` is ignored too.
+
+Baseline
+~~~~~~~~
+
+For an extraction whose marker is on word ``t`` and with pre-window
+``N = 2^p`` samples, ``B`` is the sum of the stitched samples
+``s[16t - N] .. s[16t - 1]``, divided by ``N`` and truncated toward zero.
+Samples from before the last core reset count as zero. Every sample of the
+extraction is corrected to ``c[n] = sat16(s[n] - B)``. Samples before the first
+marker use ``B = 0``.
+
+Apexes
+~~~~~~
+
+Sample ``n`` is an apex when ``c[n] > T``, ``c[n] > c[n-1]`` and
+``c[n] > c[n+1]``, over the continuous corrected stream and across extraction
+boundaries. ``T`` is the threshold of the extraction that holds ``n``, and the
+neighbours are corrected with their own extraction's baseline. Two apexes are
+never adjacent. Each apex carries:
+
+- area ``A``: ``c[n-3] + ... + c[n+3]``, 20-bit two's complement.
+- fraction ``f = (128 (c[n+1] - c[n-1])) / (2c[n] - c[n-1] - c[n+1])``,
+  truncated toward zero, which lies in -127 to 127.
+- position ``P = 256 i + f``. When ``256 i + f`` is negative (``i = 0`` and
+  ``f < 0``), the peak word carries ``P = 0`` and the apex lies outside the
+  spectrum.
+
+The fraction is the three-point parabolic interpolation of the peak, as in
+"Design, Implementation, and Construction of Reconfigurable Hardware for
+Computer Music", section 2.3.2.1, scaled to 1/256 sample.
+
+Spectrum bins
+~~~~~~~~~~~~~
+
+With bin width ``W = 2^w`` samples, the bin of an apex is
+``b = floor((256 i + f) / (256 W))``. Only ``0 <= b < 8192`` is co-added. Each
+bin is a 32-bit two's complement sum of the areas of its apexes, saturating at
+both ends, and apexes are added in the order of their samples.
+
+Modes
+-----
+
+Peak-list mode
+~~~~~~~~~~~~~~
+
+Every apex of every extraction gives one peak word, in sample order. Peak words
+are buffered in a 1024-word buffer ahead of the link. When the buffer is full,
+the newest peaks are dropped and counted as peak-list drops.
+
+Spectrum mode
+~~~~~~~~~~~~~
+
+An accumulation starts at a marker while the block is in spectrum mode and no
+accumulation or readout is active, and once the bank clear after a core reset
+has finished. That marker latches the mode, ``w`` and ``E`` for the whole
+accumulation. The accumulation takes ``E`` extractions and ends at the earlier
+of:
+
+- the marker that ends the E-th extraction, and
+- the E-th extraction's sample ``8192 W + 3`` passing detection, which is the
+  last sample that can still make an apex in bin 8191.
+
+From that point until the status packet has been written to the output, every
+marker starts a skipped extraction, which is counted and whose apexes are
+ignored. Once the last apex of the accumulation has been added, the spectrum is
+sent as one packet: 4096 spectrum words, in bin order, then seven status words.
+Each bin is cleared as it is read, so the next accumulation starts from zero.
+
+A marker while the block is in spectrum mode but the bank clear after a core
+reset has not finished also starts a skipped extraction.
+
+Output stream
+-------------
+
+Word formats
+~~~~~~~~~~~~
+
+=========  ====  ===========================================================
+Kind       Code  Data
+=========  ====  ===========================================================
+peak       0     [63:36] position P, [35:16] area A, [15:0] extraction number
+spectrum   1     [31:0] bin 2k, [63:32] bin 2k+1, for the k-th word
+response   2     [63:56] status, [55:48] tag, [47:32] address, [31:0] data
+status     3     see the status packet below
+=========  ====  ===========================================================
+
+Packets
+~~~~~~~
+
+=================  ============================================  ===========
+Packet             Words                                         ``last``
+=================  ============================================  ===========
+peak               one peak word                                 on the word
+spectrum           4096 spectrum words, then 7 status words      on status word 6
+response           one response word                             on the word
+=================  ============================================  ===========
+
+The status words of a spectrum packet:
+
+====  ==================================================================
+Word  Fields
+====  ==================================================================
+0     [63:32] spectrum number, [31:16] extractions accumulated, [0] truncated
+1     [31:0] queue overflows, bank 0; [63:32] bank 1
+2     [31:0] bank 2; [63:32] bank 3
+3     [31:0] bank 4; [63:32] bank 5
+4     [31:0] bank 6; [63:32] bank 7
+5     [31:0] dropped apexes; [63:32] peak-list drops
+6     [31:0] skipped extractions; [63:32] output words dropped during link reset
+====  ==================================================================
+
+The spectrum number counts spectra from 0 after a core reset. The counts in
+words 1 to 6 are those since the previous status packet (or since the core
+reset) and are cleared when they are captured for this packet. They are
+independent of the register counters.
+
+If the core is reset while a spectrum packet is open at the link side, the
+link side closes the packet with seven status words with the truncated bit set
+and every other field zero, the last one with ``last`` high.
+
+Order
+~~~~~
+
+Peak words leave in the order of their apexes. A response is sent between
+packets, never inside a spectrum packet, and it may come before or after peak
+words whose apexes arrive while the request is processed: that order is free.
+Responses leave in the order of their requests.
+
+Configuration
+-------------
+
+Request packets
+~~~~~~~~~~~~~~~
+
+A request is one or two 32-bit words on ``link_in``.
+
+==========  =====================================================================
+Word        Fields
+==========  =====================================================================
+header      [31:28] opcode (1 write, 2 read), [27:24] zero, [23:16] tag, [15:0] address
+data        the 32-bit write value, for a write only
+==========  =====================================================================
+
+Every request gets exactly one response word with the tag and address of its
+header. The response data is the register value after a write, or the read
+value. A header with any other opcode, or with bits 27:24 not zero, takes no
+data word and is answered with status 2. Requests are served one at a time, in
+order. ``link_in_ready`` is low while a request is being served and while
+either domain is in reset.
+
+========  ===========================================================
+Status    Meaning
+========  ===========================================================
+0         done
+1         unknown address (a write has no effect, a read returns 0)
+2         bad opcode
+3         value out of range (the register keeps its value)
+4         read-only register (the write has no effect)
+5         abandoned, because the core domain was reset while serving it
+========  ===========================================================
+
+Registers
+~~~~~~~~~
+
+Addresses are word addresses. Unused bits read as zero and are ignored on
+writes. All registers are in the core domain and return to the reset value at a
+core reset. A link reset changes no register.
+
+=======  ===============  ====  =========  ==================================================
+Address  Name             Type  Reset      Fields
+=======  ===============  ====  =========  ==================================================
+0x00     ``ID``           RO    0x45500001 block identifier and version
+0x01     ``MODE``         RW    0x00000000 [0] spectrum mode, [6:4] ``w`` (0 to 4)
+0x02     ``EXTRACTIONS``  RW    0x00000001 [15:0] ``E`` (1 to 65535)
+0x03     ``DELAY``        RW    0x00000000 [4:0] ``D`` (0 to 31)
+0x04     ``GAIN``         RW    0x00000100 [11:0] ``G`` (4.8 unsigned)
+0x05     ``PREWINDOW``    RW    0x00000006 [3:0] ``p`` (6 to 10)
+0x06     ``THRESHOLD``    RW    0x00007FFF [15:0] ``T`` (signed)
+0x07     ``STATE``        RO    0x00000000 [0] accumulating, [1] readout, [2] bank clear,
+                                            [31:16] extractions so far in the accumulation
+0x10     ``OVERFLOW0``    RC    0          queue overflows, bank 0 (0x10 to 0x17 for banks 0 to 7)
+0x18     ``DROPPED``      RC    0          dropped apexes
+0x19     ``PEAK_DROPS``   RC    0          peak-list drops
+0x1A     ``SKIPPED``      RC    0          skipped extractions
+0x1B     ``OUT_DROPS``    RC    0          output words dropped during a link reset
+=======  ===============  ====  =========  ==================================================
+
+RW registers read back the last value written. A write whose value is outside
+the stated range is refused with status 3. The reset threshold 0x7FFF can never
+be exceeded, so after a reset no apex is found until ``THRESHOLD`` is lowered.
+
+RC registers are 32-bit saturating counters, cleared by reading them. An event
+counted in the same cycle as the clearing read is kept for the next read.
+
+When settings take effect
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``D``, ``G``, ``p`` and ``T`` are the per-extraction settings. The values in the
+registers when a marker word enters the block apply to the whole extraction
+that it starts. ``MODE`` and ``EXTRACTIONS`` are the accumulation settings, and
+are taken at the marker that starts an accumulation (in peak-list mode, every
+marker), so one spectrum has one bin width and one count. A write in the middle
+of an accumulation or a readout therefore takes effect at the first marker
+after the status packet. The extraction count is compared with greater or
+equal, so lowering ``E`` never stretches an accumulation.
+
+A write whose response has left the block before a marker word enters applies
+at that marker. A write that is in flight while the marker enters may apply at
+that marker or at the next one.
+
+Counters
+~~~~~~~~
+
+============================  ===========================================================
+Counter                       Counts
+============================  ===========================================================
+queue overflows (per bank)    spectrum events refused by a full bank queue
+dropped apexes                apexes that found no free event slot in their word
+peak-list drops               peak words refused by the full peak-list buffer
+skipped extractions           extractions started during the end of an accumulation,
+                              its readout, or the bank clear after a core reset
+output words dropped          words discarded by the core while the link side was in reset
+============================  ===========================================================
+
+Apexes outside the spectrum's range, in a skipped extraction, before the first
+marker or beyond index 2^20 - 1 are not dropped apexes.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+- Two apexes for one bin are both added, in sample order, and the saturated
+  result is defined by that order. A bin update is seen by the next apex for
+  the same bin.
+- A configuration write during an extraction or a readout applies as stated
+  in "When settings take effect".
+- A read of a counter and an increment in the same cycle: see "Counters".
+- Two writes to one register before a marker: the later one applies.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released
+synchronously inside the block. Assert both together at power-up.
+
+=================  ========================================================================
+Reset              Effect
+=================  ========================================================================
+``core_rst_n``     Clears the core domain: registers, counters, pipelines, queues, the
+                   peak-list buffer and the spectrum state. Both halves of every crossing
+                   are reset, and a request being served is answered with status 5. After
+                   release, the eight banks are cleared in 1024 cycles (``STATE`` bit 2).
+                   An open spectrum packet is closed as stated under Packets.
+``link_rst_n``     Clears the link domain: the request parser, the response queue and the
+                   output stream. Both halves of every crossing are reset. While the link
+                   side is in reset the core discards its output words and counts them.
+                   After release the output resumes at the start of the next packet.
+=================  ========================================================================
+
+Each reset must be held low for at least 40 ns (four ``link_clk`` and four
+``core_clk`` cycles) with both clocks running. ``link_in_ready`` and
+``link_out_valid`` are low while the link domain is in reset, and
+``link_in_ready`` is also low while the core domain is in reset. Samples that
+enter while the core is in reset are discarded. The first word after either
+reset is taken normally.
