@@ -70,4 +70,39 @@ package ep_pkg;
     logic [15:0] count;
   } acc_state_t;
 
+  // what the event path does with one word's apexes
+  typedef struct packed {
+    logic       peak;
+    logic       spectrum;
+    logic [2:0] width_log2;
+  } word_decision_t;
+
+  // an apex after compaction
+  typedef struct packed {
+    logic                    valid;
+    logic [3:0]              lane;
+    logic [WINDOW-1:0][15:0] window;
+    logic signed [24:0]      numerator;
+    logic [17:0]             denominator;
+    logic                    fraction_negative;
+  } slot_event_t;
+
+  // spectrum event from a slot
+  typedef struct packed {
+    logic               valid;
+    logic [2:0]         bank;
+    logic [9:0]         address;
+    logic signed [19:0] area;
+    logic [4:0]         stamp;
+  } bin_event_t;
+
+  // peak event from a slot
+  typedef struct packed {
+    logic               valid;
+    logic [27:0]        position;
+    logic signed [19:0] area;
+    logic [15:0]        extraction;
+    logic [4:0]         stamp;
+  } peak_event_t;
+
 endpackage

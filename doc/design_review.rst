@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a failing case,
+fixed in the plan and carried into the specification ("Event processor
+interface" and the block specification). The last column names the bench run
+or flow run that covers it. A finding whose run does not pass yet is marked
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The marker that ends the E-th extraction started a co-added extraction.
+       At W = 1, E = 4 and a marker every 400 words, the spectrum held five
+       extractions. At W = 16 the sweep overtook the events and split
+       extraction 5 over two spectra. Update and sweep also contended for the
+       bank ports.
+     - high
+     - The accumulation ends at the earlier of that marker and the E-th
+       extraction's sample 8192W + 3 passing detection. Later markers start
+       skipped extractions until the status packet has been written, slots
+       drop their events, and the sweep waits until the last event has
+       retired.
+     - bench ``+test=spectrum`` (marker period below 8192W at W = 1 and
+       W = 16, checked against the model)
+   * - R2
+     - A fraction sign taken from the numerator alone sent the window
+       (100, 1000, 99) at i = 10 to bin 9, although ``f = 0``.
+     - high
+     - The lane's early test is exactly ``f < 0``:
+       ``c[n+1] < c[n-1]`` and ``128 |c[n+1] - c[n-1]| >= 2c[n] - c[n-1] - c[n+1]``.
+     - bench ``+test=fraction`` (that window, and fractions of 0, -1 and +1
+       at bin edges)
+   * - R3
+     - Eight apexes in one word reached a single-port peak-list macro at
+       cycle 28, past the 22-cycle bound.
+     - medium
+     - The peak-list buffer is one FIFO with a flop head that takes up to
+       SLOTS words a cycle and the two macros as its body. An event is
+       buffered when written to the head, where the age assertion stands.
+     - RTL age assertion at the head write, exercised by ``+test=peaks``
+       (eight apexes in one word)
+   * - R4
+     - One 64-bit status word could not hold twelve counters, and a
+       clear-on-read register emptied the next status word.
+     - medium
+     - A seven-word status trailer with 32-bit saturating per-spectrum
+       counts, captured and cleared at each readout, and separate cumulative
+       register counters cleared only by reading them.
+     - bench ``+test=registers`` (reads mid-accumulation, then the next
+       status packet)
+   * - R5
+     - A single running sum gave a baseline about a sixteenth of the true
+       mean after p changed from 6 to 10 at a marker.
+     - medium
+     - The last 64 word sums and running sums over 4, 8, 16, 32 and 64 words
+       are kept, and the new p selects one.
+     - bench ``+test=settings`` (p, D and G changed between consecutive
+       markers)
+   * - R6
+     - A reset of one domain left the other half of each crossing as it was:
+       stale FIFO words after a link reset, a repeated clear-on-read after a
+       core reset, a partial spectrum after a link reset at word 2000.
+     - high
+     - Either reset resets both halves of every crossing through a
+       synchroniser into the other domain, and each half is released after
+       the other. Output resumes at a packet boundary after a link reset, and
+       a core reset closes an open packet with a truncated status trailer.
+     - bench ``+test=resets`` and ``+test=reset_sweep`` (each reset alone in
+       mid-traffic, both together, at the 40 ns minimum, from a random start
+       state, and an access in the first cycle after each)
+   * - R7
+     - Accumulation settings could change mid-spectrum (W = 16 written after
+       50 of 100 extractions), and an equality test never matched a lowered E.
+     - medium
+     - Mode, w and E are taken at the first marker of an accumulation, and
+       the count is compared with greater or equal.
+     - bench ``+test=settings`` (mode, w and E written mid-accumulation and
+       mid-readout)
+   * - R8
+     - The south band held about 1.85 of 2.2 mm2 of cells at 68% (80% after
+       the tree), with the north at 30%.
+     - high
+     - The queues moved into the bank pair channels, each region has an area
+       budget with no region above 60% at freeze, and the queue depth was
+       sized by simulation.
+     - placement run with the region densities printed by the placement
+       script and zero global-route overflow
+   * - R9
+     - The landscape fallback floorplan left a 300 um south band, 1.5 mm2 for
+       about 1.85 mm2 of logic.
+     - medium
+     - Upright banks are proven on a one-pair trial before the flow is built
+       on them. The fallback needs its own region budget before it is taken.
+     - one-pair trial route, recorded in runs/
+   * - R10
+     - A 120 um channel put two banks' port logic at 76% density while
+       routing 760 macro pins.
+     - medium
+     - Channels of about 200 um and a centre region of about 850 um.
+     - the placement and global-route run, with channel density and overflow
+   * - R11
+     - Apexes at 1, 8, 19, 26, 37, 44, 55 and 62 of every 64 samples all map
+       to one bank at W = 1 and overflow any queue at the target mean rate.
+     - medium
+     - The sustained target uses a specified random generator. The periodic
+       pattern is a stated limit of the bank map, tested with its overflow
+       count compared exactly.
+     - bench ``+test=workload`` and ``+test=banks``
+   * - R12
+     - The two-field map sent a fixed spacing of 64/7 samples entirely to
+       bank 0 at W = 1, 1.75 events a cycle into a bank that retires one.
+     - medium
+     - The bank is ``b[2:0] ^ b[5:3] ^ b[8:6] ^ b[11:9]``. The specification
+       lists the spacings swept and their backlog.
+     - bench ``+test=banks`` (spacings 64/7 and 73/8 at W = 1) and the
+       queue-depth sweep in the specification

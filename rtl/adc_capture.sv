@@ -1,0 +1,69 @@
+// ADC input registers
+module adc_capture (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic [191:0]                         adc_hg,
+  input  logic [191:0]                         adc_lg,
+  input  logic                                 adc_marker,
+  input  ep_pkg::ext_settings_t                settings,
+  output logic [ep_pkg::LANES-1:0][11:0]       high_gain,
+  output logic [ep_pkg::LANES-1:0][11:0]       low_gain,
+  output logic [ep_pkg::LANES-1:0]             full_scale,
+  output logic [1:0]                           full_scale_previous,
+  output logic                                 marker,
+  output logic [4:0]                           stamp,
+  output ep_pkg::ext_settings_t                word_settings
+);
+
+  localparam ep_pkg::ext_settings_t RESET_SETTINGS = '{
+    delay: 5'd0,
+    gain: 12'h100,
+    prewindow: 4'd6,
+    threshold: 16'h7fff
+  };
+
+  logic [4:0] cycle_count;
+
+  // count cycles for the age stamp
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count <= '0;
+    end else begin
+      cycle_count <= cycle_count + 5'd1;
+    end
+  end
+
+  // register samples and full-scale flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_gain <= '0;
+      low_gain <= '0;
+      full_scale <= '0;
+      full_scale_previous <= '0;
+    end else begin
+      for (int k = 0; k < ep_pkg::LANES; k++) begin
+        high_gain[k] <= adc_hg[12*k +: 12];
+        low_gain[k] <= adc_lg[12*k +: 12];
+        full_scale[k] <= (adc_hg[12*k +: 12] == 12'h7ff) || (adc_hg[12*k +: 12] == 12'h800);
+      end
+      full_scale_previous <= full_scale[ep_pkg::LANES-1:ep_pkg::LANES-2];
+    end
+  end
+
+  // Latch the settings with each marker. Until the first marker after reset
+  // the register reset values apply.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker <= 1'b0;
+      stamp <= '0;
+      word_settings <= RESET_SETTINGS;
+    end else begin
+      marker <= adc_marker;
+      stamp <= cycle_count;
+      if (adc_marker) begin
+        word_settings <= settings;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,56 @@
+// Low-gain delay line
+module lg_delay (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic [ep_pkg::LANES-1:0][11:0]  low_gain,
+  input  logic [4:0]                      delay,
+  output logic [ep_pkg::LANES-1:0][11:0]  delayed
+);
+
+  localparam int LANES = ep_pkg::LANES;
+
+  logic [LANES-1:0][11:0] previous;
+  logic [LANES-1:1][11:0] older;
+  logic [3*LANES-2:0][11:0] window;
+  logic [4:0] shift;
+  logic [30:0][11:0] by16;
+  logic [22:0][11:0] by8;
+  logic [18:0][11:0] by4;
+  logic [16:0][11:0] by2;
+
+  // keep the two previous words
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous <= '0;
+      older <= '0;
+    end else begin
+      previous <= low_gain;
+      older <= previous[LANES-1:1];
+    end
+  end
+
+  // Window entry j holds sample 16t - 31 + j of word t, so lane k takes entry
+  // k + 31 - D. Lane 0 of the oldest word is never reached.
+  assign window = {low_gain, previous, older};
+  assign shift = ~delay;
+
+  // shift by 16, 8, 4, 2 and 1
+  always_comb begin
+    for (int j = 0; j < 31; j++) begin
+      by16[j] = shift[4] ? window[j+16] : window[j];
+    end
+    for (int j = 0; j < 23; j++) begin
+      by8[j] = shift[3] ? by16[j+8] : by16[j];
+    end
+    for (int j = 0; j < 19; j++) begin
+      by4[j] = shift[2] ? by8[j+4] : by8[j];
+    end
+    for (int j = 0; j < 17; j++) begin
+      by2[j] = shift[1] ? by4[j+2] : by4[j];
+    end
+    for (int j = 0; j < LANES; j++) begin
+      delayed[j] = shift[0] ? by2[j+1] : by2[j];
+    end
+  end
+
+endmodule
