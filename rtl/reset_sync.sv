@@ -1,0 +1,26 @@
+// Reset synchroniser
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic sync_rst_n
+);
+
+  logic stage;
+  logic held;
+
+  // assert at once, release after two edges
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= 1'b0;
+      held <= 1'b0;
+    end else begin
+      stage <= 1'b1;
+      held <= stage;
+    end
+  end
+
+  // let the pin through in test mode
+  assign sync_rst_n = test_mode ? rst_n : held;
+
+endmodule
