@@ -196,8 +196,8 @@ reset) and are cleared when they are captured for this packet. They are
 independent of the register counters.
 
 If the core is reset while a spectrum packet is open at the link side, the
-link side closes the packet with seven status words with the truncated bit set
-and every other field zero, the last one with ``last`` high.
+link side closes the packet with seven status words. Word 0 has only the
+truncated bit set, words 1 to 6 are zero, and word 6 has ``last`` high.
 
 Order
 ~~~~~

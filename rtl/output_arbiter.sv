@@ -40,7 +40,7 @@ module output_arbiter
     end else if (load) begin
       if (closing != 3'd0) begin
         out_valid <= 1'b1;
-        out_data <= TRUNCATED;
+        out_data <= (closing == 3'(STATUS_WORDS)) ? TRUNCATED : '0;
         out_kind <= KIND_STATUS;
         out_last <= closing == 3'd1;
       end else if (response_pop) begin

@@ -1,0 +1,1536 @@
+// Event processor testbench
+module event_processor_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import event_processor_model_pkg::*;
+  import event_processor_stimulus_pkg::*;
+
+  // Implementation figures of the block under test. Set these from the RTL
+  // when it changes: the queue depth decides the exact overflow counts.
+  localparam int SLOTS = 8;
+  localparam int QUEUE_DEPTH = 16;
+  localparam bit RETIRE_BEFORE_INSERT = 1;
+
+  // Output words that may sit between the bank sweep and the host. Markers
+  // are held back from this many words before the end of a spectrum packet
+  // until the packet is out, so that every skipped extraction lands in a
+  // known status packet.
+  localparam int OUTPUT_SLACK = 256;
+
+  // Words that a link reset may flush without counting them
+  localparam int LINK_LOSS_SLACK = 64;
+
+  localparam real LINK_PERIOD = 10.0;
+  localparam real LINK_PHASE = 3.7013;
+  localparam real CORE_PHASE = 0.5;
+  localparam real RESET_MIN_NS = 40.0;
+
+  // ready patterns
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+
+  // peak loss accounting
+  localparam int LOSS_NONE = 0;
+  localparam int LOSS_BUFFER = 1;
+  localparam int LOSS_LINK = 2;
+
+  // Ports
+
+  logic          core_clk;
+  logic          core_rst_n;
+  logic [191:0]  adc_hg;
+  logic [191:0]  adc_lg;
+  logic          adc_marker;
+  logic          link_clk;
+  logic          link_rst_n;
+  logic [31:0]   link_in_data;
+  logic          link_in_valid;
+  logic          link_in_ready;
+  logic [63:0]   link_out_data;
+  logic [1:0]    link_out_kind;
+  logic          link_out_last;
+  logic          link_out_valid;
+  logic          link_out_ready;
+  logic          scan_en;
+  logic          test_mode;
+  logic [31:0]   scan_core_in;
+  logic [31:0]   scan_core_out;
+  logic [1:0]    scan_link_in;
+  logic [1:0]    scan_link_out;
+
+  event_processor dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .adc_hg         (adc_hg),
+    .adc_lg         (adc_lg),
+    .adc_marker     (adc_marker),
+    .link_clk       (link_clk),
+    .link_rst_n     (link_rst_n),
+    .link_in_data   (link_in_data),
+    .link_in_valid  (link_in_valid),
+    .link_in_ready  (link_in_ready),
+    .link_out_data  (link_out_data),
+    .link_out_kind  (link_out_kind),
+    .link_out_last  (link_out_last),
+    .link_out_valid (link_out_valid),
+    .link_out_ready (link_out_ready),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_core_in   (scan_core_in),
+    .scan_core_out  (scan_core_out),
+    .scan_link_in   (scan_link_in),
+    .scan_link_out  (scan_link_out)
+  );
+
+  // Bench state
+
+  class request_item;
+    int tag;
+    int address;
+    logic [31:0] header;
+    logic [31:0] value;
+    bit has_data;
+    bit is_write;
+    bit bad;
+    bit core_reset_seen;
+    bit link_reset_seen;
+    longint unsigned pre_reset_value;
+    bit check_out_drops;
+    longint unsigned state_at_issue;
+  endclass
+
+  event_processor_model model;
+  sample_source source;
+  bench_random random;
+  string test_name;
+  longint unsigned seed;
+  real core_period;
+  int errors;
+  bit monitor_enabled;
+  bit random_inputs;
+  bit random_link_inputs;
+  bit verbose;
+  bit dump_words;
+  int error_limit;
+  int readout_margin;
+
+  // sample side
+  int drive_hg[LANES];
+  int drive_lg[LANES];
+  bit drive_marker;
+  bit drive_valid;
+  bit marker_at[longint];
+  placement marker_plans[$];
+  int marker_period;
+  longint next_marker;
+  longint last_marker_word;
+  longint markers_seen;
+
+  // request side
+  request_item request_queue[$];
+  request_item outstanding[$];
+  request_item current_request;
+  bit request_active;
+  bit current_data_phase;
+  int tag_counter;
+  longint unsigned last_read[int];
+  int responses_seen;
+
+  // output side
+  int ready_mode;
+  int ready_percent;
+  bit previous_stalled;
+  logic [63:0] previous_data;
+  logic [1:0] previous_kind;
+  logic previous_last;
+  bit packet_open;
+  int packet_word;
+  bit packet_truncated;
+  int status_index;
+  bit truncation_possible;
+  spectrum_packet packet;
+  spectrum_packet reset_packet;
+  longint unsigned last_status[STATUS_WORDS];
+  int spectra_seen;
+  int truncated_seen;
+  bit readout_pending;
+  longint readout_done_word;
+  int peak_loss_mode;
+  longint peaks_seen;
+  longint peaks_lost;
+  longint unsigned stale_peaks[$];
+  longint out_drop_min;
+  longint out_drop_max;
+  longint out_drop_status_max;
+  longint link_words;
+  longint last_output_word;
+  int link_reset_low_cycles;
+  int core_reset_low_cycles;
+
+  // Reporting
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %0.1f ns core word %0d: %s", $realtime, model.words, message);
+    if (errors >= error_limit) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endfunction
+
+  function automatic void progress(string message);
+    $display("[%0.1f ns] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  // Clocks
+
+  initial begin
+    core_period = 8.771;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_clk = 0;
+    #(CORE_PHASE);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    link_clk = 0;
+    #(LINK_PHASE);
+    forever #(LINK_PERIOD / 2.0) link_clk = ~link_clk;
+  end
+
+  // Return a time near t that is clear of every clock edge of both clocks
+  function automatic real clear_of_edges(real t);
+    real core_offset;
+    real link_offset;
+    real half_core;
+    half_core = core_period / 2.0;
+    for (int k = 0; k < 200; k++) begin
+      core_offset = (t - CORE_PHASE) - half_core * $floor((t - CORE_PHASE) / half_core);
+      link_offset = (t - LINK_PHASE) - 5.0 * $floor((t - LINK_PHASE) / 5.0);
+      if (core_offset > 0.2 && core_offset < half_core - 0.2 && link_offset > 0.2 && link_offset < 4.8)
+        return t;
+      t += 0.13;
+    end
+    return t;
+  endfunction
+
+  // Sample driver
+
+  function automatic bit marker_soon();
+    if (drive_valid && drive_marker)
+      return 1;
+    if (model.words - last_marker_word < 3)
+      return 1;
+    for (longint w = model.words; w < model.words + 4; w++)
+      if (marker_at.exists(w))
+        return 1;
+    if (marker_period > 0 && next_marker <= model.words + 3)
+      return 1;
+    return 0;
+  endfunction
+
+  function automatic bit markers_quiet();
+    return readout_pending || (packet_open && packet_word >= 4096 - OUTPUT_SLACK);
+  endfunction
+
+  function automatic int requests_in_flight();
+    int count;
+    count = 0;
+    foreach (outstanding[k])
+      if (!outstanding[k].link_reset_seen)
+        count++;
+    return count;
+  endfunction
+
+  // A write, or a read of STATE or a counter, depends on where markers fall
+  function automatic bit marker_sensitive(request_item item);
+    if (item == null)
+      return 0;
+    return item.is_write || item.address >= 'h07;
+  endfunction
+
+  function automatic int sensitive_in_flight();
+    int count;
+    count = 0;
+    foreach (outstanding[k])
+      if (!outstanding[k].link_reset_seen && marker_sensitive(outstanding[k]))
+        count++;
+    return count;
+  endfunction
+
+  function automatic void prepare_word();
+    longint word;
+    placement plan;
+    word = source.word;
+    drive_marker = 0;
+    if (marker_at.exists(word)) begin
+      drive_marker = 1;
+      marker_at.delete(word);
+      if (sensitive_in_flight() != 0)
+        fail("bench: a directed marker met a request in flight");
+    end
+    else if (marker_period > 0 && word >= next_marker && requests_in_flight() == 0 && !markers_quiet())
+      drive_marker = 1;
+    if (drive_marker) begin
+      if (marker_period > 0)
+        next_marker = word + marker_period;
+      if (marker_plans.size() > 0) begin
+        plan = marker_plans.pop_front();
+        plan.origin += word * LANES;
+        plan.bin_origin = word * LANES;
+        source.set_placement(plan);
+      end
+    end
+    source.next_word(drive_hg, drive_lg);
+    drive_valid = 1;
+  endfunction
+
+  always @(posedge core_clk) begin
+    // take the word on the bus
+    if (core_rst_n === 1'b1 && drive_valid && !random_inputs) begin
+      if (dump_words)
+        $display("WORD %0d %0d %p %p", model.words, drive_marker, drive_hg, drive_lg);
+      model.push_word(drive_hg, drive_lg, drive_marker);
+      if (drive_marker) begin
+        last_marker_word = model.words - 1;
+        markers_seen++;
+        if (verbose)
+          progress($sformatf("marker at word %0d starts extraction %0d of kind %0d", last_marker_word, model.current.number, model.current.kind));
+      end
+      drive_valid = 0;
+    end
+    if (readout_pending && model.words >= readout_done_word) begin
+      model.readout_done();
+      readout_pending = 0;
+    end
+
+    // drive the next word
+    if (random_inputs) begin
+      for (int k = 0; k < LANES; k++) begin
+        adc_hg[12 * k +: 12] <= 12'(random.next());
+        adc_lg[12 * k +: 12] <= 12'(random.next());
+      end
+      adc_marker <= 1'(random.next());
+    end
+    else begin
+      if (!drive_valid)
+        prepare_word();
+      for (int k = 0; k < LANES; k++) begin
+        adc_hg[12 * k +: 12] <= 12'(drive_hg[k]);
+        adc_lg[12 * k +: 12] <= 12'(drive_lg[k]);
+      end
+      adc_marker <= drive_marker;
+    end
+  end
+
+  // Request driver
+
+  always @(posedge link_clk) begin
+    if (link_rst_n !== 1'b1) begin
+      request_active = 0;
+      current_data_phase = 0;
+    end
+    else if (request_active && link_in_valid === 1'b1 && link_in_ready === 1'b1) begin
+      if (verbose)
+        progress($sformatf("request word %h taken", link_in_data));
+      if (!current_data_phase && current_request.has_data)
+        current_data_phase = 1;
+      else
+        request_active = 0;
+    end
+    if (link_rst_n === 1'b1 && !request_active && request_queue.size() > 0 && !random_link_inputs) begin
+      if (!marker_soon() || !marker_sensitive(request_queue[0])) begin
+        current_request = request_queue.pop_front();
+        current_request.state_at_issue = model.state_value();
+        request_active = 1;
+        current_data_phase = 0;
+        outstanding.push_back(current_request);
+      end
+    end
+    if (random_link_inputs) begin
+      link_in_valid <= 1'(random.next());
+      link_in_data <= 32'(random.next());
+    end
+    else if (!request_active) begin
+      link_in_valid <= 0;
+      link_in_data <= 32'(random.next());
+    end
+    else begin
+      link_in_valid <= 1;
+      link_in_data <= current_data_phase ? current_request.value : current_request.header;
+    end
+  end
+
+  function automatic request_item new_request(int opcode, int address, longint unsigned value, bit has_data, int reserved);
+    request_item item;
+    item = new();
+    item.tag = tag_counter & 8'hFF;
+    tag_counter++;
+    item.address = address & 16'hFFFF;
+    item.header = {4'(opcode), 4'(reserved), 8'(item.tag), 16'(address)};
+    item.value = 32'(value);
+    item.has_data = has_data;
+    item.is_write = opcode == 1;
+    item.bad = !(opcode == 1 || opcode == 2) || reserved != 0;
+    return item;
+  endfunction
+
+  function automatic void send_write(int address, longint unsigned value);
+    request_queue.push_back(new_request(1, address, value, 1, 0));
+  endfunction
+
+  function automatic void send_read(int address);
+    request_queue.push_back(new_request(2, address, 0, 0, 0));
+  endfunction
+
+  function automatic void send_raw(int opcode, int reserved, int address);
+    request_queue.push_back(new_request(opcode, address, 0, 0, reserved));
+  endfunction
+
+  task automatic wait_requests();
+    int waited;
+    waited = 0;
+    while (request_queue.size() > 0 || requests_in_flight() > 0 || request_active) begin
+      @(posedge link_clk);
+      waited++;
+      if (waited == 20000) begin
+        fail($sformatf("no response after %0d link cycles (%0d outstanding)", waited, outstanding.size()));
+        outstanding.delete();
+        request_queue.delete();
+      end
+    end
+  endtask
+
+  task automatic write_register(int address, longint unsigned value);
+    send_write(address, value);
+    wait_requests();
+  endtask
+
+  task automatic read_register(int address);
+    send_read(address);
+    wait_requests();
+  endtask
+
+  // Output monitor
+
+  function automatic void check_response(logic [63:0] data);
+    request_item item;
+    int status;
+    longint unsigned value;
+    while (outstanding.size() > 0 && outstanding[0].link_reset_seen && outstanding[0].tag != data[55:48])
+      void'(outstanding.pop_front());
+    if (outstanding.size() == 0) begin
+      fail($sformatf("response %h with no request", data));
+      return;
+    end
+    item = outstanding.pop_front();
+    responses_seen++;
+    if (data[55:48] != item.tag[7:0] || data[47:32] != item.address[15:0]) begin
+      fail($sformatf("response %h for tag %0d address %h", data, item.tag, item.address));
+      return;
+    end
+    if (item.bad) begin
+      if (data[63:56] != STATUS_OPCODE)
+        fail($sformatf("bad header %h answered %h, expected status 2", item.header, data));
+      return;
+    end
+    if (item.core_reset_seen) begin
+      if (data[63:56] == STATUS_ABANDONED)
+        return;
+      if (data[63:56] == STATUS_DONE && item.pre_reset_value == data[31:0] && !item.is_write)
+        return;
+    end
+    if (item.is_write)
+      model.write(item.address, item.value, status, value);
+    else
+      model.read(item.address, status, value);
+    if (item.check_out_drops && status == STATUS_DONE && data[63:56] == STATUS_DONE) begin
+      if (data[31:0] < out_drop_min || data[31:0] > out_drop_max)
+        fail($sformatf("OUT_DROPS read %0d, expected %0d to %0d", data[31:0], out_drop_min, out_drop_max));
+      out_drop_status_max += data[31:0];
+      out_drop_min = 0;
+      out_drop_max = 0;
+      value = data[31:0];
+    end
+    // The extraction count of STATE may count the running extraction or
+    // only the finished ones, so both are taken.
+    if (item.address == 'h07 && !item.is_write && data[31:0] == item.state_at_issue[31:0])
+      value = item.state_at_issue;
+    if (item.address == 'h07 && !item.is_write && value[31:16] != 0 && data[31:16] == value[31:16] - 1)
+      value[31:16] = data[31:16];
+    if (data[63:56] != status[7:0] || data[31:0] != value[31:0])
+      fail($sformatf("response to %s of %h (tag %0d): expected status %0d data %h, seen %h", item.is_write ? "write" : "read", item.address, item.tag, status, value[31:0], data));
+    last_read[item.address] = data[31:0];
+  endfunction
+
+  function automatic void check_peak(logic [63:0] data);
+    int found;
+    peaks_seen++;
+    if (stale_peaks.size() > 0) begin
+      found = -1;
+      foreach (stale_peaks[k])
+        if (found < 0 && stale_peaks[k] == data)
+          found = k;
+      if (found >= 0) begin
+        repeat (found + 1)
+          void'(stale_peaks.pop_front());
+        return;
+      end
+      stale_peaks.delete();
+    end
+    if (model.peaks.size() == 0) begin
+      fail($sformatf("peak word %h with none expected", data));
+      return;
+    end
+    if (peak_loss_mode == LOSS_NONE) begin
+      if (model.peaks[0] != data)
+        fail($sformatf("peak word: expected %h, seen %h", model.peaks[0], data));
+      void'(model.peaks.pop_front());
+      return;
+    end
+    found = -1;
+    foreach (model.peaks[k])
+      if (found < 0 && model.peaks[k] == data)
+        found = k;
+    if (found < 0) begin
+      fail($sformatf("peak word %h is not among the %0d expected (next %h)", data, model.peaks.size(), model.peaks[0]));
+      return;
+    end
+    repeat (found) begin
+      void'(model.peaks.pop_front());
+      if (peak_loss_mode == LOSS_BUFFER)
+        model.peaks_dropped(1);
+      else
+        peaks_lost++;
+    end
+    void'(model.peaks.pop_front());
+  endfunction
+
+  function automatic void check_spectrum(logic [63:0] data, logic last);
+    logic [63:0] expected;
+    if (!packet_open) begin
+      if (model.packets.size() == 0 && !(truncation_possible && reset_packet != null)) begin
+        fail($sformatf("spectrum word %h with no spectrum due", data));
+        return;
+      end
+      packet_open = 1;
+      packet_word = 0;
+      status_index = 0;
+      packet_truncated = truncation_possible;
+      packet = truncation_possible && reset_packet != null ? reset_packet : model.packets[0];
+    end
+    if (packet_word >= 4096 || status_index > 0) begin
+      fail($sformatf("spectrum word %h after word 4095 or a status word", data));
+      return;
+    end
+    expected = {packet.totals[2 * packet_word + 1], packet.totals[2 * packet_word]};
+    if (data != expected)
+      fail($sformatf("spectrum %0d word %0d: expected %h, seen %h", packet.number, packet_word, expected, data));
+    if (last)
+      fail($sformatf("spectrum word %0d has last set", packet_word));
+    packet_word++;
+    if (packet_word == 1)
+      progress($sformatf("spectrum %0d readout started", packet.number));
+  endfunction
+
+  function automatic void check_status(logic [63:0] data, logic last);
+    int index;
+    logic [63:0] expected;
+    if (!packet_open) begin
+      if (truncation_possible) begin
+        packet_open = 1;
+        packet_word = 0;
+        status_index = 0;
+        packet_truncated = 1;
+        packet = null;
+      end
+      else begin
+        fail($sformatf("status word %h outside a spectrum packet", data));
+        return;
+      end
+    end
+    if (!packet_truncated && packet_word < 4096 && status_index == 0)
+      fail($sformatf("status word %h after %0d spectrum words", data, packet_word));
+    index = status_index;
+    status_index++;
+    if (packet_truncated) begin
+      expected = index == 0 ? 64'd1 : 64'd0;
+    end
+    else begin
+      if (index == 0)
+        model.capture_status(packet);
+      expected = packet.status[index];
+    end
+
+    // A link reset moves an unknown share of the dropped words into the
+    // status packet that it discarded, so only a bound is known here.
+    if (!packet_truncated && index == STATUS_WORDS - 1 && data[63:32] <= out_drop_status_max)
+      expected[63:32] = data[63:32];
+    if (data != expected)
+      fail($sformatf("status word %0d of spectrum %0d: expected %h, seen %h", index, packet == null ? -1 : packet.number, expected, data));
+    last_status[index] = data;
+    if (last != (index == STATUS_WORDS - 1))
+      fail($sformatf("status word %0d with last %0d", index, last));
+    packet_word++;
+    if (index == STATUS_WORDS - 1) begin
+      packet_open = 0;
+      if (packet_truncated) begin
+        truncated_seen++;
+        truncation_possible = 0;
+        reset_packet = null;
+        progress("truncated status packet seen");
+      end
+      else begin
+        void'(model.packets.pop_front());
+        out_drop_status_max = 0;
+        spectra_seen++;
+        readout_pending = 1;
+        readout_done_word = model.words + readout_margin;
+        progress($sformatf("spectrum %0d checked, %0d extractions, status %h", packet.number, packet.extractions, last_status[0]));
+      end
+    end
+  endfunction
+
+  function automatic void take_output(logic [63:0] data, logic [1:0] kind, logic last);
+    link_words++;
+    if (verbose && kind != 1)
+      progress($sformatf("output word %h kind %0d last %0d", data, kind, last));
+    last_output_word = link_words;
+    if ((kind == 0 || kind == 2) && packet_open) begin
+      fail($sformatf("word %h of kind %0d inside a spectrum packet", data, kind));
+      packet_open = 0;
+    end
+    if (kind == 0 || kind == 2)
+      truncation_possible = 0;
+    case (kind)
+      2'd0: begin
+        if (!last)
+          fail("peak word without last");
+        check_peak(data);
+      end
+      2'd1: check_spectrum(data, last);
+      2'd2: begin
+        if (!last)
+          fail("response word without last");
+        check_response(data);
+      end
+      default: check_status(data, last);
+    endcase
+  endfunction
+
+  always @(posedge link_clk) begin
+    if (link_rst_n !== 1'b1)
+      link_reset_low_cycles++;
+    else
+      link_reset_low_cycles = 0;
+    if (core_rst_n !== 1'b1)
+      core_reset_low_cycles++;
+    else
+      core_reset_low_cycles = 0;
+    if (monitor_enabled) begin
+      if (link_reset_low_cycles >= 2 && link_out_valid !== 1'b0)
+        fail("link_out_valid is not low during the link reset");
+      if ((link_reset_low_cycles >= 2 || core_reset_low_cycles >= 4) && link_in_ready !== 1'b0)
+        fail("link_in_ready is not low during a reset");
+      if (link_rst_n === 1'b1 && link_reset_low_cycles == 0) begin
+        if (link_out_valid !== 1'b0 && link_out_valid !== 1'b1)
+          fail("link_out_valid is unknown");
+        if (link_in_ready !== 1'b0 && link_in_ready !== 1'b1)
+          fail("link_in_ready is unknown");
+        if (previous_stalled && (link_out_valid !== 1'b1 || link_out_data !== previous_data || link_out_kind !== previous_kind || link_out_last !== previous_last))
+          fail($sformatf("output word changed while stalled: %h kind %0d became %h kind %0d valid %b", previous_data, previous_kind, link_out_data, link_out_kind, link_out_valid));
+        if (link_out_valid === 1'b1 && link_out_ready === 1'b1)
+          take_output(link_out_data, link_out_kind, link_out_last);
+        previous_stalled = link_out_valid === 1'b1 && link_out_ready !== 1'b1;
+        previous_data = link_out_data;
+        previous_kind = link_out_kind;
+        previous_last = link_out_last;
+      end
+      else
+        previous_stalled = 0;
+    end
+
+    // back-pressure
+    case (ready_mode)
+      READY_ALWAYS: link_out_ready <= 1;
+      READY_LOW: link_out_ready <= 0;
+      default: link_out_ready <= random.range(0, 99) < ready_percent;
+    endcase
+  end
+
+  // Resets
+
+  function automatic void core_reset_effects();
+    foreach (outstanding[k]) begin
+      outstanding[k].core_reset_seen = 1;
+      outstanding[k].pre_reset_value = model.register_value(outstanding[k].address);
+    end
+    if (packet_open)
+      packet_truncated = 1;
+    else if (model.packets.size() > 0) begin
+      truncation_possible = 1;
+      reset_packet = model.packets[0];
+    end
+    readout_pending = 0;
+    foreach (model.peaks[k])
+      stale_peaks.push_back(model.peaks[k]);
+    model.core_reset();
+    model.slots = SLOTS;
+    model.queue_depth = QUEUE_DEPTH;
+    model.retire_before_insert = RETIRE_BEFORE_INSERT;
+    source.reset();
+    drive_valid = 0;
+    marker_at.delete();
+    marker_plans.delete();
+    marker_period = 0;
+    last_marker_word = -1000;
+  endfunction
+
+  function automatic void link_reset_effects();
+    foreach (outstanding[k])
+      outstanding[k].link_reset_seen = 1;
+    request_queue.delete();
+    if (packet_open && !packet_truncated) begin
+      model.capture_status(packet);
+      void'(model.packets.pop_front());
+      out_drop_max += 4096 + STATUS_WORDS;
+      readout_pending = 1;
+      readout_done_word = model.words + 6000;
+      progress($sformatf("spectrum %0d abandoned by the link reset", packet.number));
+    end
+    packet_open = 0;
+    previous_stalled = 0;
+  endfunction
+
+  // Pulse one or both resets for length_ns, then access the block at once
+  task automatic pulse_reset(bit core, bit link, real length_ns, bit access_after);
+    real start;
+    start = clear_of_edges($realtime + 0.3);
+    #(start - $realtime);
+    if (core)
+      core_rst_n = 0;
+    if (link)
+      link_rst_n = 0;
+    if (core) begin
+      core_reset_effects();
+      random_inputs = 1;
+    end
+    if (link) begin
+      link_reset_effects();
+      random_link_inputs = !core;
+    end
+    #(length_ns / 2.0);
+    random_inputs = 0;
+    random_link_inputs = 0;
+    #(clear_of_edges(start + length_ns) - $realtime);
+    if (core)
+      marker_at[0] = 1;
+    if (access_after)
+      send_read(0);
+    if (core)
+      core_rst_n = 1;
+    if (link)
+      link_rst_n = 1;
+    if (core && link)
+      progress($sformatf("core and link resets released after %0.2f ns", $realtime - start));
+    else if (core)
+      progress($sformatf("core reset released after %0.2f ns", $realtime - start));
+    else
+      progress($sformatf("link reset released after %0.2f ns", $realtime - start));
+  endtask
+
+  task automatic power_up();
+    random_inputs = 1;
+    random_link_inputs = 1;
+    core_rst_n = 1;
+    link_rst_n = 1;
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    repeat (3)
+      @(posedge link_clk);
+    #(1.37);
+    core_rst_n = 0;
+    link_rst_n = 0;
+    core_reset_effects();
+    link_reset_effects();
+    truncation_possible = 0;
+    stale_peaks.delete();
+    #(25.0);
+    random_inputs = 0;
+    random_link_inputs = 0;
+    monitor_enabled = 1;
+    #(clear_of_edges($realtime + 35.0) - $realtime);
+    core_rst_n = 1;
+    link_rst_n = 1;
+    ready_mode = READY_ALWAYS;
+    progress("both resets released");
+  endtask
+
+  // Scenario helpers
+
+  task automatic core_words(longint count);
+    longint target;
+    target = model.words + count;
+    while (model.words < target)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_word(longint word);
+    while (model.words < word)
+      @(posedge core_clk);
+  endtask
+
+  task automatic start_markers(int period, longint first);
+    marker_period = period;
+    next_marker = first;
+  endtask
+
+  function automatic placement new_placement(int kind);
+    placement item;
+    item = new();
+    item.kind = kind;
+    return item;
+  endfunction
+
+  task automatic place_now(placement item);
+    item.origin = source.planned;
+    source.set_placement(item);
+  endtask
+
+  // Wait for a number of spectra. With last set, markers stop once the
+  // final packet starts, so that no accumulation follows it.
+  task automatic wait_spectra(int count, bit last = 0);
+    longint limit;
+    limit = model.words + 200000;
+    while (spectra_seen < count || readout_pending) begin
+      @(posedge core_clk);
+      if (last && spectra_seen == count - 1 && packet_open)
+        marker_period = 0;
+      if (model.words > limit) begin
+        fail($sformatf("spectrum %0d never arrived", count));
+        return;
+      end
+    end
+  endtask
+
+  // Wait for the output to fall quiet, then settle any peak losses
+  task automatic settle_peaks();
+    longint quiet_from;
+    int ready_before;
+    ready_before = ready_mode;
+    if (ready_mode == READY_LOW)
+      ready_mode = READY_ALWAYS;
+    quiet_from = link_words;
+    forever begin
+      repeat (400)
+        @(posedge link_clk);
+      if (link_words == quiet_from)
+        break;
+      quiet_from = link_words;
+    end
+    if (peak_loss_mode == LOSS_BUFFER)
+      model.peaks_dropped(model.peaks.size());
+    else if (peak_loss_mode == LOSS_LINK)
+      peaks_lost += model.peaks.size();
+    else if (model.peaks.size() > 0)
+      fail($sformatf("%0d peak words never arrived, first %h", model.peaks.size(), model.peaks[0]));
+    model.peaks.delete();
+    stale_peaks.delete();
+    peak_loss_mode = LOSS_NONE;
+    if (ready_before != READY_LOW)
+      ready_mode = ready_before;
+  endtask
+
+  task automatic write_settings(int delay, int gain, int prewindow, int threshold);
+    send_write('h03, delay);
+    send_write('h04, gain);
+    send_write('h05, prewindow);
+    send_write('h06, threshold & 16'hFFFF);
+    wait_requests();
+  endtask
+
+  task automatic read_counters();
+    for (int address = 'h10; address <= 'h1A; address++)
+      send_read(address);
+    wait_requests();
+  endtask
+
+  // Wait until markers are far enough away for a STATE read to be exact
+  task automatic read_state();
+    while (model.words - last_marker_word < 64 || (marker_period > 0 && next_marker - model.words < 40 && next_marker > model.words))
+      @(posedge core_clk);
+    read_register('h07);
+  endtask
+
+  // Sample values of a seven-sample window centred on n
+  task automatic set_window(longint n, int values[7]);
+    for (int k = 0; k < 7; k++)
+      if (values[k] != 0)
+        source.hg_override[n - 3 + k] = values[k];
+  endtask
+
+  // Directed fraction cases of one extraction starting at word m
+  task automatic fraction_windows(longint m);
+    longint base;
+    base = m * LANES;
+    source.hg_override[base - 1] = 200;
+    source.hg_override[base] = 800;
+    source.hg_override[base + 1] = -100;
+    set_window(base + 10, '{0, 0, 100, 1000, 99, 0, 0});
+    set_window(base + 20, '{0, 0, 301, 340, 300, 0, 0});
+    set_window(base + 30, '{0, 0, 300, 340, 301, 0, 0});
+    set_window(base + 40, '{0, 0, 300, 340, 300, 0, 0});
+    set_window(base + 50, '{0, 0, 1000, 1001, 0, 0, 0});
+    set_window(base + 60, '{0, 0, 0, 1001, 1000, 0, 0});
+    set_window(base + 70, '{0, 0, 301, 340, 300, 0, 0});
+    set_window(base + 80, '{0, 0, 300, 340, 300, 0, 0});
+    set_window(base + 96, '{0, 0, 301, 340, 300, 0, 0});
+    set_window(base + 112, '{0, 0, 300, 340, 301, 0, 0});
+    set_window(base + 127, '{0, 0, 301, 340, 300, 0, 0});
+    set_window(base + 255, '{0, 0, 300, 340, 301, 0, 0});
+  endtask
+
+  task automatic directed_extraction(longint length);
+    longint m;
+    m = source.word + 4;
+    marker_at[m] = 1;
+    fraction_windows(m);
+    marker_at[m + length] = 1;
+    wait_word(m + length + 8);
+  endtask
+
+  task automatic finish_test();
+    progress("draining");
+    marker_period = 0;
+    place_now(new_placement(PLACE_NONE));
+    core_words(200);
+    wait_requests();
+    settle_peaks();
+    if (model.packets.size() > 0)
+      fail($sformatf("%0d spectra never arrived", model.packets.size()));
+    if (packet_open)
+      fail("a spectrum packet was left open");
+    progress($sformatf("%0d words out, %0d peaks, %0d spectra, %0d responses", link_words, peaks_seen, spectra_seen, responses_seen));
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    longint overflow_status;
+    longint overflow_registers;
+    longint dropped_status;
+    longint dropped_registers;
+    placement load;
+    progress("generator: two apexes a word at distinct, non-adjacent lanes drawn uniformly from 1 to 15, seed 1");
+    source.random = new(1);
+    write_register('h06, 100);
+    write_register('h02, 21);
+    write_register('h01, 1);
+    load = new_placement(PLACE_WORKLOAD);
+    place_now(load);
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+    start_markers(500, 1104);
+    progress("accumulating 21 extractions of 8000 samples at W = 1");
+    while (!packet_open)
+      @(posedge core_clk);
+    marker_period = 0;
+    wait_spectra(1);
+    read_counters();
+    overflow_status = 0;
+    for (int k = 1; k <= 4; k++)
+      overflow_status += last_status[k][31:0] + last_status[k][63:32];
+    overflow_registers = 0;
+    for (int k = 'h10; k <= 'h17; k++)
+      overflow_registers += last_read[k];
+    dropped_status = last_status[5][31:0];
+    dropped_registers = last_read['h18];
+    $display("FIGURE apexes_per_sample %0.6f", real'(model.apexes_coadded) / real'(model.samples_coadded));
+    $display("FIGURE queue_overflows %0d", overflow_status > overflow_registers ? overflow_status : overflow_registers);
+    $display("FIGURE dropped_apexes %0d", dropped_status > dropped_registers ? dropped_status : dropped_registers);
+    progress($sformatf("%0d apexes co-added over %0d samples", model.apexes_coadded, model.samples_coadded));
+    if (model.apexes_coadded < 20000)
+      fail("fewer than 20000 apexes co-added");
+  endtask
+
+  task automatic test_peaks();
+    placement item;
+    write_register('h06, 100);
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    start_markers(200, 40);
+    wait_word(60);
+    progress("eight apexes a word");
+    item = new_placement(PLACE_DENSE);
+    item.length = 64;
+    place_now(item);
+    core_words(8);
+    item = new_placement(PLACE_DENSE);
+    item.dense_parity = 1;
+    item.length = 64;
+    place_now(item);
+    core_words(8);
+    progress("random apexes with back-pressure");
+    item = new_placement(PLACE_GAPS);
+    item.gap_min = 2;
+    item.gap_max = 14;
+    item.length = 16 * 1500;
+    place_now(item);
+    core_words(1520);
+    settle_peaks();
+    progress("buffer-full burst with the output stalled");
+    ready_mode = READY_LOW;
+    peak_loss_mode = LOSS_BUFFER;
+    item = new_placement(PLACE_DENSE);
+    item.length = 16 * 250;
+    place_now(item);
+    core_words(400);
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+    settle_peaks();
+    read_register('h19);
+    read_register('h18);
+    read_register('h19);
+    send_write('h19, 5);
+    wait_requests();
+    progress("peak stream after the burst");
+    item = new_placement(PLACE_GAPS);
+    item.length = 16 * 300;
+    place_now(item);
+    core_words(320);
+  endtask
+
+  task automatic test_spectrum();
+    placement item;
+    write_register('h06, 100);
+    write_register('h02, 4);
+    write_register('h01, 1);
+    item = new_placement(PLACE_GAPS);
+    item.gap_min = 3;
+    item.gap_max = 13;
+    place_now(item);
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    start_markers(400, 1104);
+    progress("W = 1, E = 4, marker every 6400 samples");
+    while (!(packet_open && packet_word > 600))
+      @(posedge core_clk);
+    send_write('h01, 'h41);
+    send_write('h02, 3);
+    wait_requests();
+    wait_spectra(1);
+    progress("W = 16, E = 3, marker every 6400 samples");
+    while (!(packet_open && packet_word > 600))
+      @(posedge core_clk);
+    send_write('h01, 'h01);
+    send_write('h02, 2);
+    wait_requests();
+    marker_period = 560;
+    wait_spectra(2);
+    progress("W = 1, E = 2, marker every 8960 samples, ended by the sample count");
+    wait_spectra(3, 1);
+    read_counters();
+  endtask
+
+  task automatic test_fraction();
+    source.noise = 0;
+    write_register('h06, 50);
+    core_words(40);
+    progress("peak-list mode");
+    directed_extraction(24);
+    directed_extraction(24);
+    settle_peaks();
+    progress("spectrum at W = 1");
+    write_register('h02, 1);
+    write_register('h01, 1);
+    wait_word(1110);
+    directed_extraction(24);
+    wait_spectra(1);
+    progress("spectrum at W = 2");
+    write_register('h01, 'h11);
+    directed_extraction(24);
+    wait_spectra(2);
+    progress("spectrum at W = 16");
+    write_register('h01, 'h41);
+    directed_extraction(24);
+    wait_spectra(3);
+  endtask
+
+  task automatic bank_burst(int bank, int length);
+    placement item;
+    item = new_placement(PLACE_BANK);
+    item.bank_target = bank;
+    item.bin_origin = last_marker_word * LANES;
+    item.symmetric = 1;
+    item.length = length;
+    place_now(item);
+  endtask
+
+  task automatic test_registers();
+    progress("reset values");
+    for (int address = 0; address <= 6; address++)
+      send_read(address);
+    wait_requests();
+    core_words(100);
+    read_register('h07);
+    read_counters();
+    read_register('h1B);
+    wait_word(1200);
+    read_register('h07);
+    write_register('h06, 100);
+    progress("peak-list drops");
+    start_markers(300, model.words + 10);
+    ready_mode = READY_LOW;
+    peak_loss_mode = LOSS_BUFFER;
+    begin
+      placement item;
+      item = new_placement(PLACE_DENSE);
+      item.length = 16 * 200;
+      core_words(20);
+      place_now(item);
+    end
+    core_words(260);
+    ready_mode = READY_ALWAYS;
+    settle_peaks();
+    read_register('h19);
+    read_register('h19);
+    send_write('h19, 1);
+    wait_requests();
+    progress("overflows in mid-accumulation");
+    write_register('h02, 3);
+    write_register('h01, 1);
+    while (model.acc_state != ACC_RUNNING || model.words - last_marker_word < 30)
+      @(posedge core_clk);
+    bank_burst(3, 16 * 40);
+    core_words(200);
+    read_counters();
+    read_state();
+    while (model.acc_count < 2 || model.words - last_marker_word < 30)
+      @(posedge core_clk);
+    bank_burst(5, 16 * 60);
+    core_words(100);
+    while (!(packet_open && packet_word > 1000))
+      @(posedge core_clk);
+    read_state();
+    wait_spectra(1, 1);
+    core_words(50);
+    read_counters();
+    read_register('h07);
+  endtask
+
+  task automatic test_settings();
+    placement item;
+    int delay;
+    int gain;
+    int prewindow;
+    int threshold;
+    longint seen;
+    source.clip_per_mille = 4;
+    write_register('h06, 100);
+    item = new_placement(PLACE_GAPS);
+    item.gap_min = 3;
+    item.gap_max = 14;
+    place_now(item);
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    start_markers(160, 30);
+    progress("per-extraction settings changed between markers");
+    for (int k = 0; k < 12; k++) begin
+      seen = markers_seen;
+      while (markers_seen == seen)
+        @(posedge core_clk);
+      core_words(10);
+      delay = k == 0 ? 31 : (k == 1 ? 0 : random.range(0, 31));
+      gain = k == 2 ? 0 : (k == 3 ? 4095 : random.range(0, 4095));
+      prewindow = 6 + (k % 5);
+      threshold = random.range(40, 400);
+      write_settings(delay, gain, prewindow, threshold);
+    end
+    seen = markers_seen;
+    while (markers_seen == seen)
+      @(posedge core_clk);
+    settle_peaks();
+    write_settings(3, 300, 6, 100);
+    progress("accumulation settings written mid-accumulation and mid-readout");
+    write_register('h02, 3);
+    write_register('h01, 1);
+    marker_period = 300;
+    while (model.acc_state != ACC_RUNNING || model.acc_count < 2)
+      @(posedge core_clk);
+    send_write('h01, 'h20);
+    send_write('h02, 5);
+    wait_requests();
+    while (!(packet_open && packet_word > 300))
+      @(posedge core_clk);
+    send_write('h01, 'h31);
+    send_write('h02, 2);
+    wait_requests();
+    wait_spectra(1);
+    while (!(packet_open && packet_word > 300))
+      @(posedge core_clk);
+    send_write('h01, 0);
+    wait_requests();
+    wait_spectra(2);
+    core_words(700);
+  endtask
+
+  task automatic test_banks();
+    placement item;
+    write_register('h06, 100);
+    write_register('h02, 4);
+    write_register('h01, 1);
+    progress("periodic patterns at W = 1");
+    item = new_placement(PLACE_PATTERN);
+    item.offsets = '{1, 8, 19, 26, 37, 44, 55, 62};
+    item.period = 64;
+    item.origin = 64;
+    item.symmetric = 1;
+    marker_plans.push_back(item);
+    item = new_placement(PLACE_SPACING);
+    item.spacing_numerator = 64;
+    item.spacing_denominator = 7;
+    item.origin = 64;
+    item.symmetric = 1;
+    marker_plans.push_back(item);
+    item = new_placement(PLACE_SPACING);
+    item.spacing_numerator = 73;
+    item.spacing_denominator = 8;
+    item.origin = 64;
+    item.symmetric = 1;
+    marker_plans.push_back(item);
+    item = new_placement(PLACE_BANK);
+    item.bank_target = 1;
+    item.origin = 64;
+    item.symmetric = 1;
+    marker_plans.push_back(item);
+    marker_plans.push_back(new_placement(PLACE_NONE));
+    start_markers(500, 1104);
+    wait_spectra(1, 1);
+    read_counters();
+  endtask
+
+  task automatic test_resets();
+    placement item;
+    longint lost_before;
+    item = new_placement(PLACE_GAPS);
+    item.gap_min = 3;
+    item.gap_max = 13;
+
+    progress("core reset in mid-spectrum");
+    write_register('h06, 100);
+    write_register('h02, 1);
+    write_register('h01, 1);
+    place_now(item);
+    start_markers(300, 1104);
+    while (!(packet_open && packet_word > 1000))
+      @(posedge core_clk);
+    pulse_reset(1, 0, RESET_MIN_NS, 1);
+    wait_requests();
+    core_words(200);
+    if (truncated_seen != 1)
+      fail("no truncated status packet after the core reset");
+
+    progress("link reset in mid-spectrum");
+    write_register('h06, 100);
+    write_register('h02, 1);
+    write_register('h01, 1);
+    item = new_placement(PLACE_GAPS);
+    item.gap_min = 3;
+    item.gap_max = 13;
+    place_now(item);
+    start_markers(300, 1104);
+    while (!(packet_open && packet_word > 1000))
+      @(posedge core_clk);
+    pulse_reset(0, 1, RESET_MIN_NS, 1);
+    wait_requests();
+    while (readout_pending)
+      @(posedge core_clk);
+    send_read('h1B);
+    request_queue[$].check_out_drops = 1;
+    wait_requests();
+    progress("spectrum after the link reset");
+    wait_spectra(1, 1);
+    marker_period = 0;
+    write_register('h01, 0);
+
+    progress("link reset with the output stalled");
+    start_markers(200, model.words + 10);
+    ready_mode = READY_LOW;
+    peak_loss_mode = LOSS_LINK;
+    core_words(250);
+    lost_before = peaks_lost;
+    pulse_reset(0, 1, RESET_MIN_NS, 1);
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    wait_requests();
+    marker_period = 0;
+    core_words(100);
+    settle_peaks();
+    out_drop_max = peaks_lost - lost_before;
+    out_drop_min = out_drop_max - LINK_LOSS_SLACK;
+    send_read('h1B);
+    request_queue[$].check_out_drops = 1;
+    wait_requests();
+
+    progress("link reset with the output empty");
+    start_markers(200, model.words + 10);
+    core_words(300);
+    marker_period = 0;
+    settle_peaks();
+    pulse_reset(0, 1, RESET_MIN_NS, 1);
+    wait_requests();
+    out_drop_min = 0;
+    out_drop_max = 0;
+    send_read('h1B);
+    request_queue[$].check_out_drops = 1;
+    wait_requests();
+
+    progress("core reset with the output stalled");
+    start_markers(200, model.words + 10);
+    ready_mode = READY_LOW;
+    core_words(250);
+    pulse_reset(1, 0, RESET_MIN_NS, 1);
+    ready_mode = READY_RANDOM;
+    wait_requests();
+    core_words(100);
+    settle_peaks();
+
+    progress("core reset in mid-register-read");
+    write_register('h06, 100);
+    send_read('h06);
+    while (request_active)
+      @(posedge link_clk);
+    repeat (random.range(1, 6))
+      @(posedge link_clk);
+    pulse_reset(1, 0, RESET_MIN_NS, 1);
+    wait_requests();
+
+    progress("link reset in mid-register-read");
+    write_register('h06, 100);
+    send_read('h06);
+    while (request_active)
+      @(posedge link_clk);
+    repeat (random.range(1, 6))
+      @(posedge link_clk);
+    pulse_reset(0, 1, RESET_MIN_NS, 1);
+    wait_requests();
+
+    progress("both resets together in peak traffic");
+    start_markers(200, model.words + 10);
+    core_words(300);
+    peak_loss_mode = LOSS_LINK;
+    pulse_reset(1, 1, RESET_MIN_NS, 1);
+    wait_requests();
+    write_register('h06, 100);
+    start_markers(200, model.words + 10);
+    core_words(400);
+    marker_period = 0;
+    settle_peaks();
+    read_register('h1B);
+  endtask
+
+  task automatic test_reset_sweep();
+    placement item;
+    int kind;
+    real offset;
+    write_register('h06, 100);
+    item = new_placement(PLACE_GAPS);
+    place_now(item);
+    for (int step = 0; step < 48; step++) begin
+      kind = step % 3;
+      send_read(step % 2 == 0 ? 'h06 : 'h00);
+      while (request_active)
+        @(posedge link_clk);
+      offset = 0.37 * step + core_period * (step / 3);
+      #(offset);
+      pulse_reset(kind != 1, kind != 0, RESET_MIN_NS, 1);
+      wait_requests();
+      if (kind != 1)
+        write_register('h06, 100);
+      if (kind != 0)
+        settle_peaks();
+    end
+  endtask
+
+  task automatic test_edges();
+    placement item;
+    wait_word(1200);
+    progress("register range and address checks");
+    send_write('h01, 'h51);
+    send_write('h01, 'h71);
+    send_write('h01, 'h41);
+    send_write('h01, 'hFFFF_FF80);
+    send_write('h02, 0);
+    send_write('h02, 'hFFFF);
+    send_write('h02, 'h1_0001);
+    send_write('h05, 5);
+    send_write('h05, 11);
+    send_write('h05, 15);
+    send_write('h05, 10);
+    send_write('h05, 6);
+    send_write('h03, 31);
+    send_write('h03, 'hFFFF_FFE0);
+    send_write('h04, 4095);
+    send_write('h04, 0);
+    send_write('h04, 'h100);
+    send_write('h06, 'h8000);
+    send_write('h06, 'h7FFF);
+    send_raw(0, 0, 'h01);
+    send_raw(3, 0, 'h02);
+    send_raw(15, 0, 'h06);
+    send_raw(1, 1, 'h06);
+    send_raw(2, 8, 'h00);
+    send_read('h08);
+    send_read('h0F);
+    send_read('h1C);
+    send_read('hFF);
+    send_read('hFFFF);
+    send_write('h1C, 7);
+    send_write('h8000, 7);
+    send_write('h00, 0);
+    send_write('h07, 1);
+    send_write('h13, 1);
+    for (int address = 0; address <= 6; address++)
+      send_read(address);
+    wait_requests();
+
+    progress("negative threshold and extreme settings");
+    source.clip_per_mille = 6;
+    source.background = -300;
+    write_settings(31, 4095, 10, -100);
+    write_settings(31, 4095, 10, -20);
+    item = new_placement(PLACE_GAPS);
+    item.height_min = -200;
+    item.height_max = 400;
+    item.gap_min = 3;
+    item.gap_max = 12;
+    place_now(item);
+    ready_mode = READY_RANDOM;
+    ready_percent = 75;
+    start_markers(150, 40);
+    core_words(500);
+    source.noise = 0;
+    write_settings(0, 0, 6, -32768);
+    core_words(500);
+    marker_period = 0;
+    settle_peaks();
+
+    progress("E = 1 at W = 2 with bin-edge fractions");
+    source.clip_per_mille = 0;
+    source.background = 0;
+    source.noise = 0;
+    place_now(new_placement(PLACE_NONE));
+    write_settings(0, 256, 6, 50);
+    write_register('h02, 1);
+    write_register('h01, 'h11);
+    wait_word(1110);
+    directed_extraction(24);
+    wait_spectra(1);
+  endtask
+
+  // Two totals driven to the two ends of the 32-bit range at W = 16
+  task automatic test_saturation();
+    longint m;
+    longint base;
+    write_settings(0, 4095, 6, -32768);
+    write_register('h02, 1800);
+    write_register('h01, 'h41);
+    wait_word(1110);
+    source.noise = 0;
+    place_now(new_placement(PLACE_NONE));
+    progress("1800 extractions into totals 0 and 1");
+    m = source.word + 8;
+    for (int k = 0; k < 1801; k++) begin
+      marker_at[m] = 1;
+      base = m * LANES;
+      for (int lane = 0; lane < LANES; lane++) begin
+        source.hg_override[base + lane] = 2047;
+        source.lg_override[base + lane] = lane % 2 == 0 ? 2047 : 2046;
+        source.hg_override[base + LANES + lane] = -2048;
+        source.lg_override[base + LANES + lane] = lane % 2 == 0 ? -2048 : -2046;
+      end
+      for (int lane = -2; lane < 2 * LANES + 2; lane++)
+        if (lane < 0 || lane >= 2 * LANES)
+          source.lg_override[base + lane] = 0;
+      m += 6;
+      if (k % 64 == 63)
+        wait_word(m - 200);
+    end
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+    wait_spectra(1, 1);
+    read_counters();
+  endtask
+
+  // Watchdog
+
+  initial begin
+    real limit_us;
+    limit_us = 2000.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL watchdog expired after %0.0f us in test %s", limit_us, test_name);
+    $finish;
+  end
+
+  // Main sequence
+
+  initial begin
+    scan_en = 0;
+    test_mode = 0;
+    scan_core_in = 0;
+    scan_link_in = 0;
+    adc_hg = 0;
+    adc_lg = 0;
+    adc_marker = 0;
+    link_in_valid = 0;
+    link_in_data = 0;
+    link_out_ready = 0;
+    core_rst_n = 1;
+    link_rst_n = 1;
+    seed = 1;
+    verbose = $test$plusargs("verbose");
+    dump_words = $test$plusargs("dump_words");
+    error_limit = 20;
+    readout_margin = 32;
+    void'($value$plusargs("readout_margin=%d", readout_margin));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    random = new(seed + 1000);
+    source = new(seed);
+    model = new();
+    model.slots = SLOTS;
+    model.queue_depth = QUEUE_DEPTH;
+    model.retire_before_insert = RETIRE_BEFORE_INSERT;
+    last_marker_word = -1000;
+    $display("[0 ns] %s: seed %0d, core period %0.3f ns, link period %0.3f ns, %0d slots, queue depth %0d", test_name, seed, core_period, LINK_PERIOD, SLOTS, QUEUE_DEPTH);
+
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "peaks": test_peaks();
+      "spectrum": test_spectrum();
+      "fraction": test_fraction();
+      "registers": test_registers();
+      "settings": test_settings();
+      "banks": test_banks();
+      "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
+      "edges": test_edges();
+      "saturation": test_saturation();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
