@@ -125,8 +125,17 @@ Peak-list mode
 ~~~~~~~~~~~~~~
 
 Every apex of every extraction gives one peak word, in sample order. Peak words
-are buffered in a 1024-word buffer ahead of the link. When the buffer is full,
-the newest peaks are dropped and counted as peak-list drops.
+are buffered in a 1024-word buffer ahead of the link. The peak words of one
+sample word reach the head of the buffer in the same cycle. The head holds 16
+words and passes one word a cycle to the body, which holds the rest.
+
+In each cycle the head takes the arriving words in sample order while it has
+room, counting the entry that leaves in that cycle, and while the whole buffer
+holds fewer than 1024 words. The words that find no room are dropped, so the
+newest peaks are the ones lost, and they are counted as peak-list drops. A
+burst of more than one peak a cycle therefore fills the head after a few
+cycles, even when the body is empty, and a sustained rate above the link's
+rate fills the whole buffer.
 
 Spectrum mode
 ~~~~~~~~~~~~~
