@@ -1,0 +1,758 @@
+Event processor specification
+=============================
+
+The event processor is the digitizer's dual-gain event path, built as one flat
+hard block in IHP SG13G2. It takes 16 high-gain and 16 low-gain samples on
+every cycle of the 114 MHz core clock, stitches them into one 16-bit stream,
+removes a baseline, finds the apexes and measures each one, and then either
+lists the peaks or co-adds them into an 8,192-bin spectrum held in eight SRAM
+banks. The results leave on a 64-bit stream on the 100 MHz link clock, which
+also carries the configuration requests and their responses.
+
+Everything that is seen at the ports and in the registers, including the
+numeric rules, is given in "Event processor interface". This document describes
+how the block is built, so that you can find your way in the RTL, the
+constraints and the layout. Where the two documents seem to differ, the
+interface document holds.
+
+Data flow
+---------
+
+The sample word enters at the south edge and moves north. Each of the 16 lane
+slices sits above its sample pins, in lane order from west to east. A
+slice stitches its sample, corrects it with the extraction's baseline and
+tests it for an apex against its neighbours. The baseline is computed once for
+the whole word at the centre of the south band and broadcast back to the
+lanes, while the samples wait in lane delay registers.
+
+The compaction tree packs the apexes of one word into at most ``SLOTS`` event
+slots, in lane order. Because two apexes are never adjacent, a pair of adjacent
+lanes holds at most one apex, and with ``SLOTS`` = 8 no apex is ever dropped.
+Each slot computes the area, the bin and the fraction of its event.
+
+In spectrum mode the slot events are broadcast along the bank row. Each of the
+eight bank queues takes the events of its bank, and each bank retires one
+event per cycle through a read, add and write pipeline on its two-port SRAM.
+In peak-list mode the events enter the head of the peak-list buffer, whose body
+is two single-port SRAMs. The readout unit sweeps the spectrum out of the banks
+and clears it, merges it with the peak words, and passes both through the
+output gate into the output FIFO, which carries them into the link domain.
+
+The link domain parses the configuration requests, passes each one across to
+the register file in the core domain, queues the responses and merges them
+with the data words into the output stream.
+
+Units
+-----
+
+Each unit below is one module in one file under ``rtl/``. The shared types
+and constants are in ``ep_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 8 62
+
+   * - Module
+     - Count
+     - Clock
+     - Function
+   * - ``event_processor``
+     - 1
+     - both
+     - Top level. Holds the reset synchronisers and joins the units and the
+       crossings.
+   * - ``sample_path``
+     - 1
+     - core
+     - Joins the sample units, carries the marker and stamp along, and
+       numbers the extractions and their words after detection.
+   * - ``adc_capture``
+     - 1
+     - core
+     - Registers both sample words and the marker at the pins, flags the
+       high-gain full-scale codes, stamps each word with its entry cycle and
+       latches the per-extraction settings at each marker.
+   * - ``lg_delay``
+     - 1
+     - core
+     - Delays the low-gain stream by ``D`` samples through a five-level
+       shifter over the current and two previous words.
+   * - ``stitch_lane``
+     - 16
+     - core
+     - Multiplies by the gain, rounds, replaces the high-gain sample within
+       two samples of a full-scale code and saturates to 16 bits.
+   * - ``baseline``
+     - 1
+     - core
+     - Sums each word in four lane groups and at the centre, keeps the last 64
+       word sums and five running sums over 4, 8, 16, 32 and 64 words, takes
+       the mean for the extraction's ``p`` and sends it and the threshold back
+       to the lane groups.
+   * - ``lane_correct``
+     - 16
+     - core
+     - Holds the sample for the baseline, subtracts it, saturates and
+       compares with the threshold.
+   * - ``apex_detect``
+     - 16
+     - core
+     - Waits one word for the next word's neighbours, tests for an apex and
+       forms the seven-sample window, the interpolation terms and the
+       fraction sign.
+   * - ``event_path``
+     - 1
+     - core
+     - Joins the event units, broadcasts the slot events into the four pair
+       channels and collects the counter increments.
+   * - ``spectrum_control``
+     - 1
+     - core
+     - Decides for each word whether its apexes are peaks, spectrum events or
+       ignored, tracks the accumulation and its end point, counts skipped
+       extractions and starts the readout sweep.
+   * - ``compact``
+     - 1
+     - core
+     - Merges the apexes of one word into the slots in lane order, through
+       pairs, quads and halves, and counts dropped apexes.
+   * - ``event_slot``
+     - ``SLOTS``
+     - core
+     - Computes the area, bin, bank and bank address, and the fraction and
+       position through a pipelined restoring divider.
+   * - ``bank_queue``
+     - 8
+     - core
+     - Takes up to ``SLOTS`` events a cycle for its bank, in slot order, into
+       16 entries, and counts overflows.
+   * - ``bank_update``
+     - 8
+     - core
+     - Reads, adds with saturation and writes back one event a cycle, with
+       forwarding of pending sums. Clears its bank after reset and serves the
+       readout sweep.
+   * - ``bank_sram``
+     - 8
+     - core
+     - Wraps one two-port spectrum macro.
+   * - ``peak_stage``
+     - 1
+     - core
+     - Holds the peak-list buffer head, runs the body in the two macros and
+       keeps a four-word queue ahead of the readout.
+   * - ``peak_sram``
+     - 2
+     - core
+     - Wraps one single-port peak-list macro and registers its read data.
+   * - ``readout``
+     - 1
+     - core
+     - Sweeps and clears the spectrum, keeps the per-spectrum counters, writes
+       the status words and merges peak words between packets.
+   * - ``output_gate``
+     - 1
+     - core
+     - Discards and counts output words while the link side is in reset, and
+       until the packet that was open then has ended.
+   * - ``output_fifo``
+     - 1
+     - both
+     - Carries output words from the core to the link in 16 entries, with
+       Gray-coded pointers.
+   * - ``register_file``
+     - 1
+     - core
+     - Holds the registers and the cumulative counters and answers one
+       request in the cycle that it arrives.
+   * - ``request_crossing``
+     - 1
+     - both
+     - Holds a request and toggles it across to the core, then holds the
+       answer and toggles it back.
+   * - ``config_parser``
+     - 1
+     - link
+     - Takes request words from ``link_in``, launches each request and builds
+       its response word.
+   * - ``response_queue``
+     - 1
+     - link
+     - Holds up to four response words.
+   * - ``output_arbiter``
+     - 1
+     - link
+     - Drives ``link_out``, sends a response only between packets and closes
+       a packet cut short by a core reset.
+   * - ``reset_sync``
+     - 5
+     - both
+     - Asserts asynchronously, releases after two edges, and passes the pin
+       through in test mode.
+   * - ``sync_2ff``
+     - 4
+     - both
+     - Two-flop synchroniser of a given width, for the two FIFO pointers and
+       the two toggles.
+   * - ``clock_gate``
+     - many
+     - both
+     - Wraps ``sg13g2_slgcp_1``.
+
+Pipeline
+--------
+
+The core domain is one pipeline from the sample pins to the bank queues and the
+head of the peak-list buffer. An event must reach its bank queue or the head of
+the peak-list buffer within 22 cycles of its apex sample entering the block. In
+the table below, cycle 1 is the edge that registers the apex sample's word at
+the pins, and the last column gives the edge at which a stage's result is
+registered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 8 8 46
+
+   * - Stage
+     - Module
+     - Cycles
+     - Done at
+     - Work
+   * - input
+     - ``adc_capture``
+     - 1
+     - 1
+     - pin registers, full-scale flags, stamp, settings
+   * - stitch
+     - ``lg_delay``, ``stitch_lane``
+     - 2
+     - 3
+     - low-gain delay and two half products, then rounding, replacement and
+       saturation
+   * - baseline wait
+     - ``baseline``, ``lane_correct``
+     - 4
+     - 7
+     - group sums, word sum, running sums, mean at the centre and broadcast to
+       the lane groups, while the samples wait
+   * - correct
+     - ``lane_correct``
+     - 1
+     - 8
+     - subtract the baseline, saturate, compare with the threshold
+   * - detect
+     - ``apex_detect``
+     - 3
+     - 11
+     - two cycles of look-ahead for the next word, then the apex flag, window
+       and interpolation terms
+   * - compaction
+     - ``compact``
+     - 3
+     - 14
+     - pairs into quads, quads into halves, halves into slots
+   * - slot, spectrum
+     - ``event_slot``
+     - 2
+     - 16
+     - partial area sums and bin index, then area, bank and address
+   * - to queue
+     - ``event_path``, ``bank_queue``
+     - 2
+     - 18
+     - register in each pair channel, then write into the bank queue
+   * - slot, peak list
+     - ``event_slot``
+     - 4
+     - 18
+     - area and two quotient bits a cycle, then the fraction and position
+   * - to buffer head
+     - ``peak_stage``
+     - 1
+     - 19
+     - write into the head
+
+An event therefore reaches its bank queue at cycle 18 and the head of the
+peak-list buffer at cycle 19, which leaves 4 and 3 cycles of the 22-cycle
+bound. ``adc_capture`` stamps each word with a 5-bit count of its entry cycle,
+and ``bank_queue`` and ``peak_stage`` each keep a counter that runs in step
+with it. An RTL assertion at each queue write and each head write checks
+that the event's age is at most 22 cycles.
+
+The lane 15 apex of one word needs lanes 0 to 2 of the next word as its
+neighbours, and lanes 15 and 0 lie about 5 mm apart. The three wrap-around
+values at each end of the lane row are therefore registered once more before
+detection uses them. The bin of a spectrum event is computed in the slot before
+the divider has finished. It uses the lane's test for a negative fraction,
+which must give exactly the divider's sign, as stated under "Spectrum bins" in
+"Event processor interface", and an assertion in ``event_slot`` checks the two
+against each other.
+
+Bank update and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``bank_update`` takes the head of its queue in each cycle in which the bank is
+neither clearing nor swept. The update is a three-stage pipeline on the bank
+macro.
+
+1. Read. The queue head's address goes to the B port and is taken by the
+   macro at the clock edge.
+2. Data. The read data (``B_DOUT``) is registered at the macro pins, and the
+   address is compared with the two events ahead.
+3. Add. The area is added with saturation and the sum is written through the
+   A port at the next edge.
+
+Up to three events for one bank are therefore in flight. The two-port macro has
+no read-during-write rule. The event ahead writes after this read,
+and the one before it writes on the same edge as the read, which the macro
+leaves undefined. ``bank_update`` therefore keeps the last two written sums and
+uses the newer matching one instead of the read data. The next event for a bin
+then sees an update one cycle after it.
+
+Readout and bank clear
+~~~~~~~~~~~~~~~~~~~~~~
+
+After the end point of an accumulation, ``spectrum_control`` waits 12 cycles
+and then until all bank queues are empty and all update pipelines are idle,
+and then starts the sweep. The update and the sweep therefore never share a
+bank port. The sweep reads one address in all eight banks at once, which
+gives eight bins, or four spectrum words. ``bank_update`` writes zero to each
+swept address through the A port in its add stage. ``readout`` holds two such
+entries, picks the two bins of each spectrum word through the bank map, and
+sends 4,096 spectrum words and then the seven status words. It issues a new
+address only while an entry is free, so it waits whenever the output is held.
+
+After a core reset, each ``bank_update`` clears its bank in 1,024 cycles by
+writing zero to each address. ``STATE`` bit 2 is set during the clear, and
+no accumulation starts before it ends.
+
+Bank map
+~~~~~~~~
+
+The bin number ``b`` (13 bits) is spread over the eight banks by folding four
+3-bit fields together.
+
+.. code-block:: text
+
+   bank    = b[2:0] ^ b[5:3] ^ b[8:6] ^ b[11:9]
+   address = b[12:3]
+
+Every bin still has exactly one place, because the address holds ``b[12:3]``
+and the bank then gives ``b[2:0]`` back. A plainer map fails for regular apex
+spacings. With the plain map ``bank = b[2:0]``, apexes spaced eight samples
+apart at ``W`` = 1 all land in one bank, two events a cycle into a bank that
+retires one. The two-field map ``b[2:0] ^ b[5:3]`` fails in the
+same way for a spacing of 64/7 samples: bins 0, 9, 18, 27, 36, 45, 54 and 64
+all map to bank 0, which is 1.75 events a cycle.
+
+The four-field map still has periodic patterns that send every apex to one
+bank. At ``W`` = 1, apexes at samples 1, 8, 19, 26, 37, 44, 55 and 62 of every
+64 all go to bank 1 at the required mean rate and will overflow any queue. Such
+a pattern is a stated limit of the map. It is tested for an exact overflow
+count and is not part of the sustained workload target.
+
+Queue depth
+~~~~~~~~~~~
+
+Each bank queue holds 16 events. The depth is checked by simulating the bank
+map on the sustained workload and on fixed spacings of 8 to 17 samples, 64/7
+and 73/8, at all five bin widths. It must be at least the largest backlog found,
+with a margin.
+
+.. figure pending: largest backlog for each spacing swept at W = 1, 2, 4, 8 and 16, and the margin left in 16 entries, from the queue-depth simulation
+
+Peak-list buffer
+~~~~~~~~~~~~~~~~
+
+The peak-list buffer is one FIFO of 1,024 words. Its head is a flop stage of 16
+entries (twice the next power of two at or above ``SLOTS``) that accepts up to
+``SLOTS`` words in one cycle. Its body is the two 512x64 macros, entry ``e`` in
+macro ``e[0]``. The head moves one word a cycle into the body, and a body read
+waits while its macro is being written, so each single-port macro does at most
+one access a cycle. Two single-port macros cannot take eight words in one
+cycle, so an event counts as buffered when it is written to the head, and the
+22-cycle bound is checked there. The link sustains at most 100 M words/s, so a
+long burst can fill the buffer, and the newest peaks are then dropped and
+counted.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Clock
+     - Frequency
+     - Enters at
+     - Drives
+   * - ``core_clk``
+     - 114 MHz
+     - south centre
+     - the sample path, the event path, the banks, the peak-list buffer,
+       ``readout``, ``output_gate``, ``register_file``, the write side of the
+       output FIFO and the core half of ``request_crossing``
+   * - ``link_clk``
+     - 100 MHz
+     - north centre
+     - ``config_parser``, ``response_queue``, ``output_arbiter``, the read side
+       of the output FIFO and the link half of ``request_crossing``
+
+The two clocks are asynchronous. In scan shift both run at 25 MHz. Three paths
+cross between them. The constraints bound all paths between the clocks to one
+core period (8.771 ns), so that a Gray-coded pointer or held field has settled
+before the synchroniser behind it can pass it on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Crossing
+     - Direction
+     - Method
+   * - output FIFO
+     - core to link
+     - 16 entries in flops. The write and read pointers cross in Gray code,
+       each through a ``sync_2ff``. The link side reads an entry only after
+       the write pointer that covers it has crossed. ``full`` is held high
+       while the write side is in reset.
+   * - register request
+     - link to core
+     - ``config_parser`` launches a request, and ``request_crossing`` holds
+       the write flag, address and data in flops and flips a request toggle.
+       The core synchronises the toggle and serves the held request once per
+       toggle edge.
+   * - register response
+     - core to link
+     - ``request_crossing`` holds the status and data from the register file
+       and flips an answer toggle, which the link synchronises before
+       ``config_parser`` takes the held fields. Only one request is in flight,
+       so the held fields never change while they are read.
+
+Resets
+~~~~~~
+
+Five ``reset_sync`` cells release the logic. ``core_rst_n`` and ``link_rst_n``
+each have one in their domain. A third brings the link reset into the
+core domain for ``output_gate``. The last two reset the two halves of each
+crossing (the FIFO pointers, the toggles and the link's flag that the core is
+up). Each of these takes both domain resets together, so either reset clears
+both halves, and each half is released two edges of its own clock after both
+domains have left reset. No pointer or toggle is ever left half reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Inside its own domain
+     - In the other domain
+   * - ``core_rst_n``
+     - Clears the sample path, the event path, the queues, the peak-list
+       buffer, ``readout``, ``output_gate``, the registers and counters, and
+       the core halves of the crossings. Each bank clears itself after
+       release.
+     - Resets the link halves of the crossings. ``config_parser`` answers a
+       request in progress with status 5 and takes no request word, and
+       ``output_arbiter`` closes an open spectrum packet with seven truncated
+       status words.
+   * - ``link_rst_n``
+     - Clears ``config_parser``, ``response_queue``, ``output_arbiter`` and the
+       link halves of the crossings.
+     - Resets the core halves of the crossings. ``output_gate`` discards and
+       counts the output words while the link side is in reset and until the
+       packet that was open has ended, so output resumes at the start of a
+       packet.
+
+The effect of each reset at the ports and its minimum length are given in
+"Event processor interface", section "Resets". Because each ``reset_sync``
+asserts asynchronously, the logic behind it is in reset as soon as the pin
+falls, in both domains.
+
+Scan and clock gating
+---------------------
+
+Every flop outside the macros is a mux-D scan flop. Synthesis maps to plain
+flops, and the floorplan step swaps each one for its scan twin under the same
+name and joins its shift enable to ``scan_en``. After the first global
+placement the flops are stitched by location into 32 chains in the core domain
+and 2 in the link domain. No chain crosses a domain, each chain runs north and
+back south through one strip of the block, and the two flops of a
+synchroniser stay next to each other in a chain.
+
+``test_mode`` makes each ``reset_sync`` pass its pin through, so the reset
+pins control the flops directly, and drives the test enable of all clock
+gates, so that all flops shift. Hold both reset pins high while you shift and
+capture. The macros are not on any chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Domain
+     - Chains
+     - Ports
+   * - ``core_clk``
+     - 32
+     - ``scan_core_in``, ``scan_core_out``
+   * - ``link_clk``
+     - 2
+     - ``scan_link_in``, ``scan_link_out``
+
+.. figure pending: scan flop count and chain length in each domain, from the stitched placement
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper,
+enabled by the valid or write signal of the registers behind them. They gate
+the following groups:
+
+- the window and interpolation terms of each ``apex_detect``, on an apex,
+- each stage of each ``event_slot``,
+- each entry of each ``bank_queue``,
+- the sweep buffer and the per-spectrum counters of ``readout``,
+- the head entries and the output queue of ``peak_stage``,
+- the entries of the output FIFO and of ``response_queue``,
+- the held request and answer of ``request_crossing``,
+- each register and counter of ``register_file``.
+
+The gates of ``register_file`` are also open while the core is in reset, so
+that the gated registers are cleared in simulation by a reset that is low from
+time zero.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 8 30
+
+   * - Instance
+     - Macro
+     - Count
+     - Use
+   * - ``u_event_path.u_bank[k].u_bank_sram.u_sram``
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 8
+     - spectrum, 1,024 bins a bank, B port reads, A port writes
+   * - ``u_event_path.u_peak_stage.u_peak[k].u_peak_sram.u_sram``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2
+     - peak-list buffer body, written and read in turn
+
+Both ports of each macro run on ``core_clk``. The ``A_DLY`` and ``B_DLY``
+pins are tied to 1 as the macro's datasheet requires, the BIST inputs are tied
+inactive, and the bit masks are tied to all ones.
+
+The B port's read data (``B_DOUT``) is valid 7.41 ns after the clock at the
+slow corner, against a period of 8.771 ns. This figure is taken from the
+macro's slow-corner Liberty model and is an estimate. Only 1.10 ns is left for
+the setup uncertainty of 0.264 ns, the setup time of the capturing flop and the
+5% on-chip variation derate (0.37 ns on the macro's delay alone). The read data
+of both macro types is therefore registered at the macro pins with no logic in
+front of the register, and the clock tree gives the bank macros their clock
+earlier than the flops that capture their read data.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 4:1 rectangle, long edges north and south, with the ADC pair
+to the south and the readout link to the north. Utilization is the cell area
+divided by the core area less the macro area, 56% at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Value
+   * - spectrum macros, 8 x 685.49 x 385.37 um
+     - 2.113 mm2 (estimate, abstract view)
+   * - peak-list macros, 2 x 784.48 x 191.34 um
+     - 0.300 mm2 (estimate, abstract view)
+   * - all macros
+     - 2.41 mm2 (estimate)
+   * - standard cells, about 110,000 cells
+     - about 2.2 mm2 (estimate)
+   * - cell rows needed at 56%
+     - 3.93 mm2
+   * - core area
+     - about 6.34 mm2
+   * - core outline at 4:1
+     - about 5.04 x 1.26 mm
+
+The floorplan settings give a die of 5261.76 x 1315.44 um (6.92 mm2), with a
+core of 5241.60 x 1292.76 um inside margins of 10.08 um east and west and
+11.34 um north and south. This is above the derived core and inside the 7 mm2
+limit, so the die cannot grow further. The outline is frozen at RTL freeze
+from the cell area of the first synthesis.
+
+.. figure pending: cell count and cell area at SLOTS = 8, and the frozen die size, from the first synthesis
+
+Macro row
+~~~~~~~~~
+
+Eight banks lying flat in one row would need 5.48 mm, more than the core is
+wide. The banks therefore stand upright (385 x 685 um) along the north edge in
+four pairs. In each pair the west bank is placed R90 with its pins to the east
+and the east bank R270 with its pins to the west, so the two pin edges face a
+shared vertical channel of 356 um. The channel holds both banks' queues and
+update pipelines. A pair with its channel is 1,126.7 um wide.
+
+The two peak-list macros stand upright as well (191 x 784 um), R90 on the west
+and R270 on the east, with their pin edges facing a centre channel between the
+two inner pairs. The centre channel lies under the link pins and holds the
+peak-list buffer head, the output FIFO and the link-domain logic. It takes the
+width that the rest of the row leaves.
+
+.. code-block:: text
+
+   core width                 5241.60 um
+   edge gaps       2 x 10       -20.00
+   pair gaps       4 x 20       -80.00
+   pairs           4 x 1126.74 -4506.96
+   peak-list macros 2 x 191.34  -382.68
+   centre channel               251.96 um
+
+The gaps are the macro keep-outs, since each macro has a 10 um halo. Each
+``bin_read`` register of ``bank_update`` is fixed on the row beside its
+``B_DOUT`` pin before timing-driven placement, because the read path leaves no
+time for a wire along the 685 um pin edge.
+
+Placement first holds each bank's queue and update pipeline in its pair's
+channel with a placement region, and lifts the regions after timing-driven
+placement. Tie cells, repair buffers and clock and hold cells join no region,
+so with the regions kept the legaliser would push them out of the channels.
+
+South band
+~~~~~~~~~~
+
+The south band is the core height less an upright bank and its halo, about
+597 um. The peak-list macros reach about 99 um further south than the banks.
+The band holds the 16 lane slices along the ADC pins, the compaction tree
+above them, ``baseline`` and the event slots at the centre. The slot events
+travel north into each channel, and the readout data travels over Metal5 to
+the centre, above the macros, which block Metal1 to Metal4 only.
+
+Two points of this floorplan needed proof before the flow depended on them:
+the router's access to the macro's Metal2 pins on a rotated edge, and the grid
+connection to an upright macro's Metal4 supply pins. Both were tried on one
+pair of upright banks with their channel logic and the block's grid, placed
+and routed in detail (run ``pair-trial``). The router ended with no violation
+and all supply shapes were connected, so the fallback (flat banks in four
+columns of two, which leaves a south band of about 300 um) was not needed.
+
+Region budget
+~~~~~~~~~~~~~
+
+The 56% utilization is an average, and the lanes, compaction and slots would
+make the south band far denser than that if the queues stayed there. The queues
+are therefore placed in the channels, beside their banks, and each region
+must stay at or below 60% at RTL freeze. The floorplan writes the regions below
+and the placement step reports the cell density of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 40 18
+
+   * - Region
+     - Rows, about
+     - Contents
+     - Limit
+   * - south band
+     - 3.09 mm2
+     - lanes, ``baseline``, ``compact``, event slots
+     - 60%
+   * - each pair channel
+     - 0.23 mm2
+     - two ``bank_queue``, two ``bank_update``
+     - 60%
+   * - centre channel
+     - 0.16 mm2
+     - ``peak_stage``, output FIFO, link side
+     - 60%
+
+.. figure pending: cell area and density of each region at RTL freeze, from the placement density report
+
+Pins
+~~~~
+
+Signal pins are on Metal2 and Metal4, on the south and north edges only.
+
+- Each lane's 24 sample pins (12 high gain and 12 low gain, interleaved) and
+  the inputs and outputs of two core scan chains sit below that lane's slice,
+  lanes 0 to 15 from west to east, at a pitch of 9.6 um.
+- ``core_clk``, ``adc_marker``, ``core_rst_n``, ``scan_en``, ``test_mode`` and
+  the two link scan chains' pins are at the south centre, on Metal4, at a
+  pitch of 4.8 um.
+- The link ports and ``link_rst_n`` are at the north centre, above the centre
+  channel, at a pitch of 1.92 um, with ``link_clk`` in the middle.
+
+That makes 457 pins on the south edge and 105 on the north edge.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals are routed on Metal2 to Metal5 and clock nets on Metal3 to Metal5.
+Metal1 carries only the cell shapes and the rails. TopMetal2 is left to
+the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 38
+
+   * - Grid layer
+     - Width
+     - Pitch, each net
+     - Use
+   * - Metal1 rails
+     - 0.44 um
+     - row pitch
+     - follow the cell rows
+   * - TopMetal1 straps
+     - 3.2 um
+     - 75.6 um
+     - north to south over the whole core, joined to the rails by stacked
+       vias, and the block's supply pins
+
+All macros stand upright, so their Metal4 supply pins run east to west. The
+TopMetal1 straps cross them and connect to them with stacked vias. The grid
+has no Metal5 straps, because straps over the rows left the rails without
+vias. The macros' ``VDD!`` and ``VDDARRAY!`` pins are joined to ``VDD``.
+
+The static IR drop limit is 3% of the supply on each rail at the typical
+corner, for the drop from the chip's supply pads to any cell. The chip and the
+block share it, because their drops add. The block's own share, and the
+TopMetal2 strap pitch that the chip must keep over the block, are given in
+"Event processor integration notes".
+
+.. figure pending: worst static IR drop on VDD and VSS at the typical corner, from the routed design with the workload activity
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters at the south centre, where the lanes and slots are, and
+spreads along the south band to the lanes and north into the pair channels.
+The tree builder spaces the trunk itself, and each leaf buffer drives at most
+eight sinks, because the kit's fanout limit of 8 applies to clock nets too. It
+may spend skew on timing, and it gives the bank macros their clock ahead of
+the registers that capture their read data, which widens the 7.41 ns read path.
+``link_clk`` enters at the north centre and drives only the link logic in the
+centre channel, so its tree is small.
+
+.. figure pending: core_clk latency and skew, and how far the bank macros' clock leads their read registers, naming the clock tree run
+
+Size
+----
+
+The sizing parameter ``SLOTS`` (3 to 8) sets the number of event slots. The
+slots, the compaction tree's last stage, the queue write ports and the
+peak-list buffer head grow with it, while the lanes, ``baseline``, the bank
+updates and the link side do not. The plan is 8, which is lossless. The first
+synthesis counts cells at ``SLOTS`` = 8, and ``SLOTS`` is then set within its
+range to come nearest to about 110,000 cells. Below 8, apexes beyond ``SLOTS``
+in one word are dropped and counted as dropped apexes. Nothing is added to
+reach a size.
+
+.. figure pending: cell count at SLOTS = 8 and the chosen SLOTS
