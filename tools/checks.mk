@@ -1,0 +1,73 @@
+# Project checks beside sign-off
+
+CHECKS := build/checks
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CELL_MODEL_FILES := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v
+MACRO_MODEL_FILES := tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.sv tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv
+RUN_CHECK := sh scripts/run_check.sh
+ROUTE_NETLIST := $(CHECKS)/route/5_2_route.v
+RESET_SEED ?= 1
+SCAN_SEED ?= 1
+
+# Four-state simulation of RTL or netlist, from an unknown start
+POPPY_FOUR_STATE = poppy sim --timescale 1ns/1ps --threads 2
+
+.PHONY: checks equivalence equivalence-route scan-shift reset-state reset-state-netlist reset-state-bad scan-shift-bad
+
+checks: equivalence equivalence-route scan-shift reset-state reset-state-netlist
+
+# Synthesized netlist against the RTL
+equivalence: $(BUILD)/synth.v
+	$(RUN_CHECK) equivalence $(CHECKS)/equivalence_synth.log 2400 \
+	  sh tools/equivalence.sh $(CHECKS)/equivalence_synth $(BUILD)/synth.v $(BUILD)/stages plain $(RTL_FILES)
+
+# Netlist of the routed layout, without fill
+$(ROUTE_NETLIST): $(BUILD)/5_2_route.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	LAYOUT_DEF=$(BUILD)/5_2_route.def NETLIST_FILE=$@ $(LAYOUT) scripts/write_netlist.tcl > $(CHECKS)/route/write_netlist.log 2>&1 \
+	  || { tail -5 $(CHECKS)/route/write_netlist.log; rm -f $@; echo "netlist: FAIL, none written from $(BUILD)/5_2_route.def"; exit 1; }
+	@grep '^netlist:' $(CHECKS)/route/write_netlist.log
+
+# Routed netlist with stitched chains against the RTL, in functional mode
+equivalence-route: $(ROUTE_NETLIST)
+	$(RUN_CHECK) equivalence $(CHECKS)/equivalence_route.log 2400 \
+	  sh tools/equivalence.sh $(CHECKS)/equivalence_route $(ROUTE_NETLIST) $(BUILD)/stages scan $(RTL_FILES)
+
+# Shift through every chain of the routed netlist
+scan-shift: $(ROUTE_NETLIST)
+	$(PYTHON) scripts/scan_chains.py $(ROUTE_NETLIST) --include $(CHECKS)/scan/scan_chains.svh
+	$(RUN_CHECK) "scan shift" $(CHECKS)/scan/shift.log 900 \
+	  $(POPPY_FOUR_STATE) -nospecify +incdir+$(CHECKS)/scan $(CELL_MODEL_FILES) $(MACRO_MODEL_FILES) \
+	  $(ROUTE_NETLIST) tb/scan_shift_tb.sv --top scan_shift_tb +seed=$(SCAN_SEED)
+
+# Outputs known after both resets, on the RTL
+reset-state:
+	$(RUN_CHECK) "reset state" $(CHECKS)/reset_rtl/reset.log 600 \
+	  $(POPPY_FOUR_STATE) -v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v $(MACRO_MODEL_FILES) \
+	  $(RTL_FILES) tb/reset_state_tb.sv --top reset_state_tb --seed $(RESET_SEED)
+
+# Outputs known after both resets, on the synthesized netlist
+reset-state-netlist: $(BUILD)/synth.v
+	$(RUN_CHECK) "reset state" $(CHECKS)/reset_synth/reset.log 900 \
+	  $(POPPY_FOUR_STATE) -nospecify $(CELL_MODEL_FILES) $(MACRO_MODEL_FILES) \
+	  $(BUILD)/synth.v tb/reset_state_tb.sv --top reset_state_tb --seed $(RESET_SEED)
+
+# Run the reset check on a copy of the RTL with a register left without reset
+reset-state-bad:
+	rm -rf $(CHECKS)/reset_bad && mkdir -p $(CHECKS)/reset_bad
+	cp --parents $(RTL_FILES) $(CHECKS)/reset_bad
+	patch -s -p0 -d $(CHECKS)/reset_bad < tests/cases/reset_state_unreset_register.patch
+	! $(RUN_CHECK) "reset state" $(CHECKS)/reset_bad/reset.log 600 \
+	  $(POPPY_FOUR_STATE) -v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v $(MACRO_MODEL_FILES) \
+	  $(addprefix $(CHECKS)/reset_bad/,$(RTL_FILES)) tb/reset_state_tb.sv --top reset_state_tb --seed $(RESET_SEED)
+	grep 'reset state: FAIL, [1-9][0-9]* checks with an unknown control output' $(CHECKS)/reset_bad/reset.log
+
+# Run the shift check on a copy of the netlist with one clock gate closed in test mode
+scan-shift-bad: $(ROUTE_NETLIST)
+	mkdir -p $(CHECKS)/scan_bad
+	$(PYTHON) tests/cases/scan_shift_closed_gate.py $(ROUTE_NETLIST) $(CHECKS)/scan_bad/closed_gate.v
+	$(PYTHON) scripts/scan_chains.py $(CHECKS)/scan_bad/closed_gate.v --include $(CHECKS)/scan_bad/scan_chains.svh
+	! $(RUN_CHECK) "scan shift" $(CHECKS)/scan_bad/shift.log 900 \
+	  $(POPPY_FOUR_STATE) -nospecify +incdir+$(CHECKS)/scan_bad $(CELL_MODEL_FILES) $(MACRO_MODEL_FILES) \
+	  $(CHECKS)/scan_bad/closed_gate.v tb/scan_shift_tb.sv --top scan_shift_tb +seed=$(SCAN_SEED)
+	grep 'scan shift: FAIL, [1-9][0-9]* of 34 chains wrong' $(CHECKS)/scan_bad/shift.log
