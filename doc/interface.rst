@@ -118,6 +118,14 @@ With bin width ``W = 2^w`` samples, the bin of an apex is
 bin is a 32-bit two's complement sum of the areas of its apexes, saturating at
 both ends, and apexes are added in the order of their samples.
 
+Spectrum events wait in one queue per bank. The bank of bin ``b`` is
+``b[2:0] ^ b[5:3] ^ b[8:6] ^ b[11:9]``. Each queue holds 16 events and retires
+one a cycle. In each cycle a queue first retires its oldest event and then
+takes that cycle's new events for its bank in sample order while it has room.
+The events that find no room are dropped and counted as queue overflows of
+that bank, in the cycle they are refused. The events of one sample word reach
+the queues in the same cycle, one sample word a cycle.
+
 Modes
 -----
 
@@ -131,7 +139,10 @@ words and passes one word a cycle to the body, which holds the rest.
 
 In each cycle the head takes the arriving words in sample order while it has
 room, counting the entry that leaves in that cycle, and while the whole buffer
-holds fewer than 1024 words. The words that find no room are dropped, so the
+holds fewer than 1024 words. The buffer counts a word from the cycle it enters
+the head until the readout takes it toward the output FIFO, so the head, the
+body and the buffer's 4-word output queue count, and the output FIFO does not.
+A drop is counted in the cycle the head refuses the word. The words that find no room are dropped, so the
 newest peaks are the ones lost, and they are counted as peak-list drops. A
 burst of more than one peak a cycle therefore fills the head after a few
 cycles, even when the body is empty, and a sustained rate above the link's
@@ -267,7 +278,7 @@ Address  Name             Type  Reset      Fields
 0x05     ``PREWINDOW``    RW    0x00000006 [3:0] ``p`` (6 to 10)
 0x06     ``THRESHOLD``    RW    0x00007FFF [15:0] ``T`` (signed)
 0x07     ``STATE``        RO    0x00000000 [0] accumulating, [1] readout, [2] bank clear,
-                                            [31:16] extractions so far in the accumulation
+                                            [31:16] extractions started in the accumulation
 0x10     ``OVERFLOW0``    RC    0          queue overflows, bank 0 (0x10 to 0x17 for banks 0 to 7)
 0x18     ``DROPPED``      RC    0          dropped apexes
 0x19     ``PEAK_DROPS``   RC    0          peak-list drops
@@ -343,7 +354,9 @@ Reset              Effect
 ``link_rst_n``     Clears the link domain: the request parser, the response queue and the
                    output stream. Both halves of every crossing are reset. While the link
                    side is in reset the core discards its output words and counts them.
-                   After release the output resumes at the start of the next packet.
+                   Words already in the output FIFO when the reset is asserted (at
+                   most 16) are lost and not counted. After release the output
+                   resumes at the start of the next packet.
 =================  ========================================================================
 
 Each reset must be held low for at least 40 ns (four ``link_clk`` and four

@@ -9,6 +9,8 @@ package event_processor_model_pkg;
   localparam longint MAX_INDEX = (64'd1 << 20) - 1;
   localparam longint unsigned COUNT_MAX = 64'hFFFF_FFFF;
   localparam int ID_VALUE = 32'h4550_0001;
+  localparam int PEAK_HEAD = 16;
+  localparam int PEAK_CAPACITY = 1024;
 
   // counter numbers, shared by the registers and the status packet
   localparam int COUNT_OVERFLOW = 0;
@@ -148,6 +150,11 @@ package event_processor_model_pkg;
     int totals[BINS];
     bin_event queue[BANKS][$];
 
+    // peak-list buffer head
+    int peak_head;
+    bit peak_head_exact = 1;
+    bit peak_capacity_reached;
+
     // outputs
     longint unsigned peaks[$];
     spectrum_packet packets[$];
@@ -194,6 +201,7 @@ package event_processor_model_pkg;
         totals[k] = 0;
       foreach (queue[k])
         queue[k].delete();
+      peak_head = 0;
       peaks.delete();
       packets.delete();
     endfunction
@@ -482,6 +490,7 @@ package event_processor_model_pkg;
       int taken;
       bin_event event_item;
       bin_event inserts[$];
+      longint unsigned arriving[$];
       if (end_pending && word == end_word)
         finish_accumulation();
       item = owner[int'(word % (HISTORY / LANES))];
@@ -512,7 +521,7 @@ package event_processor_model_pkg;
         if (item.kind == EXT_PEAK) begin
           if (position < 0)
             position = 0;
-          peaks.push_back({position[27:0], area[19:0], item.number[15:0]});
+          arriving.push_back({position[27:0], area[19:0], item.number[15:0]});
         end
         else if (position >= 0 && (position >> (8 + item.width_log2)) < BINS && acc_state != ACC_IDLE) begin
           bin = int'(position >> (8 + item.width_log2));
@@ -522,6 +531,8 @@ package event_processor_model_pkg;
           inserts.push_back(event_item);
         end
       end
+
+      head_word(arriving);
 
       // one retire a bank, and this word's inserts in slot order
       if (retire_before_insert)
@@ -538,6 +549,27 @@ package event_processor_model_pkg;
           finish_accumulation();
         end
       end
+    endfunction
+
+    // Pass one word's peaks to the buffer head, which sends one entry a cycle on
+    function void head_word(longint unsigned arriving[$]);
+      int room;
+      int accepted;
+      room = PEAK_HEAD - peak_head + (peak_head > 0 ? 1 : 0);
+      accepted = 0;
+      foreach (arriving[k]) begin
+        if (k < room) begin
+          if (peak_head_exact && peaks.size() >= PEAK_CAPACITY)
+            peak_capacity_reached = 1;
+          peaks.push_back(arriving[k]);
+          accepted++;
+        end
+        else if (peak_head_exact)
+          count_event(COUNT_PEAK_DROPS, 1);
+        else
+          peaks.push_back(arriving[k]);
+      end
+      peak_head = peak_head + accepted - (peak_head > 0 ? 1 : 0);
     endfunction
 
     // One word entering the block

@@ -27,7 +27,7 @@ module event_slot
     );
   end
 
-  // one restoring division step on magnitudes
+  // divide one restoring step on magnitudes
   function automatic logic [25:0] divide_step(input logic [24:0] remainder, input logic [24:0] divisor);
     logic [25:0] trial;
     trial = {1'b0, remainder} - {1'b0, divisor};
@@ -49,7 +49,7 @@ module event_slot
   logic [25:0] step_0;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // stage 1: window sums, bin index, quotient bit 6
+  // sum the window halves, find the bin index and quotient bit 6
   logic        peak_valid_1;
   logic        bin_valid_1;
   logic [17:0] area_low_1;
@@ -100,7 +100,7 @@ module event_slot
     remainder_1 <= step_6[23:0];
   end
 
-  // stage 2: area, bin and bank, quotient bits 5 and 4
+  // add the area, map the bin to its bank, find quotient bits 5 and 4
   logic        peak_valid_2;
   logic        bin_valid_2;
   logic [19:0] area_2;
@@ -156,7 +156,7 @@ module event_slot
   assign bin_event.area = area_2;
   assign bin_event.stamp = stamp_2;
 
-  // stage 3: quotient bits 3 and 2
+  // find quotient bits 3 and 2
   logic        peak_valid_3;
   logic [19:0] area_3;
   logic [4:0]  stamp_3;
@@ -194,7 +194,7 @@ module event_slot
     remainder_3 <= step_2[19:0];
   end
 
-  // stage 4: quotient bits 1 and 0, fraction and position
+  // find quotient bits 1 and 0, sign the fraction
   logic        peak_valid_4;
   logic [27:0] position_4;
   logic [19:0] area_4;
@@ -219,6 +219,7 @@ module event_slot
   end
 
   // Take the upper position bits from the lane's sign test, which the check below holds to the quotient.
+  // An apex at i = 0 with a negative fraction gets position 0.
   always_ff @(posedge stage_clk[3]) begin
     position_4 <= below_zero_3 ? 28'd0 : {index_3, fraction};
     area_4 <= area_3;

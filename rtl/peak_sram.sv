@@ -30,7 +30,8 @@ module peak_sram (
     .A_BIST_BM   (64'd0)
   );
 
-  // Register the read data at the pins with nothing in front, because the macro's output takes most of the period at the slow corner.
+  // Register the read data at the pins with nothing in front of the flops.
+  // The macro's output takes most of the period at the slow corner.
   always_ff @(posedge clk) begin
     read_data <= macro_data;
   end

@@ -33,7 +33,7 @@ module peak_stage
     end
   end
 
-  // state
+  // buffer state
   logic [HEAD_BITS-1:0] head_write_pointer;
   logic [HEAD_BITS-1:0] head_read_pointer;
   logic [HEAD_BITS:0]   head_count;

@@ -86,6 +86,19 @@ module event_processor_model_tb;
     if (model.peaks.size() > 0)
       expect_value("peak word", model.peaks[0], expected_peak);
 
+    // check the buffer head with three words of eight apexes
+    model = new();
+    model.write('h06, 50, status, data);
+    for (int word = 0; word < 12; word++) begin
+      for (int k = 0; k < LANES; k++) begin
+        hg[k] = (word >= 5 && word <= (corrupt ? 8 : 7) && k % 2 == 1) ? 500 : 0;
+        lg[k] = 0;
+      end
+      model.push_word(hg, lg, word == 4);
+    end
+    expect_value("head peaks", model.peaks.size(), 18);
+    expect_value("head drops", model.register_count[COUNT_PEAK_DROPS], 6);
+
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -99,6 +99,7 @@ module event_processor_tb;
     longint unsigned pre_reset_value;
     bit check_out_drops;
     longint unsigned state_at_issue;
+    int data_gap;
   endclass
 
   event_processor_model model;
@@ -134,6 +135,7 @@ module event_processor_tb;
   request_item current_request;
   bit request_active;
   bit current_data_phase;
+  int data_gap_left;
   int tag_counter;
   longint unsigned last_read[int];
   int responses_seen;
@@ -292,7 +294,20 @@ module event_processor_tb;
     if (core_rst_n === 1'b1 && drive_valid && !random_inputs) begin
       if (dump_words)
         $display("WORD %0d %0d %p %p", model.words, drive_marker, drive_hg, drive_lg);
+      model.peak_head_exact = peak_loss_mode != LOSS_BUFFER;
       model.push_word(drive_hg, drive_lg, drive_marker);
+      // Words refused by a full buffer depend on when the link took the
+      // earlier ones, so from here until the output settles the drops are
+      // counted from the words that arrive.
+      if (model.peak_capacity_reached) begin
+        model.peak_capacity_reached = 0;
+        if (peak_loss_mode == LOSS_NONE) begin
+          peak_loss_mode = LOSS_BUFFER;
+          progress("peak-list buffer may be full, drops now counted from the words received");
+        end
+        else
+          fail("bench: the peak-list buffer may be full during a link-loss check");
+      end
       if (drive_marker) begin
         last_marker_word = model.words - 1;
         markers_seen++;
@@ -335,8 +350,10 @@ module event_processor_tb;
     else if (request_active && link_in_valid === 1'b1 && link_in_ready === 1'b1) begin
       if (verbose)
         progress($sformatf("request word %h taken", link_in_data));
-      if (!current_data_phase && current_request.has_data)
+      if (!current_data_phase && current_request.has_data) begin
         current_data_phase = 1;
+        data_gap_left = current_request.data_gap;
+      end
       else
         request_active = 0;
     end
@@ -353,9 +370,11 @@ module event_processor_tb;
       link_in_valid <= 1'(random.next());
       link_in_data <= 32'(random.next());
     end
-    else if (!request_active) begin
+    else if (!request_active || data_gap_left > 0) begin
       link_in_valid <= 0;
       link_in_data <= 32'(random.next());
+      if (data_gap_left > 0)
+        data_gap_left--;
     end
     else begin
       link_in_valid <= 1;
@@ -447,7 +466,7 @@ module event_processor_tb;
     else
       model.read(item.address, status, value);
     if (item.check_out_drops && status == STATUS_DONE && data[63:56] == STATUS_DONE) begin
-      if (data[31:0] < out_drop_min || data[31:0] > out_drop_max)
+      if (longint'(data[31:0]) < out_drop_min || longint'(data[31:0]) > out_drop_max)
         fail($sformatf("OUT_DROPS read %0d, expected %0d to %0d", data[31:0], out_drop_min, out_drop_max));
       out_drop_status_max += data[31:0];
       out_drop_min = 0;
@@ -904,6 +923,7 @@ module event_processor_tb;
   task automatic finish_test();
     progress("draining");
     marker_period = 0;
+    source.clip_per_mille = 0;
     place_now(new_placement(PLACE_NONE));
     core_words(200);
     wait_requests();
@@ -922,6 +942,7 @@ module event_processor_tb;
     longint overflow_registers;
     longint dropped_status;
     longint dropped_registers;
+    longint ratio_millionths;
     placement load;
     progress("generator: two apexes a word at distinct, non-adjacent lanes drawn uniformly from 1 to 15, seed 1");
     source.random = new(1);
@@ -947,7 +968,9 @@ module event_processor_tb;
       overflow_registers += last_read[k];
     dropped_status = last_status[5][31:0];
     dropped_registers = last_read['h18];
-    $display("FIGURE apexes_per_sample %0.6f", real'(model.apexes_coadded) / real'(model.samples_coadded));
+    // Truncate the ratio to six places, so the printed figure never exceeds the measured one
+    ratio_millionths = (model.apexes_coadded * 1000000) / model.samples_coadded;
+    $display("FIGURE apexes_per_sample %0d.%06d", ratio_millionths / 1000000, ratio_millionths % 1000000);
     $display("FIGURE queue_overflows %0d", overflow_status > overflow_registers ? overflow_status : overflow_registers);
     $display("FIGURE dropped_apexes %0d", dropped_status > dropped_registers ? dropped_status : dropped_registers);
     progress($sformatf("%0d apexes co-added over %0d samples", model.apexes_coadded, model.samples_coadded));
@@ -990,11 +1013,11 @@ module event_processor_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 90;
     settle_peaks();
+    send_write('h19, 5);
+    wait_requests();
     read_register('h19);
     read_register('h18);
     read_register('h19);
-    send_write('h19, 5);
-    wait_requests();
     progress("peak stream after the burst");
     item = new_placement(PLACE_GAPS);
     item.length = 16 * 300;
@@ -1034,7 +1057,40 @@ module event_processor_tb;
     read_counters();
   endtask
 
+  // Full-scale high-gain words whose low-gain samples alternate between
+  // large positive and negative values, giving eight wide apexes a word
+  task automatic alternating_words(longint first_word, int count);
+    longint n;
+    for (longint w = first_word; w < first_word + count; w++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        n = w * LANES + lane;
+        source.hg_override[n] = 2047;
+        source.lg_override[n] = lane % 2 == 0 ? random.range(1500, 2047) : random.range(-2048, -1500);
+      end
+  endtask
+
+  // Full-scale words whose low-gain samples all hold one value
+  task automatic level_words(longint first_word, int count, int low_gain);
+    for (longint n = first_word * LANES; n < (first_word + count) * LANES; n++) begin
+      source.hg_override[n] = 2047;
+      source.lg_override[n] = low_gain;
+    end
+  endtask
+
+  // One extraction of alternating words after a pre-window held at one level
+  task automatic level_extraction(int low_gain);
+    longint m;
+    m = source.word + 8;
+    level_words(m - 4, 4, low_gain);
+    marker_at[m] = 1;
+    for (int k = 0; k < 4; k++)
+      alternating_words(m + 4 + 24 * k, 2);
+    marker_at[m + 100] = 1;
+    wait_word(m + 110);
+  endtask
+
   task automatic test_fraction();
+    longint m;
     source.noise = 0;
     write_register('h06, 50);
     core_words(40);
@@ -1042,6 +1098,26 @@ module event_processor_tb;
     directed_extraction(24);
     directed_extraction(24);
     settle_peaks();
+
+    // Send pairs of dense words far enough apart for the buffer head to empty
+    progress("large alternating samples at gain 4095");
+    write_register('h04, 4095);
+    m = source.word + 4;
+    marker_at[m] = 1;
+    for (int k = 0; k < 12; k++)
+      alternating_words(m + 2 + 24 * k, 2);
+    marker_at[m + 300] = 1;
+    wait_word(m + 310);
+    settle_peaks();
+
+    // Drive the corrected samples into saturation at both ends
+    progress("baselines near both ends of the range");
+    level_extraction(-2048);
+    write_register('h06, 'h8000);
+    level_extraction(2047);
+    settle_peaks();
+    write_register('h06, 50);
+    write_register('h04, 256);
     progress("spectrum at W = 1");
     write_register('h02, 1);
     write_register('h01, 1);
@@ -1056,6 +1132,20 @@ module event_processor_tb;
     write_register('h01, 'h41);
     directed_extraction(24);
     wait_spectra(3);
+
+    // Bins 0, 9 and 0 of bank 0 are updated in three consecutive cycles
+    progress("one-word extractions at W = 1 repeating bin 0");
+    write_register('h02, 2);
+    write_register('h01, 1);
+    m = source.word + 4;
+    for (int k = 0; k < 2; k++) begin
+      set_window((m + k) * LANES, '{0, 0, 0, 500, 100, 0, 0});
+      if (k == 0)
+        set_window(m * LANES + 9, '{0, 0, 100, 500, 100, 0, 0});
+      marker_at[m + k] = 1;
+    end
+    marker_at[m + 2] = 1;
+    wait_spectra(4);
   endtask
 
   task automatic bank_burst(int bank, int length);
@@ -1105,6 +1195,7 @@ module event_processor_tb;
       @(posedge core_clk);
     bank_burst(3, 16 * 40);
     core_words(200);
+    send_write('h13, 0);
     read_counters();
     read_state();
     while (model.acc_count < 2 || model.words - last_marker_word < 30)
@@ -1151,7 +1242,14 @@ module event_processor_tb;
     seen = markers_seen;
     while (markers_seen == seen)
       @(posedge core_clk);
+    place_now(new_placement(PLACE_NONE));
+    source.clip_per_mille = 0;
     settle_peaks();
+    source.clip_per_mille = 4;
+    item = new_placement(PLACE_GAPS);
+    item.gap_min = 3;
+    item.gap_max = 14;
+    place_now(item);
     write_settings(3, 300, 6, 100);
     progress("accumulation settings written mid-accumulation and mid-readout");
     write_register('h02, 3);
@@ -1211,6 +1309,15 @@ module event_processor_tb;
     read_counters();
   endtask
 
+  // Start or stop random apexes
+  task automatic peak_traffic(bit on);
+    placement item;
+    item = new_placement(on ? PLACE_GAPS : PLACE_NONE);
+    item.gap_min = 3;
+    item.gap_max = 13;
+    place_now(item);
+  endtask
+
   task automatic test_resets();
     placement item;
     longint lost_before;
@@ -1256,6 +1363,7 @@ module event_processor_tb;
     write_register('h01, 0);
 
     progress("link reset with the output stalled");
+    peak_traffic(1);
     start_markers(200, model.words + 10);
     ready_mode = READY_LOW;
     peak_loss_mode = LOSS_LINK;
@@ -1267,6 +1375,7 @@ module event_processor_tb;
     wait_requests();
     marker_period = 0;
     core_words(100);
+    peak_traffic(0);
     settle_peaks();
     out_drop_max = peaks_lost - lost_before;
     out_drop_min = out_drop_max - LINK_LOSS_SLACK;
@@ -1275,9 +1384,11 @@ module event_processor_tb;
     wait_requests();
 
     progress("link reset with the output empty");
+    peak_traffic(1);
     start_markers(200, model.words + 10);
     core_words(300);
     marker_period = 0;
+    peak_traffic(0);
     settle_peaks();
     pulse_reset(0, 1, RESET_MIN_NS, 1);
     wait_requests();
@@ -1288,6 +1399,7 @@ module event_processor_tb;
     wait_requests();
 
     progress("core reset with the output stalled");
+    peak_traffic(1);
     start_markers(200, model.words + 10);
     ready_mode = READY_LOW;
     core_words(250);
@@ -1295,6 +1407,7 @@ module event_processor_tb;
     ready_mode = READY_RANDOM;
     wait_requests();
     core_words(100);
+    peak_traffic(0);
     settle_peaks();
 
     progress("core reset in mid-register-read");
@@ -1318,6 +1431,7 @@ module event_processor_tb;
     wait_requests();
 
     progress("both resets together in peak traffic");
+    peak_traffic(1);
     start_markers(200, model.words + 10);
     core_words(300);
     peak_loss_mode = LOSS_LINK;
@@ -1327,6 +1441,7 @@ module event_processor_tb;
     start_markers(200, model.words + 10);
     core_words(400);
     marker_period = 0;
+    peak_traffic(0);
     settle_peaks();
     read_register('h1B);
   endtask
@@ -1356,6 +1471,15 @@ module event_processor_tb;
 
   task automatic test_edges();
     placement item;
+    longint m;
+
+    // A marker in spectrum mode during the bank clear starts a skipped extraction
+    progress("marker during the bank clear");
+    write_register('h01, 1);
+    marker_at[source.word + 8] = 1;
+    core_words(40);
+    read_register('h1A);
+    write_register('h01, 0);
     wait_word(1200);
     progress("register range and address checks");
     send_write('h01, 'h51);
@@ -1392,6 +1516,12 @@ module event_processor_tb;
     send_write('h00, 0);
     send_write('h07, 1);
     send_write('h13, 1);
+    send_write('h06, 'h1234);
+    request_queue[$].data_gap = 1;
+    send_write('h03, 7);
+    request_queue[$].data_gap = 9;
+    send_write('h03, 0);
+    request_queue[$].data_gap = 3;
     for (int address = 0; address <= 6; address++)
       send_read(address);
     wait_requests();
@@ -1415,6 +1545,21 @@ module event_processor_tb;
     write_settings(0, 0, 6, -32768);
     core_words(500);
     marker_period = 0;
+    place_now(new_placement(PLACE_NONE));
+    settle_peaks();
+
+    // Apexes on both sides of index 2^20 - 1 in one long extraction
+    progress("extraction beyond index 2^20 - 1");
+    write_settings(0, 256, 6, 50);
+    m = source.word + 4;
+    marker_at[m] = 1;
+    wait_word(m + 65536 - 40);
+    item = new_placement(PLACE_GAPS);
+    item.gap_min = 5;
+    item.gap_max = 40;
+    item.length = 16 * 70;
+    place_now(item);
+    wait_word(m + 65536 + 40);
     settle_peaks();
 
     progress("E = 1 at W = 2 with bin-edge fractions");
