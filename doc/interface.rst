@@ -263,28 +263,28 @@ Status    Meaning
 Registers
 ~~~~~~~~~
 
-Addresses are word addresses. Unused bits read as zero and are ignored on
+Addresses are word addresses. Unused bits  read as zero and are ignored on
 writes. All registers are in the core domain and return to the reset value at a
 core reset. A link reset changes no register.
 
-=======  ===============  ====  =========  ==================================================
-Address  Name             Type  Reset      Fields
-=======  ===============  ====  =========  ==================================================
-0x00     ``ID``           RO    0x45500001 block identifier and version
-0x01     ``MODE``         RW    0x00000000 [0] spectrum mode, [6:4] ``w`` (0 to 4)
-0x02     ``EXTRACTIONS``  RW    0x00000001 [15:0] ``E`` (1 to 65535)
-0x03     ``DELAY``        RW    0x00000000 [4:0] ``D`` (0 to 31)
-0x04     ``GAIN``         RW    0x00000100 [11:0] ``G`` (4.8 unsigned)
-0x05     ``PREWINDOW``    RW    0x00000006 [3:0] ``p`` (6 to 10)
-0x06     ``THRESHOLD``    RW    0x00007FFF [15:0] ``T`` (signed)
-0x07     ``STATE``        RO    0x00000000 [0] accumulating, [1] readout, [2] bank clear,
+=======  ===============  ====  ==========  ==================================================
+Address  Name             Type  Reset       Fields
+=======  ===============  ====  ==========  ==================================================
+0x00     ``ID``           RO    0x45500001  block identifier and version
+0x01     ``MODE``         RW    0x00000000  [0] spectrum mode, [6:4] ``w`` (0 to 4)
+0x02     ``EXTRACTIONS``  RW    0x00000001  [15:0] ``E`` (1 to 65535)
+0x03     ``DELAY``        RW    0x00000000  [4:0] ``D`` (0 to 31)
+0x04     ``GAIN``         RW    0x00000100  [11:0] ``G`` (4.8 unsigned)
+0x05     ``PREWINDOW``    RW    0x00000006  [3:0] ``p`` (6 to 10)
+0x06     ``THRESHOLD``    RW    0x00007FFF  [15:0] ``T`` (signed)
+0x07     ``STATE``        RO    0x00000000  [0] accumulating, [1] readout, [2] bank clear,
                                             [31:16] extractions started in the accumulation
-0x10     ``OVERFLOW0``    RC    0          queue overflows, bank 0 (0x10 to 0x17 for banks 0 to 7)
-0x18     ``DROPPED``      RC    0          dropped apexes
-0x19     ``PEAK_DROPS``   RC    0          peak-list drops
-0x1A     ``SKIPPED``      RC    0          skipped extractions
-0x1B     ``OUT_DROPS``    RC    0          output words dropped during a link reset
-=======  ===============  ====  =========  ==================================================
+0x10     ``OVERFLOW0``    RC    0           queue overflows, bank 0 (0x10 to 0x17 for banks 0 to 7)
+0x18     ``DROPPED``      RC    0           dropped apexes
+0x19     ``PEAK_DROPS``   RC    0           peak-list drops
+0x1A     ``SKIPPED``      RC    0           skipped extractions
+0x1B     ``OUT_DROPS``    RC    0           output words dropped during a link reset
+=======  ===============  ====  ==========  ==================================================
 
 RW registers read back the last value written. A write whose value is outside
 the stated range is refused with status 3. The reset threshold 0x7FFF can never
