@@ -3,6 +3,7 @@
 TOP := event_processor
 BUILD := build/flow
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 export BUILD_DIR := $(BUILD)
 
@@ -15,15 +16,20 @@ RTL_FILES := rtl/ep_pkg.sv $(filter-out rtl/ep_pkg.sv,$(sort $(wildcard rtl/*.sv
 $(warning design.json not read, taking rtl/*.sv with ep_pkg.sv first)
 endif
 
-SETTINGS := flow/settings.tcl flow/load.tcl
+SETTINGS := flow/settings.tcl flow/load.tcl tools/hooks.tcl
 
-.PHONY: all synth floorplan place picture check early ci clean-flow FORCE
-all: place
+.PHONY: all synth floorplan place cts groute route eco gds picture final-picture check early check-route ci ci-flow ci-bench signoff clean-flow FORCE
+all: gds
 
 # Stage inputs, by content
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl flow/settings.tcl constraints/func.sdc
 FLOORPLAN_INPUTS := $(BUILD)/synth.v $(SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/grid.tcl constraints/func.sdc
-PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/density.tcl constraints/func.sdc
+PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/density.tcl flow/report.tcl constraints/func.sdc
+CTS_INPUTS := $(BUILD)/3_place.odb $(SETTINGS) flow/cts.tcl flow/repair.tcl flow/report.tcl constraints/func.sdc constraints/shift.sdc
+GROUTE_INPUTS := $(BUILD)/4_cts.odb $(SETTINGS) flow/groute.tcl flow/repair.tcl flow/report.tcl constraints/func.sdc constraints/shift.sdc
+ROUTE_INPUTS := $(BUILD)/5_1_groute.odb $(SETTINGS) flow/route.tcl flow/report.tcl constraints/func.sdc
+ECO_INPUTS := $(BUILD)/5_2_route.odb $(SETTINGS) flow/eco.tcl flow/report.tcl constraints/func.sdc
+GDS_INPUTS := $(BUILD)/5_3_eco.odb $(SETTINGS) flow/final.tcl flow/merge_gds.py
 
 # Rewrite a stamp only when the checksums of its inputs change
 define stamp
@@ -38,6 +44,16 @@ $(BUILD)/floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS))
 $(BUILD)/place.sum: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS))
+$(BUILD)/cts.sum: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS))
+$(BUILD)/groute.sum: $(GROUTE_INPUTS) FORCE
+	$(call stamp,$(GROUTE_INPUTS))
+$(BUILD)/route.sum: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+$(BUILD)/eco.sum: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS))
+$(BUILD)/gds.sum: $(GDS_INPUTS) FORCE
+	$(call stamp,$(GDS_INPUTS))
 
 # Synthesis
 synth: $(BUILD)/synth.v
@@ -56,23 +72,75 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.sum
 place: $(BUILD)/3_place.odb
 $(BUILD)/3_place.odb: $(BUILD)/place.sum
 	$(LAYOUT) flow/place.tcl > $(BUILD)/3_place.log 2>&1 || { tail -20 $(BUILD)/3_place.log; exit 1; }
-	@grep -E '^(place|scan|density):' $(BUILD)/3_place.log
+	@grep -E '^(place|scan|density|timing):' $(BUILD)/3_place.log
 
-# Picture of the placed layout
+# Clock trees, with setup and hold repair in both modes
+cts: $(BUILD)/4_cts.odb
+$(BUILD)/4_cts.odb: $(BUILD)/cts.sum
+	$(LAYOUT) flow/cts.tcl > $(BUILD)/4_cts.log 2>&1 || { tail -20 $(BUILD)/4_cts.log; exit 1; }
+	@grep -E '^(cts|timing|repair):' $(BUILD)/4_cts.log
+
+# Global route, repair on its wires, and antenna diodes
+groute: $(BUILD)/5_1_groute.odb
+$(BUILD)/5_1_groute.odb: $(BUILD)/groute.sum
+	$(LAYOUT) flow/groute.tcl > $(BUILD)/5_1_groute.log 2>&1 || { tail -20 $(BUILD)/5_1_groute.log; exit 1; }
+	@grep -E '^(groute|timing|repair):|GRT-0096|Total.*Overflow' $(BUILD)/5_1_groute.log
+
+# Detailed route and fill
+route: $(BUILD)/5_2_route.odb
+$(BUILD)/5_2_route.odb: $(BUILD)/route.sum
+	$(LAYOUT) flow/route.tcl > $(BUILD)/5_2_route.log 2>&1 || { tail -20 $(BUILD)/5_2_route.log; exit 1; }
+	@grep -E '^(route|timing):' $(BUILD)/5_2_route.log
+
+# Repair on the routed design's extracted wires
+eco: $(BUILD)/5_3_eco.odb
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco.sum
+	$(LAYOUT) flow/eco.tcl > $(BUILD)/5_3_eco.log 2>&1 || { tail -20 $(BUILD)/5_3_eco.log; exit 1; }
+	@grep -E '^(route|timing|eco):' $(BUILD)/5_3_eco.log
+
+# Final DEF and netlist, and the GDS merged with the cells' and macros' layouts
+gds: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(BUILD)/gds.sum
+	$(LAYOUT) flow/final.tcl > $(BUILD)/6_final.log 2>&1 || { tail -20 $(BUILD)/6_final.log; exit 1; }
+	@grep -E '^final:' $(BUILD)/6_final.log
+	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $@ > $(BUILD)/6_gds.log 2>&1 || { tail -20 $(BUILD)/6_gds.log; exit 1; }
+	@grep -E '^gds:' $(BUILD)/6_gds.log
+
+# Pictures of the placed and the final layout
 picture: $(BUILD)/3_place.png
 $(BUILD)/3_place.png: $(BUILD)/3_place.odb
 	LAYOUT_DEF=$(BUILD)/3_place.def LAYOUT_PNG=$@ IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/3_place_picture.log 2>&1 || { tail -5 $(BUILD)/3_place_picture.log; exit 1; }
+final-picture: $(BUILD)/final.png
+$(BUILD)/final.png: $(BUILD)/6_final.gds
+	LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/final_picture.log 2>&1 || { tail -5 $(BUILD)/final_picture.log; exit 1; }
 
 # Floorplan and scan targets on the placed design
 check: $(BUILD)/3_place.odb
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.def flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.def flow/settings.tcl signoff/pending
 
 # Constraints against the locked limits, on the placed layout
 early: $(BUILD)/3_place.odb
 	signoff run signoff/event_processor.toml --early $(BUILD)/3_place.def
 
-ci: place check early
+# Routed design against the open items: overflow, router violations, unrouted nets, supplies, slack
+check-route: $(BUILD)/5_3_eco.odb
+	$(PYTHON) scripts/check_flow.py $(BUILD) signoff/pending
+
+# Landing checks of the layout flow, at full size through detailed routing and its repair
+ci-flow: eco
+	$(MAKE) check early check-route
+
+# Landing checks of the bench and the locked files
+ci-bench:
+	signoff run signoff/event_processor.toml --only lock,design,bench
+
+ci: ci-bench ci-flow
+
+# Whole sign-off of the routed design
+signoff: gds
+	signoff run signoff/event_processor.toml --out build/signoff/event_processor -j 8
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -50,23 +50,30 @@ if {[llength $banks] != 8 || [llength $peaks] != 2} {
   error "floorplan: expected 8 banks and 2 peak-list macros"
 }
 
-# Measure the upright bank
+# Measure the upright macros
 set bank_lef [[ord::get_db] findMaster $bank_macro]
 set bank_long [expr {[$bank_lef getWidth] / double($dbu)}]
 set bank_short [expr {[$bank_lef getHeight] / double($dbu)}]
 set pair_width [expr {2 * $bank_short + $channel_width}]
+set peak_lef [[ord::get_db] findMaster $peak_macro]
+set peak_long [expr {[$peak_lef getWidth] / double($dbu)}]
+set peak_short [expr {[$peak_lef getHeight] / double($dbu)}]
 
-# Spread four pairs and the centre along the north edge
-# The free width is shared by the four gaps at the edges and between pairs of one side.
-set gap [expr {($core_width - 4 * $pair_width - $centre_width) / 4.0}]
-set pair_x [list \
-  [expr {$core_x0 + $gap}] \
-  [expr {$core_x0 + 2 * $gap + $pair_width}] \
-  [expr {$core_x0 + 2 * $gap + 2 * $pair_width + $centre_width}] \
-  [expr {$core_x0 + 3 * $gap + 3 * $pair_width + $centre_width}]]
+# Share the core width out from west to east
+# Two pairs, the centre with its two peak-list macros, two pairs. The centre
+# channel between the peak-list macros takes the width that is left.
+set centre_channel [expr {$core_width - 2 * $edge_gap - 4 * $pair_gap - 4 * $pair_width - 2 * $peak_short}]
+puts [format "floorplan: channels %.1f um, centre channel %.1f um" $channel_width $centre_channel]
+if {$centre_channel < 150.0} {
+  error "floorplan: centre channel of $centre_channel um is too narrow"
+}
+set pair_x [list [expr {$core_x0 + $edge_gap}]]
+lappend pair_x [expr {[lindex $pair_x 0] + $pair_width + $pair_gap}]
+set peak_west_x [expr {[lindex $pair_x 1] + $pair_width + $pair_gap}]
+set peak_east_x [expr {$peak_west_x + $peak_short + $centre_channel}]
+lappend pair_x [expr {$peak_east_x + $peak_short + $pair_gap}]
+lappend pair_x [expr {[lindex $pair_x 2] + $pair_width + $pair_gap}]
 set bank_y [expr {floor(($core_y1 - $bank_long) / 0.005) * 0.005}]
-set centre_x0 [expr {[lindex $pair_x 1] + $pair_width}]
-set centre_x1 [expr {$centre_x0 + $centre_width}]
 
 # Place each pair: the west bank R90 with pins east, the east bank R270 with pins west
 set channels {}
@@ -80,15 +87,14 @@ foreach x $pair_x index {0 1 2 3} {
   lappend channels [list [expr {$west_x + $bank_short}] $bank_y $east_x $core_y1]
 }
 
-# Place the peak-list macros in the centre, pin edges facing each other
-set peak_lef [[ord::get_db] findMaster $peak_macro]
-set peak_width [expr {[$peak_lef getWidth] / double($dbu)}]
-set peak_height [expr {[$peak_lef getHeight] / double($dbu)}]
-set peak_x [snap_site [expr {($centre_x0 + $centre_x1 - $peak_width) / 2.0}]]
-set upper_y [expr {floor(($core_y1 - $link_strip - $peak_height) / 0.005) * 0.005}]
-set lower_y [expr {floor(($upper_y - $peak_channel - $peak_height) / 0.005) * 0.005}]
-place_inst -name [lindex $peaks 0] -location [list $peak_x $upper_y] -orientation R0 -status FIRM
-place_inst -name [lindex $peaks 1] -location [list $peak_x $lower_y] -orientation MX -status FIRM
+# Place the peak-list macros upright on either side of the centre channel, pins facing it
+set peak_y [expr {floor(($core_y1 - $peak_long) / 0.005) * 0.005}]
+set peak_west_x [snap_site $peak_west_x]
+set peak_east_x [snap_site $peak_east_x]
+place_inst -name [lindex $peaks 0] -location [list $peak_west_x $peak_y] -orientation R90 -status FIRM
+place_inst -name [lindex $peaks 1] -location [list $peak_east_x $peak_y] -orientation R270 -status FIRM
+set centre_x0 [expr {$peak_west_x + $peak_short}]
+set centre_x1 $peak_east_x
 
 # Keep cells off a ring round each macro
 foreach name [concat $banks $peaks] {

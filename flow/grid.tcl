@@ -10,27 +10,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: Metal1 rails under TopMetal1 straps
-# Metal5 straps over the rows left rails without vias (PDN-0179), so Metal5 is
-# used only over the flat macros, where it crosses their pins.
+# Metal5 straps over the rows left rails without vias (PDN-0179), so the grid has none.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width -pitch $top1_pitch \
   -offset $top1_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# Upright banks: their Metal4 supply pins run east-west
+# Upright macros: their Metal4 supply pins run east-west
 # TopMetal1 straps cross them, joined by stacked vias.
-define_pdn_grid -name bank -macro -cells $bank_macro -orient {R90 R270 MXR90 MYR90} \
+define_pdn_grid -name macros -macro -cells [list $bank_macro $peak_macro] -orient {R90 R270 MXR90 MYR90} \
   -grid_over_boundary -halo [list $bank_halo $bank_halo]
-add_pdn_connect -grid bank -layers {Metal4 TopMetal1}
-
-# Flat peak-list macros: their Metal4 supply pins run north-south
-# Metal5 straps cross them and reach the TopMetal1 straps above.
-define_pdn_grid -name peak -macro -cells $peak_macro -orient {R0 MX MY R180} \
-  -grid_over_boundary -halo [list $peak_halo $peak_halo]
-add_pdn_stripe -grid peak -layer Metal5 -width $strap5_width -pitch $strap5_pitch \
-  -offset $strap5_offset
-add_pdn_connect -grid peak -layers {Metal4 Metal5}
-add_pdn_connect -grid peak -layers {Metal5 TopMetal1}
+add_pdn_connect -grid macros -layers {Metal4 TopMetal1}
 
 pdngen

@@ -1,6 +1,7 @@
 # Kit and design views
 
 source [file dirname [info script]]/settings.tcl
+source $flow_root/tools/hooks.tcl
 set_thread_count $thread_count
 
 # Read the technology, cells and macros

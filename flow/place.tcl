@@ -10,15 +10,139 @@ source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Spread the cells roughly to order the scan chains
+# Spread the cells roughly
 global_placement -density $place_density -random_seed $place_seed -overflow 0.3
+
+# Fix each bank's read registers beside their B_DOUT pins
+# The read data leaves the macro 7.41 ns after the clock at the slow corner, which
+# leaves no time for a wire along the 685 um pin edge, so the placer may not
+# gather these flops toward the adders.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site [expr {round(0.48 * $dbu)}]
+set row_height [expr {round(3.78 * $dbu)}]
+set row_y0 [expr {round($core_margin_y * $dbu)}]
+set halo [expr {round($bank_halo * $dbu)}]
+set read_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_macro} continue
+  set macro_box [$inst getBBox]
+  set pins_east [expr {[$inst getOrient] eq "R90"}]
+  foreach pin [$inst getITerms] {
+    if {![string match B_DOUT* [[$pin getMTerm] getName]]} continue
+    set flop ""
+    foreach load [[$pin getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+        set flop [$load getInst]
+      }
+    }
+    if {$flop eq ""} {
+      error "place: [$inst getName]/[[$pin getMTerm] getName] drives no register"
+    }
+    set pin_y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+    set row [expr {($pin_y - $row_y0) / $row_height}]
+    set width [[$flop getMaster] getWidth]
+    if {$pins_east} {
+      set x [expr {(([$macro_box xMax] + $halo + $site - 1) / $site) * $site}]
+    } else {
+      set x [expr {(([$macro_box xMin] - $halo - $width) / $site) * $site}]
+    }
+    $flop setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $flop setLocation $x [expr {$row_y0 + $row * $row_height}]
+    $flop setPlacementStatus FIRM
+    incr read_flops
+  }
+}
+puts "place: $read_flops read registers fixed at their macro pins"
+
+# Fix each ADC pin's capture register above the pin, in rows 1 to 3
+# The samples arrive 3.5 ns into the cycle, and the placer drew the east lanes'
+# registers up to 3 mm west, toward the low-gain rotation, which sign-off's
+# slower wires then missed by 0.39 ns.
+set ports {}
+foreach port [$block getBTerms] {
+  if {[string match adc_* [$port getName]]} {
+    set box [[lindex [$port getBPins] 0] getBBox]
+    lappend ports [list [expr {([$box xMin] + [$box xMax]) / 2}] $port]
+  }
+}
+set capture_flops 0
+set index 0
+foreach entry [lsort -integer -index 0 $ports] {
+  lassign $entry pin_x port
+  set nets [list [$port getNet]]
+  foreach load [[$port getNet] getITerms] {
+    set master [[$load getInst] getMaster]
+    if {[$load isInputSignal] && [string match sg13g2_buf* [$master getName]]} {
+      lappend nets [[[$load getInst] findITerm X] getNet]
+    }
+  }
+  set flop ""
+  foreach net $nets {
+    foreach load [$net getITerms] {
+      if {$flop eq "" && [$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+        set flop [$load getInst]
+      }
+    }
+  }
+  if {$flop ne ""} {
+    set row [expr {1 + $index % 3}]
+    set x [expr {(($pin_x - [[$flop getMaster] getWidth] / 2) / $site) * $site}]
+    $flop setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $flop setLocation $x [expr {$row_y0 + $row * $row_height}]
+    $flop setPlacementStatus FIRM
+    incr capture_flops
+  }
+  incr index
+}
+puts "place: $capture_flops capture registers fixed above their pins"
+
+# Fix each lane's full-scale flag in row 4, in the middle of the lane's pins
+set flags 0
+for {set lane 0} {$lane < 16} {incr lane} {
+  set flop [$block findInst "u_sample_path.u_capture.full_scale\\\[$lane\\\]\$_DFF_PP0_"]
+  if {$flop eq "NULL"} {
+    error "place: no full-scale flag register for lane $lane"
+  }
+  set xs {}
+  for {set bit 0} {$bit < 12} {incr bit} {
+    set box [[lindex [[$block findBTerm "adc_hg\[[expr {12 * $lane + $bit}]\]"] getBPins] 0] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  set x [expr {((([tcl::mathop::+ {*}$xs] / 12) - [[$flop getMaster] getWidth] / 2) / $site) * $site}]
+  $flop setOrient R0
+  $flop setLocation $x [expr {$row_y0 + 4 * $row_height}]
+  $flop setPlacementStatus FIRM
+  incr flags
+}
+puts "place: $flags full-scale flags fixed above their lanes"
+
+# Stitch the scan chains by location, with the fixed registers in their places
+# Chains stitched before the capture registers moved to their pins left scan
+# wires of up to 900 um, which sign-off read over the slew and load limits.
 source $flow_root/flow/scan_stitch.tcl
 
 # Buffer the ports
 buffer_ports
 
+# Give each tied pin its own tie cell beside it
+# Shared tie nets were buffered across the die, and sign-off, which times
+# constant nets too, read up to 3.2 ns of slew at the RESET_B pins they reached.
+repair_tie_fanout -separation 2
+
 # Place for timing from the rough places
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
+
+# Lift the channel fences once the bank logic stands in its channels
+# Ties, repair buffers and later clock and hold cells join no group, so with the
+# fences kept the legaliser pushed them below the banks, and about 7,500 of their
+# nets then had to climb back into the channels.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # Repair slew, load and fanout, then setup, and legalise
 estimate_parasitics -placement
@@ -29,35 +153,10 @@ detailed_placement
 check_placement
 optimize_mirroring
 
-# Report setup at the slow corner for each clock
+# Report both corners
 estimate_parasitics -placement
-set path_file $build_dir/3_place_paths.txt
-report_checks -path_delay max -group_path_count 20 -fields {fanout} -digits 3 > $path_file
-foreach clock {core_clk link_clk} {
-  set end_file $build_dir/3_place_ends_$clock.txt
-  report_checks -path_delay max -path_group $clock -format end \
-    -group_path_count 1000000 -digits 4 > $end_file
-  set worst 0.0
-  set total 0.0
-  set count 0
-  set ends [open $end_file]
-  foreach line [split [read $ends] "\n"] {
-    set fields [string map {(VIOLATED) {}} $line]
-    if {[llength $fields] == 5 && [string is double -strict [lindex $fields 4]]} {
-      set slack [lindex $fields 4]
-      set worst [expr {min($worst, $slack)}]
-      if {$slack < 0} {
-        set total [expr {$total + $slack}]
-        incr count
-      }
-    }
-  }
-  close $ends
-  puts [format "place: %s WNS %.3f ns TNS %.2f ns over %d ends" $clock $worst $total $count]
-}
-report_failing_paths -format tsv -file $build_dir/3_place_failing.tsv
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
+source $flow_root/flow/report.tcl
+report_stage 3_place
 
 # Measure the region densities
 set density_report $build_dir/3_place_density.txt

@@ -56,10 +56,11 @@ foreach inst [$block getInsts] {
 
 # Pair each synchroniser's first stage with the flop it alone feeds
 # A chain must never end on a first stage, so the pair is stitched as one unit.
+# Bits of a bus keep their escaped brackets in the database's names.
 set second_of {}
 dict for {root insts} $domains {
   foreach inst $insts {
-    if {![regexp {\.stage(\[[0-9]+\])?\$} [$inst getName]]} continue
+    if {![regexp {\.stage(\\?\[[0-9]+\\?\])?\$} [$inst getName]]} continue
     set loads {}
     foreach pin [[output_net $inst] getITerms] {
       if {[$pin isInputSignal]} {

@@ -50,13 +50,14 @@ set core_margin_y 11.34
 set row_site CoreSite
 
 # Macro rows
-# Banks stand upright in pairs along the north edge, pin edges facing a shared channel.
-set channel_width 260.0
-set centre_width 850.0
+# Banks stand upright in pairs along the north edge, pin edges facing a shared
+# channel. The peak-list macros stand upright as well, pin edges facing the centre
+# channel under the link pins, which takes whatever width the pairs leave.
+set channel_width 356.0
+set edge_gap 10.0
+set pair_gap 20.0
 set bank_halo 10.0
 set peak_halo 10.0
-set link_strip 60.0
-set peak_channel 100.0
 
 # Regions for the density report (south band, pair channels, centre)
 set region_limit_pct 60.0
@@ -66,17 +67,14 @@ set pin_layers {Metal2 Metal4}
 set pin_depth 1.0
 set adc_pin_pitch 9.6
 set centre_pin_pitch 4.8
-set link_pin_pitch 6.0
+set link_pin_pitch 1.92
 
 # Routing layers
-set signal_layers Metal1-Metal5
+set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
 
 # Power grid
 set rail_width 0.44
-set strap5_width 1.6
-set strap5_pitch 37.8
-set strap5_offset 10.0
 set top1_width 3.2
 set top1_pitch 75.6
 set top1_offset 20.0
@@ -94,3 +92,4 @@ set scan_map {
 # Placement
 set place_density 0.60
 set place_seed 1
+

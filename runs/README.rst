@@ -2,21 +2,57 @@ Runs
 ====
 
 Each row is one run of the flow on the full design at ``SLOTS = 8``, or the
-one-pair trial. Timing is setup at the slow corner with OCV and uncertainty,
-from placement estimates, before the clock tree. Area is the standard-cell area
-of the placed design.
+one-pair trial. Setup (WNS, TNS) is at the slow corner and hold at the fast
+corner, both with OCV and uncertainty in functional mode. Up to placement the
+clocks are ideal and the wires estimated, after the tree the clocks are
+propagated, global-route rows use the global routes, and routed rows use
+extracted wires. Overflow is the router's count of tracks over the cut capacity
+(``clock_tree_route.rst`` explains the cuts). Area is the standard-cell area
+without fill. Sign-off rows give its setup and hold slack over all modes and
+corners, with its own extraction. The ``ci-*`` runs were made in a second build
+folder while a sign-off run read the first.
 
-=================================  ==========  ==========  =========  ======  ========  =====  ============
-Run                                Stage       WNS (ns)    TNS (ns)   Hold    Overflow  DRC    Area (mm2)
-=================================  ==========  ==========  =========  ======  ========  =====  ============
-``pair-trial``                     route       0.00        0.00       n/a     0         0      n/a
-``place-1`` (5.08 x 1.27 mm)       place       -0.793      -21.98     n/a     n/a       n/a    2.65
-``place-2`` (bank flops fenced)    place       -9.168      -3534      n/a     n/a       n/a    2.65
-``place-3`` (bank gates fenced)    place       -2.383      -263.3     n/a     n/a       n/a    2.68
-``place-4`` (setup repair)         place       -0.171      -4.54      n/a     n/a       n/a    2.68
-=================================  ==========  ==========  =========  ======  ========  =====  ============
+==================================  ==========  ==========  =========  ========  ===========  =====  ==========
+Run                                 Stage       WNS (ns)    TNS (ns)   Hold      Overflow     DRC    Area (mm2)
+==================================  ==========  ==========  =========  ========  ===========  =====  ==========
+``pair-trial``                      route       0.00        0.00       n/a       0            0      n/a
+``place-1`` (5.08 x 1.27 mm)        place       -0.793      -21.98     n/a       n/a          n/a    2.65
+``place-2`` (bank flops fenced)     place       -9.168      -3534      n/a       n/a          n/a    2.65
+``place-3`` (bank gates fenced)     place       -2.383      -263.3     n/a       n/a          n/a    2.68
+``place-4`` (setup repair)          place       -0.171      -4.54      n/a       n/a          n/a    2.68
+``place-5`` (356 um channels)       place       -0.585      -6.78      n/a       n/a          n/a    2.68
+``place-6`` (read flops at pins)    place       +0.377      0.00       n/a       n/a          n/a    2.68
+``place-7`` (Metal2 to Metal5)      place       -0.065      -0.07      -0.148    n/a          n/a    2.68
+``cts-1`` (160 um buffer distance)  cts         stopped     n/a        n/a       n/a          n/a    n/a
+``cts-2``                           cts         +0.210      0.00       +0.100    n/a          n/a    2.83
+``groute-1`` (fences kept)          groute      failed      n/a        n/a       GRT-0116     n/a    2.83
+``place-8`` (fences lifted)         place       +0.377      0.00       -0.145    n/a          n/a    2.68
+``cts-3``                           cts         +0.551      0.00       +0.100    n/a          n/a    2.78
+``groute-2`` (cuts 0.65 to 0.15)    groute      +0.582      0.00       +0.100    4,110        n/a    2.83
+``groute-3`` (cuts 0.3 to 0.1)      groute      +0.550      0.00       +0.100    159          n/a    2.83
+``route-1``                         route       +0.191      0.00       +0.028    159          0      2.83
+``signoff-1`` (``route-1``)         sign-off    -0.137      -0.14      +0.051    n/a          0      2.83
+``ci-2`` (synchroniser pairs)       route       +0.206      0.00       +0.047    179          0      2.83
+``groute-4`` (cuts 0.2 to 0.05)     route       +0.361      0.00       +0.064    75           0      2.83
+``groute-5`` (cuts 0.1 to 0)        route       +0.353      0.00       +0.054    12           0      2.83
+``groute-6`` (cuts 0.05 to 0)       route       +0.324      0.00       +0.060    11           0      2.83
+``groute-7`` (no cuts)              route       +0.272      0.00       +0.059    0            0      2.83
+``ci-8`` (one tie a pin)            route       +0.306      0.00       +0.049    0            0      2.92
+``ci-8`` partial sign-off           sign-off    -0.388      n/a        +0.053    n/a          n/a    2.92
+``ci-9`` (capture registers fixed)  route       +0.121      0.00       +0.060    0            0      2.92
+``ci-9`` partial sign-off           sign-off    +0.163      0.00       +0.072    n/a          n/a    2.92
+``route-2`` (on tracks alone)       route       +0.197      0.00       +0.040    0            0      2.92
+``eco-1`` (repair on routes)        eco         +0.197      0.00       +0.053    0            0      2.92
+==================================  ==========  ==========  =========  ========  ===========  =====  ==========
 
 Records:
 
 - ``pair_trial.rst``: upright banks, pin access and grid hookup.
 - ``first_placement.rst``: the full design through placement, region densities.
+- ``floorplan_channels.rst``: upright peak-list macros, wider pair channels, read
+  registers at their pins, region densities against the 60% limit.
+- ``clock_tree_route.rst``: clock trees, the failed global route under the
+  channel fences, and the first detailed route.
+- ``signoff_1.rst``: the first whole sign-off run and its failing items.
+- ``route_closure.rst``: scan pairs, zero overflow, tie nets and capture
+  registers after the first sign-off.

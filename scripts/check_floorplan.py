@@ -11,12 +11,29 @@ PEAK = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 ROW_HEIGHT = 3.78
 FIRST_STAGE = re.compile(r"\.stage(\\?\[\d+\\?\])?\$")
 failures = []
+open_items = set()
 
 
-def check(ok, text):
-    print(("ok    " if ok else "FAIL  ") + text)
-    if not ok:
+def check(ok, text, key=None):
+    """Print one result; a miss under a key that signoff/pending lists stays open."""
+    if ok:
+        print("ok    " + text)
+    elif key in open_items:
+        print(f"OPEN  {text} (signoff/pending: {key})")
+    else:
+        print("FAIL  " + text)
         failures.append(text)
+
+
+def read_pending(path):
+    """Keys of the open items in a pending list."""
+    keys = set()
+    if os.path.isfile(path):
+        for line in open(path):
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                keys.add(words[0])
+    return keys
 
 
 def read_settings(path):
@@ -33,6 +50,13 @@ def read_settings(path):
     for name, body in re.findall(r"^set (\w+) \{(.*?)\}", text, re.M | re.S):
         values[name] = " ".join(body.split())
     return values
+
+
+def overlap(a, b):
+    """Area shared by two boxes (x0, y0, x1, y1)."""
+    width = min(a[2], b[2]) - max(a[0], b[0])
+    height = min(a[3], b[3]) - max(a[1], b[1])
+    return width * height if width > 0 and height > 0 else 0.0
 
 
 def read_lef(paths):
@@ -110,9 +134,11 @@ def parse_record(layout, section, record):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_floorplan.py PLACED.def flow/settings.tcl")
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: check_floorplan.py PLACED.def flow/settings.tcl [signoff/pending]")
     def_path, settings_path = sys.argv[1], sys.argv[2]
+    if len(sys.argv) == 4:
+        open_items.update(read_pending(sys.argv[3]))
     for path in (def_path, settings_path):
         if not os.path.isfile(path):
             sys.exit(f"FAIL  missing input {path}")
@@ -132,7 +158,7 @@ def main():
     check(width * height / 1e6 <= 7.0, f"die area {width * height / 1e6:.3f} mm2 is at most 7 mm2")
 
     # Routing and pin layers
-    check(settings["signal_layers"] == "Metal1-Metal5", f"signal layers {settings['signal_layers']}")
+    check(settings["signal_layers"] in ("Metal1-Metal5", "Metal2-Metal5"), f"signal layers {settings['signal_layers']}")
     clock_top = settings["clock_layers"].split("-")[-1]
     check(clock_top in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"), f"clock layers {settings['clock_layers']}")
     pin_layers = set(settings["pin_layers"].split())
@@ -147,7 +173,8 @@ def main():
         check(x is not None and x % grid == 0 and y % grid == 0, f"{name} placed on the manufacturing grid")
     bank_orients = [c[3] for _, c in sorted(banks, key=lambda item: item[1][1])]
     check(bank_orients == ["W", "E"] * 4, f"banks west to east are {' '.join(bank_orients)} (R90 then R270 in each pair)")
-    check(sorted(c[3] for _, c in peaks) == ["FS", "N"], "peak-list macros are R0 and MX")
+    peak_orients = [c[3] for _, c in sorted(peaks, key=lambda item: item[1][1])]
+    check(peak_orients == ["W", "E"], f"peak-list macros west to east are {' '.join(peak_orients)} (R90 then R270)")
     bank_long, bank_short = sizes[BANK]
     ordered = sorted(banks, key=lambda item: item[1][1])
     for pair in range(len(ordered) // 2):
@@ -155,6 +182,9 @@ def main():
         channel = (east[1] - west[1]) / dbu - bank_short
         check(channel >= 0.9 * float(settings["channel_width"]), f"pair {pair} channel {channel:.1f} um wide")
         check(abs(west[2] + bank_long * dbu - y1 * dbu) < 12 * dbu, f"pair {pair} stands at the north edge")
+    peak_long = sizes[PEAK][0]
+    for name, (master, x, y, orient) in peaks:
+        check(abs(y + peak_long * dbu - y1 * dbu) < 12 * dbu, f"{name} stands at the north edge")
 
     # Keep-outs: no standard cell inside a macro halo
     halo = float(settings["bank_halo"]) * dbu
@@ -183,6 +213,29 @@ def main():
           f"{100 * cell_area / row_area:.1f}%")
     unplaced = sum(1 for c in components.values() if c[1] is None)
     check(unplaced == 0, f"{unplaced} cells without a place")
+
+    # Region densities: south band, pair channels and centre channel
+    south_top = min(c[2] for _, c in banks) - halo
+    regions = [("south", x0 * dbu, y0 * dbu, x1 * dbu, south_top)]
+    for pair in range(len(ordered) // 2):
+        west, east = ordered[2 * pair][1], ordered[2 * pair + 1][1]
+        regions.append((f"channel{pair}", west[1] + bank_short * dbu, west[2], east[1], y1 * dbu))
+    by_x = sorted(peaks, key=lambda item: item[1][1])
+    peak_short = sizes[PEAK][1]
+    regions.append(("centre", by_x[0][1][1] + peak_short * dbu, south_top, by_x[1][1][1], y1 * dbu))
+    limit = float(settings["region_limit_pct"])
+    for name, rx0, ry0, rx1, ry1 in regions:
+        rows = sum(overlap((x, y, x + sites * step, y + ROW_HEIGHT * dbu), (rx0, ry0, rx1, ry1))
+                   for x, y, sites, step in layout["rows"])
+        cells = 0.0
+        for master, x, y, orient in components.values():
+            if x is None or master not in sizes or master in (BANK, PEAK) or master.startswith("sg13g2_fill"):
+                continue
+            w, h = sizes[master]
+            cells += overlap((x, y, x + w * dbu, y + h * dbu), (rx0, ry0, rx1, ry1))
+        percent = 100.0 * cells / rows if rows else 100.0
+        check(percent <= limit, f"region {name} at {percent:.1f}% of {rows / dbu / dbu:.0f} um2 of rows (limit {limit:.0f}%)",
+              "floorplan_region_density")
 
     # Pins: ADC and core pins south in lane order, link pins north
     pins = layout["pins"]
