@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below was shown with a failing case,
 fixed in the plan and carried into the specification ("Event processor
 interface" and the block specification). The last column names the bench run
-or flow run that covers it. A finding whose run does not pass yet is marked
-open.
+or flow run that covers it. Every bench run named below passes on the RTL
+(sign-off bench check, commit 5e7d540). A finding whose run does not pass yet
+is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -46,8 +47,9 @@ open.
      - The peak-list buffer is one FIFO with a flop head that takes up to
        SLOTS words a cycle and the two macros as its body. An event is
        buffered when written to the head, where the age assertion stands.
-     - RTL age assertion at the head write, exercised by ``+test=peaks``
-       (eight apexes in one word)
+     - RTL age assertion at the head write (age 19 cycles) and at every bank
+       queue write (age 18), exercised by ``+test=peaks`` (eight apexes in one
+       word) and every spectrum run
    * - R4
      - One 64-bit status word could not hold twelve counters, and a
        clear-on-read register emptied the next status word.
@@ -93,20 +95,29 @@ open.
        budget with no region above 60% at freeze, and the queue depth was
        sized by simulation.
      - placement run with the region densities printed by the placement
-       script and zero global-route overflow
+       script and zero global-route overflow. Open: the pair channels are at
+       72% and the south band and centre at about 63% as placed, because the
+       placed cells take 64% of all rows outside the macros
+       (``runs/floorplan_channels.rst``). Global routing ends with zero
+       overflow (``runs/route_closure.rst``).
    * - R9
      - The landscape fallback floorplan left a 300 um south band, 1.5 mm2 for
        about 1.85 mm2 of logic.
      - medium
      - Upright banks are proven on a one-pair trial before the flow is built
        on them. The fallback needs its own region budget before it is taken.
-     - one-pair trial route, recorded in runs/
+     - one-pair trial route (``runs/pair_trial.rst``): both rotated banks
+       routed with no router marker and their Metal4 supply pins joined
+       through TopMetal1, so the fallback was not needed
    * - R10
      - A 120 um channel put two banks' port logic at 76% density while
        routing 760 macro pins.
      - medium
      - Channels of about 200 um and a centre region of about 850 um.
-     - the placement and global-route run, with channel density and overflow
+     - the placement and global-route runs (``runs/floorplan_channels.rst``):
+       with the peak-list macros upright as well, the pair channels are
+       356 um wide and the centre channel 252 um, and global routing ends with
+       zero overflow
    * - R11
      - Apexes at 1, 8, 19, 26, 37, 44, 55 and 62 of every 64 samples all map
        to one bank at W = 1 and overflow any queue at the target mean rate.
