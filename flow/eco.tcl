@@ -14,8 +14,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Repair slew, load and timing on the extracted wires, and route the changes
 # Sign-off extracts the slow corner with 12% more wire capacitance than these
-# rules and found a flop output 2 fF over its 300 fF limit that the flow read
-# well under it, so a quarter of each slew and load limit is kept in hand.
+# rules, so a quarter of each slew and load limit is kept in hand wherever the
+# repair acts. It acts only on pins over a limit or ends short of slack.
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 remove_fillers
 repair_on_routes $rules 0.1 0.05 25 25

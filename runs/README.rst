@@ -43,6 +43,14 @@ Run                                 Stage       WNS (ns)    TNS (ns)   Hold     
 ``ci-9`` partial sign-off           sign-off    +0.163      0.00       +0.072    n/a          n/a    2.92
 ``route-2`` (on tracks alone)       route       +0.197      0.00       +0.040    0            0      2.92
 ``eco-1`` (repair on routes)        eco         +0.197      0.00       +0.053    0            0      2.92
+``signoff-2`` (``eco-1``)           sign-off    +0.067      0.00       +0.074    n/a          0      2.92
+``ci-12`` (stitch after fixing)     eco         +0.335      0.00       +0.069    0            0      2.92
+``ci-12`` partial sign-off          sign-off    +0.045      0.00       +0.080    n/a          n/a    2.92
+``ci-13`` (limits in eco only)      eco         +0.335      0.00       +0.069    0            0      2.92
+``ci-14`` (flow limits)             route       -0.754      -2.41      +0.064    0            0      2.93
+``ci-14`` repaired                  eco         +0.253      0.00       +0.064    0            0      2.93
+``signoff-3`` (``ci-14``, stopped)  sign-off    -0.679      -16.23     n/a       n/a          n/a    2.93
+``route-3`` (scripts of ``ci-12``)  eco         +0.335      0.00       +0.069    0            0      2.92
 ==================================  ==========  ==========  =========  ========  ===========  =====  ==========
 
 Records:
@@ -55,4 +63,11 @@ Records:
   channel fences, and the first detailed route.
 - ``signoff_1.rst``: the first whole sign-off run and its failing items.
 - ``route_closure.rst``: scan pairs, zero overflow, tie nets and capture
-  registers after the first sign-off.
+  registers after the first sign-off, and the landing checks.
+- ``signoff_2.rst``: the second whole sign-off run, with only ``electrical``
+  failing, and the stitch order and flow limits that followed.
+- ``signoff_3.rst``: the flow limits, withdrawn after they broke setup.
+
+The layout in ``build/flow`` is ``route-3``. Its flow timing equals that of
+``ci-12``, whose partial sign-off passed every slack item and left one pin
+17 fF over its load limit.

@@ -28,32 +28,35 @@ Standard-cell area inside each region over its row area, from
 ``flow/density.tcl`` and ``scripts/check_floorplan.py`` (both give the same
 figures):
 
-=========  =============  =============  =============  ======
-Region     ``place-4``    ``place-7``    ``place-8``    Limit
-=========  =============  =============  =============  ======
-south      59.0%          63.4%          62.4%          60%
-channel0   91.0%          66.1%          69.2%          60%
-channel1   92.0%          66.2%          69.9%          60%
-channel2   92.3%          66.7%          69.8%          60%
-channel3   92.8%          66.3%          69.5%          60%
-centre     59.8%          63.0%          62.2%          60%
-=========  =============  =============  =============  ======
+=========  =============  =============  =============  =============  ======
+Region     ``place-4``    ``place-7``    ``place-8``    ``place-9``    Limit
+=========  =============  =============  =============  =============  ======
+south      59.0%          63.4%          62.4%          64.9%          60%
+channel0   91.0%          66.1%          69.2%          71.7%          60%
+channel1   92.0%          66.2%          69.9%          72.4%          60%
+channel2   92.3%          66.7%          69.8%          72.2%          60%
+channel3   92.8%          66.3%          69.5%          71.9%          60%
+centre     59.8%          63.0%          62.2%          63.4%          60%
+=========  =============  =============  =============  =============  ======
 
 Run ``place-8`` lifts the channel fences after timing-driven placement
 (``clock_tree_route.rst``), so the tie cells and repair buffers of the bank
-logic now stand in the channels too.
+logic now stand in the channels too. Run ``place-9`` adds a tie cell for each
+tied pin (0.11 mm2, ``route_closure.rst``).
 
 The 60% limit cannot be reached with the cells there are. The rows outside the
-macros and their keep-outs hold 4.18 mm2 and the placed cells take 2.68 mm2,
-so the mean over all rows is 64.0%, and no split of the rows can bring every
-region below it. The regions now lie within 6 points of that mean. Reaching
-60% everywhere needs about 0.17 mm2 less cell area (for example a shallower
-bank queue, or fewer slots) or a larger die, which the 7 mm2 limit does not
+macros and their keep-outs hold 4.18 mm2 and the placed cells of ``place-9``
+take 2.77 mm2, so the mean over all rows is 66.2%, and no split of the rows can
+bring every region below it. The regions lie within 7 points of that mean.
+Reaching 60% everywhere needs about 0.26 mm2 less cell area (for example a
+shallower bank queue, or fewer slots) or a larger die, which the 7 mm2 limit does not
 allow. The miss stays open in ``signoff/pending`` with these figures.
 
-The queue logic was not moved partly below the pairs. With the wider channels
-the channels are no denser than the south band, so a fence reaching into the
-band would only move the excess from one region to the other.
+The queue logic was not moved partly below the pairs. The south band is over
+the limit itself, so a fence reaching into it would only move the excess from
+one region to the other, and every net between a queue and its update pipeline
+would then cross the banks' south edge, where the vertical tracks are scarce
+(``clock_tree_route.rst``).
 
 Read registers
 --------------

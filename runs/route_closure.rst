@@ -97,9 +97,10 @@ Landing checks
 repair, the floorplan check on the placed DEF, the early sign-off run on the
 same DEF, and the routed-design check (``scripts/check_flow.py``), which holds
 overflow, router markers, antennas, wiring faults, unrouted nets, placement,
-supplies and the slack of every clock against ``signoff/pending``. Run ``ci-3``
-took 9 minutes 45 seconds of wall time from an empty build folder on 8 threads,
-while a whole sign-off run used another 8 cores::
+supplies and the slack of every clock against ``signoff/pending``. From an
+empty build folder on 8 threads, run ``ci-4`` (the final scripts) took 5 minutes
+29 seconds of wall time, and run ``ci-3`` took 9 minutes 45 seconds while a
+whole sign-off run used another 8 cores. The output of ``ci-3``::
 
     check: 0 failed                                  (floorplan, regions open)
     SIGNOFF PARTIAL event_processor (not signed off): 4 passed; ...
