@@ -5,14 +5,14 @@ CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CELL_MODEL_FILES := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v
 MACRO_MODEL_FILES := tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.sv tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv
 RUN_CHECK := sh scripts/run_check.sh
-ROUTE_NETLIST := $(CHECKS)/route/5_2_route.v
+ROUTE_NETLIST := $(CHECKS)/route/5_3_eco.v
 RESET_SEED ?= 1
 SCAN_SEED ?= 1
 
 # Four-state simulation of RTL or netlist, from an unknown start
 POPPY_FOUR_STATE = poppy sim --timescale 1ns/1ps --threads 2
 
-.PHONY: checks equivalence equivalence-route scan-shift reset-state reset-state-netlist reset-state-bad scan-shift-bad
+.PHONY: bench-sim checks equivalence equivalence-route scan-shift reset-state reset-state-netlist reset-state-bad scan-shift-bad
 
 checks: equivalence equivalence-route scan-shift reset-state reset-state-netlist
 
@@ -22,10 +22,10 @@ equivalence: $(BUILD)/synth.v
 	  sh tools/equivalence.sh $(CHECKS)/equivalence_synth $(BUILD)/synth.v $(BUILD)/stages plain $(RTL_FILES)
 
 # Netlist of the routed layout, without fill
-$(ROUTE_NETLIST): $(BUILD)/5_2_route.odb scripts/write_netlist.tcl
+$(ROUTE_NETLIST): $(BUILD)/5_3_eco.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
-	LAYOUT_DEF=$(BUILD)/5_2_route.def NETLIST_FILE=$@ $(LAYOUT) scripts/write_netlist.tcl > $(CHECKS)/route/write_netlist.log 2>&1 \
-	  || { tail -5 $(CHECKS)/route/write_netlist.log; rm -f $@; echo "netlist: FAIL, none written from $(BUILD)/5_2_route.def"; exit 1; }
+	LAYOUT_DEF=$(BUILD)/5_3_eco.def NETLIST_FILE=$@ $(LAYOUT) scripts/write_netlist.tcl > $(CHECKS)/route/write_netlist.log 2>&1 \
+	  || { tail -5 $(CHECKS)/route/write_netlist.log; rm -f $@; echo "netlist: FAIL, none written from $(BUILD)/5_3_eco.def"; exit 1; }
 	@grep '^netlist:' $(CHECKS)/route/write_netlist.log
 
 # Routed netlist with stitched chains against the RTL, in functional mode
@@ -71,3 +71,19 @@ scan-shift-bad: $(ROUTE_NETLIST)
 	  $(POPPY_FOUR_STATE) -nospecify +incdir+$(CHECKS)/scan_bad $(CELL_MODEL_FILES) $(MACRO_MODEL_FILES) \
 	  $(CHECKS)/scan_bad/closed_gate.v tb/scan_shift_tb.sv --top scan_shift_tb +seed=$(SCAN_SEED)
 	grep 'scan shift: FAIL, [1-9][0-9]* of 34 chains wrong' $(CHECKS)/scan_bad/shift.log
+
+# Every bench run of the design description in the four-state simulator
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+bench-sim:
+	@mkdir -p $(CHECKS)/bench
+	@for run in $(BENCH_RUNS); do \
+	  echo "bench $$run: running"; \
+	  timeout 300 $(POPPY_FOUR_STATE) -DFUNCTIONAL $(CELL_MODEL_FILES) $(BENCH_FILES) --top event_processor_tb \
+	    +test=$$run +period_ns=8.771 > $(CHECKS)/bench/$$run.log 2>&1 \
+	    || { tail -5 $(CHECKS)/bench/$$run.log; echo "bench $$run: FAIL"; exit 1; }; \
+	  tail -1 $(CHECKS)/bench/$$run.log | grep -q '^BENCH PASS' \
+	    || { tail -5 $(CHECKS)/bench/$$run.log; echo "bench $$run: FAIL, last line is not BENCH PASS"; exit 1; }; \
+	  echo "bench $$run: PASS"; \
+	done
