@@ -1,7 +1,7 @@
 // Sample stimulus for the event processor bench
 package event_processor_stimulus_pkg;
 
-  localparam int LANES = 16;
+  import event_processor_model_pkg::LANES;
 
   // apex placement
   localparam int PLACE_NONE = 0;

@@ -767,9 +767,10 @@ module event_processor_tb;
     link_rst_n = 1;
     ready_mode = READY_RANDOM;
     ready_percent = 50;
-    repeat (3)
-      @(posedge link_clk);
-    #(1.37);
+
+    // Assert both resets before the first clock edge, so that no register
+    // and no assertion acts on the unknown state of power-up.
+    #(0.2);
     core_rst_n = 0;
     link_rst_n = 0;
     core_reset_effects();
