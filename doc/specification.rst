@@ -398,6 +398,10 @@ Clocks, resets and crossings
      - ``config_parser``, ``response_queue``, ``output_arbiter``, the read side
        of the output FIFO and the link half of ``request_crossing``
 
+The block has one level and no hardened block inside it, so its own timing is
+the flat timing: the sign-off timing of the routed block covers every path,
+and no separate flat timing across a hierarchy is needed.
+
 The two clocks are asynchronous. In scan shift both run at 25 MHz. Three paths
 cross between them. The constraints bound all paths between the clocks to one
 core period (8.771 ns), so that a Gray-coded pointer or held field has settled
