@@ -1,0 +1,83 @@
+# Hand-off views
+
+source [file dirname [info script]]/settings.tcl
+set_thread_count $thread_count
+set build_dir $::env(BUILD_DIR)
+set views_dir $::env(VIEWS_DIR)
+set corner $::env(VIEW_CORNER)
+file mkdir $views_dir
+
+# Read the technology, cells and macros
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+
+# Read this corner alone
+# With both corners loaded, the fast model takes the slow clock-to-output.
+define_corners $corner
+foreach lib [set ${corner}_libs] {
+  read_liberty -corner $corner $lib
+}
+
+# Read the routed design
+read_db $build_dir/5_3_eco.odb
+source $rc_file
+set ::clock_tree_built 1
+
+# Read the constraints without the input drivers
+# The timing model would count the driver of the clock pins into every arc, so
+# the drivers are applied only after the model is written.
+set sdc_file [open $flow_root/constraints/func.sdc]
+set model_lines {}
+set driver_lines {}
+foreach line [split [read $sdc_file] "\n"] {
+  if {[string match "set_driving_cell *" [string trim $line]]} {
+    lappend driver_lines $line
+  } else {
+    lappend model_lines $line
+  }
+}
+close $sdc_file
+set model_sdc $views_dir/model_$corner.sdc
+set model_file [open $model_sdc w]
+puts $model_file [join $model_lines "\n"]
+close $model_file
+read_sdc $model_sdc
+puts "views: $corner constraints read, [llength $driver_lines] driver lines held back"
+
+# Extract the routed wires with the platform's rules, coupling included
+# The timer sees the extraction only once the written SPEF is read back.
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $views_dir/${design_top}_$corner.spef
+read_spef -corner $corner $views_dir/${design_top}_$corner.spef
+report_parasitic_annotation
+puts "views: wrote ${design_top}_$corner.spef"
+
+# Write the timing model of this corner
+write_timing_model -corner $corner -library_name ${design_top}_$corner \
+  -cell_name $design_top $views_dir/${design_top}_$corner.lib
+puts "views: wrote ${design_top}_$corner.lib"
+
+# Write the corner-free views once, from the slow session
+if {$corner ne "slow"} {
+  exit
+}
+
+# Write the constraints as the flow used them, drivers included
+foreach line $driver_lines {
+  eval $line
+}
+write_sdc $views_dir/$design_top.sdc
+puts "views: wrote $design_top.sdc"
+
+# Write the netlist without fill
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $views_dir/$design_top.v
+puts "views: wrote $design_top.v"
+
+# Write the abstract
+# Every layer that the block uses is blocked over the die, so the chip routes
+# over it on TopMetal2 alone.
+write_abstract_lef -bloat_occupied_layers $views_dir/$design_top.lef
+puts "views: wrote $design_top.lef"
