@@ -1,5 +1,6 @@
 # Event processor build
 
+.DEFAULT_GOAL := all
 TOP := event_processor
 BUILD := build/flow
 PYTHON ?= python3
@@ -122,25 +123,31 @@ check: $(BUILD)/3_place.odb
 
 # Constraints against the locked limits, on the placed layout
 early: $(BUILD)/3_place.odb
-	signoff run signoff/event_processor.toml --early $(BUILD)/3_place.def
+	signoff run signoff/event_processor.toml --early $(BUILD)/3_place.def --out build/signoff/early -j 8
 
-# Routed design against the open items: overflow, router violations, unrouted nets, supplies, slack
+# Routed design against the open items: overflow, router violations, unrouted nets, supplies, limits, slack
 check-route: $(BUILD)/5_3_eco.odb
 	$(PYTHON) scripts/check_flow.py $(BUILD) signoff/pending
 
-# Landing checks of the layout flow, at full size through detailed routing and its repair
+# Landing checks of the layout flow, at full size through detailed routing and the ECO,
+# and the routed netlist proved equal to the RTL
 ci-flow: eco
-	$(MAKE) check early check-route
+	$(MAKE) check early check-route checks
 
-# Landing checks of the bench and the locked files
+# Landing checks of the bench, its coverage and mutants, and the locked files
 ci-bench:
-	signoff run signoff/event_processor.toml --only lock,design,bench
+	signoff run signoff/event_processor.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench -j 8
 
 ci: ci-bench ci-flow
 
-# Whole sign-off of the routed design
+# Whole sign-off of the routed design, then the project's own checks
+# Give SIGNOFF_ARGS=--record to renew runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: gds
-	signoff run signoff/event_processor.toml --out build/signoff/event_processor -j 8
+	signoff run signoff/event_processor.toml --out build/signoff/event_processor -j 8 $(SIGNOFF_ARGS)
+	$(MAKE) checks
 
 clean-flow:
 	rm -rf $(BUILD)
+
+include tools/checks.mk

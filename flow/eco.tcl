@@ -19,6 +19,174 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 remove_fillers
 repair_on_routes $rules 0.1 0.05 25 25
+
+# Read every pin's slew and load against its limit at both corners, keeping the nearer one
+proc read_limits {file} {
+  set table [dict create]
+  foreach corner {slow fast} {
+    report_check_types -max_slew -max_capacitance -corner $corner -max_count 1000000 -digits 4 > $file
+    set kind ""
+    set report [open $file]
+    foreach line [split [read $report] "\n"] {
+      if {[string match "max slew*" $line]} {
+        set kind slew
+      } elseif {[string match "max capacitance*" $line]} {
+        set kind load
+      }
+      set fields [regexp -all -inline {\S+} $line]
+      if {[llength $fields] != 5 || ![string match "(*)" [lindex $fields 4]]} continue
+      lassign $fields name limit value
+      set key [list $name $kind]
+      set ratio [expr {$value / $limit}]
+      if {![dict exists $table $key] || $ratio > [lindex [dict get $table $key] 2]} {
+        dict set table $key [list $value $limit $ratio]
+      }
+    }
+    close $report
+  }
+  return $table
+}
+
+# Give a driver's load and the worst slew on its net, each with its limit
+proc net_figures {table driver} {
+  lassign [dict get $table [list $driver load]] load load_limit
+  set slew 0.0
+  set slew_limit 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $driver]]] {
+    set key [list [get_full_name $pin] slew]
+    if {[dict exists $table $key] && [lindex [dict get $table $key] 2] > $slew / max($slew_limit, 1e-9)} {
+      lassign [dict get $table $key] slew slew_limit
+    }
+  }
+  format "load %5.1f fF of %4.0f, slew %.3f ns of %.3f" \
+    [expr {$load * 1000}] [expr {$load_limit * 1000}] $slew $slew_limit
+}
+
+# List the drivers of every pin whose slew or load, scaled as sign-off extracts, passes the share
+proc drivers_near_limits {table scale share} {
+  set drivers {}
+  dict for {key entry} $table {
+    lassign $key name kind
+    if {[lindex $entry 2] * $scale <= $share} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "eco: port $name is near its $kind limit and is left to the chip"
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+      puts "eco: $name is near its $kind limit and is driven by a port"
+      continue
+    }
+    set driver [get_full_name $driver]
+    if {$driver ni $drivers} {
+      lappend drivers $driver
+    }
+  }
+  return $drivers
+}
+
+# Find the drivers near a limit on the extracted wires
+# Sign-off extracts the slow corner with 1.12 times the capacitance of these
+# rules. Any pin whose slew or load, scaled by that, passes 95% of its limit is
+# taken, which is a pin within about 12% of a limit here.
+set signoff_scale 1.12
+set limit_share 0.95
+extract_for_timing $rules
+set before [read_limits $build_dir/5_3_eco_limits_before.txt]
+set drivers [drivers_near_limits $before $signoff_scale $limit_share]
+puts "eco: [llength $drivers] drivers near a slew or load limit"
+
+# Start the incremental route before the first edit
+global_route -start_incremental
+
+# Upsize each driver within its function, or buffer it where no larger cell exists
+# The buffer stands beside the driver, so the small cell drives a short stub and
+# the buffer drives the long wire to the far loads.
+set block [ord::get_db_block]
+set touched {}
+set report_pins {}
+foreach driver $drivers {
+  set instance [get_cells -of_objects [get_pins $driver]]
+  set name [get_full_name $instance]
+  set cell [get_property $instance ref_name]
+  set figures($driver) [net_figures $before $driver]
+  set larger ""
+  if {[regexp {^(.*_)(\d+)$} $cell -> stem size]} {
+    foreach bigger {2 4 8 16} {
+      set candidate $stem$bigger
+      if {$bigger <= $size || [get_lib_cells -quiet */$candidate] eq ""} continue
+      set kept_out 0
+      foreach pattern $dont_use_cells {
+        if {[string match $pattern $candidate]} {
+          set kept_out 1
+        }
+      }
+      if {!$kept_out} {
+        set larger $candidate
+        break
+      }
+    }
+  }
+  if {$larger ne ""} {
+    replace_cell $name $larger
+    set change($driver) "$cell to $larger"
+    lappend touched $name
+    lappend report_pins $driver
+  } else {
+    set location [[$block findInst $name] getLocation]
+    set x [ord::dbu_to_microns [lindex $location 0]]
+    set y [ord::dbu_to_microns [lindex $location 1]]
+    set buffered_net [get_full_name [get_nets -of_objects [get_pins $driver]]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $buffered_net -location [list $x $y] \
+      -buffer_name eco_buffer -net_name eco_net
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"]]
+    set buffer_name [get_full_name $buffer]
+    set change($driver) "$cell, buffered by $buffer_name"
+    lappend touched $buffer_name
+    lappend report_pins $driver
+    set buffer_output [get_full_name [get_pins -of_objects $buffer -filter "direction == output"]]
+    set figures($buffer_output) "new buffer output"
+    set change($buffer_output) "sg13g2_buf_4"
+    lappend report_pins $buffer_output
+  }
+}
+
+# Legalize the new and resized cells alone
+# Every other cell is locked, so no neighbour moves and no other net needs new wires.
+set locked {}
+foreach instance [$block getInsts] {
+  if {[$instance getPlacementStatus] eq "PLACED" && [$instance getName] ni $touched} {
+    $instance setPlacementStatus LOCKED
+    lappend locked $instance
+  }
+}
+detailed_placement
+foreach instance $locked {
+  $instance setPlacementStatus PLACED
+}
+check_placement
+
+# Destroy the wires of every net on a touched cell, and route them again
+set touched_nets {}
+foreach name $touched {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getName] in $touched_nets} continue
+    lappend touched_nets [$net getName]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "eco: [llength $touched] cells changed, [llength $touched_nets] nets to route again"
+global_route -end_incremental
+if {[llength $touched_nets] > 0} {
+  detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -bottom_routing_layer Metal2 \
+    -top_routing_layer Metal5 -verbose 1
+}
+
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 puts "route: [mend_route_markers] router violations left"
@@ -28,6 +196,20 @@ report_route_checks $build_dir/5_3_eco
 
 # Time the extracted wires at both corners
 extract_for_timing $rules
+
+# Print the touched pins before and after, and what is still near a limit
+set after [read_limits $build_dir/5_3_eco_limits_after.txt]
+foreach pin $report_pins {
+  puts "eco: $pin ($change($pin))"
+  puts "eco:   before $figures($pin)"
+  puts "eco:   after  [net_figures $after $pin]"
+}
+set left [drivers_near_limits $after $signoff_scale $limit_share]
+foreach driver $left {
+  puts "eco: still near a limit: $driver, [net_figures $after $driver]"
+}
+puts "eco: [llength $left] drivers near a slew or load limit left"
+
 report_stage 5_3_eco
 
 # Save the repaired route

@@ -51,6 +51,10 @@ Run                                 Stage       WNS (ns)    TNS (ns)   Hold     
 ``ci-14`` repaired                  eco         +0.253      0.00       +0.064    0            0      2.93
 ``signoff-3`` (``ci-14``, stopped)  sign-off    -0.679      -16.23     n/a       n/a          n/a    2.93
 ``route-3`` (scripts of ``ci-12``)  eco         +0.335      0.00       +0.069    0            0      2.92
+``eco-2`` (drivers near limits)     eco         +0.335      0.00       +0.069    0            0      2.92
+``eco-2`` partial sign-off          sign-off    +0.045      0.00       +0.080    n/a          n/a    2.92
+``ci-15`` (fresh clone)             eco         +0.335      0.00       +0.069    0            0      2.92
+``signoff-4`` (``eco-2``)           sign-off    +0.045      0.00       +0.080    n/a          0      2.92
 ==================================  ==========  ==========  =========  ========  ===========  =====  ==========
 
 Records:
@@ -67,7 +71,10 @@ Records:
 - ``signoff_2.rst``: the second whole sign-off run, with only ``electrical``
   failing, and the stitch order and flow limits that followed.
 - ``signoff_3.rst``: the flow limits, withdrawn after they broke setup.
+- ``eco_near_limits.rst``: the ECO on drivers near a slew or load limit,
+  which cleared the last pin over its limit.
+- ``signoff_4.rst``: the fourth whole sign-off run, which passed.
 
-The layout in ``build/flow`` is ``route-3``. Its flow timing equals that of
-``ci-12``, whose partial sign-off passed every slack item and left one pin
-17 fF over its load limit.
+The layout in ``build/flow`` is ``eco-2``, the layout of ``route-3`` with the
+ECO on its two drivers near a limit. Its whole sign-off run ``signoff-4`` gave
+SIGNOFF PASS.

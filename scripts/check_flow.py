@@ -86,6 +86,13 @@ def main():
         judge(counts["unconnected supply nets"] == 0, "grid:connected",
               f"{counts['unconnected supply nets']} unconnected supply nets")
 
+    # Drivers that the ECO left near a slew or load limit
+    near = re.findall(r"^eco: (\d+) drivers near a slew or load limit left$", text, re.M)
+    if not near:
+        judge(False, "flow:eco", "no line 'eco: N drivers near a slew or load limit left' in the log")
+    else:
+        judge(int(near[-1]) == 0, "electrical:near_limit", f"{near[-1]} drivers near a slew or load limit")
+
     # Slack of each clock, setup at the slow corner and hold at both
     lines = re.findall(r"^timing: 5_3_eco (\S+) (setup|hold) (slow|fast) WNS (\S+) ns TNS (\S+) ns", text, re.M)
     if not lines:
