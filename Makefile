@@ -19,8 +19,8 @@ endif
 
 SETTINGS := flow/settings.tcl flow/load.tcl tools/hooks.tcl
 
-.PHONY: all synth floorplan place cts groute route eco gds picture final-picture check early check-route ci ci-flow ci-bench signoff clean-flow FORCE
-all: gds
+.PHONY: all synth floorplan place cts groute route eco gds picture final-picture check early check-route ci ci-flow ci-bench signoff clean-flow FORCE views feed-points
+all: gds views
 
 # Stage inputs, by content
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl flow/settings.tcl constraints/func.sdc
@@ -117,6 +117,25 @@ $(BUILD)/final.png: $(BUILD)/6_final.gds
 	LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/final_picture.log 2>&1 || { tail -5 $(BUILD)/final_picture.log; exit 1; }
 
+# Hand-off views, one session a corner, with the pin order and their check
+VIEWS := build/views
+views: $(VIEWS)/check.log
+$(VIEWS)/check.log: $(BUILD)/6_final.gds flow/views.tcl flow/settings.tcl constraints/func.sdc scripts/pin_order.py scripts/check_views.py
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=fast VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl > $(VIEWS)/views_fast.log 2>&1 || { tail -20 $(VIEWS)/views_fast.log; exit 1; }
+	VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl > $(VIEWS)/views_slow.log 2>&1 || { tail -20 $(VIEWS)/views_slow.log; exit 1; }
+	@grep -h '^views:' $(VIEWS)/views_fast.log $(VIEWS)/views_slow.log
+	cp $(BUILD)/6_final.gds $(VIEWS)/$(TOP).gds
+	$(PYTHON) scripts/pin_order.py $(BUILD)/6_final.def $(VIEWS)/$(TOP)_pins.csv
+	$(PYTHON) scripts/check_views.py $(VIEWS) > $@.new 2>&1 || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $@
+
+# Supply feed points at the chip's TopMetal2 straps, for the [power] table of the sign-off configuration
+feed-points: $(BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	$(PYTHON) scripts/feed_points.py $(BUILD)/6_final.def $(VIEWS)/power_sources.toml
+
 # Floorplan and scan targets on the placed design
 check: $(BUILD)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.def flow/settings.tcl signoff/pending
@@ -145,7 +164,7 @@ ci: ci-bench ci-flow
 SIGNOFF_ARGS ?=
 signoff: gds
 	signoff run signoff/event_processor.toml --out build/signoff/event_processor -j 8 $(SIGNOFF_ARGS)
-	$(MAKE) checks
+	$(MAKE) checks views
 
 clean-flow:
 	rm -rf $(BUILD)
