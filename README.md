@@ -8,30 +8,45 @@ apexes and measures their area and interpolated position, and either lists the
 peaks or co-adds them into an 8,192-bin spectrum held in eight two-port SRAMs.
 Results, and the answers to configuration requests, leave on a 64-bit
 valid/ready stream on a 100 MHz link clock. The block holds about 114,000
-cells and ten SRAM macros in a 4:1 outline of 6.92 mm2.
+cells after synthesis (about 158,000 placed, with scan, ties and repair) and ten
+SRAM macros in a 4:1 outline of 6.92 mm2.
 
 ![Routed layout](runs/layout.png)
 
-**The block is not signed off.** The table gives each target against the
-latest measured figure, with the commit and run that made it. Open items are
-listed in `signoff/pending`.
+The routed block gives **SIGNOFF PASS** in the whole sign-off run
+`signoff-4` (commit 361906d, record `runs/signoff_4.rst`), and the project's
+own checks pass after it. Two targets of the requirements and one of the plan
+are still open and listed in `signoff/pending`; the table gives each target
+against the latest measured figure, with the commit and run that made it.
 
 | Target | Required | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, slow corner setup (1.08 V, 125 C, OCV, 3% uncertainty) | 114 MHz (8.771 ns), slack >= 0 | +0.191 ns (flow extraction) | see runs/README.rst, `route-1` |
-| Link clock, slow corner setup | 100 MHz, slack >= 0 | +1.358 ns (flow extraction) | `route-1` |
-| Hold, slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.028 ns at fast (flow estimate) | `route-1` |
-| Scan shift at 25 MHz | slack >= 0 | not reported yet | |
-| Outline | 4:1, long edges north and south, <= 7 mm2 with SRAMs | 5261.8 x 1315.4 um, 6.92 mm2 | `place-8` |
-| Utilization at RTL freeze | 56% | 51.4% of the rows outside the macros from synthesized cell area (2.15 of 4.18 mm2), 64% as placed | `place-8` |
-| Region densities | no region above 60% at freeze | 62 to 70% as placed (open) | `place-8` |
-| Pins | ADC side and core clock south, link side and link clock north | as required | `place-8` |
-| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2 | signals Metal2 to Metal5, grid on Metal1 and TopMetal1 | `route-1` |
-| Global route overflow | 0 | 159 tracks over the cut capacity on 145 edges (open) | `groute-3` |
-| Router DRC | 0 | 0 | `route-1` |
-| Static IR drop | 3% per rail | not measured yet | |
-| Sustained spectrum workload, one apex per eight samples | >= 0.125 apexes a sample, 0 queue overflows, 0 dropped apexes | 0.125, 0, 0 | bench `+test=workload` |
-| Sign-off | SIGNOFF PASS | not run whole yet | |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, extra DRC rules not run | 361906d, `signoff-4` |
+| Core clock setup, slow corner with OCV and 3% uncertainty | 114 MHz (8.771 ns), slack >= 0 | +0.045 ns, worst of both modes and corners | 361906d, `signoff-4` |
+| Link clock setup | 100 MHz, slack >= 0 | met (included in the worst slack above) | 361906d, `signoff-4` |
+| Hold, slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.080 ns | 361906d, `signoff-4` |
+| Scan shift at 25 MHz | slack >= 0 in mode shift | met, and all 34 chains shift in simulation | 361906d, `signoff-4` |
+| Outline | 4:1, long edges north and south, <= 7 mm2 with SRAMs | 5261.8 x 1315.4 um, 6.92 mm2 | 361906d, `signoff-4` |
+| Utilization at RTL freeze | 56% | 51.4% of the rows outside the macros from synthesized cell area (open, see below) | 80af138, `place-8` |
+| Region densities (plan) | no region above 60% at freeze | 64.9 to 72.4% as placed (open) | 2e12bf8, `place-9` in `runs/floorplan_channels.rst` |
+| Pins | ADC side and core clock south, link side and link clock north | 457 pins south, 105 north, none east or west | a75f633, `runs/handoff_views.rst` |
+| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left free | signals Metal2 to Metal5, grid of Metal1 rails and TopMetal1 straps (Metal5 straps open, see below) | 361906d, `signoff-4` |
+| Static IR drop | 3% per rail | 0.15% on each rail, fed at the chip's TopMetal2 crossings | a75f633, `runs/feed_points.rst` |
+| Sustained spectrum workload, one apex per eight samples | >= 0.125 apexes a sample, 0 queue overflows, 0 dropped apexes | 0.125, 0, 0 | 361906d, `signoff-4` bench `+test=workload` |
+| Global route overflow | 0 | 0 | 361906d, `eco-2` |
+| Router DRC, kit DRC, LVS | clean | 0 markers, DRC clean (main rules), LVS clean | 361906d, `signoff-4` |
+
+Open items:
+
+- The plan's 60% region budget is missed because the placed cells fill 66% of
+  all rows outside the macros, so no split of the rows reaches it
+  (`runs/floorplan_channels.rst`).
+- The utilization at freeze is 51.4%, below the 56% target, because the
+  outline is set by the macro row (eight upright banks, two peak-list macros
+  and five channels need 5.26 mm), not by the cell area.
+- The grid has no Metal5 straps over the rows. A grid with them builds and
+  routes clean (`runs/metal5_grid.rst`) and is not yet in the signed-off
+  layout.
 
 ## Building
 
@@ -41,12 +56,14 @@ the design. `build/` holds every result and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: sign-off's lock, design and bench checks, the flow at full size, the early constraint check and the floorplan check |
+| `make ci` | the landing checks: sign-off's lock, design, bench, coverage and mutant checks, the flow at full size through detailed routing and its ECO, the early constraint check, the floorplan and routed-design checks, and the project's equivalence, scan shift and reset checks |
 | `make synth` | synthesis of the full block |
 | `make place` | floorplan, grid, scan swap, placement and scan stitching |
 | `make route` | clock trees, global and detailed routing |
 | `make gds` | fill and the merged GDS |
-| `make signoff` | the whole sign-off run on the routed block |
+| `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC and pin order |
+| `make -f Makefile -f tools/checks.mk bench-sim` | every bench run in the team's four-state simulator |
+| `make signoff` | the whole sign-off run on the routed block, then the project's checks and the views |
 
 The test command is `make ci`, which `.ci/run` calls.
 
