@@ -9,7 +9,8 @@ link pins are on the north edge. The floorplan settings give a 4:1 die of
 5261.76 x 1315.44 um, which is derived in "Event processor specification",
 section "Floorplan".
 
-.. figure pending: frozen die size of the block, from the floorplan at RTL freeze
+The block is 5261.8 x 1315.4 um (6.92 mm2), with the core inset by 10.08 um
+on the west and east and 11.34 um on the south and north.
 
 Hand-off views
 --------------
@@ -40,6 +41,16 @@ checkout.
      - The block's functional constraints, with the port budgets below.
    * - pin order
      - Every pin by edge, in order from west to east, with its layer.
+
+``make views`` writes the views into ``build/views/`` from the routed
+database, each Liberty model in a session with only its own corner loaded, and
+checks that every port is in the LEF and in both models, that both clocks have
+their arcs, and that the fast model's clock-to-output lies below the slow
+one's. The pin order file (``event_processor_pins.csv``) has one row for each
+signal pin, with its name, edge, layer and the centre of its shape in um. Both
+SPEF corners carry the same parasitics, because the kit's flow has one set of
+extraction rules, and the models leave out the SDC's ``-to`` and ``-through``
+exceptions.
 
 Timing through a bank macro rests on the kit's Liberty model of the macro. The
 fast model of the macros is characterized at -55 C rather than -40 C. Treat
@@ -127,7 +138,11 @@ any block current below about 3 A, so nearly all of the block's share is left
 for its lower layers and vias. A wider pitch moves the feed points apart and
 takes more of the block's share, so keep the pitch above.
 
-.. figure pending: worst static IR drop of the block on VDD and VSS, from the routed design with the workload activity
+Fed at the crossings of the sparsest strap layout that these rules allow
+(seven chip straps for each net, 182.13 um apart, the outer ones 100 um inside
+the core edges), the workload gives a worst static drop of 1.83 mV (0.15%) on
+``VDD`` and 1.75 mV (0.15%) on ``VSS`` at the typical corner (run ``eco-2``,
+``make feed-points``, ``runs/feed_points.rst``).
 
 TopMetal2 spacing
 ~~~~~~~~~~~~~~~~~
@@ -268,4 +283,5 @@ functional mode, so the chip can drive them from a test controller without a
 timed path. The SRAM macros are not on any chain and their BIST ports are tied
 inactive, so the memories cannot be tested through this block.
 
-.. figure pending: chain lengths in each domain, from the stitched design
+The core domain has 32 chains of 824 to 829 flops and the link domain 2
+chains of 211 to 213 flops (run ``place-9``).
