@@ -359,7 +359,102 @@ map on the sustained workload and on fixed spacings of 8 to 17 samples, 64/7
 and 73/8, at all five bin widths. It must be at least the largest backlog found,
 with a margin.
 
-.. figure pending: largest backlog for each spacing swept at W = 1, 2, 4, 8 and 16, and the margin left in 16 entries, from the queue-depth simulation
+The backlog is the fill of a queue after the writes of a cycle, with one
+event retired a cycle, each apex placed at its nearest sample and binned from
+its position. ``scripts/bank_map_sweep.py`` gives the worst backlog over 16
+phases of each fixed spacing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Spacing (samples)
+     - W = 1
+     - W = 2
+     - W = 4
+     - W = 8
+     - W = 16
+   * - 8
+     - 2
+     - 2
+     - 2
+     - 2
+     - 3
+   * - 9
+     - 5
+     - 2
+     - 1
+     - 2
+     - 3
+   * - 10
+     - 2
+     - 2
+     - 1
+     - 2
+     - 3
+   * - 11
+     - 2
+     - 1
+     - 1
+     - 2
+     - 2
+   * - 12
+     - 1
+     - 1
+     - 1
+     - 2
+     - 2
+   * - 13
+     - 1
+     - 2
+     - 2
+     - 2
+     - 2
+   * - 14
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+   * - 15
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+   * - 16
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+   * - 17
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+   * - 64/7
+     - 7
+     - 1
+     - 1
+     - 1
+     - 3
+   * - 73/8
+     - 8
+     - 2
+     - 1
+     - 2
+     - 3
+
+The worst fixed spacing reaches 8 (73/8 at W = 1). The random workload
+generator of the script (gaps of 2 plus a geometric draw, and gaps drawn
+uniformly from 2 to 14, both with a mean of eight samples, about 40,000 to
+164,000 apexes at each width) reaches at most 8, at W = 16, where the apexes
+of one word share a bin. The long draw of the same script
+(``scripts/bank_map_sweep.py --long``, about 3.3 million apexes at each width)
+reaches 10 with the geometric gaps at W = 16 and 8 with the uniform gaps. The
+16 entries therefore leave a margin of 6 events over every case swept.
 
 Peak-list buffer
 ~~~~~~~~~~~~~~~~
@@ -503,7 +598,10 @@ capture. The macros are not on any chain.
      - 2
      - ``scan_link_in``, ``scan_link_out``
 
-.. figure pending: scan flop count and chain length in each domain, from the stitched placement
+The stitched placement (run ``place-9``, ``runs/floorplan_channels.rst``) gives
+32 core chains of 824 to 829 flops and 2 link chains of 211 to 213 flops. The
+scan shift simulation (``make -f Makefile -f tools/checks.mk scan-shift``)
+shifts a random pattern through every chain in exactly its traced length.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper,
 enabled by the valid or write signal of the registers behind them. They gate
@@ -592,7 +690,12 @@ core of 5241.60 x 1292.76 um inside margins of 10.08 um east and west and
 limit, so the die cannot grow further. The outline is frozen at RTL freeze
 from the cell area of the first synthesis.
 
-.. figure pending: cell count and cell area at SLOTS = 8, and the frozen die size, from the first synthesis
+Synthesis at ``SLOTS`` = 8 gives 113,850 cells (sign-off's size check in run
+``signoff-4``) and 2.15 mm2 of cells (run ``place-4``, ``runs/first_placement.rst``).
+The outline is frozen at 5261.8 x 1315.4 um (6.92 mm2). It is set by the macro
+row, eight upright banks, two upright peak-list macros and five channels, and
+not by the cell area, so the synthesized cells fill 51.4% of the rows outside
+the macros and their keep-outs, below the 56% target.
 
 Macro row
 ~~~~~~~~~
@@ -677,7 +780,11 @@ and the placement step reports the cell density of each.
      - ``peak_stage``, output FIFO, link side
      - 60%
 
-.. figure pending: cell area and density of each region at RTL freeze, from the placement density report
+As placed in run ``place-9`` (``runs/floorplan_channels.rst``), after scan,
+tie cells and repair, the south band is at 64.9%, the pair channels at 71.7 to
+72.4% and the centre channel at 63.4%. The placed cells fill 66% of all rows
+outside the macros, so no split of the rows brings every region to 60%, and
+the budget is an open item.
 
 Pins
 ~~~~
@@ -714,16 +821,26 @@ the chip.
      - 0.44 um
      - row pitch
      - follow the cell rows
+   * - Metal5 straps
+     - 1.2 um
+     - 98.28 um (26 rows)
+     - east to west, each lying on a rail of its own net and joined to it by
+       single-cut via stacks every 9.6 um, and to every TopMetal1 strap it
+       crosses
    * - TopMetal1 straps
      - 3.2 um
      - 75.6 um
      - north to south over the whole core, joined to the rails by stacked
        vias, and the block's supply pins
 
-All macros stand upright, so their Metal4 supply pins run east to west. The
-TopMetal1 straps cross them and connect to them with stacked vias. The grid
-has no Metal5 straps, because straps over the rows left the rails without
-vias. The macros' ``VDD!`` and ``VDDARRAY!`` pins are joined to ``VDD``.
+A Metal5 strap lies exactly on a rail of its own net so that it shares that
+rail's via stack to TopMetal1 and leaves the neighbouring rails room for their
+own stacks. Straps between the rails left rails without stacks. The strap
+stays under 1.4 um, above which the kit asks for two cuts in every via onto
+it, and the two nets' straps take 2.4% of Metal5. All macros stand upright,
+so their Metal4 supply pins run east to west. The TopMetal1 straps cross them
+and connect to them with stacked vias. The macros' ``VDD!`` and ``VDDARRAY!``
+pins are joined to ``VDD``.
 
 The static IR drop limit is 3% of the supply on each rail at the typical
 corner, for the drop from the chip's supply pads to any cell. The chip and the
@@ -731,7 +848,10 @@ block share it, because their drops add. The block's own share, and the
 TopMetal2 strap pitch that the chip must keep over the block, are given in
 "Event processor integration notes".
 
-.. figure pending: worst static IR drop on VDD and VSS at the typical corner, from the routed design with the workload activity
+Fed only where the chip's TopMetal2 straps cross the block's TopMetal1 straps
+(seven crossings a strap at the widest pitch that the integration notes
+allow), the workload gives a static drop of 0.15% on each rail at the typical
+corner (run ``eco-2``, ``runs/feed_points.rst``), well inside the block's share.
 
 Clock tree
 ~~~~~~~~~~
@@ -759,4 +879,6 @@ range to come nearest to about 110,000 cells. Below 8, apexes beyond ``SLOTS``
 in one word are dropped and counted as dropped apexes. Nothing is added to
 reach a size.
 
-.. figure pending: cell count at SLOTS = 8 and the chosen SLOTS
+The first synthesis at ``SLOTS`` = 8 gave 113,971 cells (run ``place-4``), and
+the signed-off netlist has 113,850 (run ``signoff-4``). That is the nearest
+count to the 110,000-cell estimate within the range, so ``SLOTS`` stays at 8.

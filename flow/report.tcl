@@ -67,4 +67,13 @@ proc report_route_checks {prefix} {
     }
   }
   puts "route: $unconnected unconnected supply nets"
+
+  # Count the router's markers kept in the database, supply wires included
+  set markers unknown
+  foreach category [$block getMarkerCategories] {
+    if {[$category getName] eq "DRC"} {
+      set markers [$category getMarkerCount]
+    }
+  }
+  puts "route: $markers router markers in the database"
 }

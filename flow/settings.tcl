@@ -78,6 +78,12 @@ set rail_width 0.44
 set top1_width 3.2
 set top1_pitch 75.6
 set top1_offset 20.0
+# Metal5 straps, one a net every 26 rows, VSS on the third rail and VDD 13 rows
+# above it. They stay under 1.4 um, above which a via needs two cuts.
+set metal5_width 1.2
+set metal5_pitch [expr {26 * 3.78}]
+set metal5_offset [expr {2 * 3.78}]
+set metal5_via_pitch 9.6
 
 # Scan
 set core_chains 32

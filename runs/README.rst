@@ -55,6 +55,13 @@ Run                                 Stage       WNS (ns)    TNS (ns)   Hold     
 ``eco-2`` partial sign-off          sign-off    +0.045      0.00       +0.080    n/a          n/a    2.92
 ``ci-15`` (fresh clone)             eco         +0.335      0.00       +0.069    0            0      2.92
 ``signoff-4`` (``eco-2``)           sign-off    +0.045      0.00       +0.080    n/a          0      2.92
+``grid-base`` (unchanged grid)      route       -0.754      -2.41      +0.064    0            0      n/a
+``grid-wide`` (2.0 um Metal5)       route       -0.626      -1.35      +0.049    0            8,860  n/a
+``grid-narrow`` (1.2 um Metal5)     route       -0.394      -0.84      +0.041    0            0      n/a
+``grid-between`` (off the rails)     route       -0.611      -2.82      +0.068    0            0      n/a
+``ci-16`` (fresh clone)             eco         +0.335      0.00       +0.069    0            0      2.92
+``eco-3`` (Metal5 straps)           eco         +0.462      0.00       +0.090    0            0      2.91
+``signoff-5`` (``eco-3``)           sign-off    +0.372      0.00       +0.092    n/a          0      2.91
 ==================================  ==========  ==========  =========  ========  ===========  =====  ==========
 
 Records:
@@ -74,7 +81,15 @@ Records:
 - ``eco_near_limits.rst``: the ECO on drivers near a slew or load limit,
   which cleared the last pin over its limit.
 - ``signoff_4.rst``: the fourth whole sign-off run, which passed.
+- ``metal5_grid.rst``: Metal5 straps over the rows, their joints to the rails,
+  and what they cost in routing.
+- ``feed_points.rst``: the static drop with the chip's strap crossings as the
+  sources.
+- ``handoff_views.rst``: the hand-off views and their check.
+- ``signoff_5.rst``: the fifth whole sign-off run, with the Metal5 straps
+  adopted, which passed.
 
-The layout in ``build/flow`` is ``eco-2``, the layout of ``route-3`` with the
-ECO on its two drivers near a limit. Its whole sign-off run ``signoff-4`` gave
-SIGNOFF PASS.
+The layout in ``build/flow`` is ``eco-3``: the flow with the Metal5 straps of
+``grid-narrow``, rebuilt from synthesis. Its whole sign-off run ``signoff-5``
+gave SIGNOFF PASS. Run ``ci-16`` is ``make ci`` from a fresh clone of the
+commit before it, which passed in 14 minutes.

@@ -65,7 +65,7 @@ def main():
     # Counts that the route stage prints
     counts = {}
     for label in ("router violations left", "unrouted nets", "wiring faults", "antenna violations",
-                  "placement faults", "unconnected supply nets"):
+                  "placement faults", "unconnected supply nets", "router markers in the database"):
         found = re.findall(rf"^route: (\d+) {label}$", text, re.M)
         if not found:
             judge(False, "flow:" + label.replace(" ", "_"), f"no line 'route: N {label}' in the log")
@@ -74,6 +74,9 @@ def main():
     if "router violations left" in counts:
         judge(counts["router violations left"] == 0, "routing:rules/router",
               f"{counts['router violations left']} router violations")
+    if "router markers in the database" in counts:
+        judge(counts["router markers in the database"] == 0, "routing:rules/router",
+              f"{counts['router markers in the database']} router markers in the database")
     if "unrouted nets" in counts:
         judge(counts["unrouted nets"] == 0, "routing:opens", f"{counts['unrouted nets']} unrouted nets")
     if "wiring faults" in counts:
