@@ -14,39 +14,37 @@ SRAM macros in a 4:1 outline of 6.92 mm2.
 ![Routed layout](runs/layout.png)
 
 The routed block gives **SIGNOFF PASS** in the whole sign-off run
-`signoff-4` (commit 361906d, record `runs/signoff_4.rst`), and the project's
-own checks pass after it. Two targets of the requirements and one of the plan
-are still open and listed in `signoff/pending`; the table gives each target
-against the latest measured figure, with the commit and run that made it.
+`signoff-5` (commit 948e89b, record `runs/signoff_5.rst`), and the project's
+own equivalence, scan shift and reset checks pass after it. Two targets, one of
+the requirements and one of the plan, are still open; the table gives each
+target against the latest measured figure, with the commit and run that made
+it.
 
 | Target | Required | Measured | Commit, run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, extra DRC rules not run | 361906d, `signoff-4` |
-| Core clock setup, slow corner with OCV and 3% uncertainty | 114 MHz (8.771 ns), slack >= 0 | +0.045 ns, worst of both modes and corners | 361906d, `signoff-4` |
-| Link clock setup | 100 MHz, slack >= 0 | met (included in the worst slack above) | 361906d, `signoff-4` |
-| Hold, slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.080 ns | 361906d, `signoff-4` |
-| Scan shift at 25 MHz | slack >= 0 in mode shift | met, and all 34 chains shift in simulation | 361906d, `signoff-4` |
-| Outline | 4:1, long edges north and south, <= 7 mm2 with SRAMs | 5261.8 x 1315.4 um, 6.92 mm2 | 361906d, `signoff-4` |
-| Utilization at RTL freeze | 56% | 51.4% of the rows outside the macros from synthesized cell area (open, see below) | 80af138, `place-8` |
-| Region densities (plan) | no region above 60% at freeze | 64.9 to 72.4% as placed (open) | 2e12bf8, `place-9` in `runs/floorplan_channels.rst` |
-| Pins | ADC side and core clock south, link side and link clock north | 457 pins south, 105 north, none east or west | a75f633, `runs/handoff_views.rst` |
-| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left free | signals Metal2 to Metal5, grid of Metal1 rails and TopMetal1 straps (Metal5 straps open, see below) | 361906d, `signoff-4` |
-| Static IR drop | 3% per rail | 0.15% on each rail, fed at the chip's TopMetal2 crossings | a75f633, `runs/feed_points.rst` |
-| Sustained spectrum workload, one apex per eight samples | >= 0.125 apexes a sample, 0 queue overflows, 0 dropped apexes | 0.125, 0, 0 | 361906d, `signoff-4` bench `+test=workload` |
-| Global route overflow | 0 | 0 | 361906d, `eco-2` |
-| Router DRC, kit DRC, LVS | clean | 0 markers, DRC clean (main rules), LVS clean | 361906d, `signoff-4` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, extra DRC rules not run | 948e89b, `signoff-5` |
+| Core and link clock setup, slow corner with OCV and 3% uncertainty | 114 MHz (8.771 ns) and 100 MHz, slack >= 0 | +0.372 ns, worst of both clocks | 948e89b, `signoff-5` |
+| Hold, slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.092 ns | 948e89b, `signoff-5` |
+| Scan shift at 25 MHz | slack >= 0 in mode shift | +24.2 ns setup, +0.092 ns hold; all 34 chains shift in simulation | 948e89b, `signoff-5` |
+| Outline | 4:1, long edges north and south, <= 7 mm2 with SRAMs | 5261.8 x 1315.4 um, 6.92 mm2 | 948e89b, `signoff-5` |
+| Utilization at RTL freeze | 56% | 51.4% of the rows outside the macros from synthesized cell area (open) | 80af138, `place-8` |
+| Region densities (plan) | no region above 60% at freeze | 63.4 to 72.4% as placed (open) | 2e12bf8, `place-9` |
+| Pins | ADC side and core clock south, link side and link clock north | 457 pins south, 105 north, none east or west | 948e89b, `make views` |
+| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left free | signals Metal2 to Metal5; Metal1 rails, Metal5 and TopMetal1 straps; no TopMetal2 | 948e89b, `signoff-5` |
+| Static IR drop | 3% per rail | 0.17%, fed at the chip's TopMetal2 crossings | 948e89b, `signoff-5` |
+| Sustained spectrum workload, one apex per eight samples | >= 0.125 apexes a sample, 0 queue overflows, 0 dropped apexes | 0.125, 0, 0 | 948e89b, `signoff-5` bench `+test=workload` |
+| Global route overflow | 0 | 0 | 948e89b, `eco-3` |
+| Router DRC, kit DRC, LVS | clean | 0 markers, DRC clean (main rules), LVS clean | 948e89b, `signoff-5` |
 
 Open items:
 
+- The utilization at freeze is 51.4% (`utilization_at_freeze` in
+  `signoff/pending`), below the 56% target, because the outline is set by the macro row (eight upright banks, two upright peak-list
+  macros and five channels need 5.26 mm), not by the cell area. An outline at
+  56% would be about 5.03 mm long and leave channels of about 300 um.
 - The plan's 60% region budget is missed because the placed cells fill 66% of
   all rows outside the macros, so no split of the rows reaches it
-  (`runs/floorplan_channels.rst`).
-- The utilization at freeze is 51.4%, below the 56% target, because the
-  outline is set by the macro row (eight upright banks, two peak-list macros
-  and five channels need 5.26 mm), not by the cell area.
-- The grid has no Metal5 straps over the rows. A grid with them builds and
-  routes clean (`runs/metal5_grid.rst`) and is not yet in the signed-off
-  layout.
+  (`runs/floorplan_channels.rst`, `signoff/pending`).
 
 ## Building
 
