@@ -865,7 +865,11 @@ the registers that capture their read data, which widens the 7.41 ns read path.
 ``link_clk`` enters at the north centre and drives only the link logic in the
 centre channel, so its tree is small.
 
-.. figure pending: core_clk latency and skew, and how far the bank macros' clock leads their read registers, naming the clock tree run
+In the signed-off layout (run ``signoff-5``) the mean clock arrival at the
+registers is 2.37 ns at the slow corner, the skew 0.387 ns and the largest
+slew at a register clock pin 80 ps. In the clock tree run ``cts-3``
+(``runs/clock_tree_route.rst``) the bank macros got their clock about 0.9 ns
+ahead of the registers that capture their read data.
 
 Size
 ----
