@@ -62,6 +62,7 @@ Run                                 Stage       WNS (ns)    TNS (ns)   Hold     
 ``ci-16`` (fresh clone)             eco         +0.335      0.00       +0.069    0            0      2.92
 ``eco-3`` (Metal5 straps)           eco         +0.462      0.00       +0.090    0            0      2.91
 ``signoff-5`` (``eco-3``)           sign-off    +0.372      0.00       +0.092    n/a          0      2.91
+``ci-17`` (fresh clone)             eco         +0.462      0.00       +0.090    0            0      2.91
 ==================================  ==========  ==========  =========  ========  ===========  =====  ==========
 
 Records:
@@ -91,5 +92,5 @@ Records:
 
 The layout in ``build/flow`` is ``eco-3``: the flow with the Metal5 straps of
 ``grid-narrow``, rebuilt from synthesis. Its whole sign-off run ``signoff-5``
-gave SIGNOFF PASS. Run ``ci-16`` is ``make ci`` from a fresh clone of the
-commit before it, which passed in 14 minutes.
+gave SIGNOFF PASS. Runs ``ci-16`` and ``ci-17`` are ``make ci`` from fresh
+clones, before and after the Metal5 straps, which passed in 14 and 15 minutes.
