@@ -60,7 +60,7 @@ the design. `build/` holds every result and is never committed.
 | `make route` | clock trees, global and detailed routing |
 | `make gds` | fill and the merged GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC and pin order |
-| `make -f Makefile -f tools/checks.mk bench-sim` | every bench run in the team's four-state simulator |
+| `make bench-sim` | every bench run in the team's four-state simulator |
 | `make signoff` | the whole sign-off run on the routed block, then the project's checks and the views |
 
 The test command is `make ci`, which `.ci/run` calls.
