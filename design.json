@@ -4,6 +4,7 @@
     "rtl/ep_pkg.sv",
     "rtl/reset_sync.sv",
     "rtl/sync_2ff.sv",
+    "rtl/crossing_reset.sv",
     "rtl/clock_gate.sv",
     "rtl/adc_capture.sv",
     "rtl/lg_delay.sv",

@@ -135,18 +135,24 @@ Peak-list mode
 Every apex of every extraction gives one peak word, in sample order. Peak words
 are buffered in a 1024-word buffer ahead of the link. The peak words of one
 sample word reach the head of the buffer in the same cycle. The head holds 16
-words and passes one word a cycle to the body, which holds the rest.
+words and passes up to two words a cycle to the body, which holds the rest.
 
 In each cycle the head takes the arriving words in sample order while it has
-room, counting the entry that leaves in that cycle, and while the whole buffer
-holds fewer than 1024 words. The buffer counts a word from the cycle it enters
-the head until the readout takes it toward the output FIFO, so the head, the
-body and the buffer's 4-word output queue count, and the output FIFO does not.
-A drop is counted in the cycle the head refuses the word. The words that find no room are dropped, so the
-newest peaks are the ones lost, and they are counted as peak-list drops. A
-burst of more than one peak a cycle therefore fills the head after a few
-cycles, even when the body is empty, and a sustained rate above the link's
-rate fills the whole buffer.
+room, counting the entries that leave in that cycle (two, or one when it holds
+only one), and while the whole buffer holds fewer than 1024 words. The buffer
+counts a word from the cycle it enters the head until the readout takes it
+toward the output FIFO, so the head, the body and the buffer's 4-word output
+queue count, and the output FIFO does not. The words that find no room are
+dropped, so the newest peaks are the ones lost, and they are counted as
+peak-list drops in the cycle the head refuses them.
+
+While the buffer holds fewer than 1024 words, no peak word is dropped as long as
+every run of ``n`` consecutive cycles brings at most ``2n + 14`` peak words. A
+burst at one apex per eight samples (two words a cycle) is therefore held until
+the whole buffer is full, which takes about 500 cycles, and only a longer burst
+above the link's rate loses words. Writes into the body take precedence over
+reads from it, so the link can idle for as long as the head passes two words a
+cycle.
 
 Spectrum mode
 ~~~~~~~~~~~~~
@@ -278,7 +284,9 @@ Address  Name             Type  Reset       Fields
 0x05     ``PREWINDOW``    RW    0x00000006  [3:0] ``p`` (6 to 10)
 0x06     ``THRESHOLD``    RW    0x00007FFF  [15:0] ``T`` (signed)
 0x07     ``STATE``        RO    0x00000000  [0] accumulating, [1] readout, [2] bank clear,
+                                            [3] settings written since the last commit,
                                             [31:16] extractions started in the accumulation
+0x08     ``COMMIT``       WO    0           [0] write 1 to commit the settings, reads as 0
 0x10     ``OVERFLOW0``    RC    0           queue overflows, bank 0 (0x10 to 0x17 for banks 0 to 7)
 0x18     ``DROPPED``      RC    0           dropped apexes
 0x19     ``PEAK_DROPS``   RC    0           peak-list drops
@@ -288,7 +296,9 @@ Address  Name             Type  Reset       Fields
 
 RW registers read back the last value written. A write whose value is outside
 the stated range is refused with status 3. The reset threshold 0x7FFF can never
-be exceeded, so after a reset no apex is found until ``THRESHOLD`` is lowered.
+be exceeded, so after a reset no apex is found until ``THRESHOLD`` is lowered
+and committed. A write to ``COMMIT`` is answered with status 0 and data 0, and a
+write with bit 0 low has no effect.
 
 RC registers are 32-bit saturating counters, cleared by reading them. An event
 counted in the same cycle as the clearing read is kept for the next read.
@@ -296,18 +306,26 @@ counted in the same cycle as the clearing read is kept for the next read.
 When settings take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``D``, ``G``, ``p`` and ``T`` are the per-extraction settings. The values in the
-registers when a marker word enters the block apply to the whole extraction
-that it starts. ``MODE`` and ``EXTRACTIONS`` are the accumulation settings, and
-are taken at the marker that starts an accumulation (in peak-list mode, every
-marker), so one spectrum has one bin width and one count. A write in the middle
-of an accumulation or a readout therefore takes effect at the first marker
-after the status packet. The extraction count is compared with greater or
-equal, so lowering ``E`` never stretches an accumulation.
+The six RW registers from ``MODE`` to ``THRESHOLD`` hold the settings as you
+write them. The block works from an active copy of them, and a write of 1 to
+bit 0 of ``COMMIT`` copies all six into the active copy in one core cycle. Write
+every setting that changes, then commit once, and the new values take effect
+together. ``STATE`` bit 3 is set by every accepted write to one of the six and
+cleared by the commit.
 
-A write whose response has left the block before a marker word enters applies
-at that marker. A write that is in flight while the marker enters may apply at
-that marker or at the next one.
+``D``, ``G``, ``p`` and ``T`` are the per-extraction settings. The active values
+when a marker word enters the block apply to the whole extraction that it
+starts. ``MODE`` and ``EXTRACTIONS`` are the accumulation settings. The active
+values when the marker word that starts an accumulation enters the block apply
+to the whole accumulation (in peak-list mode, every marker starts one), so one
+spectrum has one bin width and one count. A commit in the middle of an
+accumulation or a readout therefore changes the accumulation settings from the
+first marker after the status packet. The extraction count is compared with
+greater or equal, so lowering ``E`` never stretches an accumulation.
+
+A commit whose response has left the block before a marker word enters applies
+at that marker. A commit that is in flight while the marker word enters applies
+at that marker or at the next one, with all six settings at the same marker.
 
 Counters
 ~~~~~~~~
@@ -335,7 +353,9 @@ Requests that meet
 - A configuration write during an extraction or a readout applies as stated
   in "When settings take effect".
 - A read of a counter and an increment in the same cycle: see "Counters".
-- Two writes to one register before a marker: the later one applies.
+- Two writes to one register before a commit: the later one is committed.
+- A write and a commit: the commit copies the values written before it, and a
+  later write waits for the next commit.
 
 Resets
 ------
@@ -346,22 +366,37 @@ synchronously inside the block. Assert both together at power-up.
 =================  ========================================================================
 Reset              Effect
 =================  ========================================================================
-``core_rst_n``     Clears the core domain: registers, counters, pipelines, queues, the
-                   peak-list buffer and the spectrum state. Both halves of every crossing
-                   are reset, and a request being served is answered with status 5. After
-                   release, the eight banks are cleared in 1024 cycles (``STATE`` bit 2).
-                   An open spectrum packet is closed as stated under Packets.
+``core_rst_n``     Clears the core domain: registers (both copies of the settings),
+                   counters, pipelines, queues, the peak-list buffer and the spectrum
+                   state. Within 3 ``link_clk`` cycles the link side sees the reset. It
+                   then stops taking requests, answers a request in progress with status
+                   5, discards the words waiting in the output FIFO and closes an open
+                   spectrum packet as stated under Packets. After release, the eight banks
+                   are cleared in 1024 cycles (``STATE`` bit 2).
 ``link_rst_n``     Clears the link domain: the request parser, the response queue and the
-                   output stream. Both halves of every crossing are reset. While the link
-                   side is in reset the core discards its output words and counts them.
-                   Words already in the output FIFO when the reset is asserted (at
-                   most 16) are lost and not counted. After release the output
-                   resumes at the start of the next packet.
+                   output stream. Within 3 ``core_clk`` cycles the core sees the reset,
+                   and from then on it discards its output words and counts them. Words
+                   that the core wrote to the output FIFO before that (at most 16) are
+                   lost and not counted. A request that the core has not served by then is
+                   dropped, and one that it has served keeps its effect. Neither gets a
+                   response. After release the output resumes at the start of the next
+                   packet.
 =================  ========================================================================
 
+Each domain sees the other's reset only through a synchroniser, and uses it as a
+synchronous clear of its own half of every crossing. A reset of one domain
+therefore never changes a flip-flop of the other domain asynchronously, and the
+running domain's readout, parser and output logic never see a half-cleared
+pointer or toggle. The half of a crossing in the domain being reset keeps its
+pointers and toggles until the other domain has seen the reset, and only then
+clears them. Each half starts again once both domains are out of reset and each
+has seen the other leave it.
+
 Each reset must be held low for at least 40 ns (four ``link_clk`` and four
-``core_clk`` cycles) with both clocks running. ``link_in_ready`` and
-``link_out_valid`` are low while the link domain is in reset, and
-``link_in_ready`` is also low while the core domain is in reset. Samples that
-enter while the core is in reset are discarded. The first word after either
-reset is taken normally.
+``core_clk`` cycles) with both clocks running. ``link_out_valid`` is low while
+the link domain is in reset. ``link_in_ready`` is low while the link domain is in
+reset, and from at most 3 ``link_clk`` cycles after ``core_rst_n`` is asserted
+until the core is out of reset. A request taken in that window is answered with
+status 5. After the later of the two releases, ``link_in_ready`` rises within 12
+``link_clk`` cycles. Samples that enter while the core is in reset are discarded.
+The first word after either reset is taken normally.

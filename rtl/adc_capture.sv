@@ -6,13 +6,15 @@ module adc_capture (
   input  logic [191:0]                         adc_lg,
   input  logic                                 adc_marker,
   input  ep_pkg::ext_settings_t                settings,
+  input  ep_pkg::acc_settings_t                acc_settings,
   output logic [ep_pkg::LANES-1:0][11:0]       high_gain,
   output logic [ep_pkg::LANES-1:0][11:0]       low_gain,
   output logic [ep_pkg::LANES-1:0]             full_scale,
   output logic [1:0]                           full_scale_previous,
   output logic                                 marker,
   output logic [4:0]                           stamp,
-  output ep_pkg::ext_settings_t                word_settings
+  output ep_pkg::ext_settings_t                word_settings,
+  output ep_pkg::acc_settings_t                word_acc_settings
 );
 
   localparam ep_pkg::ext_settings_t RESET_SETTINGS = '{
@@ -20,6 +22,12 @@ module adc_capture (
     gain: 12'h100,
     prewindow: 4'd6,
     threshold: 16'h7fff
+  };
+
+  localparam ep_pkg::acc_settings_t RESET_ACC_SETTINGS = '{
+    spectrum: 1'b0,
+    width_log2: 3'd0,
+    extractions: 16'd1
   };
 
   logic [4:0] cycle_count;
@@ -50,18 +58,21 @@ module adc_capture (
     end
   end
 
-  // Latch the settings with each marker. Until the first marker after reset
-  // the register reset values apply.
+  // Latch both groups of settings with each marker, so that one commit
+  // reaches an extraction and its accumulation together. Until the first
+  // marker after reset the register reset values apply.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       marker <= 1'b0;
       stamp <= '0;
       word_settings <= RESET_SETTINGS;
+      word_acc_settings <= RESET_ACC_SETTINGS;
     end else begin
       marker <= adc_marker;
       stamp <= cycle_count;
       if (adc_marker) begin
         word_settings <= settings;
+        word_acc_settings <= acc_settings;
       end
     end
   end

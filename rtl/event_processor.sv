@@ -30,14 +30,14 @@ module event_processor
 );
 
   logic core_rst_sync_n;
-  logic core_link_rst_n;
-  logic core_crossing_rst_n;
   logic link_rst_sync_n;
-  logic link_crossing_rst_n;
-  logic core_up;
+  logic core_link_up;
+  logic core_half_run;
+  logic link_half_run;
 
   ext_settings_t ext_settings;
   acc_settings_t acc_settings;
+  acc_settings_t det_settings;
   word_tag_t     det_tag;
   lane_apex_t [LANES-1:0] det_apex;
   acc_state_t    acc_state;
@@ -95,38 +95,16 @@ module event_processor
     .sync_rst_n(link_rst_sync_n)
   );
 
-  // link reset seen by the core
-  reset_sync u_core_link_reset (
-    .clk(core_clk),
-    .rst_n(link_rst_sync_n),
-    .test_mode(test_mode),
-    .sync_rst_n(core_link_rst_n)
+  // each domain's view of the other, and the run of each crossing half
+  crossing_reset u_crossing_reset (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_sync_n),
+    .link_clk(link_clk),
+    .link_rst_n(link_rst_sync_n),
+    .core_link_up(core_link_up),
+    .core_half_run(core_half_run),
+    .link_half_run(link_half_run)
   );
-
-  // Release each half of a crossing only after both domains have left reset, so
-  // that neither half can run against a pointer or toggle still held in reset.
-  reset_sync u_core_crossing_reset (
-    .clk(core_clk),
-    .rst_n(core_rst_sync_n && link_rst_sync_n),
-    .test_mode(test_mode),
-    .sync_rst_n(core_crossing_rst_n)
-  );
-
-  reset_sync u_link_crossing_reset (
-    .clk(link_clk),
-    .rst_n(link_rst_sync_n && core_rst_sync_n),
-    .test_mode(test_mode),
-    .sync_rst_n(link_crossing_rst_n)
-  );
-
-  // core side ready, as seen by the link
-  always_ff @(posedge link_clk or negedge link_crossing_rst_n) begin
-    if (!link_crossing_rst_n) begin
-      core_up <= 1'b0;
-    end else begin
-      core_up <= 1'b1;
-    end
-  end
 
   // sample path
   sample_path u_sample_path (
@@ -137,7 +115,9 @@ module event_processor
     .adc_lg(adc_lg),
     .adc_marker(adc_marker),
     .settings(ext_settings),
+    .acc_settings(acc_settings),
     .det_tag(det_tag),
+    .det_settings(det_settings),
     .det_apex(det_apex)
   );
 
@@ -150,7 +130,7 @@ module event_processor
     .test_mode(test_mode),
     .det_tag(det_tag),
     .det_apex(det_apex),
-    .settings(acc_settings),
+    .det_settings(det_settings),
     .out_word(path_word),
     .out_valid(path_valid),
     .out_ready(path_ready),
@@ -185,7 +165,7 @@ module event_processor
   output_gate u_output_gate (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
-    .link_rst_n(core_link_rst_n),
+    .link_up(core_link_up),
     .in_word(path_word),
     .in_valid(path_valid),
     .in_ready(path_ready),
@@ -197,13 +177,13 @@ module event_processor
 
   output_fifo u_output_fifo (
     .write_clk(core_clk),
-    .write_rst_n(core_crossing_rst_n),
+    .write_run(core_half_run),
     .test_mode(test_mode),
     .write_word(fifo_write_word),
     .write_valid(fifo_write_valid),
     .write_ready(fifo_write_ready),
     .read_clk(link_clk),
-    .read_rst_n(link_crossing_rst_n),
+    .read_run(link_half_run),
     .read_word(fifo_read_word),
     .read_valid(fifo_read_valid),
     .read_take(fifo_read_take)
@@ -213,7 +193,7 @@ module event_processor
   config_parser u_config_parser (
     .clk(link_clk),
     .rst_n(link_rst_sync_n),
-    .core_ready(core_up),
+    .core_ready(link_half_run),
     .in_data(link_in_data),
     .in_valid(link_in_valid),
     .in_ready(link_in_ready),
@@ -232,7 +212,7 @@ module event_processor
   request_crossing u_request_crossing (
     .test_mode(test_mode),
     .link_clk(link_clk),
-    .link_rst_n(link_crossing_rst_n),
+    .link_run(link_half_run),
     .launch(launch),
     .launch_write(launch_write),
     .launch_address(launch_address),
@@ -241,7 +221,7 @@ module event_processor
     .done_status(done_status),
     .done_data(done_data),
     .core_clk(core_clk),
-    .core_rst_n(core_crossing_rst_n),
+    .core_run(core_half_run),
     .request_valid(request_valid),
     .request_write(request_write),
     .request_address(request_address),
@@ -266,7 +246,7 @@ module event_processor
   output_arbiter u_output_arbiter (
     .clk(link_clk),
     .rst_n(link_rst_sync_n),
-    .core_ready(core_up),
+    .core_ready(link_half_run),
     .fifo_word(fifo_read_word),
     .fifo_valid(fifo_read_valid),
     .fifo_take(fifo_read_take),

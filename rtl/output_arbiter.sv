@@ -27,9 +27,11 @@ module output_arbiter
   // refill the output register when it is empty or taken
   assign load = !out_valid || out_ready;
 
-  // pick closing words first, then a response between packets, then the FIFO
+  // Pick closing words first, then a response between packets, then the FIFO.
+  // Take no FIFO word in the cycle that the core is seen down, since that
+  // cycle starts the closing words.
   assign response_pop = load && (closing == 3'd0) && !open && response_valid;
-  assign fifo_take = load && (closing == 3'd0) && !response_pop && fifo_valid;
+  assign fifo_take = load && (closing == 3'd0) && !response_pop && fifo_valid && core_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -5,13 +5,13 @@ module output_fifo
   parameter int DEPTH_LOG2 = 4
 ) (
   input  logic      write_clk,
-  input  logic      write_rst_n,
+  input  logic      write_run,
   input  logic      test_mode,
   input  out_word_t write_word,
   input  logic      write_valid,
   output logic      write_ready,
   input  logic      read_clk,
-  input  logic      read_rst_n,
+  input  logic      read_run,
   output out_word_t read_word,
   output logic      read_valid,
   input  logic      read_take
@@ -45,9 +45,10 @@ module output_fifo
   assign write_gray_next = (write_binary_next >> 1) ^ write_binary_next;
   assign full_pattern = {~read_gray_synced[DEPTH_LOG2:DEPTH_LOG2-1], read_gray_synced[DEPTH_LOG2-2:0]};
 
-  // Reset full high so that the write side takes no word while it is held in reset.
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
+  // Clear the write half synchronously while it is stopped, with full held high
+  // so that it takes no word.
+  always_ff @(posedge write_clk) begin
+    if (!write_run) begin
       write_binary <= '0;
       write_gray <= '0;
       full <= 1'b1;
@@ -63,7 +64,7 @@ module output_fifo
     .WIDTH(DEPTH_LOG2 + 1)
   ) u_read_sync (
     .clk(write_clk),
-    .rst_n(write_rst_n),
+    .rst_n(1'b1),
     .d(read_gray),
     .q(read_gray_synced)
   );
@@ -96,8 +97,9 @@ module output_fifo
   assign read_binary_next = read_binary + (DEPTH_LOG2 + 1)'(pop);
   assign read_gray_next = (read_binary_next >> 1) ^ read_binary_next;
 
-  always_ff @(posedge read_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  // clear the read half while it is stopped
+  always_ff @(posedge read_clk) begin
+    if (!read_run) begin
       read_binary <= '0;
       read_gray <= '0;
       empty <= 1'b1;
@@ -113,7 +115,7 @@ module output_fifo
     .WIDTH(DEPTH_LOG2 + 1)
   ) u_write_sync (
     .clk(read_clk),
-    .rst_n(read_rst_n),
+    .rst_n(1'b1),
     .d(write_gray),
     .q(write_gray_synced)
   );

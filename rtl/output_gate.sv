@@ -4,7 +4,7 @@ module output_gate
 (
   input  logic      clk,
   input  logic      rst_n,
-  input  logic      link_rst_n,
+  input  logic      link_up,
   input  out_word_t in_word,
   input  logic      in_valid,
   output logic      in_ready,
@@ -21,7 +21,7 @@ module output_gate
   logic stale;
 
   // discard while the link is down and until its open packet ends
-  assign link_down = !link_rst_n;
+  assign link_down = !link_up;
   assign discard = link_down || (stale && open);
 
   // look ready while discarding so the readout keeps moving

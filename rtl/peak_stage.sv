@@ -50,19 +50,20 @@ module peak_stage
   logic [QUEUE-1:0][63:0] queue_word;
   logic [10:0] total_count;
 
-  // move one head word into the body whenever the head holds one
-  logic        drain;
+  // move up to two head words into the body, one into each macro
+  logic [1:0]  drain;
   logic [10:0] body_count;
   logic        read_wanted;
   logic        issue;
+  logic [1:0]  sram_write;
 
-  assign drain = head_count != '0;
+  assign drain = (head_count >= (HEAD_BITS + 1)'(2)) ? 2'd2 : 2'(head_count != '0);
   assign body_count = body_write_pointer - body_read_pointer;
 
-  // Hold a body read that needs the macro being written, because the write keeps the head moving.
-  // The pointers then differ in parity and the two macros alternate without further conflicts.
+  // Hold a body read that needs a macro being written. Writes come first, so
+  // that a burst of two words a cycle fills the body and not the head.
   assign read_wanted = (body_count != 11'd0) && (32'(queue_count) + 32'(read_valid_1) + 32'(read_valid_2) < QUEUE);
-  assign issue = read_wanted && !(drain && body_write_pointer[0] == body_read_pointer[0]);
+  assign issue = read_wanted && !sram_write[body_read_pointer[0]];
 
   // accept words while the head and the whole buffer have room
   logic [SLOTS-1:0] accept;
@@ -125,26 +126,31 @@ module peak_stage
     assign head_word[entry] = word;
   end
 
-  // drive the two macros, entry e in macro e[0] at address e[9:1]
-  logic [1:0]       sram_write;
+  // Drive the two macros, entry e in macro e[0] at address e[9:1]. The head
+  // read pointer equals the low bits of the body write pointer, so even head
+  // entries always go to macro 0 and odd ones to macro 1.
   logic [1:0]       sram_read;
+  logic [1:0][8:0]  sram_write_address;
   logic [1:0][8:0]  sram_address;
   logic [1:0][63:0] sram_read_data;
-  logic [63:0]      sram_write_data;
+  logic [1:0][63:0] sram_write_data;
 
-  assign sram_write_data = head_word[head_read_pointer];
+  assign sram_write_data[0] = head_word[{head_read_pointer[HEAD_BITS-1:1] + (HEAD_BITS - 1)'(head_read_pointer[0]), 1'b0}];
+  assign sram_write_data[1] = head_word[{head_read_pointer[HEAD_BITS-1:1], 1'b1}];
+  assign sram_write_address[0] = body_write_pointer[9:1] + 9'(body_write_pointer[0]);
+  assign sram_write_address[1] = body_write_pointer[9:1];
 
   for (genvar macro = 0; macro < 2; macro++) begin : u_peak
-    assign sram_write[macro] = drain && body_write_pointer[0] == 1'(macro);
+    assign sram_write[macro] = (drain == 2'd2) || ((drain == 2'd1) && body_write_pointer[0] == 1'(macro));
     assign sram_read[macro] = issue && body_read_pointer[0] == 1'(macro);
-    assign sram_address[macro] = sram_write[macro] ? body_write_pointer[9:1] : body_read_pointer[9:1];
+    assign sram_address[macro] = sram_write[macro] ? sram_write_address[macro] : body_read_pointer[9:1];
 
     peak_sram u_peak_sram (
       .clk        (clk),
       .write      (sram_write[macro]),
       .read       (sram_read[macro]),
       .address    (sram_address[macro]),
-      .write_data (sram_write_data),
+      .write_data (sram_write_data[macro]),
       .read_data  (sram_read_data[macro])
     );
   end
@@ -242,8 +248,13 @@ module peak_stage
 
   body_room: assert property (
     @(posedge clk) disable iff (!rst_n)
-    drain |-> body_count < 11'(CAPACITY)
+    drain != 2'd0 |-> 32'(body_count) + 32'(drain) <= CAPACITY
   ) else $error("peak_stage: body full while the head drains");
+
+  head_aligned: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    head_read_pointer == body_write_pointer[HEAD_BITS-1:0]
+  ) else $error("peak_stage: head read pointer and body write pointer out of step");
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

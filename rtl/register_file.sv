@@ -37,6 +37,7 @@ module register_file
   localparam logic [15:0] ADDRESS_PREWINDOW = 16'h0005;
   localparam logic [15:0] ADDRESS_THRESHOLD = 16'h0006;
   localparam logic [15:0] ADDRESS_STATE = 16'h0007;
+  localparam logic [15:0] ADDRESS_COMMIT = 16'h0008;
 
   localparam int REGISTER_MODE = 0;
   localparam int REGISTER_EXTRACTIONS = 1;
@@ -53,14 +54,25 @@ module register_file
   logic [3:0]  prewindow;
   logic [15:0] threshold;
 
+  logic        active_spectrum;
+  logic [2:0]  active_width;
+  logic [15:0] active_extractions;
+  logic [4:0]  active_delay;
+  logic [11:0] active_gain;
+  logic [3:0]  active_prewindow;
+  logic [15:0] active_threshold;
+
   logic        known;
   logic        writable;
+  logic        setting;
   logic        in_range;
   logic        counter_hit;
   logic [31:0] read_value;
   logic [31:0] write_value;
   logic        write_accepted;
   logic [5:0]  write_hit;
+  logic        commit;
+  logic        uncommitted;
   logic        in_reset;
   logic        read_strobe;
 
@@ -73,6 +85,7 @@ module register_file
   always_comb begin
     known = 1'b1;
     writable = 1'b0;
+    setting = 1'b0;
     in_range = 1'b1;
     read_value = '0;
     write_value = '0;
@@ -82,39 +95,48 @@ module register_file
       end
       ADDRESS_MODE: begin
         writable = 1'b1;
+        setting = 1'b1;
         in_range = request_data[6:4] <= 3'd4;
         read_value = {25'd0, mode_width, 3'd0, mode_spectrum};
         write_value = {25'd0, request_data[6:4], 3'd0, request_data[0]};
       end
       ADDRESS_EXTRACTIONS: begin
         writable = 1'b1;
+        setting = 1'b1;
         in_range = request_data[15:0] != 16'd0;
         read_value = {16'd0, extractions};
         write_value = {16'd0, request_data[15:0]};
       end
       ADDRESS_DELAY: begin
         writable = 1'b1;
+        setting = 1'b1;
         read_value = {27'd0, delay};
         write_value = {27'd0, request_data[4:0]};
       end
       ADDRESS_GAIN: begin
         writable = 1'b1;
+        setting = 1'b1;
         read_value = {20'd0, gain};
         write_value = {20'd0, request_data[11:0]};
       end
       ADDRESS_PREWINDOW: begin
         writable = 1'b1;
+        setting = 1'b1;
         in_range = (request_data[3:0] >= 4'd6) && (request_data[3:0] <= 4'd10);
         read_value = {28'd0, prewindow};
         write_value = {28'd0, request_data[3:0]};
       end
       ADDRESS_THRESHOLD: begin
         writable = 1'b1;
+        setting = 1'b1;
         read_value = {16'd0, threshold};
         write_value = {16'd0, request_data[15:0]};
       end
       ADDRESS_STATE: begin
-        read_value = {state.count, 13'd0, state.clearing, state.readout, state.accumulating};
+        read_value = {state.count, 12'd0, uncommitted, state.clearing, state.readout, state.accumulating};
+      end
+      ADDRESS_COMMIT: begin
+        writable = 1'b1;
       end
       default: begin
         known = counter_hit;
@@ -146,13 +168,15 @@ module register_file
   assign write_accepted = request_valid && request_write && writable && in_range;
   assign read_strobe = request_valid && !request_write;
 
-  // one write strobe per RW register
+  // one write strobe per setting
   always_comb begin
     write_hit = '0;
-    if (write_accepted) begin
+    if (write_accepted && setting) begin
       write_hit[request_address[2:0] - 3'd1] = 1'b1;
     end
   end
+
+  assign commit = write_accepted && (request_address == ADDRESS_COMMIT) && request_data[0];
 
   // Open every gate while reset is asserted. A simulator applies an
   // asynchronous reset only on its edge, and a reset that is low from time
@@ -269,14 +293,56 @@ module register_file
     end
   end
 
-  // settings to the two groups
-  assign ext_settings.delay = delay;
-  assign ext_settings.gain = gain;
-  assign ext_settings.prewindow = prewindow;
-  assign ext_settings.threshold = threshold;
-  assign acc_settings.spectrum = mode_spectrum;
-  assign acc_settings.width_log2 = mode_width;
-  assign acc_settings.extractions = extractions;
+  // Copy every setting into the active set in one cycle, so that a marker
+  // never meets half of a change.
+  logic active_clk;
+
+  clock_gate u_active_gate (
+    .clk(clk),
+    .enable(commit || in_reset),
+    .test_enable(test_mode),
+    .gated_clk(active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_spectrum <= 1'b0;
+      active_width <= 3'd0;
+      active_extractions <= 16'd1;
+      active_delay <= 5'd0;
+      active_gain <= 12'h100;
+      active_prewindow <= 4'd6;
+      active_threshold <= 16'h7FFF;
+    end else begin
+      active_spectrum <= mode_spectrum;
+      active_width <= mode_width;
+      active_extractions <= extractions;
+      active_delay <= delay;
+      active_gain <= gain;
+      active_prewindow <= prewindow;
+      active_threshold <= threshold;
+    end
+  end
+
+  // flag settings written since the last commit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      uncommitted <= 1'b0;
+    end else if (commit) begin
+      uncommitted <= 1'b0;
+    end else if (write_hit != '0) begin
+      uncommitted <= 1'b1;
+    end
+  end
+
+  // active settings to the two groups
+  assign ext_settings.delay = active_delay;
+  assign ext_settings.gain = active_gain;
+  assign ext_settings.prewindow = active_prewindow;
+  assign ext_settings.threshold = active_threshold;
+  assign acc_settings.spectrum = active_spectrum;
+  assign acc_settings.width_log2 = active_width;
+  assign acc_settings.extractions = active_extractions;
 
   // register the increments
   always_ff @(posedge clk or negedge rst_n) begin

@@ -2,7 +2,7 @@
 module request_crossing (
   input  logic        test_mode,
   input  logic        link_clk,
-  input  logic        link_rst_n,
+  input  logic        link_run,
   input  logic        launch,
   input  logic        launch_write,
   input  logic [15:0] launch_address,
@@ -11,7 +11,7 @@ module request_crossing (
   output logic [2:0]  done_status,
   output logic [31:0] done_data,
   input  logic        core_clk,
-  input  logic        core_rst_n,
+  input  logic        core_run,
   output logic        request_valid,
   output logic        request_write,
   output logic [15:0] request_address,
@@ -44,9 +44,12 @@ module request_crossing (
     request_data <= launch_data;
   end
 
+  // Both halves are cleared only synchronously while stopped, so that neither
+  // side sees a toggle jump.
+
   // flip the request toggle once the request is held
-  always_ff @(posedge link_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge link_clk) begin
+    if (!link_run) begin
       request_toggle <= 1'b0;
     end else if (launch) begin
       request_toggle <= !request_toggle;
@@ -55,16 +58,16 @@ module request_crossing (
 
   sync_2ff u_request_sync (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(1'b1),
     .d(request_toggle),
     .q(request_toggle_synced)
   );
 
   // serve one request per toggle edge
-  assign request_valid = request_toggle_synced != request_seen;
+  assign request_valid = core_run && (request_toggle_synced != request_seen);
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!core_run) begin
       request_seen <= 1'b0;
     end else begin
       request_seen <= request_toggle_synced;
@@ -84,8 +87,8 @@ module request_crossing (
     done_data <= response_data;
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!core_run) begin
       answer_toggle <= 1'b0;
     end else if (request_valid) begin
       answer_toggle <= !answer_toggle;
@@ -94,15 +97,15 @@ module request_crossing (
 
   sync_2ff u_answer_sync (
     .clk(link_clk),
-    .rst_n(link_rst_n),
+    .rst_n(1'b1),
     .d(answer_toggle),
     .q(answer_toggle_synced)
   );
 
-  assign done = answer_toggle_synced != answer_seen;
+  assign done = link_run && (answer_toggle_synced != answer_seen);
 
-  always_ff @(posedge link_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge link_clk) begin
+    if (!link_run) begin
       answer_seen <= 1'b0;
     end else begin
       answer_seen <= answer_toggle_synced;

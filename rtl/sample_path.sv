@@ -7,7 +7,9 @@ module sample_path (
   input  logic [191:0]                               adc_lg,
   input  logic                                       adc_marker,
   input  ep_pkg::ext_settings_t                      settings,
+  input  ep_pkg::acc_settings_t                      acc_settings,
   output ep_pkg::word_tag_t                          det_tag,
+  output ep_pkg::acc_settings_t                      det_settings,
   output ep_pkg::lane_apex_t [ep_pkg::LANES-1:0]     det_apex
 );
 
@@ -26,6 +28,7 @@ module sample_path (
   logic                     capture_marker;
   logic [4:0]               capture_stamp;
   ep_pkg::ext_settings_t    word_settings;
+  ep_pkg::acc_settings_t    word_acc_settings;
   logic [LANES-1:0][15:0]   stitched;
   logic [LANES-1:0][15:0]   lane_baseline;
   logic [LANES-1:0][15:0]   lane_threshold;
@@ -39,6 +42,7 @@ module sample_path (
   logic [LAST_STAGE:2][4:0] stamp_stage;
   logic [3:2][3:0]          prewindow_stage;
   logic [3:2][15:0]         threshold_stage;
+  ep_pkg::acc_settings_t [LAST_STAGE:2] acc_stage;
 
   // capture
   adc_capture u_capture (
@@ -48,13 +52,15 @@ module sample_path (
     .adc_lg(adc_lg),
     .adc_marker(adc_marker),
     .settings(settings),
+    .acc_settings(acc_settings),
     .high_gain(high_gain),
     .low_gain(low_gain),
     .full_scale(full_scale),
     .full_scale_previous(full_scale_previous),
     .marker(capture_marker),
     .stamp(capture_stamp),
-    .word_settings(word_settings)
+    .word_settings(word_settings),
+    .word_acc_settings(word_acc_settings)
   );
 
   // stitch
@@ -98,11 +104,13 @@ module sample_path (
       stamp_stage <= '0;
       prewindow_stage <= '0;
       threshold_stage <= '0;
+      acc_stage <= '0;
     end else begin
       marker_stage <= {marker_stage[LAST_STAGE-1:2], capture_marker};
       stamp_stage <= {stamp_stage[LAST_STAGE-1:2], capture_stamp};
       prewindow_stage <= {prewindow_stage[2], word_settings.prewindow};
       threshold_stage <= {threshold_stage[2], word_settings.threshold};
+      acc_stage <= {acc_stage[LAST_STAGE-1:2], word_acc_settings};
     end
   end
 
@@ -165,8 +173,10 @@ module sample_path (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       det_tag <= '0;
+      det_settings <= '0;
     end else begin
       det_tag.marker <= marker_stage[LAST_STAGE];
+      det_settings <= acc_stage[LAST_STAGE];
       det_tag.stamp <= stamp_stage[LAST_STAGE];
       if (marker_stage[LAST_STAGE]) begin
         det_tag.in_extraction <= 1'b1;

@@ -30,6 +30,7 @@ module spectrum_control
   } kind_t;
 
   logic           marker;
+  acc_settings_t  marker_settings;
   logic           in_extraction;
   logic           index_overrun;
   logic [15:0]    word_index;
@@ -59,11 +60,13 @@ module spectrum_control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       marker <= 1'b0;
+      marker_settings <= '0;
       in_extraction <= 1'b0;
       index_overrun <= 1'b0;
       word_index <= '0;
     end else begin
       marker <= det_tag.marker;
+      marker_settings <= settings;
       in_extraction <= det_tag.in_extraction;
       index_overrun <= det_tag.index_overrun;
       word_index <= det_tag.word_index;
@@ -99,9 +102,9 @@ module spectrum_control
         kind_next = EXTRACTION_NONE;
         skip_marker = 1'b1;
       end else begin
-        width_next = settings.width_log2;
-        extractions_next = settings.extractions;
-        if (!settings.spectrum) begin
+        width_next = marker_settings.width_log2;
+        extractions_next = marker_settings.extractions;
+        if (!marker_settings.spectrum) begin
           kind_next = EXTRACTION_PEAK;
         end else if (clearing) begin
           kind_next = EXTRACTION_NONE;
