@@ -19,7 +19,7 @@ endif
 
 SETTINGS := flow/settings.tcl flow/load.tcl tools/hooks.tcl
 
-.PHONY: all synth floorplan place cts groute route eco gds picture final-picture check early check-route ci ci-flow ci-bench signoff clean-flow FORCE views feed-points
+.PHONY: reset-domains all synth floorplan place cts groute route eco gds picture final-picture check early check-route ci ci-flow ci-bench signoff clean-flow FORCE views feed-points
 all: gds views
 
 # Stage inputs, by content
@@ -151,7 +151,7 @@ check-route: $(BUILD)/5_3_eco.odb
 # Landing checks of the layout flow, at full size through detailed routing and the ECO,
 # and the routed netlist proved equal to the RTL
 ci-flow: eco
-	$(MAKE) check early check-route checks
+	$(MAKE) check early check-route checks reset-domains
 
 # Landing checks of the bench, its coverage and mutants, and the locked files
 ci-bench:
@@ -164,9 +164,21 @@ ci: ci-bench ci-flow
 SIGNOFF_ARGS ?=
 signoff: gds
 	signoff run signoff/event_processor.toml --out build/signoff/event_processor -j 8 $(SIGNOFF_ARGS)
-	$(MAKE) checks views
+	$(MAKE) checks reset-domains views
 
 clean-flow:
 	rm -rf $(BUILD)
 
 include tools/checks.mk
+
+# Asynchronous clears from their own domain only, in the synthesized and routed netlists,
+# and once on a netlist that takes a reset across domains
+STDCELL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+RESET_DOMAINS = $(PYTHON) scripts/check_reset_domains.py --liberty $(STDCELL_LIBERTY) \
+  --domain core_clk:core_rst_n --domain link_clk:link_rst_n --static test_mode
+
+reset-domains: $(BUILD)/synth.v $(ROUTE_NETLIST)
+	$(RESET_DOMAINS) $(BUILD)/synth.v
+	$(RESET_DOMAINS) $(ROUTE_NETLIST)
+	! $(RESET_DOMAINS) tests/cases/reset_domains_crossing.v > $(BUILD)/reset_domains_bad.log
+	grep -q 'reset domains: FAIL, 1 asynchronous pins reached from another domain' $(BUILD)/reset_domains_bad.log

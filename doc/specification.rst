@@ -64,14 +64,15 @@ and constants are in ``ep_pkg``.
    * - ``sample_path``
      - 1
      - core
-     - Joins the sample units, carries the marker and stamp along, and
-       numbers the extractions and their words after detection.
+     - Joins the sample units, carries the marker, stamp and accumulation
+       settings along, and numbers the extractions and their words after
+       detection.
    * - ``adc_capture``
      - 1
      - core
      - Registers both sample words and the marker at the pins, flags the
        high-gain full-scale codes, stamps each word with its entry cycle and
-       latches the per-extraction settings at each marker.
+       latches both groups of active settings at each marker.
    * - ``lg_delay``
      - 1
      - core
@@ -163,8 +164,8 @@ and constants are in ``ep_pkg``.
    * - ``register_file``
      - 1
      - core
-     - Holds the registers and the cumulative counters and answers one
-       request in the cycle that it arrives.
+     - Holds the written and the active settings, the cumulative counters and
+       the commit, and answers one request in the cycle that it arrives.
    * - ``request_crossing``
      - 1
      - both
@@ -185,15 +186,20 @@ and constants are in ``ep_pkg``.
      - Drives ``link_out``, sends a response only between packets and closes
        a packet cut short by a core reset.
    * - ``reset_sync``
-     - 5
+     - 2
      - both
      - Asserts asynchronously, releases after two edges, and passes the pin
        through in test mode.
-   * - ``sync_2ff``
-     - 4
+   * - ``crossing_reset``
+     - 1
      - both
-     - Two-flop synchroniser of a given width, for the two FIFO pointers and
-       the two toggles.
+     - Brings each domain's up flag into the other domain and echoes it back,
+       and tells each half of every crossing when to run.
+   * - ``sync_2ff``
+     - 8
+     - both
+     - Two-flop synchroniser of a given width, for the two FIFO pointers, the
+       two toggles, the two up flags and their echoes.
    * - ``clock_gate``
      - many
      - both
@@ -222,7 +228,7 @@ registered.
      - ``adc_capture``
      - 1
      - 1
-     - pin registers, full-scale flags, stamp, settings
+     - pin registers, full-scale flags, stamp, settings at a marker
    * - stitch
      - ``lg_delay``, ``stitch_lane``
      - 2
@@ -278,6 +284,13 @@ bound. ``adc_capture`` stamps each word with a 5-bit count of its entry cycle,
 and ``bank_queue`` and ``peak_stage`` each keep a counter that runs in step
 with it. An RTL assertion at each queue write and each head write checks
 that the event's age is at most 22 cycles.
+
+A write to a setting lands in ``register_file``'s written copy, and a commit
+copies all six settings into the active copy in one cycle. ``adc_capture``
+latches both groups of active settings with each marker word as it enters. The
+per-extraction settings are used from there, and the accumulation settings
+travel with the marker word through ten stages to ``spectrum_control``, so a
+commit always reaches an extraction and its accumulation at the same marker.
 
 The lane 15 apex of one word needs lanes 0 to 2 of the next word as its
 neighbours, and lanes 15 and 0 lie about 5 mm apart. The three wrap-around
@@ -462,13 +475,24 @@ Peak-list buffer
 The peak-list buffer is one FIFO of 1,024 words. Its head is a flop stage of 16
 entries (twice the next power of two at or above ``SLOTS``) that accepts up to
 ``SLOTS`` words in one cycle. Its body is the two 512x64 macros, entry ``e`` in
-macro ``e[0]``. The head moves one word a cycle into the body, and a body read
-waits while its macro is being written, so each single-port macro does at most
-one access a cycle. Two single-port macros cannot take eight words in one
-cycle, so an event counts as buffered when it is written to the head, and the
-22-cycle bound is checked there. The link sustains at most 100 M words/s, so a
-long burst can fill the buffer, and the newest peaks are then dropped and
-counted.
+macro ``e[0]``. The head moves up to two words a cycle into the body, one into
+each macro. Its read pointer and the body's write pointer advance together, so
+even head entries always go to macro 0 and odd ones to macro 1, and each macro
+takes its word through an 8-to-1 select. A body read waits while its macro is
+being written, so each single-port macro does at most one access a cycle, and
+writes come first. Two single-port macros cannot take eight words in one cycle,
+so an event counts as buffered when it is written to the head, and the 22-cycle
+bound is checked there.
+
+The head is a queue served at two words a cycle. Its fill after cycle ``t`` is
+the largest excess, over every run of cycles ending at ``t``, of the words that
+arrived over twice the run's length less two, so 16 entries take every run of
+``n`` cycles with at most ``2n + 14`` words. One apex per eight samples (two
+words a cycle) then fills only the body, in about 510 cycles while reads wait.
+With one word a cycle into the body the writes alternate between the macros,
+and the reads take the other macro. The link sustains at most 100 M words/s, so
+a burst above that rate for longer still fills the buffer, and the newest peaks
+are then dropped and counted.
 
 Clocks, resets and crossings
 ----------------------------
@@ -514,7 +538,7 @@ before the synchroniser behind it can pass it on.
      - 16 entries in flops. The write and read pointers cross in Gray code,
        each through a ``sync_2ff``. The link side reads an entry only after
        the write pointer that covers it has crossed. ``full`` is held high
-       while the write side is in reset.
+       while the write half is stopped.
    * - register request
      - link to core
      - ``config_parser`` launches a request, and ``request_crossing`` holds
@@ -531,13 +555,22 @@ before the synchroniser behind it can pass it on.
 Resets
 ~~~~~~
 
-Five ``reset_sync`` cells release the logic. ``core_rst_n`` and ``link_rst_n``
-each have one in their domain. A third brings the link reset into the
-core domain for ``output_gate``. The last two reset the two halves of each
-crossing (the FIFO pointers, the toggles and the link's flag that the core is
-up). Each of these takes both domain resets together, so either reset clears
-both halves, and each half is released two edges of its own clock after both
-domains have left reset. No pointer or toggle is ever left half reset.
+Two ``reset_sync`` cells release the logic, one for ``core_rst_n`` in the core
+domain and one for ``link_rst_n`` in the link domain. Neither reset reaches a
+flop of the other domain. ``crossing_reset`` carries each domain's up flag
+into the other domain through a ``sync_2ff`` and echoes it back through a
+second one. Each half of every crossing (the FIFO pointers and flags, the
+toggles and the flops that follow them) runs while it sees the other domain up
+and its own flag echoed. Otherwise it is stopped, and each of its flops is
+cleared on the next edge of its own clock.
+
+A reset therefore stops the other domain's half first, within three edges of
+that clock, and only then, when the echo falls, its own half. The running side
+never reads a pointer or toggle while it is cleared, and its readout, parser
+and output logic see only synchronous changes. The up flag of a domain rises
+one edge after its own half was cleared and its reset released, so the cleared
+pointers have crossed before the other side restarts. The halves restart in
+turn, the other domain's first.
 
 .. list-table::
    :header-rows: 1
@@ -548,25 +581,28 @@ domains have left reset. No pointer or toggle is ever left half reset.
      - In the other domain
    * - ``core_rst_n``
      - Clears the sample path, the event path, the queues, the peak-list
-       buffer, ``readout``, ``output_gate``, the registers and counters, and
-       the core halves of the crossings. Each bank clears itself after
-       release.
-     - Resets the link halves of the crossings. ``config_parser`` answers a
-       request in progress with status 5 and takes no request word, and
-       ``output_arbiter`` closes an open spectrum packet with seven truncated
-       status words.
+       buffer, ``readout``, ``output_gate``, the registers and counters. The
+       core halves of the crossings are cleared once the echo falls. Each bank
+       clears itself after release.
+     - Stops and clears the link halves of the crossings. ``config_parser``
+       answers a request in progress with status 5 and takes no request word,
+       and ``output_arbiter`` takes no FIFO word and closes an open spectrum
+       packet with seven truncated status words.
    * - ``link_rst_n``
-     - Clears ``config_parser``, ``response_queue``, ``output_arbiter`` and the
-       link halves of the crossings.
-     - Resets the core halves of the crossings. ``output_gate`` discards and
-       counts the output words while the link side is in reset and until the
-       packet that was open has ended, so output resumes at the start of a
-       packet.
+     - Clears ``config_parser``, ``response_queue`` and ``output_arbiter``.
+       The link halves of the crossings are cleared once the echo falls.
+     - Stops and clears the core halves of the crossings. ``output_gate``
+       discards and counts the output words while it sees the link down and
+       until the packet that was open has ended, so output resumes at the
+       start of a packet.
 
 The effect of each reset at the ports and its minimum length are given in
-"Event processor interface", section "Resets". Because each ``reset_sync``
-asserts asynchronously, the logic behind it is in reset as soon as the pin
-falls, in both domains.
+"Event processor interface", section "Resets". A reset of 40 ns keeps each up
+flag low for at least six edges of its own clock, so the other domain always
+sees it, and the halves restart within about 100 ns of the later release.
+``scripts/check_reset_domains.py`` (``make reset-domains``) traces every
+asynchronous clear in the synthesized and routed netlists back to its sources
+and fails on one that another domain drives.
 
 Scan and clock gating
 ---------------------
