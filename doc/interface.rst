@@ -396,7 +396,9 @@ Each reset must be held low for at least 40 ns (four ``link_clk`` and four
 ``core_clk`` cycles) with both clocks running. ``link_out_valid`` is low while
 the link domain is in reset. ``link_in_ready`` is low while the link domain is in
 reset, and from at most 3 ``link_clk`` cycles after ``core_rst_n`` is asserted
-until the core is out of reset. A request taken in that window is answered with
-status 5. After the later of the two releases, ``link_in_ready`` rises within 12
+until the core is out of reset. A read, or the data word of a write, taken in
+that window is answered with status 5. A write whose header was taken but not
+its data word waits with ``link_in_ready`` low until the core is back, and is
+then served normally. After the later of the two releases, ``link_in_ready`` rises within 12
 ``link_clk`` cycles. Samples that enter while the core is in reset are discarded.
 The first word after either reset is taken normally.
