@@ -219,7 +219,9 @@ Word  Fields
 The spectrum number counts spectra from 0 after a core reset. The counts in
 words 1 to 6 are those since the previous status packet (or since the core
 reset) and are cleared when they are captured for this packet. They are
-independent of the register counters.
+independent of the register counters. A word that is discarded during a link
+reset after its packet's counts were captured (its own status words, for
+example) is counted in the next status packet.
 
 If the core is reset while a spectrum packet is open at the link side, the
 link side closes the packet with seven status words. Word 0 has only the
@@ -376,8 +378,8 @@ Reset              Effect
 ``link_rst_n``     Clears the link domain: the request parser, the response queue and the
                    output stream. Within 3 ``core_clk`` cycles the core sees the reset,
                    and from then on it discards its output words and counts them. Words
-                   that the core wrote to the output FIFO before that (at most 16) are
-                   lost and not counted. A request that the core has not served by then is
+                   that the core wrote to the output FIFO before that, and the word
+                   held on ``link_out``, are lost and not counted (at most 17). A request that the core has not served by then is
                    dropped, and one that it has served keeps its effect. Neither gets a
                    response. After release the output resumes at the start of the next
                    packet.

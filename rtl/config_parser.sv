@@ -31,6 +31,7 @@ module config_parser (
   } parser_state_t;
 
   parser_state_t state;
+  logic          running;
 
   logic        take;
   logic        header_write;
@@ -38,11 +39,21 @@ module config_parser (
   logic [7:0]  tag;
   logic [15:0] address;
 
+  // Take no word while the link domain is in reset. The crossing halves stop
+  // only once the core has seen the reset, which is a few cycles later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
+
   // accept a header only with room for its answer
   always_comb begin
     case (state)
-      HEADER: in_ready = core_ready && push_ready;
-      DATA: in_ready = core_ready;
+      HEADER: in_ready = running && core_ready && push_ready;
+      DATA: in_ready = running && core_ready;
       default: in_ready = 1'b0;
     endcase
   end
