@@ -81,6 +81,27 @@ package event_processor_model_pkg;
     return (bin & 7) ^ ((bin >> 3) & 7) ^ ((bin >> 6) & 7) ^ ((bin >> 9) & 7);
   endfunction
 
+  // the six settings registers, MODE to THRESHOLD
+  typedef struct {
+    bit spectrum;
+    int width_log2;
+    int extractions;
+    int delay;
+    int gain;
+    int prewindow;
+    int threshold;
+  } settings_t;
+
+  localparam settings_t RESET_SETTINGS = '{
+    spectrum: 0,
+    width_log2: 0,
+    extractions: 1,
+    delay: 0,
+    gain: 256,
+    prewindow: 6,
+    threshold: 32767
+  };
+
   class extraction;
     int number;
     longint first_word;
@@ -116,14 +137,10 @@ package event_processor_model_pkg;
     bit retire_before_insert = 1;
     int clear_words = 1040;
 
-    // registers
-    bit mode_spectrum;
-    int mode_width_log2;
-    int extractions_target;
-    int delay;
-    int gain;
-    int prewindow;
-    int threshold;
+    // settings as written, and the copy that markers use
+    settings_t pending;
+    settings_t active;
+    bit settings_written;
 
     // counters
     longint unsigned register_count[COUNTERS];
@@ -154,6 +171,8 @@ package event_processor_model_pkg;
     int peak_head;
     bit peak_head_exact = 1;
     bit peak_capacity_reached;
+    longint unsigned peaks_refused[$];
+    longint peaks_refused_word[$];
 
     // outputs
     longint unsigned peaks[$];
@@ -169,13 +188,9 @@ package event_processor_model_pkg;
     endfunction
 
     function void core_reset();
-      mode_spectrum = 0;
-      mode_width_log2 = 0;
-      extractions_target = 1;
-      delay = 0;
-      gain = 256;
-      prewindow = 6;
-      threshold = 32767;
+      pending = RESET_SETTINGS;
+      active = RESET_SETTINGS;
+      settings_written = 0;
       foreach (register_count[k])
         register_count[k] = 0;
       foreach (packet_count[k])
@@ -203,7 +218,36 @@ package event_processor_model_pkg;
         queue[k].delete();
       peak_head = 0;
       peaks.delete();
+      peaks_refused.delete();
+      peaks_refused_word.delete();
       packets.delete();
+    endfunction
+
+    // Copy the model, so that a bench can follow two outcomes of one input
+    function event_processor_model copy();
+      event_processor_model twin;
+      extraction copies[extraction];
+      twin = new this;
+      foreach (owner[k])
+        twin.owner[k] = copy_extraction(owner[k], copies);
+      twin.current = copy_extraction(current, copies);
+      return twin;
+    endfunction
+
+    function extraction copy_extraction(extraction item, ref extraction copies[extraction]);
+      extraction twin;
+      if (item == null)
+        return null;
+      if (!copies.exists(item)) begin
+        twin = new item;
+        copies[item] = twin;
+      end
+      return copies[item];
+    endfunction
+
+    function void commit();
+      active = pending;
+      settings_written = 0;
     endfunction
 
     function void count_event(int counter, longint unsigned amount);
@@ -223,6 +267,7 @@ package event_processor_model_pkg;
       value[0] = acc_state == ACC_RUNNING;
       value[1] = acc_state == ACC_ENDED;
       value[2] = clearing();
+      value[3] = settings_written;
       if (acc_state != ACC_IDLE)
         value[31:16] = acc_count[15:0];
       return value;
@@ -231,12 +276,12 @@ package event_processor_model_pkg;
     function longint unsigned register_value(int address);
       case (address)
         'h00: return ID_VALUE;
-        'h01: return {mode_width_log2[2:0], 3'b000, mode_spectrum};
-        'h02: return extractions_target;
-        'h03: return delay;
-        'h04: return gain;
-        'h05: return prewindow;
-        'h06: return threshold[15:0];
+        'h01: return {pending.width_log2[2:0], 3'b000, pending.spectrum};
+        'h02: return pending.extractions;
+        'h03: return pending.delay;
+        'h04: return pending.gain;
+        'h05: return pending.prewindow;
+        'h06: return pending.threshold[15:0];
         'h07: return state_value();
         default: begin
           if (address >= 'h10 && address <= 'h1B)
@@ -247,7 +292,7 @@ package event_processor_model_pkg;
     endfunction
 
     function bit known_address(int address);
-      return address <= 'h07 || (address >= 'h10 && address <= 'h1B);
+      return address <= 'h08 || (address >= 'h10 && address <= 'h1B);
     endfunction
 
     function void write(int address, longint unsigned value, output int status, output longint unsigned data);
@@ -262,27 +307,33 @@ package event_processor_model_pkg;
             if (value[6:4] > 4)
               status = STATUS_RANGE;
             else begin
-              mode_spectrum = value[0];
-              mode_width_log2 = value[6:4];
+              pending.spectrum = value[0];
+              pending.width_log2 = value[6:4];
             end
           end
           'h02: begin
             if (value[15:0] == 0)
               status = STATUS_RANGE;
             else
-              extractions_target = value[15:0];
+              pending.extractions = value[15:0];
           end
-          'h03: delay = value[4:0];
-          'h04: gain = value[11:0];
+          'h03: pending.delay = value[4:0];
+          'h04: pending.gain = value[11:0];
           'h05: begin
             if (value[3:0] < 6 || value[3:0] > 10)
               status = STATUS_RANGE;
             else
-              prewindow = value[3:0];
+              pending.prewindow = value[3:0];
           end
-          'h06: threshold = int'(signed'(value[15:0]));
+          'h06: pending.threshold = int'(signed'(value[15:0]));
+          'h08: begin
+            if (value[0])
+              commit();
+          end
           default: ;
         endcase
+        if (status == STATUS_DONE && address != 'h08)
+          settings_written = 1;
       end
       data = (status == STATUS_UNKNOWN) ? 0 : register_value(address);
     endfunction
@@ -413,12 +464,12 @@ package event_processor_model_pkg;
       item.number = extraction_number & 16'hFFFF;
       extraction_number++;
       item.first_word = word;
-      item.delay = delay;
-      item.gain = gain;
-      item.prewindow = prewindow;
-      item.threshold = threshold;
-      item.baseline = baseline_before(word, prewindow);
-      item.width_log2 = mode_width_log2;
+      item.delay = active.delay;
+      item.gain = active.gain;
+      item.prewindow = active.prewindow;
+      item.threshold = active.threshold;
+      item.baseline = baseline_before(word, active.prewindow);
+      item.width_log2 = active.width_log2;
       close_extraction(current, word);
 
       // decide what the extraction feeds
@@ -431,14 +482,14 @@ package event_processor_model_pkg;
         item.kind = EXT_SPECTRUM;
       else if (acc_state == ACC_ENDED)
         item.kind = EXT_SKIPPED;
-      else if (!mode_spectrum)
+      else if (!active.spectrum)
         item.kind = EXT_PEAK;
       else if (clearing())
         item.kind = EXT_SKIPPED;
       else begin
         acc_state = ACC_RUNNING;
-        acc_target = extractions_target;
-        acc_width_log2 = mode_width_log2;
+        acc_target = active.extractions;
+        acc_width_log2 = active.width_log2;
         acc_count = 0;
         item.kind = EXT_SPECTRUM;
       end
@@ -532,7 +583,7 @@ package event_processor_model_pkg;
         end
       end
 
-      head_word(arriving);
+      head_word(arriving, word);
 
       // one retire a bank, and this word's inserts in slot order
       if (retire_before_insert)
@@ -551,11 +602,13 @@ package event_processor_model_pkg;
       end
     endfunction
 
-    // Pass one word's peaks to the buffer head, which sends one entry a cycle on
-    function void head_word(longint unsigned arriving[$]);
+    // Pass one word's peaks to the buffer head, which sends up to two entries a cycle on
+    function void head_word(longint unsigned arriving[$], longint word);
+      int leaving;
       int room;
       int accepted;
-      room = PEAK_HEAD - peak_head + (peak_head > 0 ? 1 : 0);
+      leaving = peak_head < 2 ? peak_head : 2;
+      room = PEAK_HEAD - peak_head + leaving;
       accepted = 0;
       foreach (arriving[k]) begin
         if (k < room) begin
@@ -564,12 +617,15 @@ package event_processor_model_pkg;
           peaks.push_back(arriving[k]);
           accepted++;
         end
-        else if (peak_head_exact)
+        else if (peak_head_exact) begin
           count_event(COUNT_PEAK_DROPS, 1);
+          peaks_refused.push_back(arriving[k]);
+          peaks_refused_word.push_back(word);
+        end
         else
           peaks.push_back(arriving[k]);
       end
-      peak_head = peak_head + accepted - (peak_head > 0 ? 1 : 0);
+      peak_head = peak_head + accepted - leaving;
     endfunction
 
     // One word entering the block

@@ -68,6 +68,25 @@ module event_processor_model_tb;
     model.write('h06, 50, status, data);
     expect_value("THRESHOLD 50 data", data, 50);
 
+    // check the pending and active settings
+    expect_value("threshold before the commit", model.active.threshold, 32767);
+    model.read('h07, status, data);
+    expect_value("STATE bit 3 after a write", data[3], 1);
+    model.write('h05, 11, status, data);
+    model.write('h08, 'hFFFE, status, data);
+    model.read('h07, status, data);
+    expect_value("STATE bit 3 after a refused write and bit 0 low", data[3], 1);
+    expect_value("threshold after bit 0 low", model.active.threshold, 32767);
+    model.write('h08, corrupt ? 2 : 1, status, data);
+    expect_value("COMMIT write status", status, STATUS_DONE);
+    expect_value("COMMIT write data", data, 0);
+    expect_value("threshold after the commit", model.active.threshold, 50);
+    model.read('h07, status, data);
+    expect_value("STATE bit 3 after the commit", data[3], 0);
+    model.read('h08, status, data);
+    expect_value("COMMIT read status", status, STATUS_DONE);
+    expect_value("COMMIT read data", data, 0);
+
     // check the review's window at i = 10 in peak-list mode
     for (int word = 0; word < 12; word++) begin
       for (int k = 0; k < LANES; k++) begin
@@ -89,6 +108,7 @@ module event_processor_model_tb;
     // check the buffer head with three words of eight apexes
     model = new();
     model.write('h06, 50, status, data);
+    model.write('h08, 1, status, data);
     for (int word = 0; word < 12; word++) begin
       for (int k = 0; k < LANES; k++) begin
         hg[k] = (word >= 5 && word <= (corrupt ? 8 : 7) && k % 2 == 1) ? 500 : 0;
@@ -96,8 +116,27 @@ module event_processor_model_tb;
       end
       model.push_word(hg, lg, word == 4);
     end
-    expect_value("head peaks", model.peaks.size(), 18);
-    expect_value("head drops", model.register_count[COUNT_PEAK_DROPS], 6);
+    expect_value("head peaks", model.peaks.size(), 20);
+    expect_value("head drops", model.register_count[COUNT_PEAK_DROPS], 4);
+
+    // check the 2n + 14 bound with words of 8, 8, 4 and then 2 apexes, and once with 5 in the third word
+    for (int extra = 0; extra < 2; extra++) begin
+      model = new();
+      model.write('h06, 50, status, data);
+      model.write('h08, 1, status, data);
+      for (int word = 0; word < 40; word++) begin
+        int apexes;
+        apexes = word < 5 || word > 36 ? 0 : (word < 7 ? 8 : (word == 7 ? 4 + extra : 2));
+        for (int k = 0; k < LANES; k++) begin
+          hg[k] = (k % 2 == 1 && k / 2 < apexes) ? 500 : 0;
+          lg[k] = 0;
+        end
+        model.push_word(hg, lg, word == 4);
+      end
+      expect_value($sformatf("bound drops, %0d over", extra), model.register_count[COUNT_PEAK_DROPS], extra);
+      if (extra == 1 && model.peaks_refused.size() == 1)
+        expect_value("bound drop position", model.peaks_refused[0], {28'(256 * (3 * LANES + 9)), 20'd1000, 16'd0});
+    end
 
     if (errors == 0)
       $display("BENCH PASS");

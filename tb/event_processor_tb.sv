@@ -170,6 +170,10 @@ module event_processor_tb;
   longint last_output_word;
   int link_reset_low_cycles;
   int core_reset_low_cycles;
+  int ready_faults;
+  bit ready_fault_seen;
+  int ready_rise_wait;
+  int ready_rise_worst;
 
   // Reporting
 
@@ -246,11 +250,11 @@ module event_processor_tb;
     return count;
   endfunction
 
-  // A write, or a read of STATE or a counter, depends on where markers fall
+  // A commit, or an access to STATE or a counter, depends on where markers fall
   function automatic bit marker_sensitive(request_item item);
     if (item == null)
       return 0;
-    return item.is_write || item.address >= 'h07;
+    return item.address == 'h07 || item.address >= 'h10 || (item.is_write && item.address == 'h08);
   endfunction
 
   function automatic int sensitive_in_flight();
@@ -429,6 +433,12 @@ module event_processor_tb;
 
   task automatic read_register(int address);
     send_read(address);
+    wait_requests();
+  endtask
+
+  // Copy the written settings into the active set
+  task automatic commit_settings();
+    send_write('h08, 1);
     wait_requests();
   endtask
 
@@ -651,8 +661,11 @@ module event_processor_tb;
     if (monitor_enabled) begin
       if (link_reset_low_cycles >= 2 && link_out_valid !== 1'b0)
         fail("link_out_valid is not low during the link reset");
-      if ((link_reset_low_cycles >= 2 || core_reset_low_cycles >= 4) && link_in_ready !== 1'b0)
-        fail("link_in_ready is not low during a reset");
+      if (link_reset_low_cycles >= 2 && link_in_ready !== 1'b0)
+        ready_fault($sformatf("link_in_ready is high at link edge %0d after link_rst_n fell", link_reset_low_cycles));
+      else if (core_reset_low_cycles >= 4 && link_in_ready !== 1'b0)
+        ready_fault($sformatf("link_in_ready is high at link edge %0d after core_rst_n fell", core_reset_low_cycles));
+      check_ready_rise();
       if (link_rst_n === 1'b1 && link_reset_low_cycles == 0) begin
         if (link_out_valid !== 1'b0 && link_out_valid !== 1'b1)
           fail("link_out_valid is unknown");
@@ -680,6 +693,38 @@ module event_processor_tb;
   end
 
   // Resets
+
+  // Report the first ready fault of each reset in full, and count the rest
+  function automatic void ready_fault(string message);
+    if (ready_fault_seen)
+      return;
+    ready_fault_seen = 1;
+    ready_faults++;
+    if (ready_faults <= 3)
+      fail(message);
+    else if (verbose)
+      progress(message);
+  endfunction
+
+  // Count link edges from the later release until link_in_ready rises
+  function automatic void check_ready_rise();
+    if (link_reset_low_cycles != 0 || core_reset_low_cycles != 0) begin
+      ready_rise_wait = 0;
+      return;
+    end
+    if (ready_rise_wait < 0)
+      return;
+    ready_rise_wait++;
+    if (link_in_ready === 1'b1) begin
+      if (ready_rise_wait > ready_rise_worst)
+        ready_rise_worst = ready_rise_wait;
+      ready_rise_wait = -1;
+    end
+    else if (ready_rise_wait == 12) begin
+      fail("link_in_ready is still low at the 12th link edge after the later release");
+      ready_rise_wait = -1;
+    end
+  endfunction
 
   function automatic void core_reset_effects();
     foreach (outstanding[k]) begin
@@ -732,6 +777,7 @@ module event_processor_tb;
       core_rst_n = 0;
     if (link)
       link_rst_n = 0;
+    ready_fault_seen = 0;
     if (core) begin
       core_reset_effects();
       random_inputs = 1;
@@ -868,6 +914,7 @@ module event_processor_tb;
     send_write('h04, gain);
     send_write('h05, prewindow);
     send_write('h06, threshold & 16'hFFFF);
+    send_write('h08, 1);
     wait_requests();
   endtask
 
@@ -933,6 +980,10 @@ module event_processor_tb;
       fail($sformatf("%0d spectra never arrived", model.packets.size()));
     if (packet_open)
       fail("a spectrum packet was left open");
+    if (ready_faults > 3)
+      fail($sformatf("%0d resets in all left link_in_ready high too long", ready_faults));
+    if (ready_rise_worst > 0)
+      progress($sformatf("link_in_ready rose at most %0d link edges after the later release", ready_rise_worst));
     progress($sformatf("%0d words out, %0d peaks, %0d spectra, %0d responses", link_words, peaks_seen, spectra_seen, responses_seen));
   endtask
 
@@ -950,6 +1001,7 @@ module event_processor_tb;
     write_register('h06, 100);
     write_register('h02, 21);
     write_register('h01, 1);
+    commit_settings();
     load = new_placement(PLACE_WORKLOAD);
     place_now(load);
     ready_mode = READY_RANDOM;
@@ -982,6 +1034,7 @@ module event_processor_tb;
   task automatic test_peaks();
     placement item;
     write_register('h06, 100);
+    commit_settings();
     ready_mode = READY_RANDOM;
     ready_percent = 70;
     start_markers(200, 40);
@@ -1031,6 +1084,7 @@ module event_processor_tb;
     write_register('h06, 100);
     write_register('h02, 4);
     write_register('h01, 1);
+    commit_settings();
     item = new_placement(PLACE_GAPS);
     item.gap_min = 3;
     item.gap_max = 13;
@@ -1043,6 +1097,7 @@ module event_processor_tb;
       @(posedge core_clk);
     send_write('h01, 'h41);
     send_write('h02, 3);
+    send_write('h08, 1);
     wait_requests();
     wait_spectra(1);
     progress("W = 16, E = 3, marker every 6400 samples");
@@ -1050,6 +1105,7 @@ module event_processor_tb;
       @(posedge core_clk);
     send_write('h01, 'h01);
     send_write('h02, 2);
+    send_write('h08, 1);
     wait_requests();
     marker_period = 560;
     wait_spectra(2);
@@ -1094,6 +1150,7 @@ module event_processor_tb;
     longint m;
     source.noise = 0;
     write_register('h06, 50);
+    commit_settings();
     core_words(40);
     progress("peak-list mode");
     directed_extraction(24);
@@ -1103,6 +1160,7 @@ module event_processor_tb;
     // Send pairs of dense words far enough apart for the buffer head to empty
     progress("large alternating samples at gain 4095");
     write_register('h04, 4095);
+    commit_settings();
     m = source.word + 4;
     marker_at[m] = 1;
     for (int k = 0; k < 12; k++)
@@ -1115,22 +1173,27 @@ module event_processor_tb;
     progress("baselines near both ends of the range");
     level_extraction(-2048);
     write_register('h06, 'h8000);
+    commit_settings();
     level_extraction(2047);
     settle_peaks();
     write_register('h06, 50);
     write_register('h04, 256);
+    commit_settings();
     progress("spectrum at W = 1");
     write_register('h02, 1);
     write_register('h01, 1);
+    commit_settings();
     wait_word(1110);
     directed_extraction(24);
     wait_spectra(1);
     progress("spectrum at W = 2");
     write_register('h01, 'h11);
+    commit_settings();
     directed_extraction(24);
     wait_spectra(2);
     progress("spectrum at W = 16");
     write_register('h01, 'h41);
+    commit_settings();
     directed_extraction(24);
     wait_spectra(3);
 
@@ -1138,6 +1201,7 @@ module event_processor_tb;
     progress("one-word extractions at W = 1 repeating bin 0");
     write_register('h02, 2);
     write_register('h01, 1);
+    commit_settings();
     m = source.word + 4;
     for (int k = 0; k < 2; k++) begin
       set_window((m + k) * LANES, '{0, 0, 0, 500, 100, 0, 0});
@@ -1171,6 +1235,7 @@ module event_processor_tb;
     wait_word(1200);
     read_register('h07);
     write_register('h06, 100);
+    commit_settings();
     progress("peak-list drops");
     start_markers(300, model.words + 10);
     ready_mode = READY_LOW;
@@ -1192,6 +1257,7 @@ module event_processor_tb;
     progress("overflows in mid-accumulation");
     write_register('h02, 3);
     write_register('h01, 1);
+    commit_settings();
     while (model.acc_state != ACC_RUNNING || model.words - last_marker_word < 30)
       @(posedge core_clk);
     bank_burst(3, 16 * 40);
@@ -1221,6 +1287,7 @@ module event_processor_tb;
     longint seen;
     source.clip_per_mille = 4;
     write_register('h06, 100);
+    commit_settings();
     item = new_placement(PLACE_GAPS);
     item.gap_min = 3;
     item.gap_max = 14;
@@ -1255,21 +1322,25 @@ module event_processor_tb;
     progress("accumulation settings written mid-accumulation and mid-readout");
     write_register('h02, 3);
     write_register('h01, 1);
+    commit_settings();
     marker_period = 300;
     while (model.acc_state != ACC_RUNNING || model.acc_count < 2)
       @(posedge core_clk);
     send_write('h01, 'h20);
     send_write('h02, 5);
+    send_write('h08, 1);
     wait_requests();
     while (!(packet_open && packet_word > 300))
       @(posedge core_clk);
     send_write('h01, 'h31);
     send_write('h02, 2);
+    send_write('h08, 1);
     wait_requests();
     wait_spectra(1);
     while (!(packet_open && packet_word > 300))
       @(posedge core_clk);
     send_write('h01, 0);
+    send_write('h08, 1);
     wait_requests();
     wait_spectra(2);
     core_words(700);
@@ -1280,6 +1351,7 @@ module event_processor_tb;
     write_register('h06, 100);
     write_register('h02, 4);
     write_register('h01, 1);
+    commit_settings();
     progress("periodic patterns at W = 1");
     item = new_placement(PLACE_PATTERN);
     item.offsets = '{1, 8, 19, 26, 37, 44, 55, 62};
@@ -1330,6 +1402,7 @@ module event_processor_tb;
     write_register('h06, 100);
     write_register('h02, 1);
     write_register('h01, 1);
+    commit_settings();
     place_now(item);
     start_markers(300, 1104);
     while (!(packet_open && packet_word > 1000))
@@ -1344,6 +1417,7 @@ module event_processor_tb;
     write_register('h06, 100);
     write_register('h02, 1);
     write_register('h01, 1);
+    commit_settings();
     item = new_placement(PLACE_GAPS);
     item.gap_min = 3;
     item.gap_max = 13;
@@ -1362,6 +1436,7 @@ module event_processor_tb;
     wait_spectra(1, 1);
     marker_period = 0;
     write_register('h01, 0);
+    commit_settings();
 
     progress("link reset with the output stalled");
     peak_traffic(1);
@@ -1413,6 +1488,7 @@ module event_processor_tb;
 
     progress("core reset in mid-register-read");
     write_register('h06, 100);
+    commit_settings();
     send_read('h06);
     while (request_active)
       @(posedge link_clk);
@@ -1423,6 +1499,7 @@ module event_processor_tb;
 
     progress("link reset in mid-register-read");
     write_register('h06, 100);
+    commit_settings();
     send_read('h06);
     while (request_active)
       @(posedge link_clk);
@@ -1439,6 +1516,7 @@ module event_processor_tb;
     pulse_reset(1, 1, RESET_MIN_NS, 1);
     wait_requests();
     write_register('h06, 100);
+    commit_settings();
     start_markers(200, model.words + 10);
     core_words(400);
     marker_period = 0;
@@ -1452,6 +1530,7 @@ module event_processor_tb;
     int kind;
     real offset;
     write_register('h06, 100);
+    commit_settings();
     item = new_placement(PLACE_GAPS);
     place_now(item);
     for (int step = 0; step < 48; step++) begin
@@ -1465,6 +1544,7 @@ module event_processor_tb;
       wait_requests();
       if (kind != 1)
         write_register('h06, 100);
+        commit_settings();
       if (kind != 0)
         settle_peaks();
     end
@@ -1477,10 +1557,12 @@ module event_processor_tb;
     // A marker in spectrum mode during the bank clear starts a skipped extraction
     progress("marker during the bank clear");
     write_register('h01, 1);
+    commit_settings();
     marker_at[source.word + 8] = 1;
     core_words(40);
     read_register('h1A);
     write_register('h01, 0);
+    commit_settings();
     wait_word(1200);
     progress("register range and address checks");
     send_write('h01, 'h51);
@@ -1571,6 +1653,7 @@ module event_processor_tb;
     write_settings(0, 256, 6, 50);
     write_register('h02, 1);
     write_register('h01, 'h11);
+    commit_settings();
     wait_word(1110);
     directed_extraction(24);
     wait_spectra(1);
@@ -1583,6 +1666,7 @@ module event_processor_tb;
     write_settings(0, 4095, 6, -32768);
     write_register('h02, 1800);
     write_register('h01, 'h41);
+    commit_settings();
     wait_word(1110);
     source.noise = 0;
     place_now(new_placement(PLACE_NONE));
@@ -1653,6 +1737,7 @@ module event_processor_tb;
     model.queue_depth = QUEUE_DEPTH;
     model.retire_before_insert = RETIRE_BEFORE_INSERT;
     last_marker_word = -1000;
+    ready_rise_wait = -1;
     $display("[0 ns] %s: seed %0d, core period %0.3f ns, link period %0.3f ns, %0d slots, queue depth %0d", test_name, seed, core_period, LINK_PERIOD, SLOTS, QUEUE_DEPTH);
 
     power_up();

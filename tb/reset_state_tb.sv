@@ -130,13 +130,15 @@ module reset_state_tb;
     link_rst_n = 1'b1;
     $display("reset state: both resets released at %0t", $realtime);
 
-    // Read the identifier, lower the threshold so peaks are found, read it back
+    // Read the identifier, lower and commit the threshold so peaks are found, read it back
     send({4'd2, 4'd0, 8'h01, 16'h0000});
     send({4'd1, 4'd0, 8'h02, 16'h0006});
     send(32'd300);
-    send({4'd2, 4'd0, 8'h03, 16'h0006});
-    send({4'd2, 4'd0, 8'h04, 16'h0007});
-    $display("reset state: four requests sent by %0t", $realtime);
+    send({4'd1, 4'd0, 8'h03, 16'h0008});
+    send(32'd1);
+    send({4'd2, 4'd0, 8'h04, 16'h0006});
+    send({4'd2, 4'd0, 8'h05, 16'h0007});
+    $display("reset state: five requests sent by %0t", $realtime);
 
     // Run on, with the bank clear and a stream of peaks
     repeat (RUN_CYCLES) @(posedge core_clk);
@@ -148,8 +150,8 @@ module reset_state_tb;
     if (unknown_controls != 0 || unknown_data != 0) begin
       $error("reset state: FAIL, %0d checks with an unknown control output, %0d valid words with unknown data",
              unknown_controls, unknown_data);
-    end else if (words[0] == 0 || words[2] != 4) begin
-      $error("reset state: FAIL, the run sent too few words to judge (peaks %0d, responses %0d of 4)",
+    end else if (words[0] == 0 || words[2] != 5) begin
+      $error("reset state: FAIL, the run sent too few words to judge (peaks %0d, responses %0d of 5)",
              words[0], words[2]);
     end else begin
       $display("reset state: PASS, no output unknown after reset");
