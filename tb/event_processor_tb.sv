@@ -162,6 +162,7 @@ module event_processor_tb;
   int peak_loss_mode;
   longint peaks_seen;
   longint peaks_lost;
+  longint first_gap;
   longint unsigned stale_peaks[$];
   longint out_drop_min;
   longint out_drop_max;
@@ -527,6 +528,8 @@ module event_processor_tb;
       fail($sformatf("peak word %h is not among the %0d expected (next %h)", data, model.peaks.size(), model.peaks[0]));
       return;
     end
+    if (found > 0 && first_gap < 0)
+      first_gap = peaks_seen - 1;
     repeat (found) begin
       void'(model.peaks.pop_front());
       if (peak_loss_mode == LOSS_BUFFER)
@@ -1077,6 +1080,95 @@ module event_processor_tb;
     item.length = 16 * 300;
     place_now(item);
     core_words(320);
+    settle_peaks();
+    peak_bursts();
+  endtask
+
+  // Plant apexes at the odd lanes of one word, from lane 1 up
+  task automatic apex_word(longint word, int count);
+    for (int k = 0; k < count; k++)
+      source.hg_override[word * LANES + 2 * k + 1] = 600;
+  endtask
+
+  // Read PEAK_DROPS and compare it with a count known from the rules
+  task automatic expect_peak_drops(longint expected);
+    read_register('h19);
+    if (last_read['h19] != expected)
+      fail($sformatf("PEAK_DROPS read %0d, expected %0d", last_read['h19], expected));
+  endtask
+
+  // Send words of 8, 8, 4 and then 2 apexes, which meets 2n + 14 exactly, with one apex added at one word
+  task automatic bound_burst(int extra_word, int extra);
+    longint first;
+    int count;
+    first = source.word + 4;
+    model.peaks_refused.delete();
+    model.peaks_refused_word.delete();
+    for (int k = 0; k < 40; k++) begin
+      count = k < 2 ? 8 : (k == 2 ? 4 : 2);
+      apex_word(first + k, count + (k == extra_word ? extra : 0));
+    end
+    core_words(48);
+    settle_peaks();
+    expect_peak_drops(extra);
+    if (model.peaks_refused.size() != extra)
+      fail($sformatf("the rules refuse %0d peak words, expected %0d", model.peaks_refused.size(), extra));
+    foreach (model.peaks_refused[k])
+      progress($sformatf("peak word %h of burst word %0d refused, as the head rule predicts", model.peaks_refused[k], model.peaks_refused_word[k] - first));
+  endtask
+
+  task automatic peak_bursts();
+    placement item;
+    longint seen_before;
+    longint held;
+    ready_mode = READY_ALWAYS;
+    marker_period = 0;
+    place_now(new_placement(PLACE_NONE));
+    marker_at[source.word + 2] = 1;
+    core_words(20);
+    read_register('h19);
+
+    progress("burst at the 2n + 14 bound: 8, 8, 4, then 2 words a cycle");
+    bound_burst(0, 0);
+    progress("one word over the bound in the third word");
+    bound_burst(2, 1);
+    progress("one word over the bound in the 21st word");
+    bound_burst(20, 1);
+
+    progress("two peak words a cycle for 320 cycles while the body fills");
+    item = new_placement(PLACE_SPACING);
+    item.spacing_numerator = 8;
+    item.spacing_denominator = 1;
+    item.length = 16 * 320;
+    place_now(item);
+    core_words(40);
+    seen_before = peaks_seen;
+    core_words(280);
+    progress($sformatf("%0d peak words left during 280 cycles of the burst", peaks_seen - seen_before));
+    settle_peaks();
+    expect_peak_drops(0);
+
+    progress("two peak words a cycle until the buffer is full");
+    first_gap = -1;
+    seen_before = peaks_seen;
+    model.peaks_refused.delete();
+    item = new_placement(PLACE_SPACING);
+    item.spacing_numerator = 8;
+    item.spacing_denominator = 1;
+    item.length = 16 * 700;
+    place_now(item);
+    core_words(720);
+    settle_peaks();
+    held = first_gap - seen_before;
+    if (model.peaks_refused.size() > 0)
+      fail($sformatf("the head rule refuses %0d words of a burst at two words a cycle", model.peaks_refused.size()));
+    if (first_gap < 0)
+      fail("no peak word lost in a burst of 700 cycles at two words a cycle");
+    else if (held < 1024)
+      fail($sformatf("first peak word lost after %0d words, before the buffer held 1024", held));
+    else
+      progress($sformatf("burst held for %0d cycles (%0d words) before the first drop", held / 2, held));
+    read_register('h19);
   endtask
 
   task automatic test_spectrum();
