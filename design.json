@@ -80,7 +80,8 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=edges",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=commit"
     ],
     "timescale": "1ns/1ps"
   },

@@ -96,10 +96,25 @@ module event_processor_tb;
     bit bad;
     bit core_reset_seen;
     bit link_reset_seen;
+    int pre_reset_status;
     longint unsigned pre_reset_value;
     bit check_out_drops;
     longint unsigned state_at_issue;
     int data_gap;
+
+    // time of the word that launches the request to the core
+    bit launched;
+    real launch_time;
+    longint launch_core_edge;
+    bit launched_in_reset;
+    longint reset_core_edges;
+
+    // commit whose effect on a marker the bench settles afterwards
+    int marker_offset = -1;
+    bit outcome_pending;
+    bit answered;
+    real answer_time;
+    int status_seen;
   endclass
 
   event_processor_model model;
@@ -128,6 +143,16 @@ module event_processor_tb;
   longint next_marker;
   longint last_marker_word;
   longint markers_seen;
+
+  // commit trials, with one model for each mix of old and new settings
+  event_processor_model variants[$];
+  request_item trial_request;
+  bit markers_may_meet;
+  bit capture_peaks;
+  longint unsigned captured[$];
+  longint trial_marker_word;
+  real marker_time;
+  longint core_edges;
 
   // request side
   request_item request_queue[$];
@@ -275,7 +300,7 @@ module event_processor_tb;
     if (marker_at.exists(word)) begin
       drive_marker = 1;
       marker_at.delete(word);
-      if (sensitive_in_flight() != 0)
+      if (sensitive_in_flight() != 0 && !markers_may_meet)
         fail("bench: a directed marker met a request in flight");
     end
     else if (marker_period > 0 && word >= next_marker && requests_in_flight() == 0 && !markers_quiet())
@@ -295,12 +320,21 @@ module event_processor_tb;
   endfunction
 
   always @(posedge core_clk) begin
+    core_edges++;
+
     // take the word on the bus
     if (core_rst_n === 1'b1 && drive_valid && !random_inputs) begin
       if (dump_words)
         $display("WORD %0d %0d %p %p", model.words, drive_marker, drive_hg, drive_lg);
       model.peak_head_exact = peak_loss_mode != LOSS_BUFFER;
+      if (drive_marker && trial_request != null && variants.size() == 0)
+        if (!trial_request.answered)
+          fork_variants();
       model.push_word(drive_hg, drive_lg, drive_marker);
+      foreach (variants[k])
+        variants[k].push_word(drive_hg, drive_lg, drive_marker);
+      if (drive_marker)
+        marker_time = $realtime;
       // Words refused by a full buffer depend on when the link took the
       // earlier ones, so from here until the output settles the drops are
       // counted from the words that arrive.
@@ -345,6 +379,44 @@ module event_processor_tb;
     end
   end
 
+  // Commit trials
+
+  // Follow every mix of the active and the pending D, G, p and T from this marker on
+  function automatic void fork_variants();
+    event_processor_model twin;
+    for (int subset = 0; subset < 16; subset++) begin
+      twin = model.copy();
+      if (subset[0])
+        twin.active.delay = twin.pending.delay;
+      if (subset[1])
+        twin.active.gain = twin.pending.gain;
+      if (subset[2])
+        twin.active.prewindow = twin.pending.prewindow;
+      if (subset[3])
+        twin.active.threshold = twin.pending.threshold;
+      variants.push_back(twin);
+    end
+  endfunction
+
+  // Plant the features that show each per-extraction setting, for an extraction from word m
+  function automatic void plant_features(longint m);
+    longint clipped;
+    source.hg_override[(m + 2) * LANES + 4] = 180;
+    source.hg_override[(m + 3) * LANES + 5] = 600;
+    clipped = (m + 4) * LANES + 8;
+    source.hg_override[clipped] = 2047;
+    for (longint n = clipped - 40; n <= clipped + 2; n++)
+      source.lg_override[n] = 0;
+    source.lg_override[clipped - 3] = 1000;
+    source.lg_override[clipped - 9] = 600;
+  endfunction
+
+  function automatic void place_trial_marker(longint word);
+    trial_marker_word = word;
+    marker_at[word] = 1;
+    plant_features(word);
+  endfunction
+
   // Request driver
 
   always @(posedge link_clk) begin
@@ -358,9 +430,16 @@ module event_processor_tb;
       if (!current_data_phase && current_request.has_data) begin
         current_data_phase = 1;
         data_gap_left = current_request.data_gap;
+        if (current_request.marker_offset >= 0)
+          place_trial_marker(source.word + current_request.marker_offset);
       end
-      else
+      else begin
         request_active = 0;
+        current_request.launched = 1;
+        current_request.launch_time = $realtime;
+        current_request.launch_core_edge = core_edges;
+        current_request.launched_in_reset = core_rst_n !== 1'b1;
+      end
     end
     if (link_rst_n === 1'b1 && !request_active && request_queue.size() > 0 && !random_link_inputs) begin
       if (!marker_soon() || !marker_sensitive(request_queue[0])) begin
@@ -466,11 +545,35 @@ module event_processor_tb;
         fail($sformatf("bad header %h answered %h, expected status 2", item.header, data));
       return;
     end
+    item.status_seen = data[63:56];
+    item.answer_time = $realtime;
+    item.answered = 1;
+
+    // A request taken after core_rst_n fell, before the link side saw it
+    if (item.launched_in_reset) begin
+      if (data[63:56] != STATUS_ABANDONED)
+        fail($sformatf("request %h taken while the core was in reset: answered %h, expected status 5", item.header, data));
+      return;
+    end
+
+    // A request launched before a core reset is abandoned, or keeps the answer it had
     if (item.core_reset_seen) begin
       if (data[63:56] == STATUS_ABANDONED)
         return;
-      if (data[63:56] == STATUS_DONE && item.pre_reset_value == data[31:0] && !item.is_write)
-        return;
+      if (data[63:56] != item.pre_reset_status[7:0] || data[31:0] != item.pre_reset_value[31:0])
+        fail($sformatf("request %h launched before a core reset: answered %h, expected status 5 or status %0d data %h", item.header, data, item.pre_reset_status, item.pre_reset_value[31:0]));
+      else if (item.reset_core_edges < 2)
+        fail($sformatf("request %h answered with status %0d although the core reset came %0d core edges after its launch", item.header, data[63:56], item.reset_core_edges));
+      return;
+    end
+
+    // A commit in a trial is settled when its markers have been compared
+    if (item.outcome_pending) begin
+      if (data[63:56] != STATUS_DONE || data[31:0] != 0)
+        fail($sformatf("COMMIT answered %h, expected status 0 data 0", data));
+      if (variants.size() == 0)
+        model.commit();
+      return;
     end
     if (item.is_write)
       model.write(item.address, item.value, status, value);
@@ -498,6 +601,10 @@ module event_processor_tb;
   function automatic void check_peak(logic [63:0] data);
     int found;
     peaks_seen++;
+    if (capture_peaks) begin
+      captured.push_back(data);
+      return;
+    end
     if (stale_peaks.size() > 0) begin
       found = -1;
       foreach (stale_peaks[k])
@@ -730,10 +837,21 @@ module event_processor_tb;
   endfunction
 
   function automatic void core_reset_effects();
-    foreach (outstanding[k]) begin
-      outstanding[k].core_reset_seen = 1;
-      outstanding[k].pre_reset_value = model.register_value(outstanding[k].address);
-    end
+    event_processor_model earlier;
+    int status;
+    longint unsigned value;
+    earlier = model.copy();
+    foreach (outstanding[k])
+      if (outstanding[k].launched && !outstanding[k].link_reset_seen) begin
+        outstanding[k].core_reset_seen = 1;
+        outstanding[k].reset_core_edges = core_edges - outstanding[k].launch_core_edge;
+        if (outstanding[k].is_write)
+          earlier.write(outstanding[k].address, outstanding[k].value, status, value);
+        else
+          earlier.read(outstanding[k].address, status, value);
+        outstanding[k].pre_reset_status = status;
+        outstanding[k].pre_reset_value = value;
+      end
     if (packet_open)
       packet_truncated = 1;
     else if (model.packets.size() > 0) begin
@@ -1786,6 +1904,228 @@ module event_processor_tb;
     read_counters();
   endtask
 
+  // Settings sets A and B, written but not committed
+  task automatic write_set(int set);
+    send_write('h03, set == 0 ? 3 : 9);
+    send_write('h04, set == 0 ? 256 : 384);
+    send_write('h05, set == 0 ? 6 : 10);
+    send_write('h06, set == 0 ? 100 : 250);
+    wait_requests();
+  endtask
+
+  // Start one extraction with the features and let its peaks out
+  task automatic feature_extraction();
+    longint m;
+    m = source.word + 2;
+    marker_at[m] = 1;
+    plant_features(m);
+    wait_word(m + 30);
+    repeat (20)
+      @(posedge link_clk);
+  endtask
+
+  // Check which settings the model gave the last extraction
+  function automatic void expect_extraction(int delay, int gain, int prewindow, int threshold);
+    extraction item;
+    item = model.current;
+    if (item.delay != delay || item.gain != gain || item.prewindow != prewindow || item.threshold != threshold)
+      fail($sformatf("bench: extraction %0d has D %0d G %0d p %0d T %0d, expected %0d %0d %0d %0d", item.number, item.delay, item.gain, item.prewindow, item.threshold, delay, gain, prewindow, threshold));
+    else
+      progress($sformatf("extraction %0d matched with D %0d, G %0d, p %0d, T %0d", item.number, delay, gain, prewindow, threshold));
+  endfunction
+
+  task automatic expect_written(bit expected, string after);
+    read_state();
+    if (last_read['h07][3] != expected)
+      fail($sformatf("STATE bit 3 is %0d after %s, expected %0d", last_read['h07][3], after, expected));
+    else
+      progress($sformatf("STATE bit 3 is %0d after %s", expected, after));
+  endtask
+
+  function automatic bit same_words(longint unsigned first[$], longint unsigned second[$]);
+    if (first.size() != second.size())
+      return 0;
+    foreach (first[k])
+      if (first[k] != second[k])
+        return 0;
+    return 1;
+  endfunction
+
+  // Commit the other set with the marker placed offset words after the COMMIT header is taken
+  task automatic commit_trial(int offset, int target, ref real latest_old, ref real earliest_new);
+    request_item item;
+    longint plateau;
+    int chosen;
+    real after_launch;
+    string order;
+    string outcome;
+
+    // pre-window with a plateau that only p = 10 reaches
+    write_set(target);
+    plateau = source.word + 2;
+    for (longint n = plateau * LANES; n < (plateau + 20) * LANES; n++)
+      source.hg_override[n] = 64;
+    wait_word(plateau + 30);
+
+    // commit with a marker in flight
+    capture_peaks = 1;
+    captured.delete();
+    markers_may_meet = 1;
+    item = new_request(1, 'h08, 1, 1, 0);
+    item.marker_offset = offset;
+    item.outcome_pending = 1;
+    item.data_gap = 2;
+    trial_request = item;
+    request_queue.push_back(item);
+    wait_requests();
+    wait_word(trial_marker_word + 40);
+    repeat (30)
+      @(posedge link_clk);
+    capture_peaks = 0;
+    markers_may_meet = 0;
+    trial_request = null;
+
+    // compare with the outcomes of all sixteen mixes
+    chosen = 15;
+    if (variants.size() == 0) begin
+      if (!same_words(captured, model.peaks))
+        fail($sformatf("offset %0d: %0d peak words differ from the new settings after the response", offset, captured.size()));
+    end
+    else begin
+      for (int subset = 1; subset < 15; subset++)
+        if (same_words(variants[subset].peaks, variants[0].peaks) || same_words(variants[subset].peaks, variants[15].peaks))
+          fail($sformatf("bench: offset %0d cannot tell mix %0d from all old or all new", offset, subset));
+      chosen = -1;
+      for (int subset = 0; subset < 16; subset++)
+        if (chosen < 0 && same_words(captured, variants[subset].peaks))
+          chosen = subset;
+      if (chosen > 0 && chosen < 15)
+        fail($sformatf("offset %0d: the extraction took a mix of old and new settings (new for mask %b of D, G, p, T)", offset, chosen[3:0]));
+      else if (chosen < 0)
+        fail($sformatf("offset %0d: %0d peak words match no mix of old and new settings", offset, captured.size()));
+      model = variants[chosen < 0 ? 15 : chosen];
+      model.commit();
+      variants.delete();
+    end
+    model.peaks.delete();
+
+    // record when the marker entered
+    after_launch = marker_time - item.launch_time;
+    order = marker_time > item.answer_time ? "after" : "before";
+    if (after_launch < 0 && chosen == 15)
+      fail($sformatf("offset %0d: a marker %0.1f ns before the COMMIT data word took the new settings", offset, -after_launch));
+    if (chosen == 15) begin
+      outcome = "new";
+      if (after_launch < earliest_new)
+        earliest_new = after_launch;
+    end
+    else begin
+      outcome = chosen == 0 ? "old" : "mixed";
+      if (after_launch > latest_old)
+        latest_old = after_launch;
+    end
+    progress($sformatf("offset %0d: marker entered %0.1f ns (%0.2f core cycles) after the COMMIT data word, %s its response: %s settings",
+                       offset, after_launch, after_launch / core_period, order, outcome));
+  endtask
+
+  task automatic test_commit();
+    placement item;
+    real latest_old;
+    real earliest_new;
+    ready_mode = READY_ALWAYS;
+    progress("set A committed: D 3, G 256, p 6, T 100");
+    write_set(0);
+    commit_settings();
+    wait_word(100);
+    feature_extraction();
+    expect_extraction(3, 256, 6, 100);
+
+    progress("GAIN and THRESHOLD of set B written around a marker, no commit");
+    write_register('h04, 384);
+    feature_extraction();
+    expect_extraction(3, 256, 6, 100);
+    write_register('h06, 250);
+    feature_extraction();
+    expect_extraction(3, 256, 6, 100);
+    settle_peaks();
+
+    progress("GAIN and THRESHOLD committed, marker after the response");
+    commit_settings();
+    feature_extraction();
+    expect_extraction(3, 384, 6, 250);
+    settle_peaks();
+
+    progress("STATE bit 3 and COMMIT");
+    expect_written(0, "a commit");
+    write_register('h03, 9);
+    expect_written(1, "a DELAY write");
+    commit_settings();
+    expect_written(0, "the commit");
+    write_register('h05, 5);
+    write_register('h00, 1);
+    write_register('h20, 1);
+    expect_written(0, "refused writes to PREWINDOW, ID and 0x20");
+    write_register('h08, 'hFFFE);
+    expect_written(0, "a COMMIT write with bit 0 low");
+    write_register('h04, 256);
+    expect_written(1, "a GAIN write");
+    write_register('h05, 11);
+    expect_written(1, "a refused PREWINDOW write");
+    write_register('h08, 'h2);
+    expect_written(1, "a COMMIT write with bit 0 low");
+    feature_extraction();
+    expect_extraction(9, 384, 6, 250);
+    read_register('h08);
+    if (last_read['h08] != 0)
+      fail($sformatf("COMMIT read %h", last_read['h08]));
+    write_register('h08, 'hFFFF_FFFF);
+    expect_written(0, "a COMMIT write of all ones");
+    feature_extraction();
+    expect_extraction(9, 256, 6, 250);
+    settle_peaks();
+
+    progress("markers at every cycle offset around a commit in flight");
+    write_set(0);
+    commit_settings();
+    latest_old = -1000.0;
+    earliest_new = 1000.0;
+    for (int offset = 0; offset < 20; offset++)
+      commit_trial(offset, offset % 2 == 0 ? 1 : 0, latest_old, earliest_new);
+    progress($sformatf("markers up to %0.1f ns after the COMMIT data word took the old settings, markers from %0.1f ns on the new",
+                       latest_old, earliest_new));
+    settle_peaks();
+
+    progress("MODE and EXTRACTIONS committed during an accumulation");
+    write_set(0);
+    write_register('h02, 3);
+    write_register('h01, 1);
+    commit_settings();
+    item = new_placement(PLACE_GAPS);
+    item.gap_min = 3;
+    item.gap_max = 13;
+    place_now(item);
+    start_markers(300, model.words + 10);
+    while (model.acc_state != ACC_RUNNING || model.acc_count < 2 || model.words - last_marker_word < 30)
+      @(posedge core_clk);
+    send_write('h01, 'h21);
+    send_write('h02, 2);
+    send_write('h08, 1);
+    wait_requests();
+    wait_spectra(1);
+    if (last_status[0][31:16] != 3)
+      fail($sformatf("spectrum 0 counts %0d extractions, expected the 3 of its start", last_status[0][31:16]));
+    while (model.acc_state != ACC_RUNNING)
+      @(posedge core_clk);
+    if (model.acc_width_log2 != 2 || model.acc_target != 2)
+      fail("bench: the next accumulation does not start with w 2 and E 2");
+    wait_spectra(2, 1);
+    if (last_status[0][31:16] != 2)
+      fail($sformatf("spectrum 1 counts %0d extractions, expected 2", last_status[0][31:16]));
+    marker_period = 0;
+    write_register('h01, 0);
+    commit_settings();
+  endtask
+
   // Watchdog
 
   initial begin
@@ -1845,6 +2185,7 @@ module event_processor_tb;
       "reset_sweep": test_reset_sweep();
       "edges": test_edges();
       "saturation": test_saturation();
+      "commit": test_commit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
