@@ -196,6 +196,8 @@ module event_processor_tb;
   longint last_output_word;
   int link_reset_low_cycles;
   int core_reset_low_cycles;
+  real core_reset_time;
+  real link_reset_time;
   int ready_faults;
   bit ready_fault_seen;
   int ready_rise_wait;
@@ -894,10 +896,14 @@ module event_processor_tb;
     real start;
     start = clear_of_edges($realtime + 0.3);
     #(start - $realtime);
-    if (core)
+    if (core) begin
       core_rst_n = 0;
-    if (link)
+      core_reset_time = $realtime;
+    end
+    if (link) begin
       link_rst_n = 0;
+      link_reset_time = $realtime;
+    end
     ready_fault_seen = 0;
     if (core) begin
       core_reset_effects();
@@ -1707,6 +1713,9 @@ module event_processor_tb;
     pulse_reset(1, 0, RESET_MIN_NS, 1);
     wait_requests();
 
+    core_reset_requests();
+    core_reset_window();
+
     progress("link reset in mid-register-read");
     write_register('h06, 100);
     commit_settings();
@@ -1733,6 +1742,67 @@ module event_processor_tb;
     peak_traffic(0);
     settle_peaks();
     read_register('h1B);
+  endtask
+
+  function automatic string request_kind(request_item item);
+    if (item.is_write)
+      return "write";
+    return "read";
+  endfunction
+
+  // Core reset at swept times after a read or a write has been launched
+  task automatic core_reset_requests();
+    request_item item;
+    real after_launch;
+    progress("core reset at swept times after a read or a write is launched");
+    for (int trial = 0; trial < 24; trial++) begin
+      if (trial % 2 == 0)
+        send_read('h04);
+      else
+        send_write('h04, 300 + trial);
+      item = request_queue[$];
+      while (!item.launched)
+        @(posedge link_clk);
+      #((trial / 2) * 4.7);
+      pulse_reset(1, 0, RESET_MIN_NS, 1);
+      wait_requests();
+      after_launch = core_reset_time - item.launch_time;
+      progress($sformatf("%s launched %0.1f ns (%0d core edges) before core_rst_n fell: status %0d",
+                         request_kind(item), after_launch, item.reset_core_edges, item.status_seen));
+    end
+  endtask
+
+  // Core reset just before a request word is taken, so that it may be taken before the link side sees the reset
+  task automatic core_reset_window();
+    request_item item;
+    real presented;
+    int window_hits;
+    int taken_edge;
+    real shifts[5] = '{-14.0, -8.0, -3.0, 2.0, 6.0};
+    progress("core reset as a request is presented");
+    window_hits = 0;
+    for (int trial = 0; trial < 10; trial++) begin
+      @(posedge link_clk);
+      presented = $realtime + 2 * LINK_PERIOD;
+      item = new_request(trial % 2 == 0 ? 2 : 1, 'h04, 400 + trial, trial % 2 == 1, 0);
+      fork
+        begin
+          #(presented - 1.0 - $realtime);
+          request_queue.push_back(item);
+        end
+      join_none
+      #(presented + shifts[trial / 2] - 0.3 - $realtime);
+      pulse_reset(1, 0, RESET_MIN_NS, 1);
+      wait_requests();
+      taken_edge = $ceil((item.launch_time - core_reset_time) / LINK_PERIOD);
+      if (item.launched_in_reset)
+        window_hits++;
+      progress($sformatf("%s presented %0.1f ns after core_rst_n fell, launched at link edge %0d after it%s: status %0d",
+                         request_kind(item), presented - core_reset_time, taken_edge,
+                         item.launched_in_reset ? ", inside the window" : ", after the release", item.status_seen));
+    end
+    if (window_hits == 0)
+      fail("no request was taken between core_rst_n falling and the link side seeing it");
   endtask
 
   task automatic test_reset_sweep();
