@@ -153,6 +153,8 @@ module event_processor_tb;
   longint trial_marker_word;
   real marker_time;
   longint core_edges;
+  real core_edge_time;
+  real core_edge_period;
 
   // request side
   request_item request_queue[$];
@@ -223,6 +225,8 @@ module event_processor_tb;
   initial begin
     core_period = 8.771;
     void'($value$plusargs("period_ns=%f", core_period));
+    core_edge_period = core_period;
+    core_edge_time = CORE_PHASE;
     core_clk = 0;
     #(CORE_PHASE);
     forever #(core_period / 2.0) core_clk = ~core_clk;
@@ -239,9 +243,9 @@ module event_processor_tb;
     real core_offset;
     real link_offset;
     real half_core;
-    half_core = core_period / 2.0;
+    half_core = core_edge_period / 2.0;
     for (int k = 0; k < 200; k++) begin
-      core_offset = (t - CORE_PHASE) - half_core * $floor((t - CORE_PHASE) / half_core);
+      core_offset = (t - core_edge_time) - half_core * $floor((t - core_edge_time) / half_core);
       link_offset = (t - LINK_PHASE) - 5.0 * $floor((t - LINK_PHASE) / 5.0);
       if (core_offset > 0.2 && core_offset < half_core - 0.2 && link_offset > 0.2 && link_offset < 4.8)
         return t;
@@ -323,6 +327,9 @@ module event_processor_tb;
 
   always @(posedge core_clk) begin
     core_edges++;
+    if (core_edge_time > 0.0)
+      core_edge_period = $realtime - core_edge_time;
+    core_edge_time = $realtime;
 
     // take the word on the bus
     if (core_rst_n === 1'b1 && drive_valid && !random_inputs) begin
@@ -883,8 +890,12 @@ module event_processor_tb;
       model.capture_status(packet);
       void'(model.packets.pop_front());
       out_drop_max += 4096 + STATUS_WORDS;
+
+      // The status words of the abandoned packet are discarded after their
+      // counts were taken, so the next packet may count them as dropped.
+      out_drop_status_max += STATUS_WORDS;
       readout_pending = 1;
-      readout_done_word = model.words + 6000;
+      readout_done_word = model.words + 4400;
       progress($sformatf("spectrum %0d abandoned by the link reset", packet.number));
     end
     packet_open = 0;
@@ -1805,14 +1816,80 @@ module event_processor_tb;
       fail("no request was taken between core_rst_n falling and the link side seeing it");
   endtask
 
+  // Accumulate one extraction of 40 words at W = 1 and E = 1
+  task automatic short_spectrum();
+    longint m;
+    wait_word(1110);
+    while (readout_pending)
+      @(posedge core_clk);
+    write_register('h06, 100);
+    write_register('h02, 1);
+    write_register('h01, 1);
+    commit_settings();
+    m = source.word + 4;
+    marker_at[m] = 1;
+    marker_at[m + 40] = 1;
+    wait_word(m + 41);
+  endtask
+
+  // Reset one domain during a spectrum readout, step core cycles and step / 16 of a cycle after a read is launched
+  task automatic readout_reset(bit core, int step);
+    request_item item;
+    real target;
+    real core_edge;
+    int spectra;
+    string answer;
+    spectra = spectra_seen;
+    short_spectrum();
+    while (!(packet_open && packet_word > 300))
+      @(posedge link_clk);
+    send_read('h06);
+    item = request_queue[$];
+    while (!item.launched)
+      #0.5;
+    target = item.launch_time + step * core_period;
+    core_edge = core_edge_time;
+    while (core_edge < target || core_edge < $realtime)
+      core_edge += core_edge_period;
+    target = core_edge + step * core_edge_period / 16.0;
+    #(target - $realtime);
+    if (!packet_open)
+      fail("bench: the readout ended before the reset");
+    pulse_reset(core, !core, RESET_MIN_NS, 1);
+    wait_requests();
+    if (item.answered)
+      answer = $sformatf("answered with status %0d", item.status_seen);
+    else
+      answer = "dropped";
+    progress($sformatf("%s reset %0.1f ns after the read was launched, at phase %0d/16 of core_clk: read %s",
+                       core ? "core" : "link", (core ? core_reset_time : link_reset_time) - item.launch_time, step, answer));
+
+    // the next spectrum is checked whole
+    short_spectrum();
+    wait_spectra(spectra + 1);
+  endtask
+
   task automatic test_reset_sweep();
     placement item;
     int kind;
     real offset;
+    item = new_placement(PLACE_GAPS);
+    item.gap_min = 3;
+    item.gap_max = 13;
+    place_now(item);
+    ready_mode = READY_ALWAYS;
+    progress("link reset alone at 16 core cycles and phases during a readout");
+    for (int step = 0; step < 16; step++)
+      readout_reset(0, step);
+    progress("core reset alone at 16 core cycles and phases during a readout");
+    for (int step = 0; step < 16; step++)
+      readout_reset(1, step);
+    write_register('h01, 0);
+    commit_settings();
+
+    progress("resets of either or both domains after a read in peak traffic");
     write_register('h06, 100);
     commit_settings();
-    item = new_placement(PLACE_GAPS);
-    place_now(item);
     for (int step = 0; step < 48; step++) begin
       kind = step % 3;
       send_read(step % 2 == 0 ? 'h06 : 'h00);
@@ -1822,9 +1899,10 @@ module event_processor_tb;
       #(offset);
       pulse_reset(kind != 1, kind != 0, RESET_MIN_NS, 1);
       wait_requests();
-      if (kind != 1)
+      if (kind != 1) begin
         write_register('h06, 100);
         commit_settings();
+      end
       if (kind != 0)
         settle_peaks();
     end
@@ -2200,7 +2278,7 @@ module event_processor_tb;
 
   initial begin
     real limit_us;
-    limit_us = 2000.0;
+    limit_us = 5000.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     $display("BENCH FAIL watchdog expired after %0.0f us in test %s", limit_us, test_name);
