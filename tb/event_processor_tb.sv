@@ -19,7 +19,7 @@ module event_processor_tb;
   localparam int OUTPUT_SLACK = 256;
 
   // Words that a link reset may flush without counting them
-  localparam int LINK_LOSS_SLACK = 64;
+  localparam int LINK_LOSS_SLACK = 16;
 
   localparam real LINK_PERIOD = 10.0;
   localparam real LINK_PHASE = 3.7013;
@@ -590,7 +590,10 @@ module event_processor_tb;
       model.read(item.address, status, value);
     if (item.check_out_drops && status == STATUS_DONE && data[63:56] == STATUS_DONE) begin
       if (longint'(data[31:0]) < out_drop_min || longint'(data[31:0]) > out_drop_max)
-        fail($sformatf("OUT_DROPS read %0d, expected %0d to %0d", data[31:0], out_drop_min, out_drop_max));
+        fail($sformatf("OUT_DROPS read %0d, expected %0d to %0d (%0d words lost, at most %0d of them uncounted)",
+                       data[31:0], out_drop_min, out_drop_max, out_drop_max, LINK_LOSS_SLACK));
+      else
+        progress($sformatf("OUT_DROPS read %0d of %0d words lost", data[31:0], out_drop_max));
       out_drop_status_max += data[31:0];
       out_drop_min = 0;
       out_drop_max = 0;
@@ -1665,12 +1668,14 @@ module event_processor_tb;
     write_register('h01, 0);
     commit_settings();
 
-    progress("link reset with the output stalled");
+    progress("link reset with the output stalled and the output FIFO full");
     peak_traffic(1);
     start_markers(200, model.words + 10);
     ready_mode = READY_LOW;
     peak_loss_mode = LOSS_LINK;
     core_words(250);
+    peak_traffic(0);
+    core_words(100);
     lost_before = peaks_lost;
     pulse_reset(0, 1, RESET_MIN_NS, 1);
     ready_mode = READY_RANDOM;
