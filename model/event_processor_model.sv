@@ -81,7 +81,7 @@ package event_processor_model_pkg;
     return (bin & 7) ^ ((bin >> 3) & 7) ^ ((bin >> 6) & 7) ^ ((bin >> 9) & 7);
   endfunction
 
-  // the six settings registers, MODE to THRESHOLD
+  // settings registers
   typedef struct {
     bit spectrum;
     int width_log2;
@@ -137,7 +137,7 @@ package event_processor_model_pkg;
     bit retire_before_insert = 1;
     int clear_words = 1040;
 
-    // settings as written, and the copy that markers use
+    // pending and active settings
     settings_t pending;
     settings_t active;
     bit settings_written;
@@ -223,7 +223,7 @@ package event_processor_model_pkg;
       packets.delete();
     endfunction
 
-    // Copy the model, so that a bench can follow two outcomes of one input
+    // Copy the model and its extractions
     function event_processor_model copy();
       event_processor_model twin;
       extraction copies[extraction];
@@ -602,7 +602,7 @@ package event_processor_model_pkg;
       end
     endfunction
 
-    // Pass one word's peaks to the buffer head, which sends up to two entries a cycle on
+    // Pass one word's peaks to the buffer head
     function void head_word(longint unsigned arriving[$], longint word);
       int leaving;
       int room;

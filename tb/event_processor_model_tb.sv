@@ -119,7 +119,7 @@ module event_processor_model_tb;
     expect_value("head peaks", model.peaks.size(), 20);
     expect_value("head drops", model.register_count[COUNT_PEAK_DROPS], 4);
 
-    // check the 2n + 14 bound with words of 8, 8, 4 and then 2 apexes, and once with 5 in the third word
+    // check the 2n + 14 bound, and one word over it
     for (int extra = 0; extra < 2; extra++) begin
       model = new();
       model.write('h06, 50, status, data);

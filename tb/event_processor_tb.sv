@@ -102,14 +102,14 @@ module event_processor_tb;
     longint unsigned state_at_issue;
     int data_gap;
 
-    // time of the word that launches the request to the core
+    // launching word
     bit launched;
     real launch_time;
     longint launch_core_edge;
     bit launched_in_reset;
     longint reset_core_edges;
 
-    // commit whose effect on a marker the bench settles afterwards
+    // commit trial
     int marker_offset = -1;
     bit outcome_pending;
     bit answered;
@@ -144,7 +144,7 @@ module event_processor_tb;
   longint last_marker_word;
   longint markers_seen;
 
-  // commit trials, with one model for each mix of old and new settings
+  // commit trial state
   event_processor_model variants[$];
   request_item trial_request;
   bit markers_may_meet;
@@ -390,7 +390,7 @@ module event_processor_tb;
 
   // Commit trials
 
-  // Follow every mix of the active and the pending D, G, p and T from this marker on
+  // Fork one model for each mix of D, G, p and T
   function automatic void fork_variants();
     event_processor_model twin;
     for (int subset = 0; subset < 16; subset++) begin
@@ -407,7 +407,7 @@ module event_processor_tb;
     end
   endfunction
 
-  // Plant the features that show each per-extraction setting, for an extraction from word m
+  // Plant features that show each setting
   function automatic void plant_features(longint m);
     longint clipped;
     source.hg_override[(m + 2) * LANES + 4] = 180;
@@ -558,14 +558,14 @@ module event_processor_tb;
     item.answer_time = $realtime;
     item.answered = 1;
 
-    // A request taken after core_rst_n fell, before the link side saw it
+    // check a request taken in the reset window
     if (item.launched_in_reset) begin
       if (data[63:56] != STATUS_ABANDONED)
         fail($sformatf("request %h taken while the core was in reset: answered %h, expected status 5", item.header, data));
       return;
     end
 
-    // A request launched before a core reset is abandoned, or keeps the answer it had
+    // check a request cut by a core reset
     if (item.core_reset_seen) begin
       if (data[63:56] == STATUS_ABANDONED)
         return;
@@ -576,7 +576,7 @@ module event_processor_tb;
       return;
     end
 
-    // A commit in a trial is settled when its markers have been compared
+    // settle a trial commit later
     if (item.outcome_pending) begin
       if (data[63:56] != STATUS_DONE || data[31:0] != 0)
         fail($sformatf("COMMIT answered %h, expected status 0 data 0", data));
@@ -816,7 +816,7 @@ module event_processor_tb;
 
   // Resets
 
-  // Report the first ready fault of each reset in full, and count the rest
+  // Report one ready fault per reset
   function automatic void ready_fault(string message);
     if (ready_fault_seen)
       return;
@@ -828,7 +828,7 @@ module event_processor_tb;
       progress(message);
   endfunction
 
-  // Count link edges from the later release until link_in_ready rises
+  // Time the rise of link_in_ready
   function automatic void check_ready_rise();
     if (link_reset_low_cycles != 0 || core_reset_low_cycles != 0) begin
       ready_rise_wait = 0;
@@ -1222,20 +1222,20 @@ module event_processor_tb;
     peak_bursts();
   endtask
 
-  // Plant apexes at the odd lanes of one word, from lane 1 up
+  // Plant apexes at odd lanes
   task automatic apex_word(longint word, int count);
     for (int k = 0; k < count; k++)
       source.hg_override[word * LANES + 2 * k + 1] = 600;
   endtask
 
-  // Read PEAK_DROPS and compare it with a count known from the rules
+  // Check PEAK_DROPS
   task automatic expect_peak_drops(longint expected);
     read_register('h19);
     if (last_read['h19] != expected)
       fail($sformatf("PEAK_DROPS read %0d, expected %0d", last_read['h19], expected));
   endtask
 
-  // Send words of 8, 8, 4 and then 2 apexes, which meets 2n + 14 exactly, with one apex added at one word
+  // Send a burst at the 2n + 14 bound
   task automatic bound_burst(int extra_word, int extra);
     longint first;
     int count;
@@ -1766,7 +1766,7 @@ module event_processor_tb;
     return "read";
   endfunction
 
-  // Core reset at swept times after a read or a write has been launched
+  // Sweep core resets after a launch
   task automatic core_reset_requests();
     request_item item;
     real after_launch;
@@ -1788,7 +1788,7 @@ module event_processor_tb;
     end
   endtask
 
-  // Core reset just before a request word is taken, so that it may be taken before the link side sees the reset
+  // Reset the core as a request arrives
   task automatic core_reset_window();
     request_item item;
     real presented;
@@ -1821,7 +1821,7 @@ module event_processor_tb;
       fail("no request was taken between core_rst_n falling and the link side seeing it");
   endtask
 
-  // Accumulate one extraction of 40 words at W = 1 and E = 1
+  // Accumulate one short extraction
   task automatic short_spectrum();
     longint m;
     wait_word(1110);
@@ -1837,7 +1837,7 @@ module event_processor_tb;
     wait_word(m + 41);
   endtask
 
-  // Reset one domain during a spectrum readout, step core cycles and step / 16 of a cycle after a read is launched
+  // Reset one domain during a readout
   task automatic readout_reset(bit core, int step);
     request_item item;
     real target;
@@ -1869,7 +1869,7 @@ module event_processor_tb;
     progress($sformatf("%s reset %0.1f ns after the read was launched, at phase %0d/16 of core_clk: read %s",
                        core ? "core" : "link", (core ? core_reset_time : link_reset_time) - item.launch_time, step, answer));
 
-    // the next spectrum is checked whole
+    // check the next spectrum whole
     short_spectrum();
     wait_spectra(spectra + 1);
   endtask
@@ -2057,7 +2057,7 @@ module event_processor_tb;
     read_counters();
   endtask
 
-  // Settings sets A and B, written but not committed
+  // Write set A or B
   task automatic write_set(int set);
     send_write('h03, set == 0 ? 3 : 9);
     send_write('h04, set == 0 ? 256 : 384);
@@ -2066,7 +2066,7 @@ module event_processor_tb;
     wait_requests();
   endtask
 
-  // Start one extraction with the features and let its peaks out
+  // Run one extraction with features
   task automatic feature_extraction();
     longint m;
     m = source.word + 2;
@@ -2077,7 +2077,7 @@ module event_processor_tb;
       @(posedge link_clk);
   endtask
 
-  // Check which settings the model gave the last extraction
+  // Check the model's extraction settings
   function automatic void expect_extraction(int delay, int gain, int prewindow, int threshold);
     extraction item;
     item = model.current;
@@ -2104,7 +2104,7 @@ module event_processor_tb;
     return 1;
   endfunction
 
-  // Commit the other set with the marker placed offset words after the COMMIT header is taken
+  // Run one commit trial
   task automatic commit_trial(int offset, int target, ref real latest_old, ref real earliest_new);
     request_item item;
     longint plateau;
@@ -2113,7 +2113,7 @@ module event_processor_tb;
     string order;
     string outcome;
 
-    // pre-window with a plateau that only p = 10 reaches
+    // plateau that only p = 10 reaches
     write_set(target);
     plateau = source.word + 2;
     for (longint n = plateau * LANES; n < (plateau + 20) * LANES; n++)
@@ -2138,7 +2138,7 @@ module event_processor_tb;
     markers_may_meet = 0;
     trial_request = null;
 
-    // compare with the outcomes of all sixteen mixes
+    // compare with all sixteen mixes
     chosen = 15;
     if (variants.size() == 0) begin
       if (!same_words(captured, model.peaks))
