@@ -226,7 +226,6 @@ module event_processor_tb;
     core_period = 8.771;
     void'($value$plusargs("period_ns=%f", core_period));
     core_edge_period = core_period;
-    core_edge_time = CORE_PHASE;
     core_clk = 0;
     #(CORE_PHASE);
     forever #(core_period / 2.0) core_clk = ~core_clk;
