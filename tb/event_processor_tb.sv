@@ -19,7 +19,7 @@ module event_processor_tb;
   localparam int OUTPUT_SLACK = 256;
 
   // Words that a link reset may flush without counting them
-  localparam int LINK_LOSS_SLACK = 64;
+  localparam int LINK_LOSS_SLACK = 16;
 
   localparam real LINK_PERIOD = 10.0;
   localparam real LINK_PHASE = 3.7013;
@@ -96,10 +96,25 @@ module event_processor_tb;
     bit bad;
     bit core_reset_seen;
     bit link_reset_seen;
+    int pre_reset_status;
     longint unsigned pre_reset_value;
     bit check_out_drops;
     longint unsigned state_at_issue;
     int data_gap;
+
+    // launching word
+    bit launched;
+    real launch_time;
+    longint launch_core_edge;
+    bit launched_in_reset;
+    longint reset_core_edges;
+
+    // commit trial
+    int marker_offset = -1;
+    bit outcome_pending;
+    bit answered;
+    real answer_time;
+    int status_seen;
   endclass
 
   event_processor_model model;
@@ -128,6 +143,18 @@ module event_processor_tb;
   longint next_marker;
   longint last_marker_word;
   longint markers_seen;
+
+  // commit trial state
+  event_processor_model variants[$];
+  request_item trial_request;
+  bit markers_may_meet;
+  bit capture_peaks;
+  longint unsigned captured[$];
+  longint trial_marker_word;
+  real marker_time;
+  longint core_edges;
+  real core_edge_time;
+  real core_edge_period;
 
   // request side
   request_item request_queue[$];
@@ -162,6 +189,7 @@ module event_processor_tb;
   int peak_loss_mode;
   longint peaks_seen;
   longint peaks_lost;
+  longint first_gap;
   longint unsigned stale_peaks[$];
   longint out_drop_min;
   longint out_drop_max;
@@ -170,6 +198,12 @@ module event_processor_tb;
   longint last_output_word;
   int link_reset_low_cycles;
   int core_reset_low_cycles;
+  real core_reset_time;
+  real link_reset_time;
+  int ready_faults;
+  bit ready_fault_seen;
+  int ready_rise_wait;
+  int ready_rise_worst;
 
   // Reporting
 
@@ -191,6 +225,7 @@ module event_processor_tb;
   initial begin
     core_period = 8.771;
     void'($value$plusargs("period_ns=%f", core_period));
+    core_edge_period = core_period;
     core_clk = 0;
     #(CORE_PHASE);
     forever #(core_period / 2.0) core_clk = ~core_clk;
@@ -207,9 +242,9 @@ module event_processor_tb;
     real core_offset;
     real link_offset;
     real half_core;
-    half_core = core_period / 2.0;
+    half_core = core_edge_period / 2.0;
     for (int k = 0; k < 200; k++) begin
-      core_offset = (t - CORE_PHASE) - half_core * $floor((t - CORE_PHASE) / half_core);
+      core_offset = (t - core_edge_time) - half_core * $floor((t - core_edge_time) / half_core);
       link_offset = (t - LINK_PHASE) - 5.0 * $floor((t - LINK_PHASE) / 5.0);
       if (core_offset > 0.2 && core_offset < half_core - 0.2 && link_offset > 0.2 && link_offset < 4.8)
         return t;
@@ -246,11 +281,11 @@ module event_processor_tb;
     return count;
   endfunction
 
-  // A write, or a read of STATE or a counter, depends on where markers fall
+  // A commit, or an access to STATE or a counter, depends on where markers fall
   function automatic bit marker_sensitive(request_item item);
     if (item == null)
       return 0;
-    return item.is_write || item.address >= 'h07;
+    return item.address == 'h07 || item.address >= 'h10 || (item.is_write && item.address == 'h08);
   endfunction
 
   function automatic int sensitive_in_flight();
@@ -270,7 +305,7 @@ module event_processor_tb;
     if (marker_at.exists(word)) begin
       drive_marker = 1;
       marker_at.delete(word);
-      if (sensitive_in_flight() != 0)
+      if (sensitive_in_flight() != 0 && !markers_may_meet)
         fail("bench: a directed marker met a request in flight");
     end
     else if (marker_period > 0 && word >= next_marker && requests_in_flight() == 0 && !markers_quiet())
@@ -290,12 +325,24 @@ module event_processor_tb;
   endfunction
 
   always @(posedge core_clk) begin
+    core_edges++;
+    if (core_edge_time > 0.0)
+      core_edge_period = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+
     // take the word on the bus
     if (core_rst_n === 1'b1 && drive_valid && !random_inputs) begin
       if (dump_words)
         $display("WORD %0d %0d %p %p", model.words, drive_marker, drive_hg, drive_lg);
       model.peak_head_exact = peak_loss_mode != LOSS_BUFFER;
+      if (drive_marker && trial_request != null && variants.size() == 0)
+        if (!trial_request.answered)
+          fork_variants();
       model.push_word(drive_hg, drive_lg, drive_marker);
+      foreach (variants[k])
+        variants[k].push_word(drive_hg, drive_lg, drive_marker);
+      if (drive_marker)
+        marker_time = $realtime;
       // Words refused by a full buffer depend on when the link took the
       // earlier ones, so from here until the output settles the drops are
       // counted from the words that arrive.
@@ -340,6 +387,44 @@ module event_processor_tb;
     end
   end
 
+  // Commit trials
+
+  // Fork one model for each mix of D, G, p and T
+  function automatic void fork_variants();
+    event_processor_model twin;
+    for (int subset = 0; subset < 16; subset++) begin
+      twin = model.copy();
+      if (subset[0])
+        twin.active.delay = twin.pending.delay;
+      if (subset[1])
+        twin.active.gain = twin.pending.gain;
+      if (subset[2])
+        twin.active.prewindow = twin.pending.prewindow;
+      if (subset[3])
+        twin.active.threshold = twin.pending.threshold;
+      variants.push_back(twin);
+    end
+  endfunction
+
+  // Plant features that show each setting
+  function automatic void plant_features(longint m);
+    longint clipped;
+    source.hg_override[(m + 2) * LANES + 4] = 180;
+    source.hg_override[(m + 3) * LANES + 5] = 600;
+    clipped = (m + 4) * LANES + 8;
+    source.hg_override[clipped] = 2047;
+    for (longint n = clipped - 40; n <= clipped + 2; n++)
+      source.lg_override[n] = 0;
+    source.lg_override[clipped - 3] = 1000;
+    source.lg_override[clipped - 9] = 600;
+  endfunction
+
+  function automatic void place_trial_marker(longint word);
+    trial_marker_word = word;
+    marker_at[word] = 1;
+    plant_features(word);
+  endfunction
+
   // Request driver
 
   always @(posedge link_clk) begin
@@ -353,9 +438,16 @@ module event_processor_tb;
       if (!current_data_phase && current_request.has_data) begin
         current_data_phase = 1;
         data_gap_left = current_request.data_gap;
+        if (current_request.marker_offset >= 0)
+          place_trial_marker(source.word + current_request.marker_offset);
       end
-      else
+      else begin
         request_active = 0;
+        current_request.launched = 1;
+        current_request.launch_time = $realtime;
+        current_request.launch_core_edge = core_edges;
+        current_request.launched_in_reset = core_rst_n !== 1'b1;
+      end
     end
     if (link_rst_n === 1'b1 && !request_active && request_queue.size() > 0 && !random_link_inputs) begin
       if (!marker_soon() || !marker_sensitive(request_queue[0])) begin
@@ -432,6 +524,12 @@ module event_processor_tb;
     wait_requests();
   endtask
 
+  // Copy the written settings into the active set
+  task automatic commit_settings();
+    send_write('h08, 1);
+    wait_requests();
+  endtask
+
   // Output monitor
 
   function automatic void check_response(logic [63:0] data);
@@ -455,11 +553,35 @@ module event_processor_tb;
         fail($sformatf("bad header %h answered %h, expected status 2", item.header, data));
       return;
     end
+    item.status_seen = data[63:56];
+    item.answer_time = $realtime;
+    item.answered = 1;
+
+    // check a request taken in the reset window
+    if (item.launched_in_reset) begin
+      if (data[63:56] != STATUS_ABANDONED)
+        fail($sformatf("request %h taken while the core was in reset: answered %h, expected status 5", item.header, data));
+      return;
+    end
+
+    // check a request cut by a core reset
     if (item.core_reset_seen) begin
       if (data[63:56] == STATUS_ABANDONED)
         return;
-      if (data[63:56] == STATUS_DONE && item.pre_reset_value == data[31:0] && !item.is_write)
-        return;
+      if (data[63:56] != item.pre_reset_status[7:0] || data[31:0] != item.pre_reset_value[31:0])
+        fail($sformatf("request %h launched before a core reset: answered %h, expected status 5 or status %0d data %h", item.header, data, item.pre_reset_status, item.pre_reset_value[31:0]));
+      else if (item.reset_core_edges < 2)
+        fail($sformatf("request %h answered with status %0d although the core reset came %0d core edges after its launch", item.header, data[63:56], item.reset_core_edges));
+      return;
+    end
+
+    // settle a trial commit later
+    if (item.outcome_pending) begin
+      if (data[63:56] != STATUS_DONE || data[31:0] != 0)
+        fail($sformatf("COMMIT answered %h, expected status 0 data 0", data));
+      if (variants.size() == 0)
+        model.commit();
+      return;
     end
     if (item.is_write)
       model.write(item.address, item.value, status, value);
@@ -467,7 +589,10 @@ module event_processor_tb;
       model.read(item.address, status, value);
     if (item.check_out_drops && status == STATUS_DONE && data[63:56] == STATUS_DONE) begin
       if (longint'(data[31:0]) < out_drop_min || longint'(data[31:0]) > out_drop_max)
-        fail($sformatf("OUT_DROPS read %0d, expected %0d to %0d", data[31:0], out_drop_min, out_drop_max));
+        fail($sformatf("OUT_DROPS read %0d, expected %0d to %0d (%0d words lost, at most %0d of them uncounted)",
+                       data[31:0], out_drop_min, out_drop_max, out_drop_max, LINK_LOSS_SLACK));
+      else
+        progress($sformatf("OUT_DROPS read %0d of %0d words lost", data[31:0], out_drop_max));
       out_drop_status_max += data[31:0];
       out_drop_min = 0;
       out_drop_max = 0;
@@ -487,6 +612,10 @@ module event_processor_tb;
   function automatic void check_peak(logic [63:0] data);
     int found;
     peaks_seen++;
+    if (capture_peaks) begin
+      captured.push_back(data);
+      return;
+    end
     if (stale_peaks.size() > 0) begin
       found = -1;
       foreach (stale_peaks[k])
@@ -517,6 +646,8 @@ module event_processor_tb;
       fail($sformatf("peak word %h is not among the %0d expected (next %h)", data, model.peaks.size(), model.peaks[0]));
       return;
     end
+    if (found > 0 && first_gap < 0)
+      first_gap = peaks_seen - 1;
     repeat (found) begin
       void'(model.peaks.pop_front());
       if (peak_loss_mode == LOSS_BUFFER)
@@ -651,8 +782,11 @@ module event_processor_tb;
     if (monitor_enabled) begin
       if (link_reset_low_cycles >= 2 && link_out_valid !== 1'b0)
         fail("link_out_valid is not low during the link reset");
-      if ((link_reset_low_cycles >= 2 || core_reset_low_cycles >= 4) && link_in_ready !== 1'b0)
-        fail("link_in_ready is not low during a reset");
+      if (link_reset_low_cycles >= 2 && link_in_ready !== 1'b0)
+        ready_fault($sformatf("link_in_ready is high at link edge %0d after link_rst_n fell", link_reset_low_cycles));
+      else if (core_reset_low_cycles >= 4 && link_in_ready !== 1'b0)
+        ready_fault($sformatf("link_in_ready is high at link edge %0d after core_rst_n fell", core_reset_low_cycles));
+      check_ready_rise();
       if (link_rst_n === 1'b1 && link_reset_low_cycles == 0) begin
         if (link_out_valid !== 1'b0 && link_out_valid !== 1'b1)
           fail("link_out_valid is unknown");
@@ -681,11 +815,54 @@ module event_processor_tb;
 
   // Resets
 
-  function automatic void core_reset_effects();
-    foreach (outstanding[k]) begin
-      outstanding[k].core_reset_seen = 1;
-      outstanding[k].pre_reset_value = model.register_value(outstanding[k].address);
+  // Report one ready fault per reset
+  function automatic void ready_fault(string message);
+    if (ready_fault_seen)
+      return;
+    ready_fault_seen = 1;
+    ready_faults++;
+    if (ready_faults <= 3)
+      fail(message);
+    else if (verbose)
+      progress(message);
+  endfunction
+
+  // Time the rise of link_in_ready
+  function automatic void check_ready_rise();
+    if (link_reset_low_cycles != 0 || core_reset_low_cycles != 0) begin
+      ready_rise_wait = 0;
+      return;
     end
+    if (ready_rise_wait < 0)
+      return;
+    ready_rise_wait++;
+    if (link_in_ready === 1'b1) begin
+      if (ready_rise_wait > ready_rise_worst)
+        ready_rise_worst = ready_rise_wait;
+      ready_rise_wait = -1;
+    end
+    else if (ready_rise_wait == 12) begin
+      fail("link_in_ready is still low at the 12th link edge after the later release");
+      ready_rise_wait = -1;
+    end
+  endfunction
+
+  function automatic void core_reset_effects();
+    event_processor_model earlier;
+    int status;
+    longint unsigned value;
+    earlier = model.copy();
+    foreach (outstanding[k])
+      if (outstanding[k].launched && !outstanding[k].link_reset_seen) begin
+        outstanding[k].core_reset_seen = 1;
+        outstanding[k].reset_core_edges = core_edges - outstanding[k].launch_core_edge;
+        if (outstanding[k].is_write)
+          earlier.write(outstanding[k].address, outstanding[k].value, status, value);
+        else
+          earlier.read(outstanding[k].address, status, value);
+        outstanding[k].pre_reset_status = status;
+        outstanding[k].pre_reset_value = value;
+      end
     if (packet_open)
       packet_truncated = 1;
     else if (model.packets.size() > 0) begin
@@ -715,8 +892,12 @@ module event_processor_tb;
       model.capture_status(packet);
       void'(model.packets.pop_front());
       out_drop_max += 4096 + STATUS_WORDS;
+
+      // The status words of the abandoned packet are discarded after their
+      // counts were taken, so the next packet may count them as dropped.
+      out_drop_status_max += STATUS_WORDS;
       readout_pending = 1;
-      readout_done_word = model.words + 6000;
+      readout_done_word = model.words + 4400;
       progress($sformatf("spectrum %0d abandoned by the link reset", packet.number));
     end
     packet_open = 0;
@@ -728,10 +909,15 @@ module event_processor_tb;
     real start;
     start = clear_of_edges($realtime + 0.3);
     #(start - $realtime);
-    if (core)
+    if (core) begin
       core_rst_n = 0;
-    if (link)
+      core_reset_time = $realtime;
+    end
+    if (link) begin
       link_rst_n = 0;
+      link_reset_time = $realtime;
+    end
+    ready_fault_seen = 0;
     if (core) begin
       core_reset_effects();
       random_inputs = 1;
@@ -868,6 +1054,7 @@ module event_processor_tb;
     send_write('h04, gain);
     send_write('h05, prewindow);
     send_write('h06, threshold & 16'hFFFF);
+    send_write('h08, 1);
     wait_requests();
   endtask
 
@@ -933,6 +1120,10 @@ module event_processor_tb;
       fail($sformatf("%0d spectra never arrived", model.packets.size()));
     if (packet_open)
       fail("a spectrum packet was left open");
+    if (ready_faults > 3)
+      fail($sformatf("%0d resets in all left link_in_ready high too long", ready_faults));
+    if (ready_rise_worst > 0)
+      progress($sformatf("link_in_ready rose at most %0d link edges after the later release", ready_rise_worst));
     progress($sformatf("%0d words out, %0d peaks, %0d spectra, %0d responses", link_words, peaks_seen, spectra_seen, responses_seen));
   endtask
 
@@ -950,6 +1141,7 @@ module event_processor_tb;
     write_register('h06, 100);
     write_register('h02, 21);
     write_register('h01, 1);
+    commit_settings();
     load = new_placement(PLACE_WORKLOAD);
     place_now(load);
     ready_mode = READY_RANDOM;
@@ -982,6 +1174,7 @@ module event_processor_tb;
   task automatic test_peaks();
     placement item;
     write_register('h06, 100);
+    commit_settings();
     ready_mode = READY_RANDOM;
     ready_percent = 70;
     start_markers(200, 40);
@@ -1024,6 +1217,95 @@ module event_processor_tb;
     item.length = 16 * 300;
     place_now(item);
     core_words(320);
+    settle_peaks();
+    peak_bursts();
+  endtask
+
+  // Plant apexes at odd lanes
+  task automatic apex_word(longint word, int count);
+    for (int k = 0; k < count; k++)
+      source.hg_override[word * LANES + 2 * k + 1] = 600;
+  endtask
+
+  // Check PEAK_DROPS
+  task automatic expect_peak_drops(longint expected);
+    read_register('h19);
+    if (last_read['h19] != expected)
+      fail($sformatf("PEAK_DROPS read %0d, expected %0d", last_read['h19], expected));
+  endtask
+
+  // Send a burst at the 2n + 14 bound
+  task automatic bound_burst(int extra_word, int extra);
+    longint first;
+    int count;
+    first = source.word + 4;
+    model.peaks_refused.delete();
+    model.peaks_refused_word.delete();
+    for (int k = 0; k < 40; k++) begin
+      count = k < 2 ? 8 : (k == 2 ? 4 : 2);
+      apex_word(first + k, count + (k == extra_word ? extra : 0));
+    end
+    core_words(48);
+    settle_peaks();
+    expect_peak_drops(extra);
+    if (model.peaks_refused.size() != extra)
+      fail($sformatf("the rules refuse %0d peak words, expected %0d", model.peaks_refused.size(), extra));
+    foreach (model.peaks_refused[k])
+      progress($sformatf("peak word %h of burst word %0d refused, as the head rule predicts", model.peaks_refused[k], model.peaks_refused_word[k] - first));
+  endtask
+
+  task automatic peak_bursts();
+    placement item;
+    longint seen_before;
+    longint held;
+    ready_mode = READY_ALWAYS;
+    marker_period = 0;
+    place_now(new_placement(PLACE_NONE));
+    marker_at[source.word + 2] = 1;
+    core_words(20);
+    read_register('h19);
+
+    progress("burst at the 2n + 14 bound: 8, 8, 4, then 2 words a cycle");
+    bound_burst(0, 0);
+    progress("one word over the bound in the third word");
+    bound_burst(2, 1);
+    progress("one word over the bound in the 21st word");
+    bound_burst(20, 1);
+
+    progress("two peak words a cycle for 320 cycles while the body fills");
+    item = new_placement(PLACE_SPACING);
+    item.spacing_numerator = 8;
+    item.spacing_denominator = 1;
+    item.length = 16 * 320;
+    place_now(item);
+    core_words(40);
+    seen_before = peaks_seen;
+    core_words(280);
+    progress($sformatf("%0d peak words left during 280 cycles of the burst", peaks_seen - seen_before));
+    settle_peaks();
+    expect_peak_drops(0);
+
+    progress("two peak words a cycle until the buffer is full");
+    first_gap = -1;
+    seen_before = peaks_seen;
+    model.peaks_refused.delete();
+    item = new_placement(PLACE_SPACING);
+    item.spacing_numerator = 8;
+    item.spacing_denominator = 1;
+    item.length = 16 * 700;
+    place_now(item);
+    core_words(720);
+    settle_peaks();
+    held = first_gap - seen_before;
+    if (model.peaks_refused.size() > 0)
+      fail($sformatf("the head rule refuses %0d words of a burst at two words a cycle", model.peaks_refused.size()));
+    if (first_gap < 0)
+      fail("no peak word lost in a burst of 700 cycles at two words a cycle");
+    else if (held < 1024)
+      fail($sformatf("first peak word lost after %0d words, before the buffer held 1024", held));
+    else
+      progress($sformatf("burst held for %0d cycles (%0d words) before the first drop", held / 2, held));
+    read_register('h19);
   endtask
 
   task automatic test_spectrum();
@@ -1031,6 +1313,7 @@ module event_processor_tb;
     write_register('h06, 100);
     write_register('h02, 4);
     write_register('h01, 1);
+    commit_settings();
     item = new_placement(PLACE_GAPS);
     item.gap_min = 3;
     item.gap_max = 13;
@@ -1043,6 +1326,7 @@ module event_processor_tb;
       @(posedge core_clk);
     send_write('h01, 'h41);
     send_write('h02, 3);
+    send_write('h08, 1);
     wait_requests();
     wait_spectra(1);
     progress("W = 16, E = 3, marker every 6400 samples");
@@ -1050,6 +1334,7 @@ module event_processor_tb;
       @(posedge core_clk);
     send_write('h01, 'h01);
     send_write('h02, 2);
+    send_write('h08, 1);
     wait_requests();
     marker_period = 560;
     wait_spectra(2);
@@ -1094,6 +1379,7 @@ module event_processor_tb;
     longint m;
     source.noise = 0;
     write_register('h06, 50);
+    commit_settings();
     core_words(40);
     progress("peak-list mode");
     directed_extraction(24);
@@ -1103,6 +1389,7 @@ module event_processor_tb;
     // Send pairs of dense words far enough apart for the buffer head to empty
     progress("large alternating samples at gain 4095");
     write_register('h04, 4095);
+    commit_settings();
     m = source.word + 4;
     marker_at[m] = 1;
     for (int k = 0; k < 12; k++)
@@ -1115,22 +1402,27 @@ module event_processor_tb;
     progress("baselines near both ends of the range");
     level_extraction(-2048);
     write_register('h06, 'h8000);
+    commit_settings();
     level_extraction(2047);
     settle_peaks();
     write_register('h06, 50);
     write_register('h04, 256);
+    commit_settings();
     progress("spectrum at W = 1");
     write_register('h02, 1);
     write_register('h01, 1);
+    commit_settings();
     wait_word(1110);
     directed_extraction(24);
     wait_spectra(1);
     progress("spectrum at W = 2");
     write_register('h01, 'h11);
+    commit_settings();
     directed_extraction(24);
     wait_spectra(2);
     progress("spectrum at W = 16");
     write_register('h01, 'h41);
+    commit_settings();
     directed_extraction(24);
     wait_spectra(3);
 
@@ -1138,6 +1430,7 @@ module event_processor_tb;
     progress("one-word extractions at W = 1 repeating bin 0");
     write_register('h02, 2);
     write_register('h01, 1);
+    commit_settings();
     m = source.word + 4;
     for (int k = 0; k < 2; k++) begin
       set_window((m + k) * LANES, '{0, 0, 0, 500, 100, 0, 0});
@@ -1171,6 +1464,7 @@ module event_processor_tb;
     wait_word(1200);
     read_register('h07);
     write_register('h06, 100);
+    commit_settings();
     progress("peak-list drops");
     start_markers(300, model.words + 10);
     ready_mode = READY_LOW;
@@ -1192,6 +1486,7 @@ module event_processor_tb;
     progress("overflows in mid-accumulation");
     write_register('h02, 3);
     write_register('h01, 1);
+    commit_settings();
     while (model.acc_state != ACC_RUNNING || model.words - last_marker_word < 30)
       @(posedge core_clk);
     bank_burst(3, 16 * 40);
@@ -1221,6 +1516,7 @@ module event_processor_tb;
     longint seen;
     source.clip_per_mille = 4;
     write_register('h06, 100);
+    commit_settings();
     item = new_placement(PLACE_GAPS);
     item.gap_min = 3;
     item.gap_max = 14;
@@ -1255,21 +1551,25 @@ module event_processor_tb;
     progress("accumulation settings written mid-accumulation and mid-readout");
     write_register('h02, 3);
     write_register('h01, 1);
+    commit_settings();
     marker_period = 300;
     while (model.acc_state != ACC_RUNNING || model.acc_count < 2)
       @(posedge core_clk);
     send_write('h01, 'h20);
     send_write('h02, 5);
+    send_write('h08, 1);
     wait_requests();
     while (!(packet_open && packet_word > 300))
       @(posedge core_clk);
     send_write('h01, 'h31);
     send_write('h02, 2);
+    send_write('h08, 1);
     wait_requests();
     wait_spectra(1);
     while (!(packet_open && packet_word > 300))
       @(posedge core_clk);
     send_write('h01, 0);
+    send_write('h08, 1);
     wait_requests();
     wait_spectra(2);
     core_words(700);
@@ -1280,6 +1580,7 @@ module event_processor_tb;
     write_register('h06, 100);
     write_register('h02, 4);
     write_register('h01, 1);
+    commit_settings();
     progress("periodic patterns at W = 1");
     item = new_placement(PLACE_PATTERN);
     item.offsets = '{1, 8, 19, 26, 37, 44, 55, 62};
@@ -1330,6 +1631,7 @@ module event_processor_tb;
     write_register('h06, 100);
     write_register('h02, 1);
     write_register('h01, 1);
+    commit_settings();
     place_now(item);
     start_markers(300, 1104);
     while (!(packet_open && packet_word > 1000))
@@ -1344,6 +1646,7 @@ module event_processor_tb;
     write_register('h06, 100);
     write_register('h02, 1);
     write_register('h01, 1);
+    commit_settings();
     item = new_placement(PLACE_GAPS);
     item.gap_min = 3;
     item.gap_max = 13;
@@ -1362,13 +1665,16 @@ module event_processor_tb;
     wait_spectra(1, 1);
     marker_period = 0;
     write_register('h01, 0);
+    commit_settings();
 
-    progress("link reset with the output stalled");
+    progress("link reset with the output stalled and the output FIFO full");
     peak_traffic(1);
     start_markers(200, model.words + 10);
     ready_mode = READY_LOW;
     peak_loss_mode = LOSS_LINK;
     core_words(250);
+    peak_traffic(0);
+    core_words(100);
     lost_before = peaks_lost;
     pulse_reset(0, 1, RESET_MIN_NS, 1);
     ready_mode = READY_RANDOM;
@@ -1413,6 +1719,7 @@ module event_processor_tb;
 
     progress("core reset in mid-register-read");
     write_register('h06, 100);
+    commit_settings();
     send_read('h06);
     while (request_active)
       @(posedge link_clk);
@@ -1421,8 +1728,12 @@ module event_processor_tb;
     pulse_reset(1, 0, RESET_MIN_NS, 1);
     wait_requests();
 
+    core_reset_requests();
+    core_reset_window();
+
     progress("link reset in mid-register-read");
     write_register('h06, 100);
+    commit_settings();
     send_read('h06);
     while (request_active)
       @(posedge link_clk);
@@ -1439,6 +1750,7 @@ module event_processor_tb;
     pulse_reset(1, 1, RESET_MIN_NS, 1);
     wait_requests();
     write_register('h06, 100);
+    commit_settings();
     start_markers(200, model.words + 10);
     core_words(400);
     marker_period = 0;
@@ -1447,13 +1759,141 @@ module event_processor_tb;
     read_register('h1B);
   endtask
 
+  function automatic string request_kind(request_item item);
+    if (item.is_write)
+      return "write";
+    return "read";
+  endfunction
+
+  // Sweep core resets after a launch
+  task automatic core_reset_requests();
+    request_item item;
+    real after_launch;
+    progress("core reset at swept times after a read or a write is launched");
+    for (int trial = 0; trial < 24; trial++) begin
+      if (trial % 2 == 0)
+        send_read('h04);
+      else
+        send_write('h04, 300 + trial);
+      item = request_queue[$];
+      while (!item.launched)
+        @(posedge link_clk);
+      #((trial / 2) * 4.7);
+      pulse_reset(1, 0, RESET_MIN_NS, 1);
+      wait_requests();
+      after_launch = core_reset_time - item.launch_time;
+      progress($sformatf("%s launched %0.1f ns (%0d core edges) before core_rst_n fell: status %0d",
+                         request_kind(item), after_launch, item.reset_core_edges, item.status_seen));
+    end
+  endtask
+
+  // Reset the core as a request arrives
+  task automatic core_reset_window();
+    request_item item;
+    real presented;
+    int window_hits;
+    int taken_edge;
+    real shifts[5] = '{-14.0, -8.0, -3.0, 2.0, 6.0};
+    progress("core reset as a request is presented");
+    window_hits = 0;
+    for (int trial = 0; trial < 10; trial++) begin
+      @(posedge link_clk);
+      presented = $realtime + 2 * LINK_PERIOD;
+      item = new_request(trial % 2 == 0 ? 2 : 1, 'h04, 400 + trial, trial % 2 == 1, 0);
+      fork
+        begin
+          #(presented - 1.0 - $realtime);
+          request_queue.push_back(item);
+        end
+      join_none
+      #(presented + shifts[trial / 2] - 0.3 - $realtime);
+      pulse_reset(1, 0, RESET_MIN_NS, 1);
+      wait_requests();
+      taken_edge = $ceil((item.launch_time - core_reset_time) / LINK_PERIOD);
+      if (item.launched_in_reset)
+        window_hits++;
+      progress($sformatf("%s presented %0.1f ns after core_rst_n fell, launched at link edge %0d after it%s: status %0d",
+                         request_kind(item), presented - core_reset_time, taken_edge,
+                         item.launched_in_reset ? ", inside the window" : ", after the release", item.status_seen));
+    end
+    if (window_hits == 0)
+      fail("no request was taken between core_rst_n falling and the link side seeing it");
+  endtask
+
+  // Accumulate one short extraction
+  task automatic short_spectrum();
+    longint m;
+    wait_word(1110);
+    while (readout_pending)
+      @(posedge core_clk);
+    write_register('h06, 100);
+    write_register('h02, 1);
+    write_register('h01, 1);
+    commit_settings();
+    m = source.word + 4;
+    marker_at[m] = 1;
+    marker_at[m + 40] = 1;
+    wait_word(m + 41);
+  endtask
+
+  // Reset one domain during a readout
+  task automatic readout_reset(bit core, int step);
+    request_item item;
+    real target;
+    real core_edge;
+    int spectra;
+    string answer;
+    spectra = spectra_seen;
+    short_spectrum();
+    while (!(packet_open && packet_word > 300))
+      @(posedge link_clk);
+    send_read('h06);
+    item = request_queue[$];
+    while (!item.launched)
+      #0.5;
+    target = item.launch_time + step * core_period;
+    core_edge = core_edge_time;
+    while (core_edge < target || core_edge < $realtime)
+      core_edge += core_edge_period;
+    target = core_edge + step * core_edge_period / 16.0;
+    #(target - $realtime);
+    if (!packet_open)
+      fail("bench: the readout ended before the reset");
+    pulse_reset(core, !core, RESET_MIN_NS, 1);
+    wait_requests();
+    if (item.answered)
+      answer = $sformatf("answered with status %0d", item.status_seen);
+    else
+      answer = "dropped";
+    progress($sformatf("%s reset %0.1f ns after the read was launched, at phase %0d/16 of core_clk: read %s",
+                       core ? "core" : "link", (core ? core_reset_time : link_reset_time) - item.launch_time, step, answer));
+
+    // check the next spectrum whole
+    short_spectrum();
+    wait_spectra(spectra + 1);
+  endtask
+
   task automatic test_reset_sweep();
     placement item;
     int kind;
     real offset;
-    write_register('h06, 100);
     item = new_placement(PLACE_GAPS);
+    item.gap_min = 3;
+    item.gap_max = 13;
     place_now(item);
+    ready_mode = READY_ALWAYS;
+    progress("link reset alone at 16 core cycles and phases during a readout");
+    for (int step = 0; step < 16; step++)
+      readout_reset(0, step);
+    progress("core reset alone at 16 core cycles and phases during a readout");
+    for (int step = 0; step < 16; step++)
+      readout_reset(1, step);
+    write_register('h01, 0);
+    commit_settings();
+
+    progress("resets of either or both domains after a read in peak traffic");
+    write_register('h06, 100);
+    commit_settings();
     for (int step = 0; step < 48; step++) begin
       kind = step % 3;
       send_read(step % 2 == 0 ? 'h06 : 'h00);
@@ -1463,8 +1903,10 @@ module event_processor_tb;
       #(offset);
       pulse_reset(kind != 1, kind != 0, RESET_MIN_NS, 1);
       wait_requests();
-      if (kind != 1)
+      if (kind != 1) begin
         write_register('h06, 100);
+        commit_settings();
+      end
       if (kind != 0)
         settle_peaks();
     end
@@ -1477,10 +1919,12 @@ module event_processor_tb;
     // A marker in spectrum mode during the bank clear starts a skipped extraction
     progress("marker during the bank clear");
     write_register('h01, 1);
+    commit_settings();
     marker_at[source.word + 8] = 1;
     core_words(40);
     read_register('h1A);
     write_register('h01, 0);
+    commit_settings();
     wait_word(1200);
     progress("register range and address checks");
     send_write('h01, 'h51);
@@ -1571,6 +2015,7 @@ module event_processor_tb;
     write_settings(0, 256, 6, 50);
     write_register('h02, 1);
     write_register('h01, 'h11);
+    commit_settings();
     wait_word(1110);
     directed_extraction(24);
     wait_spectra(1);
@@ -1583,6 +2028,7 @@ module event_processor_tb;
     write_settings(0, 4095, 6, -32768);
     write_register('h02, 1800);
     write_register('h01, 'h41);
+    commit_settings();
     wait_word(1110);
     source.noise = 0;
     place_now(new_placement(PLACE_NONE));
@@ -1610,11 +2056,233 @@ module event_processor_tb;
     read_counters();
   endtask
 
+  // Write set A or B
+  task automatic write_set(int set);
+    send_write('h03, set == 0 ? 3 : 9);
+    send_write('h04, set == 0 ? 256 : 384);
+    send_write('h05, set == 0 ? 6 : 10);
+    send_write('h06, set == 0 ? 100 : 250);
+    wait_requests();
+  endtask
+
+  // Run one extraction with features
+  task automatic feature_extraction();
+    longint m;
+    m = source.word + 2;
+    marker_at[m] = 1;
+    plant_features(m);
+    wait_word(m + 30);
+    repeat (20)
+      @(posedge link_clk);
+  endtask
+
+  // Check the model's extraction settings
+  function automatic void expect_extraction(int delay, int gain, int prewindow, int threshold);
+    extraction item;
+    item = model.current;
+    if (item.delay != delay || item.gain != gain || item.prewindow != prewindow || item.threshold != threshold)
+      fail($sformatf("bench: extraction %0d has D %0d G %0d p %0d T %0d, expected %0d %0d %0d %0d", item.number, item.delay, item.gain, item.prewindow, item.threshold, delay, gain, prewindow, threshold));
+    else
+      progress($sformatf("extraction %0d matched with D %0d, G %0d, p %0d, T %0d", item.number, delay, gain, prewindow, threshold));
+  endfunction
+
+  task automatic expect_written(bit expected, string after);
+    read_state();
+    if (last_read['h07][3] != expected)
+      fail($sformatf("STATE bit 3 is %0d after %s, expected %0d", last_read['h07][3], after, expected));
+    else
+      progress($sformatf("STATE bit 3 is %0d after %s", expected, after));
+  endtask
+
+  function automatic bit same_words(longint unsigned first[$], longint unsigned second[$]);
+    if (first.size() != second.size())
+      return 0;
+    foreach (first[k])
+      if (first[k] != second[k])
+        return 0;
+    return 1;
+  endfunction
+
+  // Run one commit trial
+  task automatic commit_trial(int offset, int target, ref real latest_old, ref real earliest_new);
+    request_item item;
+    longint plateau;
+    int chosen;
+    real after_launch;
+    string order;
+    string outcome;
+
+    // plateau that only p = 10 reaches
+    write_set(target);
+    plateau = source.word + 2;
+    for (longint n = plateau * LANES; n < (plateau + 20) * LANES; n++)
+      source.hg_override[n] = 64;
+    wait_word(plateau + 30);
+
+    // commit with a marker in flight
+    capture_peaks = 1;
+    captured.delete();
+    markers_may_meet = 1;
+    item = new_request(1, 'h08, 1, 1, 0);
+    item.marker_offset = offset;
+    item.outcome_pending = 1;
+    item.data_gap = 2;
+    trial_request = item;
+    request_queue.push_back(item);
+    wait_requests();
+    wait_word(trial_marker_word + 40);
+    repeat (30)
+      @(posedge link_clk);
+    capture_peaks = 0;
+    markers_may_meet = 0;
+    trial_request = null;
+
+    // compare with all sixteen mixes
+    chosen = 15;
+    if (variants.size() == 0) begin
+      if (!same_words(captured, model.peaks))
+        fail($sformatf("offset %0d: %0d peak words differ from the new settings after the response", offset, captured.size()));
+    end
+    else begin
+      for (int subset = 1; subset < 15; subset++)
+        if (same_words(variants[subset].peaks, variants[0].peaks) || same_words(variants[subset].peaks, variants[15].peaks))
+          fail($sformatf("bench: offset %0d cannot tell mix %0d from all old or all new", offset, subset));
+      chosen = -1;
+      for (int subset = 0; subset < 16; subset++)
+        if (chosen < 0 && same_words(captured, variants[subset].peaks))
+          chosen = subset;
+      if (chosen > 0 && chosen < 15)
+        fail($sformatf("offset %0d: the extraction took a mix of old and new settings (new for mask %b of D, G, p, T)", offset, chosen[3:0]));
+      else if (chosen < 0)
+        fail($sformatf("offset %0d: %0d peak words match no mix of old and new settings", offset, captured.size()));
+      model = variants[chosen < 0 ? 15 : chosen];
+      model.commit();
+      variants.delete();
+    end
+    model.peaks.delete();
+
+    // record when the marker entered
+    after_launch = marker_time - item.launch_time;
+    order = marker_time > item.answer_time ? "after" : "before";
+    if (after_launch < 0 && chosen == 15)
+      fail($sformatf("offset %0d: a marker %0.1f ns before the COMMIT data word took the new settings", offset, -after_launch));
+    if (chosen == 15) begin
+      outcome = "new";
+      if (after_launch < earliest_new)
+        earliest_new = after_launch;
+    end
+    else begin
+      outcome = chosen == 0 ? "old" : "mixed";
+      if (after_launch > latest_old)
+        latest_old = after_launch;
+    end
+    progress($sformatf("offset %0d: marker entered %0.1f ns (%0.2f core cycles) after the COMMIT data word, %s its response: %s settings",
+                       offset, after_launch, after_launch / core_period, order, outcome));
+  endtask
+
+  task automatic test_commit();
+    placement item;
+    real latest_old;
+    real earliest_new;
+    ready_mode = READY_ALWAYS;
+    progress("set A committed: D 3, G 256, p 6, T 100");
+    write_set(0);
+    commit_settings();
+    wait_word(100);
+    feature_extraction();
+    expect_extraction(3, 256, 6, 100);
+
+    progress("GAIN and THRESHOLD of set B written around a marker, no commit");
+    write_register('h04, 384);
+    feature_extraction();
+    expect_extraction(3, 256, 6, 100);
+    write_register('h06, 250);
+    feature_extraction();
+    expect_extraction(3, 256, 6, 100);
+    settle_peaks();
+
+    progress("GAIN and THRESHOLD committed, marker after the response");
+    commit_settings();
+    feature_extraction();
+    expect_extraction(3, 384, 6, 250);
+    settle_peaks();
+
+    progress("STATE bit 3 and COMMIT");
+    expect_written(0, "a commit");
+    write_register('h03, 9);
+    expect_written(1, "a DELAY write");
+    commit_settings();
+    expect_written(0, "the commit");
+    write_register('h05, 5);
+    write_register('h00, 1);
+    write_register('h20, 1);
+    expect_written(0, "refused writes to PREWINDOW, ID and 0x20");
+    write_register('h08, 'hFFFE);
+    expect_written(0, "a COMMIT write with bit 0 low");
+    write_register('h04, 256);
+    expect_written(1, "a GAIN write");
+    write_register('h05, 11);
+    expect_written(1, "a refused PREWINDOW write");
+    write_register('h08, 'h2);
+    expect_written(1, "a COMMIT write with bit 0 low");
+    feature_extraction();
+    expect_extraction(9, 384, 6, 250);
+    read_register('h08);
+    if (last_read['h08] != 0)
+      fail($sformatf("COMMIT read %h", last_read['h08]));
+    write_register('h08, 'hFFFF_FFFF);
+    expect_written(0, "a COMMIT write of all ones");
+    feature_extraction();
+    expect_extraction(9, 256, 6, 250);
+    settle_peaks();
+
+    progress("markers at every cycle offset around a commit in flight");
+    write_set(0);
+    commit_settings();
+    latest_old = -1000.0;
+    earliest_new = 1000.0;
+    for (int offset = 0; offset < 20; offset++)
+      commit_trial(offset, offset % 2 == 0 ? 1 : 0, latest_old, earliest_new);
+    progress($sformatf("markers up to %0.1f ns after the COMMIT data word took the old settings, markers from %0.1f ns on the new",
+                       latest_old, earliest_new));
+    settle_peaks();
+
+    progress("MODE and EXTRACTIONS committed during an accumulation");
+    write_set(0);
+    write_register('h02, 3);
+    write_register('h01, 1);
+    commit_settings();
+    item = new_placement(PLACE_GAPS);
+    item.gap_min = 3;
+    item.gap_max = 13;
+    place_now(item);
+    start_markers(300, model.words + 10);
+    while (model.acc_state != ACC_RUNNING || model.acc_count < 2 || model.words - last_marker_word < 30)
+      @(posedge core_clk);
+    send_write('h01, 'h21);
+    send_write('h02, 2);
+    send_write('h08, 1);
+    wait_requests();
+    wait_spectra(1);
+    if (last_status[0][31:16] != 3)
+      fail($sformatf("spectrum 0 counts %0d extractions, expected the 3 of its start", last_status[0][31:16]));
+    while (model.acc_state != ACC_RUNNING)
+      @(posedge core_clk);
+    if (model.acc_width_log2 != 2 || model.acc_target != 2)
+      fail("bench: the next accumulation does not start with w 2 and E 2");
+    wait_spectra(2, 1);
+    if (last_status[0][31:16] != 2)
+      fail($sformatf("spectrum 1 counts %0d extractions, expected 2", last_status[0][31:16]));
+    marker_period = 0;
+    write_register('h01, 0);
+    commit_settings();
+  endtask
+
   // Watchdog
 
   initial begin
     real limit_us;
-    limit_us = 2000.0;
+    limit_us = 5000.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     $display("BENCH FAIL watchdog expired after %0.0f us in test %s", limit_us, test_name);
@@ -1653,6 +2321,7 @@ module event_processor_tb;
     model.queue_depth = QUEUE_DEPTH;
     model.retire_before_insert = RETIRE_BEFORE_INSERT;
     last_marker_word = -1000;
+    ready_rise_wait = -1;
     $display("[0 ns] %s: seed %0d, core period %0.3f ns, link period %0.3f ns, %0d slots, queue depth %0d", test_name, seed, core_period, LINK_PERIOD, SLOTS, QUEUE_DEPTH);
 
     power_up();
@@ -1668,6 +2337,7 @@ module event_processor_tb;
       "reset_sweep": test_reset_sweep();
       "edges": test_edges();
       "saturation": test_saturation();
+      "commit": test_commit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
