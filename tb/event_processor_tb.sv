@@ -18,8 +18,9 @@ module event_processor_tb;
   // known status packet.
   localparam int OUTPUT_SLACK = 256;
 
-  // Words that a link reset may flush without counting them
-  localparam int LINK_LOSS_SLACK = 16;
+  // Words that a link reset may flush without counting them: the output
+  // FIFO and the word held on link_out
+  localparam int LINK_LOSS_SLACK = 17;
 
   localparam real LINK_PERIOD = 10.0;
   localparam real LINK_PHASE = 3.7013;
