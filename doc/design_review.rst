@@ -134,3 +134,67 @@ is marked open.
        lists the spacings swept and their backlog.
      - bench ``+test=banks`` (spacings 64/7 and 73/8 at W = 1) and the
        queue-depth sweep in the specification
+
+Second review
+-------------
+
+A second review of the plan, again from the requirements and the plan alone,
+gave four more cases. Each is entered below with the test or run that shows
+it on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - Either reset cleared both halves of every crossing at once, through a
+       reset synchroniser that asserts asynchronously. A link reset just
+       before a core edge cleared the core's FIFO pointer, toggles and
+       ``output_gate`` flag while the readout ran on them, and a core reset
+       did the same to ``output_arbiter`` and ``link_in_ready``. Zero-delay
+       simulation and timing analysis do not show it.
+     - high
+     - Each domain sees the other's reset only through a synchroniser and
+       clears its crossing halves synchronously. The half of the domain
+       being reset keeps its pointers until the echo shows that the other
+       side has stopped, and its up flag rises only after it was cleared.
+     - ``make reset-domains`` (114 asynchronous pins driven from the other
+       domain on the previous netlist, none now), sign-off ``crossings``,
+       bench ``+test=resets`` and ``+test=reset_sweep`` (each reset alone at
+       16 cycles and phases during a readout with a read in flight)
+   * - R14
+     - The peak-list head passed one word a cycle to the body, so a burst at
+       one apex per eight samples (two words a cycle) filled the 16-word
+       head in about 18 cycles while the body held a handful of words.
+     - medium
+     - The head passes up to two words a cycle, one into each macro, ahead
+       of reads. The interface states the burst that is held without loss:
+       at most ``2n + 14`` words in every run of ``n`` cycles.
+     - bench ``+test=peaks`` (a burst at the bound and one word over it,
+       checked by position; two words a cycle held for 512 cycles)
+   * - R15
+     - ``D``, ``G``, ``p`` and ``T`` take 36 bits and cross one write at a
+       time, so a marker between two writes gave a whole extraction a new
+       gain and the old threshold. ``w`` and ``E`` could split the same way.
+     - medium
+     - Writes go to a written set, and a ``COMMIT`` write copies all six
+       settings to the active set in one cycle. Both groups are latched from
+       the active set with the marker as it enters. ``STATE`` bit 3 shows
+       settings not yet committed.
+     - bench ``+test=commit`` (a marker at every cycle around a commit in
+       flight takes all old or all new settings)
+   * - R16
+     - A core reset with a register request outstanding left the parser
+       waiting for an answer that never came, or let it take the cleared
+       answer as valid.
+     - medium
+     - Already in the plan's specification: the link side answers the
+       request in progress once with status 5 and returns to idle. A write
+       whose data word has not arrived waits for the core and is served.
+     - bench ``+test=resets`` (a read and a write reset at 24 offsets after
+       their launch, and requests taken in the cycles after the reset)
