@@ -5,7 +5,7 @@ CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CELL_MODEL_FILES := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v
 MACRO_MODEL_FILES := tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.sv tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv
 RUN_CHECK := sh scripts/run_check.sh
-ROUTE_NETLIST := $(CHECKS)/route/5_3_eco.v
+ROUTE_NETLIST := $(CHECKS)/route/5_4_wires.v
 RESET_SEED ?= 1
 SCAN_SEED ?= 1
 
@@ -22,10 +22,10 @@ equivalence: $(BUILD)/synth.v
 	  sh tools/equivalence.sh $(CHECKS)/equivalence_synth $(BUILD)/synth.v $(BUILD)/stages plain $(RTL_FILES)
 
 # Netlist of the routed layout, without fill
-$(ROUTE_NETLIST): $(BUILD)/5_3_eco.odb scripts/write_netlist.tcl
+$(ROUTE_NETLIST): $(BUILD)/5_4_wires.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
-	LAYOUT_DEF=$(BUILD)/5_3_eco.def NETLIST_FILE=$@ $(LAYOUT) scripts/write_netlist.tcl > $(CHECKS)/route/write_netlist.log 2>&1 \
-	  || { tail -5 $(CHECKS)/route/write_netlist.log; rm -f $@; echo "netlist: FAIL, none written from $(BUILD)/5_3_eco.def"; exit 1; }
+	LAYOUT_DEF=$(BUILD)/5_4_wires.def NETLIST_FILE=$@ $(LAYOUT) scripts/write_netlist.tcl > $(CHECKS)/route/write_netlist.log 2>&1 \
+	  || { tail -5 $(CHECKS)/route/write_netlist.log; rm -f $@; echo "netlist: FAIL, none written from $(BUILD)/5_4_wires.def"; exit 1; }
 	@grep '^netlist:' $(CHECKS)/route/write_netlist.log
 
 # Routed netlist with stitched chains against the RTL, in functional mode
