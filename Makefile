@@ -19,7 +19,7 @@ endif
 
 SETTINGS := flow/settings.tcl flow/load.tcl tools/hooks.tcl
 
-.PHONY: reset-domains all synth floorplan place cts groute route eco gds picture final-picture check early check-route ci ci-flow ci-bench signoff clean-flow FORCE views feed-points
+.PHONY: wires reset-domains all synth floorplan place cts groute route eco gds picture final-picture check early check-route ci ci-flow ci-bench signoff clean-flow FORCE views feed-points
 all: gds views
 
 # Stage inputs, by content
@@ -30,7 +30,8 @@ CTS_INPUTS := $(BUILD)/3_place.odb $(SETTINGS) flow/cts.tcl flow/repair.tcl flow
 GROUTE_INPUTS := $(BUILD)/4_cts.odb $(SETTINGS) flow/groute.tcl flow/repair.tcl flow/report.tcl constraints/func.sdc constraints/shift.sdc
 ROUTE_INPUTS := $(BUILD)/5_1_groute.odb $(SETTINGS) flow/route.tcl flow/report.tcl constraints/func.sdc
 ECO_INPUTS := $(BUILD)/5_2_route.odb $(SETTINGS) flow/eco.tcl flow/report.tcl constraints/func.sdc
-GDS_INPUTS := $(BUILD)/5_3_eco.odb $(SETTINGS) flow/final.tcl flow/merge_gds.py
+WIRES_INPUTS := $(BUILD)/5_3_eco.odb $(SETTINGS) flow/wires.tcl flow/extract.tcl flow/wires_timing.tcl flow/report.tcl scripts/scale_spef.py constraints/func.sdc
+GDS_INPUTS := $(BUILD)/5_4_wires.odb $(SETTINGS) flow/final.tcl flow/merge_gds.py
 
 # Rewrite a stamp only when the checksums of its inputs change
 define stamp
@@ -53,6 +54,8 @@ $(BUILD)/route.sum: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 $(BUILD)/eco.sum: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS))
+$(BUILD)/wires.sum: $(WIRES_INPUTS) FORCE
+	$(call stamp,$(WIRES_INPUTS))
 $(BUILD)/gds.sum: $(GDS_INPUTS) FORCE
 	$(call stamp,$(GDS_INPUTS))
 
@@ -98,6 +101,38 @@ eco: $(BUILD)/5_3_eco.odb
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.sum
 	$(LAYOUT) flow/eco.tcl > $(BUILD)/5_3_eco.log 2>&1 || { tail -20 $(BUILD)/5_3_eco.log; exit 1; }
 	@grep -E '^(route|timing|eco):' $(BUILD)/5_3_eco.log
+
+# Repair on the wires as sign-off extracts and times them
+# The layout tool's own extraction gives long nets a half to a third of the
+# resistance that sign-off's does, and sign-off times the slow corner with 1.12
+# times the capacitance. The routed design is therefore extracted here as
+# sign-off does it, timed with it, repaired on it and timed again.
+EXTRACT = $(OPENROAD) -threads 8 -exit flow/extract.tcl
+WIRES_TIMING = $(OPENROAD) -threads 8 -exit flow/wires_timing.tcl
+wires: $(BUILD)/5_4_wires.odb
+$(BUILD)/5_4_wires.odb: $(BUILD)/wires.sum
+	LAYOUT_DEF=$(BUILD)/5_3_eco.def SPEF_FILE=$(BUILD)/5_3_eco.spef $(EXTRACT) > $(BUILD)/5_3_extract.log 2>&1 \
+	  || { tail -20 $(BUILD)/5_3_extract.log; exit 1; }
+	$(PYTHON) scripts/scale_spef.py $(BUILD)/5_3_eco.spef $(BUILD)/5_3_eco_slow.spef 1.12
+	$(PYTHON) scripts/scale_spef.py $(BUILD)/5_3_eco.spef $(BUILD)/5_3_eco_fast.spef 0.88
+	LAYOUT_DEF=$(BUILD)/5_3_eco.def SPEF_FILE=$(BUILD)/5_3_eco_slow.spef TIMING_CORNER=slow TIMING_STAGE=5_3_eco \
+	  TIMING_PREFIX=$(BUILD)/5_3_wires LIMIT_SHARE=0.95 \
+	  $(WIRES_TIMING) > $(BUILD)/5_3_wires_slow.log 2>&1 || { tail -20 $(BUILD)/5_3_wires_slow.log; exit 1; }
+	@grep -E '^(timing|wires):' $(BUILD)/5_3_wires_slow.log
+	SPEF_SLOW=$(BUILD)/5_3_eco_slow.spef SPEF_FAST=$(BUILD)/5_3_eco_fast.spef $(LAYOUT) flow/wires.tcl \
+	  > $(BUILD)/5_4_wires_edit.log 2>&1 || { tail -20 $(BUILD)/5_4_wires_edit.log; exit 1; }
+	@grep -E '^(route|wires):' $(BUILD)/5_4_wires_edit.log
+	LAYOUT_DEF=$(BUILD)/5_4_wires.def SPEF_FILE=$(BUILD)/5_4_wires.spef $(EXTRACT) > $(BUILD)/5_4_extract.log 2>&1 \
+	  || { tail -20 $(BUILD)/5_4_extract.log; exit 1; }
+	$(PYTHON) scripts/scale_spef.py $(BUILD)/5_4_wires.spef $(BUILD)/5_4_wires_slow.spef 1.12
+	$(PYTHON) scripts/scale_spef.py $(BUILD)/5_4_wires.spef $(BUILD)/5_4_wires_fast.spef 0.88
+	for corner in slow fast; do \
+	  LAYOUT_DEF=$(BUILD)/5_4_wires.def SPEF_FILE=$(BUILD)/5_4_wires_$$corner.spef TIMING_CORNER=$$corner \
+	    TIMING_STAGE=5_4_wires TIMING_PREFIX=$(BUILD)/5_4_wires LIMIT_SHARE=0.95 \
+	    $(WIRES_TIMING) > $(BUILD)/5_4_wires_$$corner.log 2>&1 || { tail -20 $(BUILD)/5_4_wires_$$corner.log; exit 1; }; \
+	done
+	cat $(BUILD)/5_4_wires_edit.log $(BUILD)/5_4_wires_slow.log $(BUILD)/5_4_wires_fast.log > $(BUILD)/5_4_wires.log
+	@grep -E '^(timing|wires):' $(BUILD)/5_4_wires_slow.log $(BUILD)/5_4_wires_fast.log
 
 # Final DEF and netlist, and the GDS merged with the cells' and macros' layouts
 gds: $(BUILD)/6_final.gds
@@ -145,12 +180,12 @@ early: $(BUILD)/3_place.odb
 	signoff run signoff/event_processor.toml --early $(BUILD)/3_place.def --out build/signoff/early -j 8
 
 # Routed design against the open items: overflow, router violations, unrouted nets, supplies, limits, slack
-check-route: $(BUILD)/5_3_eco.odb
+check-route: $(BUILD)/5_4_wires.odb
 	$(PYTHON) scripts/check_flow.py $(BUILD) signoff/pending
 
 # Landing checks of the layout flow, at full size through detailed routing and the ECO,
 # and the routed netlist proved equal to the RTL
-ci-flow: eco
+ci-flow: wires
 	$(MAKE) check early check-route checks reset-domains
 
 # Landing checks of the bench, its coverage and mutants, and the locked files

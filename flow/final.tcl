@@ -4,7 +4,7 @@ source [file dirname [info script]]/load.tcl
 set build_dir $::env(BUILD_DIR)
 
 # Read the routed design
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/5_4_wires.odb
 source $rc_file
 
 # Write the DEF and the netlist without fill

@@ -5,8 +5,9 @@ set flow_root [file normalize [file dirname [info script]]/..]
 set thread_count 8
 
 # Kit views
-# The platform's technology LEF is the one that sign-off reads, so the grid's
-# via rules match it. The platform has no two-port macro, which comes from the kit.
+# The platform's technology LEF and Liberty are the ones that sign-off reads, so
+# the grid's via rules and the flow's timing match it. The platform has no
+# two-port macro, which comes from the kit.
 set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set tech_lef $platform_lef/sg13g2_tech.lef
@@ -16,12 +17,13 @@ set peak_macro RM_IHPSG13_1P_512x64_c2_bm_bist
 set macro_lefs [list \
   $kit_ref/sg13g2_sram/lef/$bank_macro.lef \
   $platform_lef/$peak_macro.lef]
+set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set slow_libs [list \
-  $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform_lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit_ref/sg13g2_sram/lib/${bank_macro}_slow_1p08V_125C.lib \
   $kit_ref/sg13g2_sram/lib/${peak_macro}_slow_1p08V_125C.lib]
 set fast_libs [list \
-  $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform_lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit_ref/sg13g2_sram/lib/${bank_macro}_fast_1p32V_m55C.lib \
   $kit_ref/sg13g2_sram/lib/${peak_macro}_fast_1p32V_m55C.lib]
 set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl

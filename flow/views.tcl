@@ -22,7 +22,7 @@ foreach lib [set ${corner}_libs] {
 }
 
 # Read the routed design
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/5_4_wires.odb
 source $rc_file
 set ::clock_tree_built 1
 

@@ -26,7 +26,7 @@ def main():
         sys.exit("usage: check_flow.py BUILD_DIR signoff/pending")
     build_dir, pending_path = sys.argv[1], sys.argv[2]
     groute_path = os.path.join(build_dir, "5_1_groute.log")
-    log_path = os.path.join(build_dir, "5_3_eco.log")
+    log_path = os.path.join(build_dir, "5_4_wires.log")
     for path in (groute_path, log_path):
         if not os.path.isfile(path):
             sys.exit(f"FAIL  missing log {path}")
@@ -89,20 +89,18 @@ def main():
         judge(counts["unconnected supply nets"] == 0, "grid:connected",
               f"{counts['unconnected supply nets']} unconnected supply nets")
 
-    # Drivers that the ECO left near a slew or load limit
-    near = re.findall(r"^eco: (\d+) drivers near a slew or load limit left$", text, re.M)
-    if not near:
-        judge(False, "flow:eco", "no line 'eco: N drivers near a slew or load limit left' in the log")
-    else:
-        judge(int(near[-1]) == 0, "electrical:near_limit", f"{near[-1]} drivers near a slew or load limit")
+    # Pins over a slew or load limit, as sign-off extracts and times them
+    over = re.findall(r"^wires: (\d+) pins over a slew or load limit at (slow|fast)$", text, re.M)
+    if len(over) != 2:
+        judge(False, "flow:wires", "no line 'wires: N pins over a slew or load limit' for each corner in the log")
+    for count, corner in over:
+        judge(int(count) == 0, "electrical:limits", f"{count} pins over a slew or load limit at {corner}")
 
     # Slack of each clock, setup at the slow corner and hold at both
-    lines = re.findall(r"^timing: 5_3_eco (\S+) (setup|hold) (slow|fast) WNS (\S+) ns TNS (\S+) ns", text, re.M)
+    lines = re.findall(r"^timing: 5_4_wires (\S+) (setup|hold) (slow|fast) WNS (\S+) ns TNS (\S+) ns", text, re.M)
     if not lines:
         judge(False, "slack:report", "no routed timing lines in the log")
     for clock, check, corner, worst, total in lines:
-        if check == "setup" and corner == "fast":
-            continue
         judge(float(worst) >= 0, f"slack:{check}/func/{corner}",
               f"{clock} {check} at {corner}: WNS {worst} ns, TNS {total} ns")
 
