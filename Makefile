@@ -157,8 +157,10 @@ VIEWS := build/views
 views: $(VIEWS)/check.log
 $(VIEWS)/check.log: $(BUILD)/6_final.gds flow/views.tcl flow/settings.tcl constraints/func.sdc scripts/pin_order.py scripts/check_views.py
 	@mkdir -p $(VIEWS)
-	VIEW_CORNER=fast VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl > $(VIEWS)/views_fast.log 2>&1 || { tail -20 $(VIEWS)/views_fast.log; exit 1; }
-	VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl > $(VIEWS)/views_slow.log 2>&1 || { tail -20 $(VIEWS)/views_slow.log; exit 1; }
+	VIEW_CORNER=fast VIEWS_DIR=$(VIEWS) SPEF_FILE=$(BUILD)/5_4_wires_fast.spef $(LAYOUT) flow/views.tcl \
+	  > $(VIEWS)/views_fast.log 2>&1 || { tail -20 $(VIEWS)/views_fast.log; exit 1; }
+	VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) SPEF_FILE=$(BUILD)/5_4_wires_slow.spef $(LAYOUT) flow/views.tcl \
+	  > $(VIEWS)/views_slow.log 2>&1 || { tail -20 $(VIEWS)/views_slow.log; exit 1; }
 	@grep -h '^views:' $(VIEWS)/views_fast.log $(VIEWS)/views_slow.log
 	cp $(BUILD)/6_final.gds $(VIEWS)/$(TOP).gds
 	$(PYTHON) scripts/pin_order.py $(BUILD)/6_final.def $(VIEWS)/$(TOP)_pins.csv

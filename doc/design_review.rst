@@ -6,7 +6,7 @@ requirements and the plan. Each finding below was shown with a failing case,
 fixed in the plan and carried into the specification ("Event processor
 interface" and the block specification). The last column names the bench run
 or flow run that covers it. Every bench run named below passes on the RTL
-(sign-off bench check, commit 5e7d540). A finding whose run does not pass yet
+(sign-off bench check, run ``signoff-7``, commit 9aa2eee). A finding whose run does not pass yet
 is marked open.
 
 .. list-table::

@@ -48,9 +48,10 @@ checks that every port is in the LEF and in both models, that both clocks have
 their arcs, and that the fast model's clock-to-output lies below the slow
 one's. The pin order file (``event_processor_pins.csv``) has one row for each
 signal pin, with its name, edge, layer and the centre of its shape in um. Both
-SPEF corners carry the same parasitics, because the kit's flow has one set of
-extraction rules, and the models leave out the SDC's ``-to`` and ``-through``
-exceptions.
+SPEF files are sign-off's extraction of the routed wires, with the capacitance
+scaled by 1.12 at the slow corner and by 0.88 at the fast corner as sign-off
+times them, and each timing model is written on its own SPEF. The models leave
+out the SDC's ``-to`` and ``-through`` exceptions.
 
 Timing through a bank macro rests on the kit's Liberty model of the macro. The
 fast model of the macros is characterized at -55 C rather than -40 C. Treat

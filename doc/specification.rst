@@ -726,11 +726,13 @@ core of 5241.60 x 1292.76 um inside margins of 10.08 um east and west and
 limit, so the die cannot grow further. The outline is frozen at RTL freeze
 from the cell area of the first synthesis.
 
-Synthesis at ``SLOTS`` = 8 gives 113,850 cells (sign-off's size check in run
-``signoff-4``) and 2.15 mm2 of cells (run ``place-4``, ``runs/first_placement.rst``).
+Synthesis at ``SLOTS`` = 8 gave 113,850 cells (sign-off's size check in run
+``signoff-4``) and 2.15 mm2 of cells (run ``place-4``, ``runs/first_placement.rst``)
+when the outline was frozen. With the crossing resets and the commit of the
+second review it gives 114,416 cells and 2.16 mm2 (run ``signoff-7``).
 The outline is frozen at 5261.8 x 1315.4 um (6.92 mm2). It is set by the macro
 row, eight upright banks, two upright peak-list macros and five channels, and
-not by the cell area, so the synthesized cells fill 51.4% of the rows outside
+not by the cell area, so the synthesized cells fill 51.9% of the rows outside
 the macros and their keep-outs, below the 56% target.
 
 Macro row
@@ -901,9 +903,9 @@ the registers that capture their read data, which widens the 7.41 ns read path.
 ``link_clk`` enters at the north centre and drives only the link logic in the
 centre channel, so its tree is small.
 
-In the signed-off layout (run ``signoff-5``) the mean clock arrival at the
-registers is 2.37 ns at the slow corner, the skew 0.387 ns and the largest
-slew at a register clock pin 80 ps. In the clock tree run ``cts-3``
+In the signed-off layout (run ``signoff-7``) the mean clock arrival at the
+registers is 2.24 ns at the slow corner, the skew 0.376 ns and the largest
+slew at a register clock pin 71 ps. In the clock tree run ``cts-3``
 (``runs/clock_tree_route.rst``) the bank macros got their clock about 0.9 ns
 ahead of the registers that capture their read data.
 
@@ -920,5 +922,5 @@ in one word are dropped and counted as dropped apexes. Nothing is added to
 reach a size.
 
 The first synthesis at ``SLOTS`` = 8 gave 113,971 cells (run ``place-4``), and
-the signed-off netlist has 113,850 (run ``signoff-4``). That is the nearest
+the signed-off netlist has 114,416 (run ``signoff-7``). That is the nearest
 count to the 110,000-cell estimate within the range, so ``SLOTS`` stays at 8.

@@ -47,10 +47,8 @@ close $model_file
 read_sdc $model_sdc
 puts "views: $corner constraints read, [llength $driver_lines] driver lines held back"
 
-# Extract the routed wires with the platform's rules, coupling included
-# The timer sees the extraction only once the written SPEF is read back.
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $views_dir/${design_top}_$corner.spef
+# Read the wires as sign-off extracts them at this corner, and hand them on
+file copy -force $::env(SPEF_FILE) $views_dir/${design_top}_$corner.spef
 read_spef -corner $corner $views_dir/${design_top}_$corner.spef
 report_parasitic_annotation
 puts "views: wrote ${design_top}_$corner.spef"

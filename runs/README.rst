@@ -63,6 +63,10 @@ Run                                 Stage       WNS (ns)    TNS (ns)   Hold     
 ``eco-3`` (Metal5 straps)           eco         +0.462      0.00       +0.090    0            0      2.91
 ``signoff-5`` (``eco-3``)           sign-off    +0.372      0.00       +0.092    n/a          0      2.91
 ``ci-17`` (fresh clone)             eco         +0.462      0.00       +0.090    0            0      2.91
+``eco-4`` (crossing resets)         eco         +0.224      0.00       +0.051    0            0      2.94
+``signoff-6`` (``eco-4``)           sign-off    -0.122      -0.22      n/a       n/a          0      n/a
+``wires-1`` (sign-off extraction)   wires       +0.128      0.00       +0.055    0            0      2.90
+``signoff-7`` (``wires-1``)         sign-off    +0.128      0.00       +0.055    n/a          0      2.90
 ==================================  ==========  ==========  =========  ========  ===========  =====  ==========
 
 Records:
@@ -89,8 +93,15 @@ Records:
 - ``handoff_views.rst``: the hand-off views and their check.
 - ``signoff_5.rst``: the fifth whole sign-off run, with the Metal5 straps
   adopted, which passed.
+- ``second_review.rst``: the crossing resets, the commit and the peak-list
+  head from the second review, and the reset-domain check.
+- ``signoff_6.rst``: the sixth whole sign-off run, which failed setup and slew
+  on long nets that the router's extraction read as faster, and the ``wires``
+  stage that repairs on sign-off's extraction.
+- ``signoff_7.rst``: the seventh whole sign-off run, which passed.
 
-The layout in ``build/flow`` is ``eco-3``: the flow with the Metal5 straps of
-``grid-narrow``, rebuilt from synthesis. Its whole sign-off run ``signoff-5``
-gave SIGNOFF PASS. Runs ``ci-16`` and ``ci-17`` are ``make ci`` from fresh
-clones, before and after the Metal5 straps, which passed in 14 and 15 minutes.
+The layout in ``build/flow`` is ``wires-1``: the flow rebuilt from synthesis on
+commit 9aa2eee, with the ``wires`` stage after the ECO. Its whole sign-off run
+``signoff-7`` gave SIGNOFF PASS. From ``wires-1`` on, the routed rows give the
+timing of sign-off's extraction and timer; the earlier rows give the router's
+own.
