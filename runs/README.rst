@@ -67,6 +67,7 @@ Run                                 Stage       WNS (ns)    TNS (ns)   Hold     
 ``signoff-6`` (``eco-4``)           sign-off    -0.122      -0.22      n/a       n/a          0      n/a
 ``wires-1`` (sign-off extraction)   wires       +0.128      0.00       +0.055    0            0      2.90
 ``signoff-7`` (``wires-1``)         sign-off    +0.128      0.00       +0.055    n/a          0      2.90
+``ci-18`` (fresh clone)             wires       +0.128      0.00       +0.055    0            0      2.90
 ==================================  ==========  ==========  =========  ========  ===========  =====  ==========
 
 Records:
@@ -104,4 +105,5 @@ The layout in ``build/flow`` is ``wires-1``: the flow rebuilt from synthesis on
 commit 9aa2eee, with the ``wires`` stage after the ECO. Its whole sign-off run
 ``signoff-7`` gave SIGNOFF PASS. From ``wires-1`` on, the routed rows give the
 timing of sign-off's extraction and timer; the earlier rows give the router's
-own.
+own. Run ``ci-18`` is ``make ci`` from a fresh clone of 96c5b15, which passed in 22
+minutes with the same figures as ``wires-1``.
