@@ -89,3 +89,8 @@ max = 0
 [[goal]]
 figure = "bench_dropped_apexes"
 max = 0
+
+# Outline at RTL freeze: 4:1 die at 56% of the core area less the macros
+[[goal]]
+figure = "die_area_um2"
+max = 6410000
