@@ -12,7 +12,7 @@ SCAN_SEED ?= 1
 # Four-state simulation of RTL or netlist, from an unknown start
 POPPY_FOUR_STATE = poppy sim --timescale 1ns/1ps --threads 2
 
-.PHONY: bench-sim checks equivalence equivalence-route scan-shift reset-state reset-state-netlist reset-state-bad scan-shift-bad
+.PHONY: bench-sim checks equivalence equivalence-route scan-shift reset-state reset-state-netlist reset-state-bad scan-shift-bad mutant-proofs
 
 checks: equivalence equivalence-route scan-shift reset-state reset-state-netlist
 
@@ -20,6 +20,20 @@ checks: equivalence equivalence-route scan-shift reset-state reset-state-netlist
 equivalence: $(BUILD)/synth.v
 	$(RUN_CHECK) equivalence $(CHECKS)/equivalence_synth.log 2400 \
 	  sh tools/equivalence.sh $(CHECKS)/equivalence_synth $(BUILD)/synth.v $(BUILD)/stages plain $(RTL_FILES)
+
+# Mutants of the accumulation control against the RTL, from reset
+# The first mutant is equal to the RTL. The second, which the bench leaves
+# alive, must show a difference at sweep_start.
+CONTROL_FILES := rtl/ep_pkg.sv rtl/spectrum_control.sv
+MUTANT_EQUIVALENCE = sh tools/mutant_equivalence.sh
+mutant-proofs:
+	$(RUN_CHECK) "mutant equivalence" $(CHECKS)/mutants/kind_compare.log 900 \
+	  $(MUTANT_EQUIVALENCE) $(CHECKS)/mutants/kind_compare spectrum_control clk rst_n \
+	  tests/cases/spectrum_control_kind_compare.patch $(CONTROL_FILES)
+	! $(RUN_CHECK) "mutant equivalence" $(CHECKS)/mutants/drain_hold.log 900 \
+	  $(MUTANT_EQUIVALENCE) $(CHECKS)/mutants/drain_hold spectrum_control clk rst_n \
+	  tests/cases/spectrum_control_drain_hold.patch $(CONTROL_FILES)
+	grep 'mutant equivalence: FAIL, the mutant differs at sweep_start' $(CHECKS)/mutants/drain_hold.log
 
 # Netlist of the routed layout, without fill
 $(ROUTE_NETLIST): $(BUILD)/5_4_wires.odb scripts/write_netlist.tcl
