@@ -19,7 +19,7 @@ endif
 
 SETTINGS := flow/settings.tcl flow/load.tcl tools/hooks.tcl
 
-.PHONY: wires reset-domains all synth floorplan place cts groute route eco gds picture final-picture check early check-route ci ci-flow ci-bench signoff clean-flow FORCE views feed-points
+.PHONY: wires reset-domains dangling all synth floorplan place cts groute route eco gds picture final-picture check early check-route ci ci-flow ci-bench signoff clean-flow FORCE views feed-points
 all: gds views
 
 # Stage inputs, by content
@@ -188,13 +188,13 @@ check-route: $(BUILD)/5_4_wires.odb
 # Landing checks of the layout flow, at full size through detailed routing and the ECO,
 # and the routed netlist proved equal to the RTL
 ci-flow: wires
-	$(MAKE) check early check-route checks reset-domains
+	$(MAKE) check early check-route checks reset-domains dangling
 
 # Landing checks of the bench, its coverage and mutants, and the locked files
 ci-bench:
 	signoff run signoff/event_processor.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench -j 8
 
-ci: ci-bench ci-flow
+ci: ci-bench ci-flow mutant-proofs
 
 # Whole sign-off of the routed design, then the project's own checks
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv.
@@ -219,3 +219,14 @@ reset-domains: $(BUILD)/synth.v $(ROUTE_NETLIST)
 	$(RESET_DOMAINS) $(ROUTE_NETLIST)
 	! $(RESET_DOMAINS) tests/cases/reset_domains_crossing.v > $(BUILD)/reset_domains_bad.log
 	grep -q 'reset domains: FAIL, 1 asynchronous pins reached from another domain' $(BUILD)/reset_domains_bad.log
+
+# Cells whose outputs reach no load, in the synthesized netlist,
+# and once on a netlist that holds one
+SLOW_LIBS = $(shell echo 'source flow/settings.tcl; puts [join $$slow_libs " "]' | tclsh)
+DANGLING = $(PYTHON) scripts/check_dangling.py $(addprefix --liberty ,$(SLOW_LIBS))
+
+dangling: $(BUILD)/synth.v
+	$(DANGLING) $(BUILD)/synth.v
+	@mkdir -p $(CHECKS)
+	! $(DANGLING) tests/cases/dangling_cell.v > $(CHECKS)/dangling_bad.log
+	grep -q 'dangling: FAIL, 1 cells drive nothing' $(CHECKS)/dangling_bad.log
