@@ -25,7 +25,10 @@ set_design_rules -same_polarity -keep_macros
 
 # Keep the bank logic apart, so its gates carry the path of their bank
 # The floorplan places each bank's queue and update pipeline in its pair's channel by name.
-set_keep_hierarchy -in_place {*}$placed_modules
+# The modules are kept without -in_place, which holds every port of the text in
+# every instance. An unread port then goes with its logic: sweep_valid beyond
+# bank 0, and the event stamps that only the assertions read.
+set_keep_hierarchy {*}$placed_modules
 
 # Read and link the design
 read_rtl -top $top {*}$rtl_files
