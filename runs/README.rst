@@ -100,6 +100,8 @@ Records:
   on long nets that the router's extraction read as faster, and the ``wires``
   stage that repairs on sign-off's extraction.
 - ``signoff_7.rst``: the seventh whole sign-off run, which passed.
+- ``drain_mutant_dangling.rst``: the surviving ``drain[3]`` mutant, proved
+  not equivalent, and the cells that drove nothing after synthesis.
 
 The layout in ``build/flow`` is ``wires-1``: the flow rebuilt from synthesis on
 commit 9aa2eee, with the ``wires`` stage after the ECO. Its whole sign-off run

@@ -53,7 +53,14 @@ Limits of the verification, as run:
   with `add_valid` stuck in `!add_valid`, `spectrum_control`'s `drain[3]` stuck
   at 1, and `reset_sync`'s first stage never reset in the link domain, which
   moves the link domain's release one edge earlier. No test at the ports
-  reaches them (`runs/second_review.rst`).
+  reaches them (`runs/second_review.rst`). The `drain[3]` mutant is proved not
+  equivalent (`make mutant-proofs`). It starts the sweep up to eight core
+  cycles late when the banks are still busy as the drain count ends, which
+  `+test=banks` reaches without checking the time
+  (`runs/drain_mutant_dangling.rst`).
+- The layout and sign-off have not been run since synthesis dropped the
+  cells that drove nothing (113,727 cells, commit be4ac24). The figures above
+  are those of the earlier netlist.
 - The commit sweep varies `D`, `G`, `p` and `T`; `MODE` and `EXTRACTIONS`
   changing at one marker is tested only mid-accumulation. That a served write
   keeps its effect across a link reset is not tested. When the peak-list
@@ -68,12 +75,14 @@ the design. `build/` holds every result and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: sign-off's lock, design, bench, coverage and mutant checks, the flow at full size through detailed routing and its ECO, the early constraint check, the floorplan and routed-design checks, and the project's equivalence, scan shift, reset-state and reset-domain checks |
+| `make ci` | the landing checks: sign-off's lock, design, bench, coverage and mutant checks, the flow at full size through detailed routing and its ECO, the early constraint check, the floorplan and routed-design checks, and the project's equivalence, scan shift, reset-state, reset-domain, dangling-cell and mutant-proof checks |
 | `make synth` | synthesis of the full block |
 | `make place` | floorplan, grid, scan swap, placement and scan stitching |
 | `make route` | clock trees, global and detailed routing |
 | `make wires` | the routed design extracted and timed as sign-off does it, and repaired on those wires |
 | `make reset-domains` | every asynchronous clear traced to its own clock domain, in the synthesized and routed netlists |
+| `make dangling` | no cell of the synthesized netlist whose outputs drive nothing |
+| `make mutant-proofs` | patched copies of the accumulation control proved against the RTL from reset |
 | `make gds` | fill and the merged GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC and pin order |
 | `make bench-sim` | every bench run in the team's four-state simulator |
