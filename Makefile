@@ -201,7 +201,7 @@ ci: ci-bench ci-flow
 SIGNOFF_ARGS ?=
 signoff: gds
 	signoff run signoff/event_processor.toml --out build/signoff/event_processor -j 8 $(SIGNOFF_ARGS)
-	$(MAKE) checks reset-domains views
+	$(MAKE) checks reset-domains views chip-top
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -219,3 +219,80 @@ reset-domains: $(BUILD)/synth.v $(ROUTE_NETLIST)
 	$(RESET_DOMAINS) $(ROUTE_NETLIST)
 	! $(RESET_DOMAINS) tests/cases/reset_domains_crossing.v > $(BUILD)/reset_domains_bad.log
 	grep -q 'reset domains: FAIL, 1 asynchronous pins reached from another domain' $(BUILD)/reset_domains_bad.log
+
+# Test chip top on the hand-off views
+# The block is placed in a top of its own, fed from TopMetal2 straps and routed
+# to a pin on each edge, and the top's ports are timed on the models against the
+# routed block. Each trial gives one part a bad input, which must fail, before
+# the views themselves are checked. Give VIEWS and CHIP_TOP_DIR to work in other
+# folders, and -o $(VIEWS)/check.log to take the views as they stand.
+CHIP_TOP_DIR ?= build/chip_top
+BLOCK_DEF ?= $(BUILD)/6_final.def
+CHIP_TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+CHIP_TOP_TRIALS = $(CHIP_TOP_DIR)/trials
+CHIP_TOP_CHECK = $(PYTHON_EXE) scripts/check_chip_top.py --views $(VIEWS) --top-dir $(CHIP_TOP_DIR) \
+  --block-def $(BLOCK_DEF) --tech-lef $(CHIP_TOP_PLATFORM)/lef/sg13g2_tech.lef --func-sdc constraints/func.sdc \
+  --cell-lib-slow $(CHIP_TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --cell-lib-fast $(CHIP_TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CHIP_TOP_TIMING = $(OPENROAD) -threads 2 -exit flow/chip_top_timing.tcl
+
+.PHONY: chip-top
+chip-top: $(VIEWS)/check.log
+	rm -rf $(CHIP_TOP_DIR) && mkdir -p $(CHIP_TOP_TRIALS)/supply_cut $(CHIP_TOP_TRIALS)/close_straps $(CHIP_TOP_TRIALS)/setup_shift
+	@echo "chip top: layout"
+	VIEWS_DIR=$(VIEWS) BLOCK_LEF=$(VIEWS)/$(TOP).lef CHIP_TOP_DIR=$(CHIP_TOP_DIR) $(LAYOUT) flow/chip_top.tcl \
+	  > $(CHIP_TOP_DIR)/layout.log 2>&1 || { tail -20 $(CHIP_TOP_DIR)/layout.log; exit 1; }
+	@grep '^chip top:' $(CHIP_TOP_DIR)/layout.log
+	BLOCK_LEF=$(VIEWS)/$(TOP).lef CHIP_TOP_DIR=$(CHIP_TOP_DIR) $(OPENROAD) -exit flow/chip_top_extract.tcl \
+	  > $(CHIP_TOP_DIR)/extract.log 2>&1 || { tail -20 $(CHIP_TOP_DIR)/extract.log; exit 1; }
+	$(PYTHON) scripts/scale_spef.py $(CHIP_TOP_DIR)/chip_top.spef $(CHIP_TOP_DIR)/chip_top_slow.spef 1.12
+	$(PYTHON) scripts/scale_spef.py $(CHIP_TOP_DIR)/chip_top.spef $(CHIP_TOP_DIR)/chip_top_fast.spef 0.88
+	@echo "chip top: routed block timed at both corners, two sessions side by side"
+	pids=""; for corner in slow fast; do \
+	  VIEWS_DIR=$(VIEWS) CHIP_TOP_DIR=$(CHIP_TOP_DIR) TIMING_CORNER=$$corner TIMING_SIDE=block $(CHIP_TOP_TIMING) \
+	    > $(CHIP_TOP_DIR)/block_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	[ $$status -eq 0 ] || { tail -5 $(CHIP_TOP_DIR)/block_slow.log $(CHIP_TOP_DIR)/block_fast.log; exit 1; }
+	@grep -h '^timing:' $(CHIP_TOP_DIR)/block_slow.log $(CHIP_TOP_DIR)/block_fast.log
+	for corner in slow fast; do \
+	  VIEWS_DIR=$(VIEWS) BLOCK_LEF=$(VIEWS)/$(TOP).lef BLOCK_LIB=$(VIEWS)/$(TOP)_$$corner.lib CHIP_TOP_DIR=$(CHIP_TOP_DIR) \
+	    TIMING_CORNER=$$corner TIMING_SIDE=top $(CHIP_TOP_TIMING) > $(CHIP_TOP_DIR)/top_$$corner.log 2>&1 \
+	    || { tail -20 $(CHIP_TOP_DIR)/top_$$corner.log; exit 1; }; \
+	done
+	@grep -h '^timing:' $(CHIP_TOP_DIR)/top_slow.log $(CHIP_TOP_DIR)/top_fast.log
+	@echo "chip top: trial, a supply strap of the block cut short"
+	$(PYTHON) tests/cases/chip_top_supply_cut.py $(VIEWS)/$(TOP).lef $(CHIP_TOP_TRIALS)/supply_cut/$(TOP).lef
+	VIEWS_DIR=$(VIEWS) BLOCK_LEF=$(CHIP_TOP_TRIALS)/supply_cut/$(TOP).lef CHIP_TOP_DIR=$(CHIP_TOP_TRIALS)/supply_cut \
+	  $(LAYOUT) flow/chip_top.tcl > $(CHIP_TOP_TRIALS)/supply_cut/layout.log 2>&1
+	! $(CHIP_TOP_CHECK) --only layout --top-dir $(CHIP_TOP_TRIALS)/supply_cut --lef $(CHIP_TOP_TRIALS)/supply_cut/$(TOP).lef \
+	  > $(CHIP_TOP_TRIALS)/supply_cut/check.log 2>&1
+	grep 'FAIL  supply: VDD' $(CHIP_TOP_TRIALS)/supply_cut/check.log
+	@echo "chip top: trial, chip straps 4 um apart"
+	VIEWS_DIR=$(VIEWS) BLOCK_LEF=$(VIEWS)/$(TOP).lef CHIP_TOP_DIR=$(CHIP_TOP_TRIALS)/close_straps \
+	  CHIP_TOP_SETTINGS=tests/cases/chip_top_close_straps.tcl $(LAYOUT) flow/chip_top.tcl \
+	  > $(CHIP_TOP_TRIALS)/close_straps/layout.log 2>&1
+	! $(CHIP_TOP_CHECK) --only layout --top-dir $(CHIP_TOP_TRIALS)/close_straps > $(CHIP_TOP_TRIALS)/close_straps/check.log 2>&1
+	grep 'FAIL  TM2.bR' $(CHIP_TOP_TRIALS)/close_straps/check.log
+	@echo "chip top: trial, one net's wires taken out"
+	$(PYTHON) tests/cases/chip_top_open_net.py $(CHIP_TOP_DIR)/chip_top.def $(CHIP_TOP_TRIALS)/open_net.def link_clk
+	! $(CHIP_TOP_CHECK) --only layout --top-def $(CHIP_TOP_TRIALS)/open_net.def > $(CHIP_TOP_TRIALS)/open_net.log 2>&1
+	grep 'unrouted: link_clk' $(CHIP_TOP_TRIALS)/open_net.log
+	@echo "chip top: trial, a pin of the abstract moved by a track"
+	$(PYTHON) tests/cases/chip_top_pin_moved.py $(VIEWS)/$(TOP).lef $(CHIP_TOP_TRIALS)/pin_moved.lef 'adc_lg[40]'
+	! $(CHIP_TOP_CHECK) --only abstract --lef $(CHIP_TOP_TRIALS)/pin_moved.lef > $(CHIP_TOP_TRIALS)/pin_moved.log 2>&1
+	grep 'differs from the DEF: adc_lg\[40\]' $(CHIP_TOP_TRIALS)/pin_moved.log
+	@echo "chip top: trial, a port taken out of the slow model"
+	$(PYTHON) tests/cases/chip_top_port_removed.py $(VIEWS)/$(TOP)_slow.lib $(CHIP_TOP_TRIALS)/port_removed.lib link_out_valid
+	! $(CHIP_TOP_CHECK) --only liberty --slow-lib $(CHIP_TOP_TRIALS)/port_removed.lib > $(CHIP_TOP_TRIALS)/port_removed.log 2>&1
+	grep 'missing: link_out_valid' $(CHIP_TOP_TRIALS)/port_removed.log
+	@echo "chip top: trial, one input's setup times raised by 0.1 ns in the slow model"
+	$(PYTHON) tests/cases/chip_top_setup_shift.py $(VIEWS)/$(TOP)_slow.lib $(CHIP_TOP_TRIALS)/setup_shift/$(TOP)_slow.lib 'adc_hg[5]' 0.1
+	cd $(CHIP_TOP_DIR) && cp chip_top.def chip_top_slow.spef references_slow.txt block_ports_slow.csv block_ports_fast.csv \
+	  top_ports_fast_ideal.csv top_ports_fast_wired.csv trials/setup_shift/
+	VIEWS_DIR=$(VIEWS) BLOCK_LEF=$(VIEWS)/$(TOP).lef BLOCK_LIB=$(CHIP_TOP_TRIALS)/setup_shift/$(TOP)_slow.lib \
+	  CHIP_TOP_DIR=$(CHIP_TOP_TRIALS)/setup_shift TIMING_CORNER=slow TIMING_SIDE=top $(CHIP_TOP_TIMING) \
+	  > $(CHIP_TOP_TRIALS)/setup_shift/top_slow.log 2>&1
+	! $(CHIP_TOP_CHECK) --only timing --top-dir $(CHIP_TOP_TRIALS)/setup_shift > $(CHIP_TOP_TRIALS)/setup_shift/check.log 2>&1
+	grep 'off by [0-9]* ps: adc_hg\[5\] ' $(CHIP_TOP_TRIALS)/setup_shift/check.log
+	@echo "chip top: the views"
+	$(CHIP_TOP_CHECK) > $(CHIP_TOP_DIR)/check.log 2>&1; status=$$?; cat $(CHIP_TOP_DIR)/check.log; exit $$status
