@@ -5,12 +5,13 @@ The event processor is delivered as one flat hard block for the chip top. It
 sits in the strip between the on-die ADC pair to the south and the readout link
 to the north, with its long edges facing them. Place it unrotated and
 unmirrored, because the sample pins are in lane order from west to east and the
-link pins are on the north edge. The floorplan settings give a 4:1 die of
-5261.76 x 1315.44 um, which is derived in "Event processor specification",
-section "Floorplan".
+link pins are on the north edge. The floorplan settings give a 4:1 die, which
+is derived in "Event processor specification", section "Floorplan".
 
-The block is 5261.8 x 1315.4 um (6.92 mm2), with the core inset by 10.08 um
-on the west and east and 11.34 um on the south and north.
+The block of run ``signoff-7`` (commit 9aa2eee) is 5261.76 x 1315.44 um
+(6.92 mm2), with the core inset by 10.08 um on the west and east and 11.34 um
+on the south and north. The next layout has a smaller outline, so take every
+size, pin position and count from the views rather than from these notes.
 
 Hand-off views
 --------------
@@ -46,22 +47,23 @@ checkout.
 database, each Liberty model in a session with only its own corner loaded, and
 checks that every port is in the LEF and in both models, that both clocks have
 their arcs, and that the fast model's clock-to-output lies below the slow
-one's. The pin order file (``event_processor_pins.csv``) has one row for each
-signal pin, with its name, edge, layer and the centre of its shape in um. Both
-SPEF files are sign-off's extraction of the routed wires, with the capacitance
-scaled by 1.12 at the slow corner and by 0.88 at the fast corner as sign-off
-times them, and each timing model is written on its own SPEF. The models leave
-out the SDC's ``-to`` and ``-through`` exceptions.
+one's. Both SPEF files are sign-off's extraction of the routed wires, with the
+capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast corner as
+sign-off times them, and each timing model is written on its own SPEF.
 
-Timing through a bank macro rests on the kit's Liberty model of the macro. The
-fast model of the macros is characterized at -55 C rather than -40 C. Treat
-any figure through a macro in these views as an estimate.
+``make chip-top`` then reads the views as a chip top does (see "Checking the
+views" below). Treat any figure through a macro as an estimate, because timing
+through a bank macro rests on the kit's Liberty model of the macro, whose fast
+corner is characterized at -55 C rather than -40 C.
 
 Pins
 ----
 
 Signal pins are on Metal2 and Metal4, on the north and south edges only. The
-east and west edges carry no pins.
+east and west edges carry no pins. ``scripts/pin_order.py`` writes the pin
+order view (``event_processor_pins.csv``) from the routed DEF, with one row for
+each signal pin giving its name, edge, layer and the centre of its shape in um.
+Take exact positions from that file. The table below gives the arrangement.
 
 .. list-table::
    :header-rows: 1
@@ -90,13 +92,20 @@ east and west edges carry no pins.
      - north
      - Metal2, Metal4
      - either side of ``link_clk``, at a pitch of 1.92 um, all within the
-       252 um of the centre channel
+       centre channel
 
-The south edge has 457 pins and the north edge 105. Route the ADC buses
-straight north into the block, lane by lane, so that each lane's wires stay
-short and of equal length. The pin order view gives the exact position and
-layer of each pin. Note that the link scan pins are on the south edge with the
-other test pins, although they are timed on ``link_clk``.
+In the views of 9aa2eee the south edge has 457 pins and the north edge 105.
+Route the ADC buses straight north into the block, lane by lane, so that each
+lane's wires stay short and of equal length. Note that the link scan pins are
+on the south edge with the other test pins, although they are timed on
+``link_clk``.
+
+Each pin is a shape 0.2 um wide and 1 um deep at the block's edge. It lies on
+the chip's Metal2 and Metal4 tracks when they run at a pitch of 0.48 um from
+the chip's origin and the block's origin is placed on a multiple of 0.48 um in
+x and 0.42 um in y (the test top uses 40.32 um for both). The LEF obstructs every layer up to
+TopMetal1 over the whole block, pins included, so reach each pin on its own
+layer from outside the block. A via onto a pin lands on the obstruction.
 
 Supply
 ------
@@ -108,7 +117,8 @@ core. ``VDD`` and ``VSS`` alternate, each net at a pitch of 75.6 um.
 
 Feed the block from TopMetal2 straps of the chip that run east to west across
 it, with a TopVia2 array at every crossing with a TopMetal1 strap of the same
-net.
+net. A macro grid that only connects TopMetal1 to TopMetal2 does this
+(``add_pdn_connect -layers {TopMetal1 TopMetal2}``), as in the test top.
 
 .. list-table::
    :header-rows: 1
@@ -120,10 +130,18 @@ net.
      - 200 um at most
    * - first and last strap from the north and south core edges
      - 100 um at most
+   * - width of each chip strap
+     - 10 um
+   * - spacing between the ``VDD`` and ``VSS`` straps of a pair
+     - 5 um at least (rule TM2.bR)
    * - static IR drop, block share, each rail, typical corner
      - 2% of the supply
    * - static IR drop, chip share, pads to the block's TopMetal1 straps
      - 1% of the supply
+
+A 10 um strap takes a TopVia2 array of five cuts at each crossing with a
+3.2 um TopMetal1 strap. The core edges are the ends of the TopMetal1 supply
+pins in the LEF.
 
 The 3% limit on static IR drop applies from the chip's supply pads to every
 cell of the block, on each rail, and the drops of the two levels add. The block
@@ -143,7 +161,9 @@ Fed at the crossings of the sparsest strap layout that these rules allow
 (seven chip straps for each net, 182.13 um apart, the outer ones 100 um inside
 the core edges), the workload gives a worst static drop of 1.83 mV (0.15%) on
 ``VDD`` and 1.75 mV (0.15%) on ``VSS`` at the typical corner (run ``eco-2``,
-``make feed-points``, ``runs/feed_points.rst``).
+``make feed-points``, ``runs/feed_points.rst``). The test top builds the same
+sparse layout from the views of 9aa2eee, seven pairs at 184.83 um, and joins
+each of the 139 TopMetal1 pins at seven crossings.
 
 TopMetal2 spacing
 ~~~~~~~~~~~~~~~~~
@@ -151,10 +171,21 @@ TopMetal2 spacing
 Rule TM2.bR of the kit requires 5 um between two TopMetal2 lines where one of
 them is wider than 5 um and they run side by side for more than 50 um. The
 chip's straps cross the whole width of the block, so a ``VDD`` and ``VSS``
-pair wider than 5 um must keep that gap, and so must any other TopMetal2 line
+pair of 10 um straps must keep that gap, and so must any other TopMetal2 line
 of the chip that runs beside them, rings included. The block draws no
 TopMetal2, so the rule depends only on the chip's own layout, and the chip
-must check it there.
+must check it there. The test top puts its pairs exactly 5 um apart, and its
+check measures the rule on them.
+
+Keep-outs
+~~~~~~~~~
+
+Over the block, the chip may draw only on TopMetal2 and TopVia2 (the vias onto
+the supply pins). Every lower layer is obstructed in the LEF over the whole
+outline. Around the block the views give no halo, and the block's own cells
+stand at least 10.08 um inside its edge. The test top left a margin of
+40.32 um on every side, with no other cells, and routed all 562 pins in it. A
+narrower channel, or chip cells placed against the block's edge, are untried.
 
 Clocks
 ------
@@ -177,15 +208,47 @@ Clocks
      - the readout link, at the north centre
 
 The two clocks are asynchronous to each other, and every crossing between them
-is inside the block, where the block's constraints bound it. The setup uncertainty
-is 3% of the period and the hold uncertainty 50 ps.
+is inside the block, where the block's constraints bound it. The setup
+uncertainty is 3% of the period and the hold uncertainty 50 ps.
+
+Each clock pin drives the block's own tree. The Liberty views carry its
+insertion delay as the clock's minimum and maximum tree path, which the chip's
+clock tree must take into account when it balances the block against its
+neighbours. The figures below are from the views of 9aa2eee, at the smallest
+input slew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - ``core_clk`` slow
+     - ``core_clk`` fast
+     - ``link_clk`` slow
+     - ``link_clk`` fast
+   * - insertion, least to largest
+     - 1.524 to 2.424 ns
+     - 0.669 to 1.066 ns
+     - 1.405 to 1.431 ns
+     - 0.661 to 0.678 ns
+   * - mean arrival at the registers
+     - 2.243 ns
+     - 0.977 ns
+     - 1.476 ns
+     - 0.693 ns
+
+The spread of ``core_clk`` insertion includes the bank macros, which the tree
+clocks ahead of the registers that capture their read data. In run
+``signoff-7`` the registers' arrivals spread by 0.376 ns at the slow corner, and
+those on port paths lie within 0.157 ns of the mean (sign-off's port skew).
 
 Port budgets
 ~~~~~~~~~~~~
 
-Each budget is the delay outside the block, measured from the clock edge at
-the block's clock pin. The block meets the rest of the period with a
-``sg13g2_buf_2`` driving each input and 20 fF on each output.
+Each budget is the delay outside the block. It counts from the mean clock
+arrival at the block's registers, which the SDC finds with ``at_mean_arrival``,
+and not from the edge at the clock pin. The block meets the rest of the period
+with a ``sg13g2_buf_2`` driving each input and 20 fF on each output.
 
 .. list-table::
    :header-rows: 1
@@ -233,13 +296,55 @@ the block's clock pin. The block meets the rest of the period with a
      - 4.5 ns
      - 10 ns
 
-The ADC neighbour must therefore deliver each sample word within 3.5 ns of the
-``core_clk`` edge at the block's pin, and the link must send and take its words
-within 4.5 ns of the ``link_clk`` edge. The reset pins are not timed to a
-clock. The block bounds the path from each of them to one core period in
-functional mode and to one shift period in scan shift. The Liberty views carry
-the block's clock insertion delay, which the chip's clock tree must take into
-account when it balances the block against its neighbours.
+Every ``-min`` delay is 0. The ADC neighbour must therefore deliver each sample
+word within 3.5 ns of the mean ``core_clk`` arrival in the block, and the link
+must send and take its words within 4.5 ns of the mean ``link_clk`` arrival.
+
+Chip-level constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+In functional mode, when you time the chip with the Liberty views, constrain
+the block's ports from the clock at its clock pin. The models hold no register
+for a reference pin, so move each budget by the clock's arrival at the register
+that the block's SDC refers to. Add that arrival to every input delay and take
+it from every output delay, the late arrival for ``-max`` and the early one for
+``-min``. The SDC view cannot be read on the models as it stands, because its
+``-reference_pin`` options name registers inside the block. ``make chip-top``
+measures the arrivals on the routed block and prints them. The figures below
+are from the views of 9aa2eee.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Arrival at the reference register
+     - ``core_clk`` slow
+     - ``core_clk`` fast
+     - ``link_clk`` slow
+     - ``link_clk`` fast
+   * - late, for ``-max``
+     - 2.355 ns
+     - 1.026 ns
+     - 1.549 ns
+     - 0.727 ns
+   * - early, for ``-min``
+     - 2.131 ns
+     - 0.928 ns
+     - 1.402 ns
+     - 0.658 ns
+
+For example, at the slow corner the sample inputs take
+``set_input_delay -clock core_clk -max 5.855`` and ``-min 2.131``, and the link
+outputs take ``set_output_delay -clock link_clk -max 2.951`` and ``-min -1.402``.
+Keep the block's drivers and loads, its 5% derates and its clock
+uncertainty, which the comparison under "Checking the views" also applies to
+the models. Hold ``scan_en`` and ``test_mode`` at 0 by case analysis, as
+the block's SDC does, and treat both reset pins as asynchronous (see
+"Resets").
+
+In scan shift mode the views give no model. Time shift on the block's netlist
+and SPEF with ``constraints/shift.sdc``, whose budgets are in the table above,
+or flat in the chip.
 
 Resets
 ------
@@ -247,12 +352,45 @@ Resets
 ``core_rst_n`` and ``link_rst_n`` are active low. Assertion takes effect
 asynchronously, and the block releases its logic through its own
 synchronisers, so you can drive them from any source without timing their
-release. Assert both together at power-up, with both clocks running. Either
-reset may also be applied alone while the other domain runs, and the block
-keeps its crossings consistent. The effect of each reset and its minimum
-length are given in "Event processor interface", section "Resets". Hold both
-resets high during scan shift and capture, because ``test_mode`` bypasses the
-synchronisers.
+release. Inside the block each pin's path to its synchroniser is bounded to one
+core period in functional mode and one shift period in scan shift. Assert both
+together at power-up, with both clocks running.
+
+Hold each reset low for at least 40 ns (four cycles of each clock) with both
+clocks running. Either reset may also be applied alone while the other domain
+runs, and the block keeps its crossings consistent. "Event processor
+interface", section "Resets", gives the full effect, summarised below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset alone
+     - Effect
+   * - ``core_rst_n``
+     - Clears the core domain. Within 3 ``link_clk`` cycles the link side
+       stops taking requests, answers a request in progress with status 5,
+       discards the words in the output FIFO and closes an open spectrum
+       packet. ``link_in_ready`` is low until the core is out of reset. After
+       release the eight banks clear themselves in 1,024 cycles.
+   * - ``link_rst_n``
+     - Clears the request parser, the response queue and the output stream,
+       and holds ``link_out_valid`` and ``link_in_ready`` low. Within 3
+       ``core_clk`` cycles the core discards and counts its output words. Up to
+       17 words are lost uncounted, and a request not yet served is dropped.
+       Output resumes at the start of the next packet.
+
+After the later of the two releases, ``link_in_ready`` rises within 12
+``link_clk`` cycles. Hold both resets high during scan shift and capture,
+because ``test_mode`` bypasses the synchronisers.
+
+At the chip, set a false path to both reset pins of the block, as the
+specification treats them as asynchronous and untimed to either clock. Note
+that the Liberty views of 9aa2eee do not follow that. They carry each reset as
+a ``setup_rising`` arc to its own clock with the clock's insertion already
+taken off, so a ``set_max_delay -ignore_clock_latency`` on the pin, as the
+block's own SDC has it, reads 2.07 ns optimistic for ``core_rst_n`` and
+1.38 ns for ``link_rst_n`` at the slow corner.
 
 Scan and test mode
 ------------------
@@ -279,10 +417,108 @@ Scan and test mode
      - link domain chains, shifted on ``link_clk``
 
 The chains are made of mux-D scan flops and each stays in one clock domain.
-Shift both clocks at 25 MHz. ``scan_en`` and ``test_mode`` are static in
-functional mode, so the chip can drive them from a test controller without a
-timed path. The SRAM macros are not on any chain and their BIST ports are tied
-inactive, so the memories cannot be tested through this block.
+Shift both clocks at 25 MHz, with ``test_mode`` and ``scan_en`` high.
+``scan_en`` and ``test_mode`` are static in functional mode, so the chip can
+drive them from a test controller without a timed path, and the models carry
+no arc for them. The SRAM macros are not on any chain and their BIST ports are
+tied inactive, so the memories cannot be tested through this block.
 
 The core domain has 32 chains of 824 to 829 flops and the link domain 2
 chains of 211 to 213 flops (run ``place-9``).
+
+What the views leave out
+------------------------
+
+- Scan shift mode. The models and the SDC view are written in functional
+  mode only.
+- The SDC's exceptions with ``-to``, which are the bounds and hold false paths
+  between the two clocks. They lie inside the block, so no port path depends
+  on them.
+- Separate extraction corners. Both SPEF views are one extraction with the
+  kit's nominal rules, scaled by 1.12 and 0.88, as sign-off times the block.
+- The wire resistance of a port's net inside the block. Liberty gives a pin a
+  lumped capacitance, so a port whose net runs far inside the block is timed
+  slightly apart from the routed block. In the views of 9aa2eee that is
+  ``link_in_data`` bits 18, 19 and 23, whose nets carry 120 to 192 fF, by 22
+  to 39 ps.
+- Asynchronous reset arcs, as described under "Resets".
+
+Checking the views
+------------------
+
+``make chip-top`` places the block in a test top of its own, 40.32 um inside
+the top's edges, and checks the views as a chip top reads them. Give ``VIEWS``
+and ``CHIP_TOP_DIR`` to read the views from and write the results to other
+folders, and ``-o VIEWS/check.log`` to take the views as they stand. It runs in
+under two minutes with four threads.
+
+1. Layout. The router reads the LEF and both models, builds the chip straps of
+   the table above with a macro grid, places a top pin across from every block
+   pin and one on each side edge for the nearest block pin, and routes all
+   nets globally and in detail on Metal2 to Metal5. The check fails on a
+   supply pin without a TopVia2, a router marker, a net whose wires do not
+   join its two pins, or two TopMetal2 lines that break rule TM2.bR.
+2. Abstract. The LEF is compared with the GDS, the routed DEF and the pin
+   order view: cell name, size, and each pin's layer, edge and box. The
+   obstructions must cover Metal1 to Metal5 over the whole block, and neither
+   the LEF nor the GDS may hold TopMetal2.
+3. Models. Every port must be in both models with its direction, the clocks
+   marked as clocks and the buses as buses. Each input with a budget needs
+   setup and hold arcs and each output with a budget a clock-to-output arc on
+   its own clock. Each reset must be asynchronous (recovery and removal) or
+   untimed. Each input's capacitance must lie between 0.5 fF and the limit of
+   the budget's ``sg13g2_buf_2``, and within 5% of its net in the routed block.
+4. Timing. Each port's slack on the models, in the test top under the block's
+   own ``constraints/func.sdc`` and the arrivals above, is compared with its
+   slack in the routed block's netlist and SPEF, one corner a session. The
+   clock pins, and the test pins held by case analysis, are left out.
+
+The tolerance in part 4 is 20 ps for each port, setup and hold, at both
+corners. On an ordinary port the model's table lookup leaves under 3 ps, so a
+larger difference means that the model misses something. The hold uncertainty
+of 50 ps is the smallest margin that the chip relies on at a port, and 20 ps
+keeps a model error well inside it.
+
+The test top is timed twice, with ideal wires for the comparison and again on
+its own extracted wires, which only report the chip's share. Six trials run
+first, and each must fail with its own message: a VDD strap of the abstract
+cut short, the chip straps 4 um apart, one net's wires taken out, a pin of
+the abstract moved by one track, a port taken out of the slow model, and one
+input's setup times raised by 0.1 ns. They are generated by the scripts in
+``tests/cases/``.
+
+The views of 9aa2eee give the results below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Part
+     - Result
+   * - layout
+     - passes, 139 of 139 supply pins joined at 7 crossings each, TM2.bR least
+       spacing 5.00 um, 0 router markers, 562 of 562 nets routed
+   * - abstract
+     - passes, all 562 pins match the GDS, the routed DEF and the pin order
+   * - models
+     - fails on the two resets at both corners, which are timed as
+       ``setup_rising``. Everything else passes, input capacitances 2.6 to
+       191.8 fF (slow) and within 5% of the block's nets
+   * - timing, slow setup
+     - 553 of 558 ports within 20 ps. Off are ``core_rst_n`` (2073 ps),
+       ``link_rst_n`` (1375 ps) and ``link_in_data`` bits 23, 19 and 18
+       (39, 37 and 31 ps, the model pessimistic)
+   * - timing, slow hold
+     - 552 of 556 ports within 20 ps. Off are ``adc_marker`` (41 ps, the model
+       pessimistic) and ``link_in_data`` bits 23, 19 and 18 (22 to 32 ps, the
+       model optimistic)
+   * - timing, fast setup
+     - 553 of 558, off are both resets (918 and 648 ps) and the same three
+       ``link_in_data`` bits (24 to 34 ps)
+   * - timing, fast hold
+     - 554 of 556, off are ``link_in_data`` bits 23 and 19 (27 and 24 ps)
+
+On its routed wires the test top keeps at least 0.412 ns of setup slack
+(``adc_hg[189]``) and 0.122 ns of hold slack (``adc_hg[45]``) at any port.
+Its longest route, about 750 um to the east edge, moves ``scan_core_out[31]``
+by 315 ps at the slow corner.
