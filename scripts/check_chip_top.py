@@ -564,7 +564,7 @@ def check_topmetal2(path):
     spacing = f"least spacing {least:.2f} um" if least is not None else "no lines within 20 um"
     judge(region.count() > 0 and errors.count() == 0,
           f"TM2.bR: {len(rows)} TopMetal2 shapes, {wide.count()} wider than {TM2_WIDE_UM:g} um, {spacing} "
-          f"where they run side by side for over {TM2_RUN_UM:g} um, {errors.count()} below {TM2_SPACE_UM:g} um")
+          f"where they run side by side for over {TM2_RUN_UM:g} um, {errors.count()} facing edges closer than {TM2_SPACE_UM:g} um")
 
 
 # Part 2: abstract against the layout and the routed block
