@@ -17,7 +17,7 @@ RTL_FILES := rtl/ep_pkg.sv $(filter-out rtl/ep_pkg.sv,$(sort $(wildcard rtl/*.sv
 $(warning design.json not read, taking rtl/*.sv with ep_pkg.sv first)
 endif
 
-SETTINGS := flow/settings.tcl flow/load.tcl tools/hooks.tcl
+SETTINGS := flow/settings.tcl flow/layout_settings.tcl flow/load.tcl tools/hooks.tcl
 
 .PHONY: wires reset-domains dangling all synth floorplan place cts groute route eco gds picture final-picture check early check-route ci ci-flow ci-bench signoff clean-flow FORCE views feed-points
 all: gds views
@@ -25,7 +25,7 @@ all: gds views
 # Stage inputs, by content
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl flow/settings.tcl constraints/func.sdc
 FLOORPLAN_INPUTS := $(BUILD)/synth.v $(SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/grid.tcl constraints/func.sdc
-PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/density.tcl flow/report.tcl constraints/func.sdc
+PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SETTINGS) flow/place.tcl flow/share_ties.tcl flow/region_limits.tcl flow/scan_stitch.tcl flow/density.tcl flow/report.tcl constraints/func.sdc
 CTS_INPUTS := $(BUILD)/3_place.odb $(SETTINGS) flow/cts.tcl flow/repair.tcl flow/report.tcl constraints/func.sdc constraints/shift.sdc
 GROUTE_INPUTS := $(BUILD)/4_cts.odb $(SETTINGS) flow/groute.tcl flow/repair.tcl flow/report.tcl constraints/func.sdc constraints/shift.sdc
 ROUTE_INPUTS := $(BUILD)/5_1_groute.odb $(SETTINGS) flow/route.tcl flow/report.tcl constraints/func.sdc
@@ -155,7 +155,7 @@ $(BUILD)/final.png: $(BUILD)/6_final.gds
 # Hand-off views, one session a corner, with the pin order and their check
 VIEWS := build/views
 views: $(VIEWS)/check.log
-$(VIEWS)/check.log: $(BUILD)/6_final.gds flow/views.tcl flow/settings.tcl constraints/func.sdc scripts/pin_order.py scripts/check_views.py
+$(VIEWS)/check.log: $(BUILD)/6_final.gds flow/views.tcl flow/settings.tcl flow/layout_settings.tcl constraints/func.sdc scripts/pin_order.py scripts/check_views.py
 	@mkdir -p $(VIEWS)
 	VIEW_CORNER=fast VIEWS_DIR=$(VIEWS) SPEF_FILE=$(BUILD)/5_4_wires_fast.spef $(LAYOUT) flow/views.tcl \
 	  > $(VIEWS)/views_fast.log 2>&1 || { tail -20 $(VIEWS)/views_fast.log; exit 1; }
@@ -173,9 +173,13 @@ feed-points: $(BUILD)/6_final.gds
 	@mkdir -p $(VIEWS)
 	$(PYTHON) scripts/feed_points.py $(BUILD)/6_final.def $(VIEWS)/power_sources.toml
 
-# Floorplan and scan targets on the placed design
+# Floorplan and scan targets on the placed design, and once with region limits
+# that the placement must break
 check: $(BUILD)/3_place.odb
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.def flow/settings.tcl signoff/pending
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.def flow/settings.tcl $(BUILD)/synth.v signoff/pending
+	! $(PYTHON) scripts/check_floorplan.py $(BUILD)/3_place.def flow/settings.tcl $(BUILD)/synth.v signoff/pending \
+	  --region-limits "$$(cat tests/cases/floorplan_region_limits.txt)" > $(BUILD)/check_floorplan_bad.log
+	grep -q '^FAIL  region channel0 at' $(BUILD)/check_floorplan_bad.log
 
 # Constraints against the locked limits, on the placed layout
 early: $(BUILD)/3_place.odb

@@ -1,6 +1,7 @@
 # Region density
 
 source $build_dir/regions.tcl
+source $flow_root/flow/region_limits.tcl
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
@@ -14,7 +15,7 @@ proc overlap {ax0 ay0 ax1 ay1 bx0 by0 bx1 by1} {
 # Sum the row area and the standard-cell area inside each region
 set report [open $density_report w]
 puts $report [format "%-10s %10s %10s %8s" region rows_um2 cells_um2 percent]
-set worst 0.0
+set over {}
 foreach region $regions {
   lassign $region name x0 y0 x1 y1
   set row_area 0.0
@@ -34,12 +35,14 @@ foreach region $regions {
       [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]}]
   }
   set percent [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0.0}]
-  set worst [expr {max($worst, $percent)}]
+  if {$percent > [dict get $region_limits $name]} {
+    lappend over $name
+  }
   set line [format "%-10s %10.0f %10.0f %8.1f" $name $row_area $cell_area $percent]
   puts $report $line
   puts "density: $line"
 }
 close $report
-if {$worst > $region_limit_pct} {
-  puts "density: a region is above $region_limit_pct%"
+if {[llength $over]} {
+  puts "density: over the limit in $over"
 }

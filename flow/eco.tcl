@@ -152,11 +152,35 @@ foreach driver $drivers {
   }
 }
 
-# Legalize the new and resized cells alone
-# Every other cell is locked, so no neighbour moves and no other net needs new wires.
+# Legalize the new and resized cells with their near neighbours
+# Cells beyond a small window round each changed cell are locked, so few nets need
+# new wires. Locked up to the changed cell's edge, a dense row left a few cells
+# with nowhere legal to go.
+set dbu [$block getDbUnitsPerMicron]
+set window_x [expr {round(12.0 * $dbu)}]
+set window_y [expr {round(2 * 3.78 * $dbu)}]
+set windows {}
+foreach name $touched {
+  set box [[$block findInst $name] getBBox]
+  lappend windows [list [expr {[$box xMin] - $window_x}] [expr {[$box yMin] - $window_y}] \
+    [expr {[$box xMax] + $window_x}] [expr {[$box yMax] + $window_y}]]
+}
 set locked {}
+array set neighbour_place {}
 foreach instance [$block getInsts] {
-  if {[$instance getPlacementStatus] eq "PLACED" && [$instance getName] ni $touched} {
+  if {[$instance getPlacementStatus] ne "PLACED" || [$instance getName] in $touched} continue
+  lassign [$instance getLocation] x y
+  set near 0
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      set near 1
+      break
+    }
+  }
+  if {$near} {
+    set neighbour_place([$instance getName]) [list $x $y]
+  } else {
     $instance setPlacementStatus LOCKED
     lappend locked $instance
   }
@@ -165,6 +189,14 @@ detailed_placement
 foreach instance $locked {
   $instance setPlacementStatus PLACED
 }
+set moved 0
+foreach name [array names neighbour_place] {
+  if {[[$block findInst $name] getLocation] ne $neighbour_place($name)} {
+    lappend touched $name
+    incr moved
+  }
+}
+puts "eco: $moved neighbours moved to make room"
 check_placement
 
 # Destroy the wires of every net on a touched cell, and route them again

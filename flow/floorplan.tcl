@@ -64,7 +64,7 @@ set peak_short [expr {[$peak_lef getHeight] / double($dbu)}]
 # channel between the peak-list macros takes the width that is left.
 set centre_channel [expr {$core_width - 2 * $edge_gap - 4 * $pair_gap - 4 * $pair_width - 2 * $peak_short}]
 puts [format "floorplan: channels %.1f um, centre channel %.1f um" $channel_width $centre_channel]
-if {$centre_channel < 150.0} {
+if {$centre_channel < 220.0} {
   error "floorplan: centre channel of $centre_channel um is too narrow"
 }
 set pair_x [list [expr {$core_x0 + $edge_gap}]]
@@ -96,19 +96,29 @@ place_inst -name [lindex $peaks 1] -location [list $peak_east_x $peak_y] -orient
 set centre_x0 [expr {$peak_west_x + $peak_short}]
 set centre_x1 $peak_east_x
 
-# Keep cells off a ring round each macro
+# Keep cells off a ring round each macro, wider on the pin edge
+# The pin edge keeps room for the Metal2 to Metal4 wires into the pins. The
+# other edges only need to clear the macro's own obstructions.
 foreach name [concat $banks $peaks] {
   set inst [$block findInst $name]
   set box [$inst getBBox]
-  set halo [expr {round(($name in $banks ? $bank_halo : $peak_halo) * $dbu)}]
+  set edge [expr {round($edge_halo * $dbu)}]
+  set pin [expr {round($pin_halo * $dbu)}]
+  set west $edge
+  set east $edge
+  if {[$inst getOrient] eq "R90"} {
+    set east $pin
+  } else {
+    set west $pin
+  }
   odb::dbBlockage_create $block \
-    [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+    [expr {[$box xMin] - $west}] [expr {[$box yMin] - $edge}] \
+    [expr {[$box xMax] + $east}] [expr {[$box yMax] + $edge}]
 }
-cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo
+cut_rows -halo_width_x $edge_halo -halo_width_y $edge_halo
 
 # Record the regions for the density report
-set south_top [expr {$bank_y - $bank_halo}]
+set south_top [expr {$bank_y - $edge_halo}]
 set regions [list [list south $core_x0 $core_y0 $core_x1 $south_top]]
 foreach box $channels index {0 1 2 3} {
   lappend regions [list channel$index {*}$box]
@@ -191,13 +201,19 @@ if {$unplaced} {
 source $flow_root/flow/scan_swap.tcl
 
 # Keep each bank's queue and update pipeline in its pair's channel
-# Without this the placer pulls them toward the slots and the readout.
+# Without this the placer pulls them toward the slots and the readout. The fence
+# also takes a strip of the south band under the pair, so that part of the update
+# pipelines can sit below the banks.
 foreach box $channels index {0 1 2 3} {
   set region [odb::dbRegion_create $block channel$index]
   $region setRegionType INCLUSIVE
   lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [expr {round(($x0 + $bank_halo) * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round(($x1 - $bank_halo) * $dbu)}] [expr {round($y1 * $dbu)}]
+  odb::dbBox_create $region [expr {round(($x0 + $pin_halo) * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round(($x1 - $pin_halo) * $dbu)}] [expr {round($y1 * $dbu)}]
+  set pair_x0 [expr {$x0 - $bank_short}]
+  set pair_x1 [expr {$x1 + $bank_short}]
+  odb::dbBox_create $region [expr {round($pair_x0 * $dbu)}] [expr {round(($south_top - $strip_height) * $dbu)}] \
+    [expr {round($pair_x1 * $dbu)}] [expr {round($south_top * $dbu)}]
   set group [odb::dbGroup_create $region channel${index}_logic]
   set members 0
   foreach bank [lrange $banks [expr {2 * $index}] [expr {2 * $index + 1}]] {

@@ -28,7 +28,7 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # Upright macros: their Metal4 supply pins run east-west
 # TopMetal1 straps cross them, joined by stacked vias.
 define_pdn_grid -name macros -macro -cells [list $bank_macro $peak_macro] -orient {R90 R270 MXR90 MYR90} \
-  -grid_over_boundary -halo [list $bank_halo $bank_halo]
+  -grid_over_boundary -halo [list $edge_halo $edge_halo]
 add_pdn_connect -grid macros -layers {Metal4 TopMetal1}
 
 pdngen

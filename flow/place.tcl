@@ -10,6 +10,10 @@ source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Take out the buffers that synthesis chose before the cells had places
+# Repair puts back those that the placed wires need.
+remove_buffers
+
 # Spread the cells roughly
 global_placement -density $place_density -random_seed $place_seed -overflow 0.3
 
@@ -22,7 +26,7 @@ set dbu [$block getDbUnitsPerMicron]
 set site [expr {round(0.48 * $dbu)}]
 set row_height [expr {round(3.78 * $dbu)}]
 set row_y0 [expr {round($core_margin_y * $dbu)}]
-set halo [expr {round($bank_halo * $dbu)}]
+set halo [expr {round($pin_halo * $dbu)}]
 set read_flops 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $bank_macro} continue
@@ -125,10 +129,13 @@ source $flow_root/flow/scan_stitch.tcl
 # Buffer the ports
 buffer_ports
 
-# Give each tied pin its own tie cell beside it
-# Shared tie nets were buffered across the die, and sign-off, which times
-# constant nets too, read up to 3.2 ns of slew at the RESET_B pins they reached.
+# Give each tied pin a tie cell near it
+# Tie nets shared across a module were buffered across the die, and sign-off,
+# which times constant nets too, read up to 3.2 ns of slew at the RESET_B pins
+# they reached. Each tie is therefore split to its pins first, and then pins
+# in one small bucket share a tie again.
 repair_tie_fanout -separation 2
+source $flow_root/flow/share_ties.tcl
 
 # Place for timing from the rough places
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed

@@ -32,13 +32,25 @@ set ::clock_tree_built 1
 set sdc_file [open $flow_root/constraints/func.sdc]
 set model_lines {}
 set driver_lines {}
+set reset_lines {}
 foreach line [split [read $sdc_file] "\n"] {
   if {[string match "set_driving_cell *" [string trim $line]]} {
     lappend driver_lines $line
+  } elseif {[string match {set_max_delay * -from \[get_ports {core_rst_n link_rst_n}\]} [string trim $line]]} {
+    lappend reset_lines $line
   } else {
     lappend model_lines $line
   }
 }
+
+# Leave the reset pins untimed in the model
+# The model would turn their bound of one core period into a setup arc to the
+# clock, with the clock's insertion taken off, 1.4 to 2.1 ns optimistic at the
+# slow corner. Both resets are asynchronous, so the chip bounds their nets itself.
+if {[llength $reset_lines] != 1} {
+  error "views: expected one bound on the reset pins in the constraints, found [llength $reset_lines]"
+}
+lappend model_lines "set_false_path -from \[get_ports {core_rst_n link_rst_n}\]"
 close $sdc_file
 set model_sdc $views_dir/model_$corner.sdc
 set model_file [open $model_sdc w]

@@ -22,14 +22,16 @@ foreach instance [$block getInsts] {
   dict set before [$instance getName] [list [[$instance getMaster] getName] [$instance getLocation]]
 }
 
-# Repair slew, load and setup on these wires
-# Setup is aimed 0.1 ns past zero, since a repaired net is timed on an estimate
-# until it is extracted again.
+# Repair slew, load, setup and hold on these wires
+# Setup is aimed 0.1 ns past zero and hold 0.03 ns, since a repaired net is timed
+# on an estimate until it is extracted again.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.03
 report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 detailed_placement
 check_placement
 

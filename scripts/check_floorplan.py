@@ -134,15 +134,28 @@ def parse_record(layout, section, record):
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
-        sys.exit("usage: check_floorplan.py PLACED.def flow/settings.tcl [signoff/pending]")
-    def_path, settings_path = sys.argv[1], sys.argv[2]
-    if len(sys.argv) == 4:
-        open_items.update(read_pending(sys.argv[3]))
-    for path in (def_path, settings_path):
+    arguments = sys.argv[1:]
+    region_override = None
+    if "--region-limits" in arguments:
+        index = arguments.index("--region-limits")
+        region_override = arguments[index + 1]
+        del arguments[index:index + 2]
+    if len(arguments) not in (3, 4):
+        sys.exit("usage: check_floorplan.py PLACED.def flow/settings.tcl SYNTH.v [signoff/pending] [--region-limits 'NAME PCT ...']")
+    def_path, settings_path, synth_path = arguments[:3]
+    if len(arguments) == 4:
+        open_items.update(read_pending(arguments[3]))
+    for path in (def_path, settings_path, synth_path):
         if not os.path.isfile(path):
             sys.exit(f"FAIL  missing input {path}")
     settings = read_settings(settings_path)
+    for name in ("layout_settings.tcl", "region_limits.tcl"):
+        path = os.path.join(os.path.dirname(settings_path), name)
+        if not os.path.isfile(path):
+            sys.exit(f"FAIL  missing input {path}")
+        settings.update(read_settings(path))
+    if region_override is not None:
+        settings["region_limits"] = region_override
     print(f"check: reading {def_path}")
     layout = read_def(def_path)
     lefs = [settings["cell_lef"]] + [f"{settings['kit_ref']}/sg13g2_sram/lef/{macro}.lef" for macro in (BANK, PEAK)]
@@ -186,14 +199,17 @@ def main():
     for name, (master, x, y, orient) in peaks:
         check(abs(y + peak_long * dbu - y1 * dbu) < 12 * dbu, f"{name} stands at the north edge")
 
-    # Keep-outs: no standard cell inside a macro halo
-    halo = float(settings["bank_halo"]) * dbu
+    # Keep-outs: no standard cell inside a macro halo, wider on the pin edge
+    edge_halo = float(settings["edge_halo"]) * dbu
+    pin_halo = float(settings["pin_halo"]) * dbu
     macro_boxes = []
     for name, (master, x, y, orient) in banks + peaks:
         w, h = sizes[master]
         if orient in ("W", "E", "FW", "FE"):
             w, h = h, w
-        macro_boxes.append((x - halo, y - halo, x + w * dbu + halo, y + h * dbu + halo))
+        west = pin_halo if orient == "E" else edge_halo
+        east = pin_halo if orient == "W" else edge_halo
+        macro_boxes.append((x - west, y - edge_halo, x + w * dbu + east, y + h * dbu + edge_halo))
     intruders = 0
     for name, (master, x, y, orient) in components.items():
         if master in (BANK, PEAK) or x is None or master not in sizes:
@@ -204,18 +220,33 @@ def main():
                 intruders += 1
                 break
     check(intruders == 0, f"{intruders} cells inside the macro keep-outs")
-
-    # Utilization of the area outside the macros
-    cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values()
-                    if c[0] in sizes and c[0] not in (BANK, PEAK) and not c[0].startswith("sg13g2_fill"))
-    row_area = sum(sites * step / dbu * ROW_HEIGHT for _, _, sites, step in layout["rows"])
-    print(f"check: standard-cell area {cell_area / 1e6:.3f} mm2 in {row_area / 1e6:.3f} mm2 of rows, "
-          f"{100 * cell_area / row_area:.1f}%")
     unplaced = sum(1 for c in components.values() if c[1] is None)
     check(unplaced == 0, f"{unplaced} cells without a place")
 
-    # Region densities: south band, pair channels and centre channel
-    south_top = min(c[2] for _, c in banks) - halo
+    # Utilization at freeze: synthesized cell area over the core less the macros
+    synth_cells = re.findall(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+\S+\s*\(", open(synth_path).read(), re.M)
+    unknown = sorted({master for master in synth_cells if master not in sizes})
+    check(not unknown, f"every synthesized cell has a size ({len(synth_cells)} cells, unknown {unknown[:5]})")
+    synth_area = sum(sizes[m][0] * sizes[m][1] for m in synth_cells if m in sizes and m not in (BANK, PEAK))
+    macro_area = sum(sizes[m][0] * sizes[m][1] for m in synth_cells if m in (BANK, PEAK))
+    margin_x, margin_y = float(settings["core_margin_x"]), float(settings["core_margin_y"])
+    core_area = (width - 2 * margin_x) * (height - 2 * margin_y)
+    utilization = 100.0 * synth_area / (core_area - macro_area)
+    print(f"check: synthesized cell area {synth_area:.1f} um2, core {core_area:.1f} um2, macros {macro_area:.1f} um2")
+    check(utilization >= 56.0, f"utilization at freeze {utilization:.2f}% of the core less the macros (target 56%)",
+          "utilization_at_freeze")
+    check(width * height <= 6410000, f"die area {width * height:.0f} um2 within the frozen outline's 6,410,000 um2",
+          "die_area")
+
+    # Placed density over the rows outside the macros, for information
+    cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values()
+                    if c[0] in sizes and c[0] not in (BANK, PEAK) and not c[0].startswith("sg13g2_fill"))
+    row_area = sum(sites * step / dbu * ROW_HEIGHT for _, _, sites, step in layout["rows"])
+    print(f"check: placed cell area {cell_area / 1e6:.3f} mm2 in {row_area / 1e6:.3f} mm2 of rows, "
+          f"{100 * cell_area / row_area:.1f}%")
+
+    # Region densities as placed, each held to the densest placement that routed
+    south_top = min(c[2] for _, c in banks) - edge_halo
     regions = [("south", x0 * dbu, y0 * dbu, x1 * dbu, south_top)]
     for pair in range(len(ordered) // 2):
         west, east = ordered[2 * pair][1], ordered[2 * pair + 1][1]
@@ -223,7 +254,8 @@ def main():
     by_x = sorted(peaks, key=lambda item: item[1][1])
     peak_short = sizes[PEAK][1]
     regions.append(("centre", by_x[0][1][1] + peak_short * dbu, south_top, by_x[1][1][1], y1 * dbu))
-    limit = float(settings["region_limit_pct"])
+    words = settings["region_limits"].split()
+    limits = dict(zip(words[0::2], (float(value) for value in words[1::2])))
     for name, rx0, ry0, rx1, ry1 in regions:
         rows = sum(overlap((x, y, x + sites * step, y + ROW_HEIGHT * dbu), (rx0, ry0, rx1, ry1))
                    for x, y, sites, step in layout["rows"])
@@ -234,8 +266,10 @@ def main():
             w, h = sizes[master]
             cells += overlap((x, y, x + w * dbu, y + h * dbu), (rx0, ry0, rx1, ry1))
         percent = 100.0 * cells / rows if rows else 100.0
-        check(percent <= limit, f"region {name} at {percent:.1f}% of {rows / dbu / dbu:.0f} um2 of rows (limit {limit:.0f}%)",
-              "floorplan_region_density")
+        if name not in limits:
+            check(False, f"region {name} has no density limit in the settings")
+            continue
+        check(percent <= limits[name], f"region {name} at {percent:.1f}% of {rows / dbu / dbu:.0f} um2 of rows (limit {limits[name]:.1f}%)")
 
     # Pins: ADC and core pins south in lane order, link pins north
     pins = layout["pins"]
@@ -293,14 +327,14 @@ def main():
         port_nets[net].append(name)
 
     def reached(net, depth=0, inverted=False):
-        """Scan inputs and ports that a net reaches through buffers and inverter pairs."""
+        """Scan inputs and ports that a net reaches through buffers, delay cells and inverter pairs."""
         flops = [inst for inst, pin in loads[net] if pin == "SCD" and not inverted]
         ports = [name for name in port_nets.get(net, []) if depth and not inverted]
         if depth < 20:
             for inst, pin in loads[net]:
                 master = components[inst][0]
-                if pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_inv")):
-                    output = "X" if master.startswith("sg13g2_buf") else "Y"
+                if pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")):
+                    output = "Y" if master.startswith("sg13g2_inv") else "X"
                     more_flops, more_ports = reached(pin_nets[(inst, output)], depth + 1,
                                                      inverted != (output == "Y"))
                     flops += more_flops
