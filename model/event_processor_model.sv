@@ -593,8 +593,10 @@ package event_processor_model_pkg;
       if (!retire_before_insert)
         retire_cycle();
 
-      // end of the last extraction by its sample count
-      if (item != null && item.kind == EXT_SPECTRUM && item.last_of_accumulation && acc_state == ACC_RUNNING) begin
+      // End the last extraction by its sample count. An extraction that
+      // ended an earlier accumulation this way still owns the two words
+      // before the next marker, so only the running one is tested.
+      if (item != null && item == current && item.kind == EXT_SPECTRUM && item.last_of_accumulation && acc_state == ACC_RUNNING) begin
         if ((word + 1 - item.first_word) * LANES > (longint'(BINS) << item.width_log2) + 3) begin
           close_extraction(item, item.first_word + ((longint'(BINS) << item.width_log2) / LANES) + 1);
           finish_accumulation();
