@@ -176,6 +176,39 @@ Each bin is cleared as it is read, so the next accumulation starts from zero.
 A marker while the block is in spectrum mode but the bank clear after a core
 reset has not finished also starts a skipped extraction.
 
+Readout start
+~~~~~~~~~~~~~
+
+The readout starts a fixed number of core cycles after the word that ends the
+accumulation, or later when a bank queue still holds events of the
+accumulation at that point. Take ``R`` as the rising edge of ``core_clk`` that
+registers the ending word at the pins. That is the marker word that ends the
+E-th extraction, or the word that holds its sample ``8192 W + 3`` (word
+``512 W`` of the extraction), whichever enters first. Take ``c`` as the number
+of cycles from the ending word to the cycle in which the last event of the
+accumulation retires from its bank queue, with the queues run by the rule under
+"Spectrum bins" at one sample word a cycle. The readout writes the first
+spectrum word into the output FIFO at core edge ``R + N``, where
+``N = max(32, 28 + c)``. A backlog in the queues therefore delays the readout
+only when ``c`` is above 4.
+
+=============================================  ===============================
+Step                                           Edge
+=============================================  ===============================
+ending word registered at the pins             ``R``
+end point registered, 12-cycle drain started   ``R + 12``
+sweep started                                  ``R + 25``, or ``R + 21 + c``
+first spectrum word written into the FIFO      ``R + N``
+write pointer through two ``link_clk`` flops   2nd ``link_clk`` edge after it
+FIFO shown not empty                           3rd ``link_clk`` edge
+first spectrum word on ``link_out``            4th ``link_clk`` edge
+=============================================  ===============================
+
+With ``link_out_ready`` held high, the output FIFO empty and no response
+waiting, ``link_out_valid`` therefore rises with the first spectrum word more
+than N core cycles plus 3 link cycles after ``R``, and at most N core cycles
+plus 4 link cycles after it. At ``N = 32`` that is 310.7 to 320.7 ns.
+
 Output stream
 -------------
 

@@ -164,6 +164,7 @@ package event_processor_model_pkg;
     int spectrum_number;
     longint end_word;
     bit end_pending;
+    int end_backlog;
     int totals[BINS];
     bin_event queue[BANKS][$];
 
@@ -427,6 +428,10 @@ package event_processor_model_pkg;
     function void finish_accumulation();
       spectrum_packet packet;
       bin_event item;
+      end_backlog = 0;
+      foreach (queue[b])
+        if (queue[b].size() > end_backlog)
+          end_backlog = queue[b].size();
       foreach (queue[b])
         while (queue[b].size() > 0) begin
           item = queue[b].pop_front();

@@ -1913,6 +1913,133 @@ module event_processor_tb;
     end
   endtask
 
+  // Readout start
+
+  bit readout_watch;
+  real readout_taken_time;
+
+  // Take the time of the first spectrum word
+  always @(posedge link_clk)
+    if (readout_watch && link_out_valid === 1'b1 && link_out_ready === 1'b1 && link_out_kind === 2'd1) begin
+      readout_taken_time = $realtime;
+      readout_watch = 0;
+    end
+
+  // Return the time of the core edge that takes the given word
+  task automatic word_edge(longint word, output real taken_at);
+    if (model.words > word)
+      fail($sformatf("bench: word %0d was taken before it was timed", word));
+    while (model.words <= word) begin
+      @(posedge core_clk);
+      #0.1;
+    end
+    taken_at = core_edge_time;
+  endtask
+
+  // Plant apexes for one bank in a run of words, one in eight samples at
+  // W = 1, and every odd lane at wider bins, whose words each hold one bin
+  function automatic void bank_words(longint first_word, int count, longint origin_word, int width_log2, int bank);
+    longint n;
+    longint bin;
+    longint previous;
+    previous = -8;
+    for (n = first_word * LANES - 2; n < (first_word + count) * LANES + 2; n++) begin
+      bin = (n - origin_word * LANES) >>> width_log2;
+      if (n >= first_word * LANES && n < (first_word + count) * LANES && n > previous + 1
+          && (width_log2 == 0 ? source.bank_of(bin) == bank : n % 2 == 1)) begin
+        source.hg_override[n] = 900;
+        previous = n;
+      end
+      else
+        source.hg_override[n] = 0;
+    end
+  endfunction
+
+  // End one accumulation and time its first spectrum word
+  task automatic readout_start_trial(int width_log2, bit by_count, bit fill);
+    longint first;
+    longint last;
+    int cycles;
+    real end_edge;
+    real start_edge;
+    real rise;
+    string ending;
+    placement item;
+    while (readout_pending || packet_open)
+      @(posedge core_clk);
+    send_write('h01, 1 | (width_log2 << 4));
+    send_write('h02, 1);
+    send_write('h08, 1);
+    wait_requests();
+
+    // one extraction, ended by the next marker or by its sample count
+    item = new_placement(PLACE_GAPS);
+    item.gap_min = 20;
+    item.gap_max = 60;
+    place_now(item);
+    first = source.word + 4;
+    marker_at[first] = 1;
+    if (by_count)
+      last = first + (512 << width_log2);
+    else begin
+      last = first + 100;
+      marker_at[last] = 1;
+    end
+    ending = by_count ? "its sample count" : "a marker";
+
+    // fill one bank queue just before the end
+    if (fill) begin
+      wait_word(last - 20);
+      place_now(new_placement(PLACE_NONE));
+      if (width_log2 == 0)
+        bank_words(by_count ? last - 13 : last - 14, 14, first, 0, int'(last % BANKS));
+      else
+        bank_words(last - 1, 1, first, width_log2, 0);
+    end
+
+    // time the end word R and the core edge R + N
+    readout_watch = 1;
+    word_edge(last, end_edge);
+    wait_word(last + 3);
+    place_now(new_placement(PLACE_NONE));
+    cycles = (by_count ? 28 : 27) + model.end_backlog;
+    if (cycles < 32)
+      cycles = 32;
+    word_edge(last + cycles, start_edge);
+    wait_spectra(spectra_seen + 1);
+    if (readout_watch) begin
+      fail("bench: the first spectrum word was not seen");
+      readout_watch = 0;
+      return;
+    end
+
+    // the word is valid from the link edge before the one that takes it
+    rise = readout_taken_time - LINK_PERIOD;
+    if (rise <= start_edge + 3 * LINK_PERIOD || rise > start_edge + 4 * LINK_PERIOD)
+      fail($sformatf("W = %0d, ended by %s, backlog %0d: first spectrum word valid %0.2f ns after the end word, expected %0d core cycles plus 30 to 40 ns (%0.2f to %0.2f ns)",
+                     1 << width_log2, ending, model.end_backlog, rise - end_edge, cycles,
+                     start_edge - end_edge + 3 * LINK_PERIOD, start_edge - end_edge + 4 * LINK_PERIOD));
+    else
+      progress($sformatf("W = %0d, ended by %s, backlog %0d: first spectrum word valid %0.2f ns after the end word, %0d core cycles plus %0.2f ns",
+                         1 << width_log2, ending, model.end_backlog, rise - end_edge, cycles, rise - start_edge));
+  endtask
+
+  task automatic test_readout_start();
+    progress("first spectrum word after the end of an accumulation, link_out_ready high");
+    ready_mode = READY_ALWAYS;
+    marker_period = 0;
+    source.clip_per_mille = 0;
+    write_register('h06, 100);
+    commit_settings();
+    for (int trial = 0; trial < 4; trial++)
+      readout_start_trial(trial < 2 ? 0 : 4, trial % 2, 0);
+    progress("the same with one bank queue filled at the end");
+    for (int trial = 0; trial < 6; trial++)
+      readout_start_trial(trial % 3 == 2 ? 4 : 0, trial % 2, 1);
+    write_register('h01, 0);
+    commit_settings();
+  endtask
+
   task automatic test_edges();
     placement item;
     longint m;
@@ -2329,7 +2456,7 @@ module event_processor_tb;
     case (test_name)
       "workload": test_workload();
       "peaks": test_peaks();
-      "spectrum": test_spectrum();
+      "spectrum": begin test_spectrum(); test_readout_start(); end
       "fraction": test_fraction();
       "registers": test_registers();
       "settings": test_settings();
