@@ -434,6 +434,34 @@ reset, and from at most 3 ``link_clk`` cycles after ``core_rst_n`` is asserted
 until the core is out of reset. A read, or the data word of a write, taken in
 that window is answered with status 5. A write whose header was taken but not
 its data word waits with ``link_in_ready`` low until the core is back, and is
-then served normally. After the later of the two releases, ``link_in_ready`` rises within 12
-``link_clk`` cycles. Samples that enter while the core is in reset are discarded.
-The first word after either reset is taken normally.
+then served normally. Samples that enter while the core is in reset are
+discarded. The first word after either reset is taken normally.
+
+Ready after a reset
+~~~~~~~~~~~~~~~~~~~
+
+``link_in_ready`` rises once both halves of the request crossing run again.
+Count the rising edges of ``link_clk`` from the first one after a release as
+edge 1. A word that you present is taken at edge ``k`` if ``link_in_ready`` is
+high at that edge.
+
+After ``link_rst_n`` is released, the link reset synchroniser takes two edges
+and the link's up flag rises at the third. The core takes the flag through two
+``core_clk`` flops, which lasts more than one and at most two core cycles, and
+the echo comes back through two ``link_clk`` flops. After ``core_rst_n`` is
+released, the core reset synchroniser and the core's up flag take three
+``core_clk`` edges, and the link takes the flag through two ``link_clk`` flops.
+
+==========================  =============================  ===================
+Release that comes later    ``link_in_ready`` first high   Other domain
+==========================  =============================  ===================
+``link_rst_n``              edge 6 or 7                    core running
+``core_rst_n``              edge 4, 5 or 6                 link running
+==========================  =============================  ===================
+
+In every case ``link_in_ready`` is low before edge 6 after the release of
+``link_rst_n`` and before edge 4 after the release of ``core_rst_n``. It is
+high by edge 12 after the later release, unless a request is then being served.
+While the core is held in reset, ``link_in_ready`` stays low however long ago
+the link was released.
+

@@ -2040,6 +2040,166 @@ module event_processor_tb;
     commit_settings();
   endtask
 
+  // Ready after a reset
+
+  longint link_edges;
+  int link_release_edges = 1000;
+  int core_release_edges = 1000;
+  int ready_rise_link;
+  int ready_rise_core;
+  bit ready_early_seen;
+
+  // Count link edges since each release and hold link_in_ready to its earliest edge
+  always @(posedge link_clk) begin
+    link_edges++;
+    if (link_rst_n !== 1'b1)
+      link_release_edges = 0;
+    else if (link_release_edges < 1000)
+      link_release_edges++;
+    if (core_rst_n !== 1'b1)
+      core_release_edges = 0;
+    else if (core_release_edges < 1000)
+      core_release_edges++;
+    if (link_release_edges == 0 || core_release_edges == 0) begin
+      ready_rise_link = 0;
+      ready_rise_core = 0;
+      ready_early_seen = 0;
+    end
+    else if (monitor_enabled && link_in_ready === 1'b1) begin
+      if (ready_rise_link == 0) begin
+        ready_rise_link = link_release_edges;
+        ready_rise_core = core_release_edges;
+      end
+      if (!ready_early_seen && (link_release_edges < 6 || core_release_edges < 4)) begin
+        ready_early_seen = 1;
+        fail($sformatf("link_in_ready is high at link edge %0d after the link release and %0d after the core release, before the 6th and the 4th",
+                       link_release_edges, core_release_edges));
+      end
+    end
+  end
+
+  // Time link_in_ready after link resets, the core running
+  task automatic ready_after_link_reset();
+    longint anchor;
+    int earliest;
+    int latest;
+    int waited;
+    progress("link reset alone at 16 phases of core_clk, link_in_ready timed from the release");
+    earliest = 1000;
+    latest = 0;
+    anchor = link_edges;
+    for (int trial = 0; trial < 16; trial++) begin
+      // Start each trial 101 link edges after the last, which moves the
+      // core edges by 1.34 ns against the link edges.
+      while (link_edges < anchor + 101 * (trial + 1))
+        @(posedge link_clk);
+      pulse_reset(0, 1, RESET_MIN_NS, 1);
+      waited = 0;
+      while (ready_rise_link == 0 && waited < 20) begin
+        @(posedge link_clk);
+        waited++;
+      end
+      if (ready_rise_link == 0)
+        continue;
+      if (ready_rise_link < earliest)
+        earliest = ready_rise_link;
+      if (ready_rise_link > latest)
+        latest = ready_rise_link;
+      if (verbose)
+        progress($sformatf("link_in_ready high at link edge %0d after the release", ready_rise_link));
+      wait_requests();
+    end
+    progress($sformatf("link_in_ready high from link edge %0d to %0d after the release", earliest, latest));
+    if (latest > 7)
+      fail($sformatf("link_in_ready first high at link edge %0d after a link reset with the core running, expected 6 or 7", latest));
+    if (earliest != 6)
+      fail($sformatf("bench: no link reset of the sweep reached link edge 6 (earliest %0d)", earliest));
+  endtask
+
+  // Wait for a time that lies lag after a link edge and lead before a core edge
+  task automatic wait_for_phase(real lag, real lead);
+    real target;
+    real next_core;
+    forever begin
+      @(posedge link_clk);
+      target = $realtime + lag;
+      next_core = core_edge_time + core_edge_period * $ceil((target - core_edge_time) / core_edge_period);
+      if (next_core - target > lead - 0.55 && next_core - target < lead + 0.55)
+        break;
+    end
+    #(clear_of_edges(target) - $realtime);
+  endtask
+
+  // Release the link while the core is held in reset
+  task automatic ready_with_core_held();
+    real start;
+    int earliest;
+    int latest;
+    int waited;
+    progress("link released while the core is held in reset, link_in_ready timed from the core release");
+    earliest = 1000;
+    latest = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      start = clear_of_edges($realtime + 0.3);
+      #(start - $realtime);
+      core_rst_n = 0;
+      core_reset_time = $realtime;
+      ready_fault_seen = 0;
+      core_reset_effects();
+      random_inputs = 1;
+      #(RESET_MIN_NS / 2.0);
+      link_rst_n = 0;
+      link_reset_time = $realtime;
+      link_reset_effects();
+      #(clear_of_edges($realtime + RESET_MIN_NS) - $realtime);
+      link_rst_n = 1;
+
+      // hold the core for 30 link edges past the link release
+      for (int held = 1; held <= 30; held++) begin
+        @(posedge link_clk);
+        if (link_in_ready !== 1'b0) begin
+          fail($sformatf("link_in_ready is high at link edge %0d after the link release with the core in reset", held));
+          break;
+        end
+      end
+
+      // Release the core 1 or 9 ns after a link edge and 0.8 to 7.4 ns
+      // before a core edge, which spans the rise from the 4th to the 6th edge.
+      wait_for_phase(trial < 4 ? 1.0 : 9.0, 0.8 + 2.2 * (trial % 4));
+      random_inputs = 0;
+      send_read(0);
+      core_rst_n = 1;
+      waited = 0;
+      while (ready_rise_core == 0 && waited < 20) begin
+        @(posedge link_clk);
+        waited++;
+      end
+      wait_requests();
+      if (ready_rise_core == 0)
+        continue;
+      if (ready_rise_core < earliest)
+        earliest = ready_rise_core;
+      if (ready_rise_core > latest)
+        latest = ready_rise_core;
+      if (verbose)
+        progress($sformatf("link_in_ready high at link edge %0d after the core release", ready_rise_core));
+    end
+    progress($sformatf("link_in_ready high from link edge %0d to %0d after the core release", earliest, latest));
+    if (latest > 6)
+      fail($sformatf("link_in_ready first high at link edge %0d after a core release with the link running, expected 4 to 6", latest));
+    if (earliest != 4)
+      fail($sformatf("bench: no core release of the sweep reached link edge 4 (earliest %0d)", earliest));
+  endtask
+
+  task automatic test_link_resets();
+    ready_mode = READY_ALWAYS;
+    marker_period = 0;
+    place_now(new_placement(PLACE_NONE));
+    settle_peaks();
+    ready_after_link_reset();
+    ready_with_core_held();
+  endtask
+
   task automatic test_edges();
     placement item;
     longint m;
@@ -2461,7 +2621,7 @@ module event_processor_tb;
       "registers": test_registers();
       "settings": test_settings();
       "banks": test_banks();
-      "resets": test_resets();
+      "resets": begin test_resets(); test_link_resets(); end
       "reset_sweep": test_reset_sweep();
       "edges": test_edges();
       "saturation": test_saturation();
