@@ -410,12 +410,11 @@ Reset              Effect
                    are cleared in 1024 cycles (``STATE`` bit 2).
 ``link_rst_n``     Clears the link domain: the request parser, the response queue and the
                    output stream. Within 3 ``core_clk`` cycles the core sees the reset,
-                   and from then on it discards its output words and counts them. Words
-                   that the core wrote to the output FIFO before that, and the word
-                   held on ``link_out``, are lost and not counted (at most 17). A request that the core has not served by then is
-                   dropped, and one that it has served keeps its effect. Neither gets a
-                   response. After release the output resumes at the start of the next
-                   packet.
+                   The words waiting at the output then are lost, and the later ones
+                   are discarded and counted, as stated below. A request that the
+                   core has not served by then is dropped, and one that it has served
+                   keeps its effect. Neither gets a response. After release the output
+                   resumes at the start of the next packet.
 =================  ========================================================================
 
 Each domain sees the other's reset only through a synchroniser, and uses it as a
@@ -465,3 +464,35 @@ high by edge 12 after the later release, unless a request is then being served.
 While the core is held in reset, ``link_in_ready`` stays low however long ago
 the link was released.
 
+Link reset and the output
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the core sees a link reset, the words that it has written into the output
+FIFO (at most 16) and the word held on ``link_out`` are lost and not counted.
+From then on, until the link is up again and the packet that was open has
+ended, the core discards every output word and counts it in ``OUT_DROPS`` and
+in the next status packet. A spectrum packet that is cut goes on at one word a
+core cycle into the discard. The loss is exact for a known state of the output.
+
+====================================================  ============  ====================
+Output when ``link_rst_n`` falls                      Not counted   ``OUT_DROPS``
+====================================================  ============  ====================
+empty                                                 0             0
+``n`` words waiting (``n`` <= 17), none behind them   ``n``         0
+held by ``link_out_ready`` until the FIFO is full     17            words lost - 17
+running                                               0 to 17       words lost - 17 to
+                                                                    words lost
+====================================================  ============  ====================
+
+Status word 6 of a spectrum packet takes its count of dropped words as the
+readout writes it, when status word 5 is still one step ahead of the output
+gate. If a link reset cuts a packet before its status words, that packet's word
+6 counts its own dropped words up to status word 4, and the next status packet
+counts status words 5 and 6 of the cut packet (2), plus any words dropped after
+them.
+
+A link reset changes no register, and ``STATE`` goes on following the core. An
+accumulation in progress continues with its extraction count, and ``STATE``
+bit 1 of a cut readout stays set until its last status word has been
+discarded. A write whose response you have taken before ``link_rst_n`` falls
+keeps its value, and a commit keeps the settings it made active.

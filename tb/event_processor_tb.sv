@@ -195,6 +195,7 @@ module event_processor_tb;
   longint out_drop_min;
   longint out_drop_max;
   longint out_drop_status_max;
+  longint status_drop_count;
   longint link_words;
   longint last_output_word;
   int link_reset_low_cycles;
@@ -590,10 +591,9 @@ module event_processor_tb;
       model.read(item.address, status, value);
     if (item.check_out_drops && status == STATUS_DONE && data[63:56] == STATUS_DONE) begin
       if (longint'(data[31:0]) < out_drop_min || longint'(data[31:0]) > out_drop_max)
-        fail($sformatf("OUT_DROPS read %0d, expected %0d to %0d (%0d words lost, at most %0d of them uncounted)",
-                       data[31:0], out_drop_min, out_drop_max, out_drop_max, LINK_LOSS_SLACK));
+        fail($sformatf("OUT_DROPS read %0d, expected %0d to %0d", data[31:0], out_drop_min, out_drop_max));
       else
-        progress($sformatf("OUT_DROPS read %0d of %0d words lost", data[31:0], out_drop_max));
+        progress($sformatf("OUT_DROPS read %0d, expected %0d to %0d", data[31:0], out_drop_min, out_drop_max));
       out_drop_status_max += data[31:0];
       out_drop_min = 0;
       out_drop_max = 0;
@@ -715,10 +715,14 @@ module event_processor_tb;
       expected = packet.status[index];
     end
 
-    // A link reset moves an unknown share of the dropped words into the
-    // status packet that it discarded, so only a bound is known here.
-    if (!packet_truncated && index == STATUS_WORDS - 1 && data[63:32] <= out_drop_status_max)
-      expected[63:32] = data[63:32];
+    // The dropped words are exact after link resets that each cut a spectrum
+    // packet before its status words, and bounded after any other.
+    if (!packet_truncated && index == STATUS_WORDS - 1) begin
+      if (status_drop_count >= 0)
+        expected[63:32] = status_drop_count;
+      else if (data[63:32] <= out_drop_status_max)
+        expected[63:32] = data[63:32];
+    end
     if (data != expected)
       fail($sformatf("status word %0d of spectrum %0d: expected %h, seen %h", index, packet == null ? -1 : packet.number, expected, data));
     last_status[index] = data;
@@ -736,6 +740,7 @@ module event_processor_tb;
       else begin
         void'(model.packets.pop_front());
         out_drop_status_max = 0;
+        status_drop_count = 0;
         spectra_seen++;
         readout_pending = 1;
         readout_done_word = model.words + readout_margin;
@@ -871,6 +876,7 @@ module event_processor_tb;
       reset_packet = model.packets[0];
     end
     readout_pending = 0;
+    status_drop_count = 0;
     foreach (model.peaks[k])
       stale_peaks.push_back(model.peaks[k]);
     model.core_reset();
@@ -892,15 +898,25 @@ module event_processor_tb;
     if (packet_open && !packet_truncated) begin
       model.capture_status(packet);
       void'(model.packets.pop_front());
-      out_drop_max += 4096 + STATUS_WORDS;
+      out_drop_max += 4096 + STATUS_WORDS - packet_word;
+      if (4096 + STATUS_WORDS - packet_word > LINK_LOSS_SLACK)
+        out_drop_min += 4096 + STATUS_WORDS - packet_word - LINK_LOSS_SLACK;
 
-      // The status words of the abandoned packet are discarded after their
-      // counts were taken, so the next packet may count them as dropped.
+      // Status word 6 takes its count as the readout writes it, while the
+      // word before it is still ahead of the gate. A packet cut well before
+      // its status words therefore counts its own dropped words up to word 4,
+      // and the next packet counts words 5 and 6.
       out_drop_status_max += STATUS_WORDS;
+      if (packet_word + LINK_LOSS_SLACK < 4096 && status_drop_count >= 0)
+        status_drop_count += 2;
+      else
+        status_drop_count = -1;
       readout_pending = 1;
       readout_done_word = model.words + 4400;
       progress($sformatf("spectrum %0d abandoned by the link reset", packet.number));
     end
+    else if (core_rst_n === 1'b1 && (model.peaks.size() > 0 || stale_peaks.size() > 0 || model.packets.size() > 0))
+      status_drop_count = -1;
     packet_open = 0;
     previous_stalled = 0;
   endfunction
@@ -1685,8 +1701,8 @@ module event_processor_tb;
     core_words(100);
     peak_traffic(0);
     settle_peaks();
-    out_drop_max = peaks_lost - lost_before;
-    out_drop_min = out_drop_max - LINK_LOSS_SLACK;
+    out_drop_max = peaks_lost - lost_before - LINK_LOSS_SLACK;
+    out_drop_min = out_drop_max;
     send_read('h1B);
     request_queue[$].check_out_drops = 1;
     wait_requests();
@@ -2191,13 +2207,158 @@ module event_processor_tb;
       fail($sformatf("bench: no core release of the sweep reached link edge 4 (earliest %0d)", earliest));
   endtask
 
+  // Link reset and the output
+
+  // Read STATE and compare it with an exact value
+  task automatic expect_state(longint unsigned expected, string when);
+    read_register('h07);
+    if (last_read['h07] != expected[31:0])
+      fail($sformatf("STATE read %h %s, expected %h", last_read['h07], when, expected[31:0]));
+    else
+      progress($sformatf("STATE read %h %s", expected[31:0], when));
+  endtask
+
+  task automatic expect_out_drops(longint expected);
+    out_drop_min = expected;
+    out_drop_max = expected;
+    send_read('h1B);
+    request_queue[$].check_out_drops = 1;
+    wait_requests();
+  endtask
+
+  // Run peak traffic with clipped samples and count the peak words
+  task automatic checked_peaks(int words, string setting);
+    placement item;
+    longint seen_before;
+    seen_before = peaks_seen;
+    source.clip_per_mille = 4;
+    item = new_placement(PLACE_GAPS);
+    item.gap_min = 20;
+    item.gap_max = 60;
+    place_now(item);
+    start_markers(150, model.words + 10);
+    core_words(words);
+    marker_period = 0;
+    source.clip_per_mille = 0;
+    place_now(new_placement(PLACE_NONE));
+    settle_peaks();
+    if (peaks_seen - seen_before < 20)
+      fail($sformatf("bench: only %0d peak words with %s", peaks_seen - seen_before, setting));
+    else
+      progress($sformatf("%0d peak words match the model with %s", peaks_seen - seen_before, setting));
+  endtask
+
+  // Keep served writes across a link reset
+  task automatic served_writes_across_link_reset();
+    progress("writes answered before a link reset keep their effect");
+    write_register('h06, 100);
+    commit_settings();
+    write_register('h06, 1300);
+    commit_settings();
+    write_register('h04, 384);
+    pulse_reset(0, 1, RESET_MIN_NS, 0);
+    read_register('h06);
+    read_register('h04);
+    if (last_read['h06] != 1300 || last_read['h04] != 384)
+      fail($sformatf("THRESHOLD read %0d and GAIN %0d after the link reset, expected 1300 and 384", last_read['h06], last_read['h04]));
+    expect_state('h8, "after a link reset that followed a GAIN write");
+    checked_peaks(600, "THRESHOLD 1300 committed before the link reset");
+    commit_settings();
+    checked_peaks(600, "GAIN 384 written before the link reset and committed after it");
+    write_register('h04, 256);
+    write_register('h06, 100);
+    commit_settings();
+  endtask
+
+  // Hold a known number of peak words at the output, then reset the link
+  task automatic waiting_words_link_reset(int count);
+    longint first;
+    longint lost_before;
+    longint lost;
+    first = source.word + 4;
+    marker_at[first] = 1;
+    for (int k = 0; k < count; k++)
+      source.hg_override[(first + 2) * LANES + 24 * k + 5] = 900;
+    ready_mode = READY_LOW;
+    wait_word(first + 2 + (24 * count) / LANES + 60);
+    peak_loss_mode = LOSS_LINK;
+    lost_before = peaks_lost;
+    pulse_reset(0, 1, RESET_MIN_NS, 0);
+    ready_mode = READY_ALWAYS;
+    settle_peaks();
+    lost = peaks_lost - lost_before;
+    if (count <= LINK_LOSS_SLACK + 1 && lost != count)
+      fail($sformatf("%0d of %0d waiting peak words lost in the link reset, expected all", lost, count));
+    else if (count > LINK_LOSS_SLACK + 1 && lost <= LINK_LOSS_SLACK)
+      fail($sformatf("%0d of %0d waiting peak words lost in the link reset, expected at least %0d", lost, count, LINK_LOSS_SLACK + 1));
+    else
+      progress($sformatf("%0d of %0d waiting peak words lost in the link reset", lost, count));
+    expect_out_drops(lost > LINK_LOSS_SLACK ? lost - LINK_LOSS_SLACK : 0);
+  endtask
+
+  // Reset the link in an accumulation and in its readout
+  task automatic state_across_link_reset();
+    longint first;
+    longint remaining;
+    placement item;
+    progress("STATE across a link reset in the second extraction of E = 3");
+    wait_word(1110);
+    write_register('h06, 100);
+    write_register('h02, 3);
+    write_register('h01, 1);
+    commit_settings();
+    item = new_placement(PLACE_GAPS);
+    item.gap_min = 20;
+    item.gap_max = 60;
+    place_now(item);
+    first = source.word + 4;
+    for (int k = 0; k < 4; k++)
+      marker_at[first + 300 * k] = 1;
+    wait_word(first + 400);
+    pulse_reset(0, 1, RESET_MIN_NS, 0);
+    expect_state('h0002_0001, "after a link reset in the second extraction");
+
+    // hold the output until the FIFO and link_out are full
+    progress("STATE and OUT_DROPS across a link reset in the readout, output held");
+    while (!(packet_open && packet_word > 1000))
+      @(posedge core_clk);
+    ready_mode = READY_LOW;
+    repeat (60)
+      @(posedge link_clk);
+    remaining = 4096 + STATUS_WORDS - packet_word;
+    pulse_reset(0, 1, RESET_MIN_NS, 0);
+    ready_mode = READY_ALWAYS;
+    expect_state('h0003_0002, "after a link reset in the readout");
+    while (readout_pending)
+      @(posedge core_clk);
+    expect_state(0, "once the rest of the packet was discarded");
+    expect_out_drops(remaining - LINK_LOSS_SLACK);
+
+    progress("spectrum after the cut packet, counting its last two status words as dropped");
+    write_register('h02, 1);
+    commit_settings();
+    first = source.word + 4;
+    marker_at[first] = 1;
+    marker_at[first + 100] = 1;
+    wait_spectra(spectra_seen + 1);
+    place_now(new_placement(PLACE_NONE));
+    write_register('h01, 0);
+    commit_settings();
+  endtask
+
   task automatic test_link_resets();
+    int waiting_counts[5] = '{1, 9, 17, 18, 30};
     ready_mode = READY_ALWAYS;
     marker_period = 0;
     place_now(new_placement(PLACE_NONE));
     settle_peaks();
     ready_after_link_reset();
     ready_with_core_held();
+    state_across_link_reset();
+    served_writes_across_link_reset();
+    progress("link resets with a known number of peak words waiting, output held");
+    foreach (waiting_counts[k])
+      waiting_words_link_reset(waiting_counts[k]);
   endtask
 
   task automatic test_edges();
