@@ -1786,8 +1786,10 @@ module event_processor_tb;
   task automatic core_reset_requests();
     request_item item;
     real after_launch;
-    progress("core reset at swept times after a read or a write is launched");
+    progress("core reset at swept times after a read or a write is launched, in peak traffic");
     for (int trial = 0; trial < 24; trial++) begin
+      peak_traffic_from_reset();
+      core_words(60);
       if (trial % 2 == 0)
         send_read('h04);
       else
@@ -1802,6 +1804,9 @@ module event_processor_tb;
       progress($sformatf("%s launched %0.1f ns (%0d core edges) before core_rst_n fell: status %0d",
                          request_kind(item), after_launch, item.reset_core_edges, item.status_seen));
     end
+    peak_traffic_from_reset();
+    core_words(100);
+    stop_traffic();
   endtask
 
   // Reset the core as a request arrives
@@ -1811,9 +1816,11 @@ module event_processor_tb;
     int window_hits;
     int taken_edge;
     real shifts[5] = '{-14.0, -8.0, -3.0, 2.0, 6.0};
-    progress("core reset as a request is presented");
+    progress("core reset as a request is presented, in peak traffic");
     window_hits = 0;
     for (int trial = 0; trial < 10; trial++) begin
+      peak_traffic_from_reset();
+      core_words(60);
       @(posedge link_clk);
       presented = $realtime + 2 * LINK_PERIOD;
       item = new_request(trial % 2 == 0 ? 2 : 1, 'h04, 400 + trial, trial % 2 == 1, 0);
@@ -1835,22 +1842,24 @@ module event_processor_tb;
     end
     if (window_hits == 0)
       fail("no request was taken between core_rst_n falling and the link side seeing it");
+    peak_traffic_from_reset();
+    core_words(100);
+    stop_traffic();
   endtask
 
-  // Accumulate one short extraction
-  task automatic short_spectrum();
-    longint m;
+  // Run one-extraction spectra with a marker every 100 words
+  task automatic spectrum_traffic();
+    placement item;
     wait_word(1110);
-    while (readout_pending)
-      @(posedge core_clk);
     write_register('h06, 100);
     write_register('h02, 1);
     write_register('h01, 1);
     commit_settings();
-    m = source.word + 4;
-    marker_at[m] = 1;
-    marker_at[m + 40] = 1;
-    wait_word(m + 41);
+    item = new_placement(PLACE_GAPS);
+    item.gap_min = 3;
+    item.gap_max = 13;
+    place_now(item);
+    start_markers(100, model.words + 10);
   endtask
 
   // Reset one domain during a readout
@@ -1861,7 +1870,6 @@ module event_processor_tb;
     int spectra;
     string answer;
     spectra = spectra_seen;
-    short_spectrum();
     while (!(packet_open && packet_word > 300))
       @(posedge link_clk);
     send_read('h06);
@@ -1886,33 +1894,35 @@ module event_processor_tb;
                        core ? "core" : "link", (core ? core_reset_time : link_reset_time) - item.launch_time, step, answer));
 
     // check the next spectrum whole
-    short_spectrum();
+    if (core)
+      spectrum_traffic();
     wait_spectra(spectra + 1);
   endtask
 
   task automatic test_reset_sweep();
-    placement item;
     int kind;
     real offset;
-    item = new_placement(PLACE_GAPS);
-    item.gap_min = 3;
-    item.gap_max = 13;
-    place_now(item);
+    longint lost_before;
     ready_mode = READY_ALWAYS;
-    progress("link reset alone at 16 core cycles and phases during a readout");
+    spectrum_traffic();
+    progress("link reset alone at 16 core cycles and phases during a readout, in spectrum traffic");
     for (int step = 0; step < 16; step++)
       readout_reset(0, step);
-    progress("core reset alone at 16 core cycles and phases during a readout");
+    progress("core reset alone at 16 core cycles and phases during a readout, in spectrum traffic");
     for (int step = 0; step < 16; step++)
       readout_reset(1, step);
+    wait_spectra(spectra_seen + 1, 1);
     write_register('h01, 0);
     commit_settings();
 
-    progress("resets of either or both domains after a read in peak traffic");
-    write_register('h06, 100);
-    commit_settings();
+    progress("resets of either or both domains after a read, in peak traffic");
     for (int step = 0; step < 48; step++) begin
       kind = step % 3;
+      peak_traffic_from_reset();
+      core_words(60);
+      lost_before = peaks_lost;
+      if (kind == 1)
+        peak_loss_mode = LOSS_LINK;
       send_read(step % 2 == 0 ? 'h06 : 'h00);
       while (request_active)
         @(posedge link_clk);
@@ -1920,12 +1930,17 @@ module event_processor_tb;
       #(offset);
       pulse_reset(kind != 1, kind != 0, RESET_MIN_NS, 1);
       wait_requests();
-      if (kind != 1) begin
-        write_register('h06, 100);
-        commit_settings();
-      end
-      if (kind != 0)
-        settle_peaks();
+      if (kind != 1)
+        peak_traffic_from_reset();
+      core_words(100);
+      stop_traffic();
+
+      // A core reset clears OUT_DROPS, and a link reset alone loses up to 17 words uncounted.
+      out_drop_max = kind == 1 ? peaks_lost - lost_before : 0;
+      out_drop_min = out_drop_max > LINK_LOSS_SLACK ? out_drop_max - LINK_LOSS_SLACK : 0;
+      send_read('h1B);
+      request_queue[$].check_out_drops = 1;
+      wait_requests();
     end
   endtask
 
@@ -2359,6 +2374,26 @@ module event_processor_tb;
     progress("link resets with a known number of peak words waiting, output held");
     foreach (waiting_counts[k])
       waiting_words_link_reset(waiting_counts[k]);
+  endtask
+
+  // Traffic around resets
+
+  // Commit a threshold and run peak-list traffic, also after a core reset
+  task automatic peak_traffic_from_reset();
+    placement item;
+    write_register('h06, 100);
+    commit_settings();
+    item = new_placement(PLACE_GAPS);
+    item.gap_min = 10;
+    item.gap_max = 30;
+    place_now(item);
+    start_markers(120, model.words + 4);
+  endtask
+
+  task automatic stop_traffic();
+    marker_period = 0;
+    place_now(new_placement(PLACE_NONE));
+    settle_peaks();
   endtask
 
   task automatic test_edges();
