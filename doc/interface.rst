@@ -409,7 +409,7 @@ Reset              Effect
                    spectrum packet as stated under Packets. After release, the eight banks
                    are cleared in 1024 cycles (``STATE`` bit 2).
 ``link_rst_n``     Clears the link domain: the request parser, the response queue and the
-                   output stream. Within 3 ``core_clk`` cycles the core sees the reset,
+                   output stream. Within 3 ``core_clk`` cycles the core sees the reset.
                    The words waiting at the output then are lost, and the later ones
                    are discarded and counted, as stated below. A request that the
                    core has not served by then is dropped, and one that it has served
