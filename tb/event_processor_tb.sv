@@ -1987,7 +1987,7 @@ module event_processor_tb;
   endfunction
 
   // End one accumulation and time its first spectrum word
-  task automatic readout_start_trial(int width_log2, bit by_count, bit fill);
+  task automatic readout_start_trial(int width_log2, bit by_count, int bank);
     longint first;
     longint last;
     int cycles;
@@ -2017,13 +2017,16 @@ module event_processor_tb;
       marker_at[last] = 1;
     end
     ending = by_count ? "its sample count" : "a marker";
+    if (bank >= 0 && width_log2 == 0)
+      ending = $sformatf("%s, bank %0d filled", ending, bank);
 
-    // fill one bank queue just before the end
-    if (fill) begin
+    // Fill one bank queue just before the end. At W = 16 the bank is the
+    // one of the last word's bin.
+    if (bank >= 0) begin
       wait_word(last - 20);
       place_now(new_placement(PLACE_NONE));
       if (width_log2 == 0)
-        bank_words(by_count ? last - 13 : last - 14, 14, first, 0, int'(last % BANKS));
+        bank_words(by_count ? last - 13 : last - 14, 14, first, 0, bank);
       else
         bank_words(last - 1, 1, first, width_log2, 0);
     end
@@ -2063,10 +2066,12 @@ module event_processor_tb;
     write_register('h06, 100);
     commit_settings();
     for (int trial = 0; trial < 4; trial++)
-      readout_start_trial(trial < 2 ? 0 : 4, trial % 2, 0);
-    progress("the same with one bank queue filled at the end");
-    for (int trial = 0; trial < 6; trial++)
-      readout_start_trial(trial % 3 == 2 ? 4 : 0, trial % 2, 1);
+      readout_start_trial(trial < 2 ? 0 : 4, trial % 2, -1);
+    progress("the same with each bank queue in turn filled at the end");
+    for (int trial = 0; trial < 2 * BANKS; trial++)
+      readout_start_trial(0, trial % 2, trial / 2);
+    readout_start_trial(4, 0, 0);
+    readout_start_trial(4, 1, 0);
     write_register('h01, 0);
     commit_settings();
   endtask
