@@ -176,6 +176,39 @@ Each bin is cleared as it is read, so the next accumulation starts from zero.
 A marker while the block is in spectrum mode but the bank clear after a core
 reset has not finished also starts a skipped extraction.
 
+Readout start
+~~~~~~~~~~~~~
+
+The readout starts a fixed number of core cycles after the word that ends the
+accumulation, or later when a bank queue still holds events of the
+accumulation at that point. Take ``R`` as the rising edge of ``core_clk`` that
+registers the ending word at the pins. That is the marker word that ends the
+E-th extraction, or the word that holds its sample ``8192 W + 3`` (word
+``512 W`` of the extraction), whichever enters first. Take ``c`` as the number
+of cycles from the ending word to the cycle in which the last event of the
+accumulation retires from its bank queue, with the queues run by the rule under
+"Spectrum bins" at one sample word a cycle. The readout writes the first
+spectrum word into the output FIFO at core edge ``R + N``, where
+``N = max(32, 28 + c)``. A backlog in the queues therefore delays the readout
+only when ``c`` is above 4.
+
+=============================================  ===============================
+Step                                           Edge
+=============================================  ===============================
+ending word registered at the pins             ``R``
+end point registered, 12-cycle drain started   ``R + 12``
+sweep started                                  ``R + 25``, or ``R + 21 + c``
+first spectrum word written into the FIFO      ``R + N``
+write pointer through two ``link_clk`` flops   2nd ``link_clk`` edge after it
+FIFO shown not empty                           3rd ``link_clk`` edge
+first spectrum word on ``link_out``            4th ``link_clk`` edge
+=============================================  ===============================
+
+With ``link_out_ready`` held high, the output FIFO empty and no response
+waiting, ``link_out_valid`` therefore rises with the first spectrum word more
+than N core cycles plus 3 link cycles after ``R``, and at most N core cycles
+plus 4 link cycles after it. At ``N = 32`` that is 310.7 to 320.7 ns.
+
 Output stream
 -------------
 
@@ -376,13 +409,12 @@ Reset              Effect
                    spectrum packet as stated under Packets. After release, the eight banks
                    are cleared in 1024 cycles (``STATE`` bit 2).
 ``link_rst_n``     Clears the link domain: the request parser, the response queue and the
-                   output stream. Within 3 ``core_clk`` cycles the core sees the reset,
-                   and from then on it discards its output words and counts them. Words
-                   that the core wrote to the output FIFO before that, and the word
-                   held on ``link_out``, are lost and not counted (at most 17). A request that the core has not served by then is
-                   dropped, and one that it has served keeps its effect. Neither gets a
-                   response. After release the output resumes at the start of the next
-                   packet.
+                   output stream. Within 3 ``core_clk`` cycles the core sees the reset.
+                   The words waiting at the output then are lost, and the later ones
+                   are discarded and counted, as stated below. A request that the
+                   core has not served by then is dropped, and one that it has served
+                   keeps its effect. Neither gets a response. After release the output
+                   resumes at the start of the next packet.
 =================  ========================================================================
 
 Each domain sees the other's reset only through a synchroniser, and uses it as a
@@ -401,6 +433,66 @@ reset, and from at most 3 ``link_clk`` cycles after ``core_rst_n`` is asserted
 until the core is out of reset. A read, or the data word of a write, taken in
 that window is answered with status 5. A write whose header was taken but not
 its data word waits with ``link_in_ready`` low until the core is back, and is
-then served normally. After the later of the two releases, ``link_in_ready`` rises within 12
-``link_clk`` cycles. Samples that enter while the core is in reset are discarded.
-The first word after either reset is taken normally.
+then served normally. Samples that enter while the core is in reset are
+discarded. The first word after either reset is taken normally.
+
+Ready after a reset
+~~~~~~~~~~~~~~~~~~~
+
+``link_in_ready`` rises once both halves of the request crossing run again.
+Count the rising edges of ``link_clk`` from the first one after a release as
+edge 1. A word that you present is taken at edge ``k`` if ``link_in_ready`` is
+high at that edge.
+
+After ``link_rst_n`` is released, the link reset synchroniser takes two edges
+and the link's up flag rises at the third. The core takes the flag through two
+``core_clk`` flops, which lasts more than one and at most two core cycles, and
+the echo comes back through two ``link_clk`` flops. After ``core_rst_n`` is
+released, the core reset synchroniser and the core's up flag take three
+``core_clk`` edges, and the link takes the flag through two ``link_clk`` flops.
+
+==========================  =============================  ===================
+Release that comes later    ``link_in_ready`` first high   Other domain
+==========================  =============================  ===================
+``link_rst_n``              edge 6 or 7                    core running
+``core_rst_n``              edge 4, 5 or 6                 link running
+==========================  =============================  ===================
+
+In every case ``link_in_ready`` is low before edge 6 after the release of
+``link_rst_n`` and before edge 4 after the release of ``core_rst_n``. It is
+high by edge 12 after the later release, unless a request is then being served.
+While the core is held in reset, ``link_in_ready`` stays low however long ago
+the link was released.
+
+Link reset and the output
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the core sees a link reset, the words that it has written into the output
+FIFO (at most 16) and the word held on ``link_out`` are lost and not counted.
+From then on, until the link is up again and the packet that was open has
+ended, the core discards every output word and counts it in ``OUT_DROPS`` and
+in the next status packet. A spectrum packet that is cut goes on at one word a
+core cycle into the discard. The loss is exact for a known state of the output.
+
+====================================================  ============  ====================
+Output when ``link_rst_n`` falls                      Not counted   ``OUT_DROPS``
+====================================================  ============  ====================
+empty                                                 0             0
+``n`` words waiting (``n`` <= 17), none behind them   ``n``         0
+held by ``link_out_ready`` until the FIFO is full     17            words lost - 17
+running                                               0 to 17       words lost - 17 to
+                                                                    words lost
+====================================================  ============  ====================
+
+Status word 6 of a spectrum packet takes its count of dropped words as the
+readout writes it, when status word 5 is still one step ahead of the output
+gate. If a link reset cuts a packet before its status words, that packet's word
+6 counts its own dropped words up to status word 4, and the next status packet
+counts status words 5 and 6 of the cut packet (2), plus any words dropped after
+them.
+
+A link reset changes no register, and ``STATE`` goes on following the core. An
+accumulation in progress continues with its extraction count, and ``STATE``
+bit 1 of a cut readout stays set until its last status word has been
+discarded. A write whose response you have taken before ``link_rst_n`` falls
+keeps its value, and a commit keeps the settings it made active.

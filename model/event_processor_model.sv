@@ -164,6 +164,7 @@ package event_processor_model_pkg;
     int spectrum_number;
     longint end_word;
     bit end_pending;
+    int end_backlog;
     int totals[BINS];
     bin_event queue[BANKS][$];
 
@@ -427,6 +428,10 @@ package event_processor_model_pkg;
     function void finish_accumulation();
       spectrum_packet packet;
       bin_event item;
+      end_backlog = 0;
+      foreach (queue[b])
+        if (queue[b].size() > end_backlog)
+          end_backlog = queue[b].size();
       foreach (queue[b])
         while (queue[b].size() > 0) begin
           item = queue[b].pop_front();
@@ -593,8 +598,10 @@ package event_processor_model_pkg;
       if (!retire_before_insert)
         retire_cycle();
 
-      // end of the last extraction by its sample count
-      if (item != null && item.kind == EXT_SPECTRUM && item.last_of_accumulation && acc_state == ACC_RUNNING) begin
+      // End the last extraction by its sample count. An extraction that
+      // ended an earlier accumulation this way still owns the two words
+      // before the next marker, so only the running one is tested.
+      if (item != null && item == current && item.kind == EXT_SPECTRUM && item.last_of_accumulation && acc_state == ACC_RUNNING) begin
         if ((word + 1 - item.first_word) * LANES > (longint'(BINS) << item.width_log2) + 3) begin
           close_extraction(item, item.first_word + ((longint'(BINS) << item.width_log2) / LANES) + 1);
           finish_accumulation();

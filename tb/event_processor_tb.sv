@@ -195,6 +195,7 @@ module event_processor_tb;
   longint out_drop_min;
   longint out_drop_max;
   longint out_drop_status_max;
+  longint status_drop_count;
   longint link_words;
   longint last_output_word;
   int link_reset_low_cycles;
@@ -590,10 +591,9 @@ module event_processor_tb;
       model.read(item.address, status, value);
     if (item.check_out_drops && status == STATUS_DONE && data[63:56] == STATUS_DONE) begin
       if (longint'(data[31:0]) < out_drop_min || longint'(data[31:0]) > out_drop_max)
-        fail($sformatf("OUT_DROPS read %0d, expected %0d to %0d (%0d words lost, at most %0d of them uncounted)",
-                       data[31:0], out_drop_min, out_drop_max, out_drop_max, LINK_LOSS_SLACK));
+        fail($sformatf("OUT_DROPS read %0d, expected %0d to %0d", data[31:0], out_drop_min, out_drop_max));
       else
-        progress($sformatf("OUT_DROPS read %0d of %0d words lost", data[31:0], out_drop_max));
+        progress($sformatf("OUT_DROPS read %0d, expected %0d to %0d", data[31:0], out_drop_min, out_drop_max));
       out_drop_status_max += data[31:0];
       out_drop_min = 0;
       out_drop_max = 0;
@@ -715,10 +715,14 @@ module event_processor_tb;
       expected = packet.status[index];
     end
 
-    // A link reset moves an unknown share of the dropped words into the
-    // status packet that it discarded, so only a bound is known here.
-    if (!packet_truncated && index == STATUS_WORDS - 1 && data[63:32] <= out_drop_status_max)
-      expected[63:32] = data[63:32];
+    // The dropped words are exact after link resets that each cut a spectrum
+    // packet before its status words, and bounded after any other.
+    if (!packet_truncated && index == STATUS_WORDS - 1) begin
+      if (status_drop_count >= 0)
+        expected[63:32] = status_drop_count;
+      else if (data[63:32] <= out_drop_status_max)
+        expected[63:32] = data[63:32];
+    end
     if (data != expected)
       fail($sformatf("status word %0d of spectrum %0d: expected %h, seen %h", index, packet == null ? -1 : packet.number, expected, data));
     last_status[index] = data;
@@ -736,6 +740,7 @@ module event_processor_tb;
       else begin
         void'(model.packets.pop_front());
         out_drop_status_max = 0;
+        status_drop_count = 0;
         spectra_seen++;
         readout_pending = 1;
         readout_done_word = model.words + readout_margin;
@@ -871,6 +876,7 @@ module event_processor_tb;
       reset_packet = model.packets[0];
     end
     readout_pending = 0;
+    status_drop_count = 0;
     foreach (model.peaks[k])
       stale_peaks.push_back(model.peaks[k]);
     model.core_reset();
@@ -892,15 +898,25 @@ module event_processor_tb;
     if (packet_open && !packet_truncated) begin
       model.capture_status(packet);
       void'(model.packets.pop_front());
-      out_drop_max += 4096 + STATUS_WORDS;
+      out_drop_max += 4096 + STATUS_WORDS - packet_word;
+      if (4096 + STATUS_WORDS - packet_word > LINK_LOSS_SLACK)
+        out_drop_min += 4096 + STATUS_WORDS - packet_word - LINK_LOSS_SLACK;
 
-      // The status words of the abandoned packet are discarded after their
-      // counts were taken, so the next packet may count them as dropped.
+      // Status word 6 takes its count as the readout writes it, while the
+      // word before it is still ahead of the gate. A packet cut well before
+      // its status words therefore counts its own dropped words up to word 4,
+      // and the next packet counts words 5 and 6.
       out_drop_status_max += STATUS_WORDS;
+      if (packet_word + LINK_LOSS_SLACK < 4096 && status_drop_count >= 0)
+        status_drop_count += 2;
+      else
+        status_drop_count = -1;
       readout_pending = 1;
       readout_done_word = model.words + 4400;
       progress($sformatf("spectrum %0d abandoned by the link reset", packet.number));
     end
+    else if (core_rst_n === 1'b1 && (model.peaks.size() > 0 || stale_peaks.size() > 0 || model.packets.size() > 0))
+      status_drop_count = -1;
     packet_open = 0;
     previous_stalled = 0;
   endfunction
@@ -1685,8 +1701,8 @@ module event_processor_tb;
     core_words(100);
     peak_traffic(0);
     settle_peaks();
-    out_drop_max = peaks_lost - lost_before;
-    out_drop_min = out_drop_max - LINK_LOSS_SLACK;
+    out_drop_max = peaks_lost - lost_before - LINK_LOSS_SLACK;
+    out_drop_min = out_drop_max;
     send_read('h1B);
     request_queue[$].check_out_drops = 1;
     wait_requests();
@@ -1770,8 +1786,10 @@ module event_processor_tb;
   task automatic core_reset_requests();
     request_item item;
     real after_launch;
-    progress("core reset at swept times after a read or a write is launched");
+    progress("core reset at swept times after a read or a write is launched, in peak traffic");
     for (int trial = 0; trial < 24; trial++) begin
+      peak_traffic_from_reset();
+      core_words(60);
       if (trial % 2 == 0)
         send_read('h04);
       else
@@ -1786,6 +1804,9 @@ module event_processor_tb;
       progress($sformatf("%s launched %0.1f ns (%0d core edges) before core_rst_n fell: status %0d",
                          request_kind(item), after_launch, item.reset_core_edges, item.status_seen));
     end
+    peak_traffic_from_reset();
+    core_words(100);
+    stop_traffic();
   endtask
 
   // Reset the core as a request arrives
@@ -1795,9 +1816,11 @@ module event_processor_tb;
     int window_hits;
     int taken_edge;
     real shifts[5] = '{-14.0, -8.0, -3.0, 2.0, 6.0};
-    progress("core reset as a request is presented");
+    progress("core reset as a request is presented, in peak traffic");
     window_hits = 0;
     for (int trial = 0; trial < 10; trial++) begin
+      peak_traffic_from_reset();
+      core_words(60);
       @(posedge link_clk);
       presented = $realtime + 2 * LINK_PERIOD;
       item = new_request(trial % 2 == 0 ? 2 : 1, 'h04, 400 + trial, trial % 2 == 1, 0);
@@ -1819,22 +1842,24 @@ module event_processor_tb;
     end
     if (window_hits == 0)
       fail("no request was taken between core_rst_n falling and the link side seeing it");
+    peak_traffic_from_reset();
+    core_words(100);
+    stop_traffic();
   endtask
 
-  // Accumulate one short extraction
-  task automatic short_spectrum();
-    longint m;
+  // Run one-extraction spectra with a marker every 100 words
+  task automatic spectrum_traffic();
+    placement item;
     wait_word(1110);
-    while (readout_pending)
-      @(posedge core_clk);
     write_register('h06, 100);
     write_register('h02, 1);
     write_register('h01, 1);
     commit_settings();
-    m = source.word + 4;
-    marker_at[m] = 1;
-    marker_at[m + 40] = 1;
-    wait_word(m + 41);
+    item = new_placement(PLACE_GAPS);
+    item.gap_min = 3;
+    item.gap_max = 13;
+    place_now(item);
+    start_markers(100, model.words + 10);
   endtask
 
   // Reset one domain during a readout
@@ -1845,7 +1870,6 @@ module event_processor_tb;
     int spectra;
     string answer;
     spectra = spectra_seen;
-    short_spectrum();
     while (!(packet_open && packet_word > 300))
       @(posedge link_clk);
     send_read('h06);
@@ -1870,33 +1894,35 @@ module event_processor_tb;
                        core ? "core" : "link", (core ? core_reset_time : link_reset_time) - item.launch_time, step, answer));
 
     // check the next spectrum whole
-    short_spectrum();
+    if (core)
+      spectrum_traffic();
     wait_spectra(spectra + 1);
   endtask
 
   task automatic test_reset_sweep();
-    placement item;
     int kind;
     real offset;
-    item = new_placement(PLACE_GAPS);
-    item.gap_min = 3;
-    item.gap_max = 13;
-    place_now(item);
+    longint lost_before;
     ready_mode = READY_ALWAYS;
-    progress("link reset alone at 16 core cycles and phases during a readout");
+    spectrum_traffic();
+    progress("link reset alone at 16 core cycles and phases during a readout, in spectrum traffic");
     for (int step = 0; step < 16; step++)
       readout_reset(0, step);
-    progress("core reset alone at 16 core cycles and phases during a readout");
+    progress("core reset alone at 16 core cycles and phases during a readout, in spectrum traffic");
     for (int step = 0; step < 16; step++)
       readout_reset(1, step);
+    wait_spectra(spectra_seen + 1, 1);
     write_register('h01, 0);
     commit_settings();
 
-    progress("resets of either or both domains after a read in peak traffic");
-    write_register('h06, 100);
-    commit_settings();
+    progress("resets of either or both domains after a read, in peak traffic");
     for (int step = 0; step < 48; step++) begin
       kind = step % 3;
+      peak_traffic_from_reset();
+      core_words(60);
+      lost_before = peaks_lost;
+      if (kind == 1)
+        peak_loss_mode = LOSS_LINK;
       send_read(step % 2 == 0 ? 'h06 : 'h00);
       while (request_active)
         @(posedge link_clk);
@@ -1904,13 +1930,475 @@ module event_processor_tb;
       #(offset);
       pulse_reset(kind != 1, kind != 0, RESET_MIN_NS, 1);
       wait_requests();
-      if (kind != 1) begin
-        write_register('h06, 100);
-        commit_settings();
-      end
-      if (kind != 0)
-        settle_peaks();
+      if (kind != 1)
+        peak_traffic_from_reset();
+      core_words(100);
+      stop_traffic();
+
+      // A core reset clears OUT_DROPS, and a link reset alone loses up to 17 words uncounted.
+      out_drop_max = kind == 1 ? peaks_lost - lost_before : 0;
+      out_drop_min = out_drop_max > LINK_LOSS_SLACK ? out_drop_max - LINK_LOSS_SLACK : 0;
+      send_read('h1B);
+      request_queue[$].check_out_drops = 1;
+      wait_requests();
     end
+  endtask
+
+  // Readout start
+
+  bit readout_watch;
+  real readout_taken_time;
+
+  // Take the time of the first spectrum word
+  always @(posedge link_clk)
+    if (readout_watch && link_out_valid === 1'b1 && link_out_ready === 1'b1 && link_out_kind === 2'd1) begin
+      readout_taken_time = $realtime;
+      readout_watch = 0;
+    end
+
+  // Return the time of the core edge that takes the given word
+  task automatic word_edge(longint word, output real taken_at);
+    if (model.words > word)
+      fail($sformatf("bench: word %0d was taken before it was timed", word));
+    while (model.words <= word) begin
+      @(posedge core_clk);
+      #0.1;
+    end
+    taken_at = core_edge_time;
+  endtask
+
+  // Plant apexes for one bank in a run of words, one in eight samples at
+  // W = 1, and every odd lane at wider bins, whose words each hold one bin
+  function automatic void bank_words(longint first_word, int count, longint origin_word, int width_log2, int bank);
+    longint n;
+    longint bin;
+    longint previous;
+    previous = -8;
+    for (n = first_word * LANES - 2; n < (first_word + count) * LANES + 2; n++) begin
+      bin = (n - origin_word * LANES) >>> width_log2;
+      if (n >= first_word * LANES && n < (first_word + count) * LANES && n > previous + 1
+          && (width_log2 == 0 ? source.bank_of(bin) == bank : n % 2 == 1)) begin
+        source.hg_override[n] = 900;
+        previous = n;
+      end
+      else
+        source.hg_override[n] = 0;
+    end
+  endfunction
+
+  // End one accumulation and time its first spectrum word
+  task automatic readout_start_trial(int width_log2, bit by_count, int bank);
+    longint first;
+    longint last;
+    int cycles;
+    real end_edge;
+    real start_edge;
+    real rise;
+    string ending;
+    placement item;
+    while (readout_pending || packet_open)
+      @(posedge core_clk);
+    send_write('h01, 1 | (width_log2 << 4));
+    send_write('h02, 1);
+    send_write('h08, 1);
+    wait_requests();
+
+    // one extraction, ended by the next marker or by its sample count
+    item = new_placement(PLACE_GAPS);
+    item.gap_min = 20;
+    item.gap_max = 60;
+    place_now(item);
+    first = source.word + 4;
+    marker_at[first] = 1;
+    if (by_count)
+      last = first + (512 << width_log2);
+    else begin
+      last = first + 100;
+      marker_at[last] = 1;
+    end
+    ending = by_count ? "its sample count" : "a marker";
+    if (bank >= 0 && width_log2 == 0)
+      ending = $sformatf("%s, bank %0d filled", ending, bank);
+
+    // Fill one bank queue just before the end. At W = 16 the bank is the
+    // one of the last word's bin.
+    if (bank >= 0) begin
+      wait_word(last - 20);
+      place_now(new_placement(PLACE_NONE));
+      if (width_log2 == 0)
+        bank_words(by_count ? last - 13 : last - 14, 14, first, 0, bank);
+      else
+        bank_words(last - 1, 1, first, width_log2, 0);
+    end
+
+    // time the end word R and the core edge R + N
+    readout_watch = 1;
+    word_edge(last, end_edge);
+    wait_word(last + 3);
+    place_now(new_placement(PLACE_NONE));
+    cycles = (by_count ? 28 : 27) + model.end_backlog;
+    if (cycles < 32)
+      cycles = 32;
+    word_edge(last + cycles, start_edge);
+    wait_spectra(spectra_seen + 1);
+    if (readout_watch) begin
+      fail("bench: the first spectrum word was not seen");
+      readout_watch = 0;
+      return;
+    end
+
+    // the word is valid from the link edge before the one that takes it
+    rise = readout_taken_time - LINK_PERIOD;
+    if (rise <= start_edge + 3 * LINK_PERIOD || rise > start_edge + 4 * LINK_PERIOD)
+      fail($sformatf("W = %0d, ended by %s, backlog %0d: first spectrum word valid %0.2f ns after the end word, expected %0d core cycles plus 30 to 40 ns (%0.2f to %0.2f ns)",
+                     1 << width_log2, ending, model.end_backlog, rise - end_edge, cycles,
+                     start_edge - end_edge + 3 * LINK_PERIOD, start_edge - end_edge + 4 * LINK_PERIOD));
+    else
+      progress($sformatf("W = %0d, ended by %s, backlog %0d: first spectrum word valid %0.2f ns after the end word, %0d core cycles plus %0.2f ns",
+                         1 << width_log2, ending, model.end_backlog, rise - end_edge, cycles, rise - start_edge));
+  endtask
+
+  task automatic test_readout_start();
+    progress("first spectrum word after the end of an accumulation, link_out_ready high");
+    ready_mode = READY_ALWAYS;
+    marker_period = 0;
+    source.clip_per_mille = 0;
+    write_register('h06, 100);
+    commit_settings();
+    for (int trial = 0; trial < 4; trial++)
+      readout_start_trial(trial < 2 ? 0 : 4, trial % 2, -1);
+    progress("the same with each bank queue in turn filled at the end");
+    for (int trial = 0; trial < 2 * BANKS; trial++)
+      readout_start_trial(0, trial % 2, trial / 2);
+    readout_start_trial(4, 0, 0);
+    readout_start_trial(4, 1, 0);
+    write_register('h01, 0);
+    commit_settings();
+  endtask
+
+  // Ready after a reset
+
+  longint link_edges;
+  int link_release_edges = 1000;
+  int core_release_edges = 1000;
+  int ready_rise_link;
+  int ready_rise_core;
+  bit ready_early_seen;
+
+  // Count link edges since each release and hold link_in_ready to its earliest edge
+  always @(posedge link_clk) begin
+    link_edges++;
+    if (link_rst_n !== 1'b1)
+      link_release_edges = 0;
+    else if (link_release_edges < 1000)
+      link_release_edges++;
+    if (core_rst_n !== 1'b1)
+      core_release_edges = 0;
+    else if (core_release_edges < 1000)
+      core_release_edges++;
+    if (link_release_edges == 0 || core_release_edges == 0) begin
+      ready_rise_link = 0;
+      ready_rise_core = 0;
+      ready_early_seen = 0;
+    end
+    else if (monitor_enabled && link_in_ready === 1'b1) begin
+      if (ready_rise_link == 0) begin
+        ready_rise_link = link_release_edges;
+        ready_rise_core = core_release_edges;
+      end
+      if (!ready_early_seen && (link_release_edges < 6 || core_release_edges < 4)) begin
+        ready_early_seen = 1;
+        fail($sformatf("link_in_ready is high at link edge %0d after the link release and %0d after the core release, before the 6th and the 4th",
+                       link_release_edges, core_release_edges));
+      end
+    end
+  end
+
+  // Time link_in_ready after link resets, the core running
+  task automatic ready_after_link_reset();
+    longint anchor;
+    int earliest;
+    int latest;
+    int waited;
+    progress("link reset alone at 16 phases of core_clk, link_in_ready timed from the release");
+    earliest = 1000;
+    latest = 0;
+    anchor = link_edges;
+    for (int trial = 0; trial < 16; trial++) begin
+      // Start each trial 101 link edges after the last, which moves the
+      // core edges by 1.34 ns against the link edges.
+      while (link_edges < anchor + 101 * (trial + 1))
+        @(posedge link_clk);
+      pulse_reset(0, 1, RESET_MIN_NS, 1);
+      waited = 0;
+      while (ready_rise_link == 0 && waited < 20) begin
+        @(posedge link_clk);
+        waited++;
+      end
+      if (ready_rise_link == 0)
+        continue;
+      if (ready_rise_link < earliest)
+        earliest = ready_rise_link;
+      if (ready_rise_link > latest)
+        latest = ready_rise_link;
+      if (verbose)
+        progress($sformatf("link_in_ready high at link edge %0d after the release", ready_rise_link));
+      wait_requests();
+    end
+    progress($sformatf("link_in_ready high from link edge %0d to %0d after the release", earliest, latest));
+    if (latest > 7)
+      fail($sformatf("link_in_ready first high at link edge %0d after a link reset with the core running, expected 6 or 7", latest));
+    if (earliest != 6)
+      fail($sformatf("bench: no link reset of the sweep reached link edge 6 (earliest %0d)", earliest));
+  endtask
+
+  // Wait for a time that lies lag after a link edge and lead before a core edge
+  task automatic wait_for_phase(real lag, real lead);
+    real target;
+    real next_core;
+    forever begin
+      @(posedge link_clk);
+      target = $realtime + lag;
+      next_core = core_edge_time + core_edge_period * $ceil((target - core_edge_time) / core_edge_period);
+      if (next_core - target > lead - 0.55 && next_core - target < lead + 0.55)
+        break;
+    end
+    #(clear_of_edges(target) - $realtime);
+  endtask
+
+  // Release the link while the core is held in reset
+  task automatic ready_with_core_held();
+    real start;
+    int earliest;
+    int latest;
+    int waited;
+    progress("link released while the core is held in reset, link_in_ready timed from the core release");
+    earliest = 1000;
+    latest = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      start = clear_of_edges($realtime + 0.3);
+      #(start - $realtime);
+      core_rst_n = 0;
+      core_reset_time = $realtime;
+      ready_fault_seen = 0;
+      core_reset_effects();
+      random_inputs = 1;
+      #(RESET_MIN_NS / 2.0);
+      link_rst_n = 0;
+      link_reset_time = $realtime;
+      link_reset_effects();
+      #(clear_of_edges($realtime + RESET_MIN_NS) - $realtime);
+      link_rst_n = 1;
+
+      // hold the core for 30 link edges past the link release
+      for (int held = 1; held <= 30; held++) begin
+        @(posedge link_clk);
+        if (link_in_ready !== 1'b0) begin
+          fail($sformatf("link_in_ready is high at link edge %0d after the link release with the core in reset", held));
+          break;
+        end
+      end
+
+      // Release the core 1 or 9 ns after a link edge and 0.8 to 7.4 ns
+      // before a core edge, which spans the rise from the 4th to the 6th edge.
+      wait_for_phase(trial < 4 ? 1.0 : 9.0, 0.8 + 2.2 * (trial % 4));
+      random_inputs = 0;
+      send_read(0);
+      core_rst_n = 1;
+      waited = 0;
+      while (ready_rise_core == 0 && waited < 20) begin
+        @(posedge link_clk);
+        waited++;
+      end
+      wait_requests();
+      if (ready_rise_core == 0)
+        continue;
+      if (ready_rise_core < earliest)
+        earliest = ready_rise_core;
+      if (ready_rise_core > latest)
+        latest = ready_rise_core;
+      if (verbose)
+        progress($sformatf("link_in_ready high at link edge %0d after the core release", ready_rise_core));
+    end
+    progress($sformatf("link_in_ready high from link edge %0d to %0d after the core release", earliest, latest));
+    if (latest > 6)
+      fail($sformatf("link_in_ready first high at link edge %0d after a core release with the link running, expected 4 to 6", latest));
+    if (earliest != 4)
+      fail($sformatf("bench: no core release of the sweep reached link edge 4 (earliest %0d)", earliest));
+  endtask
+
+  // Link reset and the output
+
+  // Read STATE and compare it with an exact value
+  task automatic expect_state(longint unsigned expected, string when);
+    read_register('h07);
+    if (last_read['h07] != expected[31:0])
+      fail($sformatf("STATE read %h %s, expected %h", last_read['h07], when, expected[31:0]));
+    else
+      progress($sformatf("STATE read %h %s", expected[31:0], when));
+  endtask
+
+  task automatic expect_out_drops(longint expected);
+    out_drop_min = expected;
+    out_drop_max = expected;
+    send_read('h1B);
+    request_queue[$].check_out_drops = 1;
+    wait_requests();
+  endtask
+
+  // Run peak traffic with clipped samples and count the peak words
+  task automatic checked_peaks(int words, string setting);
+    placement item;
+    longint seen_before;
+    seen_before = peaks_seen;
+    source.clip_per_mille = 4;
+    item = new_placement(PLACE_GAPS);
+    item.gap_min = 20;
+    item.gap_max = 60;
+    place_now(item);
+    start_markers(150, model.words + 10);
+    core_words(words);
+    marker_period = 0;
+    source.clip_per_mille = 0;
+    place_now(new_placement(PLACE_NONE));
+    settle_peaks();
+    if (peaks_seen - seen_before < 20)
+      fail($sformatf("bench: only %0d peak words with %s", peaks_seen - seen_before, setting));
+    else
+      progress($sformatf("%0d peak words match the model with %s", peaks_seen - seen_before, setting));
+  endtask
+
+  // Keep served writes across a link reset
+  task automatic served_writes_across_link_reset();
+    progress("writes answered before a link reset keep their effect");
+    write_register('h06, 100);
+    commit_settings();
+    write_register('h06, 1300);
+    commit_settings();
+    write_register('h04, 384);
+    pulse_reset(0, 1, RESET_MIN_NS, 0);
+    read_register('h06);
+    read_register('h04);
+    if (last_read['h06] != 1300 || last_read['h04] != 384)
+      fail($sformatf("THRESHOLD read %0d and GAIN %0d after the link reset, expected 1300 and 384", last_read['h06], last_read['h04]));
+    expect_state('h8, "after a link reset that followed a GAIN write");
+    checked_peaks(600, "THRESHOLD 1300 committed before the link reset");
+    commit_settings();
+    checked_peaks(600, "GAIN 384 written before the link reset and committed after it");
+    write_register('h04, 256);
+    write_register('h06, 100);
+    commit_settings();
+  endtask
+
+  // Hold a known number of peak words at the output, then reset the link
+  task automatic waiting_words_link_reset(int count);
+    longint first;
+    longint lost_before;
+    longint lost;
+    first = source.word + 4;
+    marker_at[first] = 1;
+    for (int k = 0; k < count; k++)
+      source.hg_override[(first + 2) * LANES + 24 * k + 5] = 900;
+    ready_mode = READY_LOW;
+    wait_word(first + 2 + (24 * count) / LANES + 60);
+    peak_loss_mode = LOSS_LINK;
+    lost_before = peaks_lost;
+    pulse_reset(0, 1, RESET_MIN_NS, 0);
+    ready_mode = READY_ALWAYS;
+    settle_peaks();
+    lost = peaks_lost - lost_before;
+    if (count <= LINK_LOSS_SLACK + 1 && lost != count)
+      fail($sformatf("%0d of %0d waiting peak words lost in the link reset, expected all", lost, count));
+    else if (count > LINK_LOSS_SLACK + 1 && lost <= LINK_LOSS_SLACK)
+      fail($sformatf("%0d of %0d waiting peak words lost in the link reset, expected at least %0d", lost, count, LINK_LOSS_SLACK + 1));
+    else
+      progress($sformatf("%0d of %0d waiting peak words lost in the link reset", lost, count));
+    expect_out_drops(lost > LINK_LOSS_SLACK ? lost - LINK_LOSS_SLACK : 0);
+  endtask
+
+  // Reset the link in an accumulation and in its readout
+  task automatic state_across_link_reset();
+    longint first;
+    longint remaining;
+    placement item;
+    progress("STATE across a link reset in the second extraction of E = 3");
+    wait_word(1110);
+    write_register('h06, 100);
+    write_register('h02, 3);
+    write_register('h01, 1);
+    commit_settings();
+    item = new_placement(PLACE_GAPS);
+    item.gap_min = 20;
+    item.gap_max = 60;
+    place_now(item);
+    first = source.word + 4;
+    for (int k = 0; k < 4; k++)
+      marker_at[first + 300 * k] = 1;
+    wait_word(first + 400);
+    pulse_reset(0, 1, RESET_MIN_NS, 0);
+    expect_state('h0002_0001, "after a link reset in the second extraction");
+
+    // hold the output until the FIFO and link_out are full
+    progress("STATE and OUT_DROPS across a link reset in the readout, output held");
+    while (!(packet_open && packet_word > 1000))
+      @(posedge core_clk);
+    ready_mode = READY_LOW;
+    repeat (60)
+      @(posedge link_clk);
+    remaining = 4096 + STATUS_WORDS - packet_word;
+    pulse_reset(0, 1, RESET_MIN_NS, 0);
+    ready_mode = READY_ALWAYS;
+    expect_state('h0003_0002, "after a link reset in the readout");
+    while (readout_pending)
+      @(posedge core_clk);
+    expect_state(0, "once the rest of the packet was discarded");
+    expect_out_drops(remaining - LINK_LOSS_SLACK);
+
+    progress("spectrum after the cut packet, counting its last two status words as dropped");
+    write_register('h02, 1);
+    commit_settings();
+    first = source.word + 4;
+    marker_at[first] = 1;
+    marker_at[first + 100] = 1;
+    wait_spectra(spectra_seen + 1);
+    place_now(new_placement(PLACE_NONE));
+    write_register('h01, 0);
+    commit_settings();
+  endtask
+
+  task automatic test_link_resets();
+    int waiting_counts[5] = '{1, 9, 17, 18, 30};
+    ready_mode = READY_ALWAYS;
+    marker_period = 0;
+    place_now(new_placement(PLACE_NONE));
+    settle_peaks();
+    ready_after_link_reset();
+    ready_with_core_held();
+    state_across_link_reset();
+    served_writes_across_link_reset();
+    progress("link resets with a known number of peak words waiting, output held");
+    foreach (waiting_counts[k])
+      waiting_words_link_reset(waiting_counts[k]);
+  endtask
+
+  // Traffic around resets
+
+  // Commit a threshold and run peak-list traffic, also after a core reset
+  task automatic peak_traffic_from_reset();
+    placement item;
+    write_register('h06, 100);
+    commit_settings();
+    item = new_placement(PLACE_GAPS);
+    item.gap_min = 10;
+    item.gap_max = 30;
+    place_now(item);
+    start_markers(120, model.words + 4);
+  endtask
+
+  task automatic stop_traffic();
+    marker_period = 0;
+    place_now(new_placement(PLACE_NONE));
+    settle_peaks();
   endtask
 
   task automatic test_edges();
@@ -2329,12 +2817,12 @@ module event_processor_tb;
     case (test_name)
       "workload": test_workload();
       "peaks": test_peaks();
-      "spectrum": test_spectrum();
+      "spectrum": begin test_spectrum(); test_readout_start(); end
       "fraction": test_fraction();
       "registers": test_registers();
       "settings": test_settings();
       "banks": test_banks();
-      "resets": test_resets();
+      "resets": begin test_resets(); test_link_resets(); end
       "reset_sweep": test_reset_sweep();
       "edges": test_edges();
       "saturation": test_saturation();
