@@ -19,7 +19,7 @@ endif
 
 SETTINGS := flow/settings.tcl flow/layout_settings.tcl flow/load.tcl tools/hooks.tcl
 
-.PHONY: wires reset-domains dangling all synth floorplan place cts groute route eco gds picture final-picture check early check-route ci ci-flow ci-bench signoff clean-flow FORCE views feed-points
+.PHONY: congestion-map wires reset-domains dangling all synth floorplan place cts groute route eco gds picture final-picture check early check-route ci ci-flow ci-bench signoff clean-flow FORCE views feed-points
 all: gds views
 
 # Stage inputs, by content
@@ -147,6 +147,10 @@ picture: $(BUILD)/3_place.png
 $(BUILD)/3_place.png: $(BUILD)/3_place.odb
 	LAYOUT_DEF=$(BUILD)/3_place.def LAYOUT_PNG=$@ IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/3_place_picture.log 2>&1 || { tail -5 $(BUILD)/3_place_picture.log; exit 1; }
+congestion-map: $(BUILD)/5_1_congestion.png
+$(BUILD)/5_1_congestion.png: $(BUILD)/5_1_groute.odb scripts/congestion_map.py
+	$(PYTHON) scripts/congestion_map.py $(BUILD)/5_1_groute.guide $(BUILD)/4_cts.def $@ \
+	  $$(echo 'source flow/settings.tcl; puts [join $$macro_lefs " "]' | tclsh)
 final-picture: $(BUILD)/final.png
 $(BUILD)/final.png: $(BUILD)/6_final.gds
 	LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
