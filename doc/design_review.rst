@@ -95,11 +95,11 @@ is marked open.
        budget with no region above 60% at freeze, and the queue depth was
        sized by simulation.
      - placement run with the region densities printed by the placement
-       script and zero global-route overflow. Open: the pair channels are at
-       72% and the south band and centre at about 63% as placed, because the
-       placed cells take 64% of all rows outside the macros
-       (``runs/floorplan_channels.rst``). Global routing ends with zero
-       overflow (``runs/route_closure.rst``).
+       script and zero global-route overflow. The 60% budget was withdrawn
+       at the frozen outline (F1 to F4 below). In run ``outline-4`` the south
+       band is at 72.0%, the pair channels at 64.0 to 66.0% and the centre at
+       72.9% as placed, global routing ends with zero overflow and detailed
+       routing with no marker (``runs/frozen_outline.rst``).
    * - R9
      - The landscape fallback floorplan left a 300 um south band, 1.5 mm2 for
        about 1.85 mm2 of logic.
@@ -198,3 +198,63 @@ it on the design as it stands.
        whose data word has not arrived waits for the core and is served.
      - bench ``+test=resets`` (a read and a write reset at 24 offsets after
        their launch, and requests taken in the cycles after the reset)
+
+Review of the floorplan at RTL freeze
+-------------------------------------
+
+The outline at 56% utilization changed the floorplan, so the revised plan was
+reviewed again from the requirements and the plan alone, for budget failures.
+The findings were found by reading and arithmetic. Each is entered below with
+the run or check that shows it on the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The shrunk core leaves about 1,464 um for four pair channels and the
+       centre channel, against 1,676 um in the first pass. With the first
+       pass's cell mix the pair channels would sit at 85.5% and the south
+       band at 75%, against the 72% at which they first routed.
+     - high
+     - Synthesis buffers are removed before placement, nearby tied pins
+       share a tie (17,147 ties down to 4,341), edges without pins abut with
+       1.92 um keep-outs (1,545 um for the channels), and each pair's fence
+       takes a strip of the south band below it.
+     - run ``outline-4``: pair channels 64.0 to 66.0%, south band 72.0%,
+       centre 72.9%, zero global-route overflow, no router marker, setup
+       +0.063 ns and hold +0.066 ns on sign-off's extraction
+       (``runs/frozen_outline.rst``)
+   * - F2
+     - The plan's 5.05 x 1.26 mm die was not 4:1 on the row grid, and the
+       exact 56% die lay within the rounding of the quoted 2.16 mm2.
+     - medium
+     - The die is 334 rows by a whole number of sites, 5050.08 x 1262.52 um
+       (exactly 4:1, 6.376 mm2). The synthesized area is read to the square
+       micron (2,157,617 um2), and the core margins set 56.01%.
+     - ``make check`` (utilization from the synthesized netlist, die area)
+       and sign-off's ``die_area_um2`` goal
+   * - F3
+     - The plan's floorplan section still gave 200 um channels, an 850 um
+       centre and a 540 um band, which at this die would need 101% of a pair
+       channel's rows.
+     - medium
+     - The specification gives the frozen arrangement: 328 um pair channels,
+       a 226 um centre, a 560 um band under the banks and 461 um under the
+       peak-list macros.
+     - the floorplan log of run ``outline-4`` and the specification's
+       "Macro row" and "South band"
+   * - F4
+     - 56% cannot be checked on the placed design, which reads about 70% of
+       the rows and would need a die over 7.1 mm2 at 56%.
+     - medium
+     - Utilization is taken on the synthesized netlist before scan. Each
+       region's placed density is held to the densest placement that routed
+       with zero overflow.
+     - ``make check`` in CI, which fails on a region over its limit in
+       ``flow/region_limits.tcl`` and is seen to fail with limits of 50%

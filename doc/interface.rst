@@ -434,7 +434,11 @@ until the core is out of reset. A read, or the data word of a write, taken in
 that window is answered with status 5. A write whose header was taken but not
 its data word waits with ``link_in_ready`` low until the core is back, and is
 then served normally. Samples that enter while the core is in reset are
-discarded. The first word after either reset is taken normally.
+discarded. The core leaves reset at the second rising edge of ``core_clk``
+after ``core_rst_n`` rises, so the sample words at those two edges are
+discarded too, with any marker that they carry, and the word at the third edge
+is the first one taken. After a link reset the first request word is taken at
+the first edge at which ``link_in_ready`` is high (see below).
 
 Ready after a reset
 ~~~~~~~~~~~~~~~~~~~

@@ -696,8 +696,15 @@ Outline
 ~~~~~~~
 
 The outline is a 4:1 rectangle, long edges north and south, with the ADC pair
-to the south and the readout link to the north. Utilization is the cell area
-divided by the core area less the macro area, 56% at RTL freeze.
+to the south and the readout link to the north. Utilization is the synthesized
+cell area, before scan flops are swapped in, divided by the core area less the
+macro area. It is 56% at RTL freeze, and the outline is frozen from it.
+
+The RTL is frozen with 113,727 synthesized cells and 2,157,617 um2 (2.158 mm2)
+of synthesized cell area (commit be4ac24, which drops the cells that drove
+nothing). The floorplan check (``make check``) reads this figure from the
+synthesized netlist. Note that 0.005 mm2 of cell area moves the 56% die by
+about 9,000 um2, so the area is given to four digits.
 
 .. list-table::
    :header-rows: 1
@@ -706,34 +713,30 @@ divided by the core area less the macro area, 56% at RTL freeze.
    * - Item
      - Value
    * - spectrum macros, 8 x 685.49 x 385.37 um
-     - 2.113 mm2 (estimate, abstract view)
+     - 2.1133 mm2
    * - peak-list macros, 2 x 784.48 x 191.34 um
-     - 0.300 mm2 (estimate, abstract view)
+     - 0.3002 mm2
    * - all macros
-     - 2.41 mm2 (estimate)
-   * - standard cells, about 110,000 cells
-     - about 2.2 mm2 (estimate)
-   * - cell rows needed at 56%
-     - 3.93 mm2
-   * - core area
-     - about 6.34 mm2
-   * - core outline at 4:1
-     - about 5.04 x 1.26 mm
+     - 2.4135 mm2
+   * - synthesized cells at freeze
+     - 2.1576 mm2
+   * - core less macros at 56%
+     - 3.853 mm2
+   * - core area at 56%
+     - 6.266 mm2
 
-The floorplan settings give a die of 5261.76 x 1315.44 um (6.92 mm2), with a
-core of 5241.60 x 1292.76 um inside margins of 10.08 um east and west and
-11.34 um north and south. This is above the derived core and inside the 7 mm2
-limit, so the die cannot grow further. The outline is frozen at RTL freeze
-from the cell area of the first synthesis.
+The die is built from whole rows (3.78 um) and sites (0.48 um). A die of 334
+rows is 1262.52 um high, and four times that, 5050.08 um, is a whole number of
+sites, so the die is exactly 4:1 at 6,375,827 um2, under the 6,410,000 um2 of
+the frozen outline. Margins of two rows north and south and of 28 sites
+(13.44 um) east and west leave a core of 5023.20 x 1247.40 um (6.2659 mm2), in
+which the synthesized cells fill 56.01% of the core less the macros.
 
-Synthesis at ``SLOTS`` = 8 gave 113,850 cells (sign-off's size check in run
-``signoff-4``) and 2.15 mm2 of cells (run ``place-4``, ``runs/first_placement.rst``)
-when the outline was frozen. With the crossing resets and the commit of the
-second review it gives 114,416 cells and 2.16 mm2 (run ``signoff-7``).
-The outline is frozen at 5261.8 x 1315.4 um (6.92 mm2). It is set by the macro
-row, eight upright banks, two upright peak-list macros and five channels, and
-not by the cell area, so the synthesized cells fill 51.9% of the rows outside
-the macros and their keep-outs, below the 56% target.
+Scan flops, tie cells, the clock trees and repair bring the placed area to
+about 2.7 mm2 against 3.82 mm2 of rows outside the macros and their keep-outs,
+a mean placed density near 70%. A region budget at this utilization therefore
+cannot be 60%. Each region is held instead to the density at which the block
+has routed (see "Region density").
 
 Macro row
 ~~~~~~~~~
@@ -742,43 +745,47 @@ Eight banks lying flat in one row would need 5.48 mm, more than the core is
 wide. The banks therefore stand upright (385 x 685 um) along the north edge in
 four pairs. In each pair the west bank is placed R90 with its pins to the east
 and the east bank R270 with its pins to the west, so the two pin edges face a
-shared vertical channel of 356 um. The channel holds both banks' queues and
-update pipelines. A pair with its channel is 1,126.7 um wide.
+shared vertical channel of 328 um. The channel holds both banks' queues and
+update pipelines. A pair with its channel is 1098.74 um wide.
 
 The two peak-list macros stand upright as well (191 x 784 um), R90 on the west
 and R270 on the east, with their pin edges facing a centre channel between the
 two inner pairs. The centre channel lies under the link pins and holds the
 peak-list buffer head, the output FIFO and the link-domain logic. It takes the
-width that the rest of the row leaves.
+width that the rest of the row leaves, and must stay at 220 um or more because
+about 610 nets leave it.
 
 .. code-block:: text
 
-   core width                 5241.60 um
-   edge gaps       2 x 10       -20.00
-   pair gaps       4 x 20       -80.00
-   pairs           4 x 1126.74 -4506.96
-   peak-list macros 2 x 191.34  -382.68
-   centre channel               251.96 um
+   core width                  5023.20 um
+   edge gaps        2 x 0          -0.00
+   pair gaps        4 x 4.8       -19.20
+   pairs            4 x 1098.74 -4394.96
+   peak-list macros 2 x 191.34   -382.68
+   centre channel                226.36 um
 
-The gaps are the macro keep-outs, since each macro has a 10 um halo. Each
-``bin_read`` register of ``bank_update`` is fixed on the row beside its
-``B_DOUT`` pin before timing-driven placement, because the read path leaves no
-time for a wire along the 685 um pin edge.
+The macro edges without pins face each other or the core edge, so they need
+only a keep-out of 1.92 um and a gap of 4.8 um. The pin edges keep 6 um free
+for the Metal2 to Metal4 wires into the pins. Each ``bin_read`` register of
+``bank_update`` is fixed on the row beside its ``B_DOUT`` pin before
+timing-driven placement, because the read path leaves no time for a wire along
+the 685 um pin edge.
 
-Placement first holds each bank's queue and update pipeline in its pair's
-channel with a placement region, and lifts the regions after timing-driven
-placement. Tie cells, repair buffers and clock and hold cells join no region,
-so with the regions kept the legaliser would push them out of the channels.
+Placement first holds each bank's queue and update pipeline in a placement
+region made of its pair's channel and a strip of the south band, 45.36 um high,
+under the whole pair. The regions are lifted after timing-driven placement.
+Tie cells, repair buffers and clock and hold cells join no region, so with the
+regions kept the legaliser would push them out of the channels.
 
 South band
 ~~~~~~~~~~
 
-The south band is the core height less an upright bank and its halo, about
-597 um. The peak-list macros reach about 99 um further south than the banks.
-The band holds the 16 lane slices along the ADC pins, the compaction tree
-above them, ``baseline`` and the event slots at the centre. The slot events
-travel north into each channel, and the readout data travels over Metal5 to
-the centre, above the macros, which block Metal1 to Metal4 only.
+The south band is the core height less an upright bank and its keep-out,
+560 um. The peak-list macros reach 99 um further south than the banks. The
+band holds the 16 lane slices along the ADC pins, the compaction tree above
+them, ``baseline`` and the event slots at the centre. The slot events travel
+north into each channel, and the readout data travels over Metal5 to the
+centre, above the macros, which block Metal1 to Metal4 only.
 
 Two points of this floorplan needed proof before the flow depended on them:
 the router's access to the macro's Metal2 pins on a rotated edge, and the grid
@@ -788,41 +795,56 @@ and routed in detail (run ``pair-trial``). The router ended with no violation
 and all supply shapes were connected, so the fallback (flat banks in four
 columns of two, which leaves a south band of about 300 um) was not needed.
 
-Region budget
-~~~~~~~~~~~~~
+Added cells
+~~~~~~~~~~~
 
-The 56% utilization is an average, and the lanes, compaction and slots would
-make the south band far denser than that if the queues stayed there. The queues
-are therefore placed in the channels, beside their banks, and each region
-must stay at or below 60% at RTL freeze. The floorplan writes the regions below
-and the placement step reports the cell density of each.
+The placed area is kept near the synthesized area in three ways, none of which
+removes function.
+
+- Synthesis chooses buffers before the cells have places. They are removed
+  before the first placement (7,805 of them), and repair puts back those that
+  the placed wires need.
+- About 15,000 registers without a reset tie their ``RESET_B`` pin high. Each
+  tied pin first gets a tie cell beside it, then the pins in one bucket of
+  28.8 x 15.12 um share one tie, up to the library's fanout limit of 8. This
+  leaves 4,341 of 17,147 tie cells and returns about 0.093 mm2.
+- Every register uses the scan flop with Q alone (``sg13g2_sdfrbpq``), since
+  no register reads QN.
+
+Region density
+~~~~~~~~~~~~~~
+
+The placement step reports the placed cell density of each region below, and
+the floorplan check fails when a region is denser than the densest placement
+that has routed with no global-route overflow and no router marker. The limits
+are in ``flow/region_limits.tcl``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 22 40 18
+   :widths: 20 18 38 12 12
 
    * - Region
-     - Rows, about
+     - Rows
      - Contents
+     - Placed
      - Limit
    * - south band
-     - 3.09 mm2
-     - lanes, ``baseline``, ``compact``, event slots
-     - 60%
+     - 2.771 mm2
+     - lanes, ``baseline``, ``compact``, event slots, strips under the pairs
+     - 72.0%
+     - 72.1%
    * - each pair channel
-     - 0.23 mm2
+     - 0.222 mm2
      - two ``bank_queue``, two ``bank_update``
-     - 60%
+     - 64.0 to 66.0%
+     - 65.3 to 66.1%
    * - centre channel
-     - 0.16 mm2
+     - 0.153 mm2
      - ``peak_stage``, output FIFO, link side
-     - 60%
+     - 72.9%
+     - 73.1%
 
-As placed in run ``place-9`` (``runs/floorplan_channels.rst``), after scan,
-tie cells and repair, the south band is at 64.9%, the pair channels at 71.7 to
-72.4% and the centre channel at 63.4%. The placed cells fill 66% of all rows
-outside the macros, so no split of the rows brings every region to 60%, and
-the budget is an open item.
+The placed figures are from run ``outline-4`` (``runs/frozen_outline.rst``).
 
 Pins
 ~~~~
