@@ -151,6 +151,28 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Put each port's buffer back beside its pin
+# The placer drew some of them up to 1.1 mm toward their loads, and the port
+# net's wire then counts into the pin capacitance of the hand-off model.
+set die_middle [expr {[[$block getDieArea] yMax] / 2}]
+set top_row_y [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in {core_clk link_clk}} continue
+  set cells [$net getITerms]
+  if {[llength $cells] != 1} continue
+  set buffer [[lindex $cells 0] getInst]
+  if {![string match sg13g2_buf* [[$buffer getMaster] getName]]} continue
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {(([$box xMin] + [$box xMax]) / 2 - [[$buffer getMaster] getWidth] / 2) / $site * $site}]
+  set y [expr {[$box yMin] < $die_middle ? $row_y0 : $top_row_y}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "place: $port_buffers port buffers moved beside their pins"
+
 # Repair slew, load and fanout, then setup, and legalise
 estimate_parasitics -placement
 repair_design
