@@ -151,9 +151,10 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Put each port's buffer back beside its pin
+# Put each port's buffer back beside its pin, and keep it
 # The placer drew some of them up to 1.1 mm toward their loads, and the port
-# net's wire then counts into the pin capacitance of the hand-off model.
+# net's wire then counts into the pin capacitance of the hand-off model. Timing
+# repair also removed the buffer of link_out_ready, which sign-off fails.
 set die_middle [expr {[[$block getDieArea] yMax] / 2}]
 set top_row_y [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
 set port_buffers 0
@@ -169,6 +170,7 @@ foreach port [$block getBTerms] {
   set y [expr {[$box yMin] < $die_middle ? $row_y0 : $top_row_y}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   incr port_buffers
 }
 puts "place: $port_buffers port buffers moved beside their pins"
