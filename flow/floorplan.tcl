@@ -102,7 +102,7 @@ set centre_x1 $peak_east_x
 foreach name [concat $banks $peaks] {
   set inst [$block findInst $name]
   set box [$inst getBBox]
-  set edge [expr {round($edge_halo * $dbu)}]
+  set edge [expr {round(($name in $peaks ? $peak_edge_halo : $edge_halo) * $dbu)}]
   set pin [expr {round($pin_halo * $dbu)}]
   set west $edge
   set east $edge

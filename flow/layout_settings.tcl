@@ -21,6 +21,11 @@ set pair_gap 4.8
 set pin_halo 6.0
 set edge_halo 1.92
 
+# The peak-list macros' wells reach their outer edges, where the south band's
+# rows run beside them. A cell 1.92 um away left 1.68 um of p-well between the
+# two n-wells, under the 1.8 um of the kit's NW.b1.
+set peak_edge_halo 3.84
+
 # Strip of the south band under each pair that its bank logic may use
 set strip_height 45.36
 
