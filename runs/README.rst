@@ -68,10 +68,19 @@ Run                                 Stage       WNS (ns)    TNS (ns)   Hold     
 ``wires-1`` (sign-off extraction)   wires       +0.128      0.00       +0.055    0            0      2.90
 ``signoff-7`` (``wires-1``)         sign-off    +0.128      0.00       +0.055    n/a          0      2.90
 ``ci-18`` (fresh clone)             wires       +0.128      0.00       +0.055    0            0      2.90
+``outline-1`` (19.2 um buckets)     place       +0.380      0.00       n/a       n/a          n/a    n/a
+``outline-2`` (frozen outline)      wires       +0.098      0.00       +0.005    0            0      n/a
+``outline-3`` (no dangling cells)   wires       +0.099      0.00       -0.016    0            0      n/a
+``outline-4`` (56.0%, hold repair)  wires       +0.063      0.00       +0.066    0            0      2.83
+``signoff-8`` (``outline-4``)       sign-off    +0.063      0.00       +0.066    n/a          30     2.83
 ==================================  ==========  ==========  =========  ========  ===========  =====  ==========
 
 Records:
 
+- ``frozen_outline.rst``: the layout in the outline of RTL freeze, the cells
+  taken back, region densities and the congestion map.
+- ``signoff_8.rst``: the first sign-off in the frozen outline, its port buffer
+  and NW.b1 failures.
 - ``pair_trial.rst``: upright banks, pin access and grid hookup.
 - ``first_placement.rst``: the full design through placement, region densities.
 - ``floorplan_channels.rst``: upright peak-list macros, wider pair channels, read

@@ -54,25 +54,24 @@ added 1,478 delay and buffer cells.
 The floorplan check's scan trace stopped at a hold cell on a chain, which it
 did not follow, and reported 599 flops on no chain; it now follows delay cells.
 
-=====================  ===========  ============  ============  ============
-Figure                 ``wires-1``  ``outline-2`` ``outline-3`` ``outline-4``
-=====================  ===========  ============  ============  ============
-Die (um)               5261.76 x    5050.08 x     5050.08 x     5050.08 x
-                       1315.44      1262.52       1262.52       1262.52
-Utilization at freeze  49.5%        56.02%        55.89%        56.01%
-Placed, all rows       67%          70.5%         70.2%         70.4%
-South band             65.4%        72.1%         71.7%         72.0%
-Pair channels          71.8-72.1%   64.8-65.8%    63.9-66.0%    64.0-66.0%
-Centre channel         63.7%        73.1%         72.4%         72.9%
-Tie cells placed       17,261       4,357         4,356         4,341
-Hold cells (groute)    n/a          5,979         3,718         2,932
-Overflow               0            0             0             0
-Router markers         0            0             0             0
-Setup, sign-off RC     +0.128       +0.098        +0.099        +0.063
-Hold, sign-off RC      +0.055       +0.005        -0.016        +0.066
-Slew or load over      0            0             0             0
-Cell area (mm2)        2.90         n/a           n/a           2.83
-=====================  ===========  ============  ============  ============
+=====================  =================  =================  =================  =================
+Figure                 ``wires-1``        ``outline-2``      ``outline-3``      ``outline-4``
+=====================  =================  =================  =================  =================
+Die (um)               5261.76 x 1315.44  5050.08 x 1262.52  5050.08 x 1262.52  5050.08 x 1262.52
+Utilization at freeze  49.5%              56.02%             55.89%             56.01%
+Placed, all rows       67%                70.5%              70.2%              70.4%
+South band             65.4%              72.1%              71.7%              72.0%
+Pair channels          71.8-72.1%         64.8-65.8%         63.9-66.0%         64.0-66.0%
+Centre channel         63.7%              73.1%              72.4%              72.9%
+Tie cells placed       17,261             4,357              4,356              4,341
+Hold cells (groute)    n/a                5,979              3,718              2,932
+Overflow               0                  0                  0                  0
+Router markers         0                  0                  0                  0
+Setup, sign-off RC     +0.128             +0.098             +0.099             +0.063
+Hold, sign-off RC      +0.055             +0.005             -0.016             +0.066
+Slew or load over      0                  0                  0                  0
+Cell area (mm2)        2.90               n/a                n/a                2.83
+=====================  =================  =================  =================  =================
 
 ``outline-2`` ran on the netlist of 45c8341 with 10.08 um margins, ``outline-3``
 on the netlist without the cells that drove nothing, and ``outline-4`` adds the
