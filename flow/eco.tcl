@@ -130,6 +130,14 @@ foreach driver $drivers {
   }
   if {$larger ne ""} {
     replace_cell $name $larger
+
+    # Free a fixed cell that the larger size pushes under a keep-out
+    # A read register stands flush with its bank's keep-out, so its larger
+    # size must be legalised off it.
+    set db_instance [$block findInst $name]
+    if {[$db_instance getPlacementStatus] eq "FIRM"} {
+      $db_instance setPlacementStatus PLACED
+    }
     set change($driver) "$cell to $larger"
     lappend touched $name
     lappend report_pins $driver
