@@ -29,8 +29,8 @@ PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SETTINGS) flow/place.tcl flow/share_t
 CTS_INPUTS := $(BUILD)/3_place.odb $(SETTINGS) flow/cts.tcl flow/repair.tcl flow/report.tcl constraints/func.sdc constraints/shift.sdc
 GROUTE_INPUTS := $(BUILD)/4_cts.odb $(SETTINGS) flow/groute.tcl flow/repair.tcl flow/report.tcl constraints/func.sdc constraints/shift.sdc
 ROUTE_INPUTS := $(BUILD)/5_1_groute.odb $(SETTINGS) flow/route.tcl flow/report.tcl constraints/func.sdc
-ECO_INPUTS := $(BUILD)/5_2_route.odb $(SETTINGS) flow/eco.tcl flow/report.tcl constraints/func.sdc
-WIRES_INPUTS := $(BUILD)/5_3_eco.odb $(SETTINGS) flow/wires.tcl flow/extract.tcl flow/wires_timing.tcl flow/report.tcl scripts/scale_spef.py constraints/func.sdc
+ECO_INPUTS := $(BUILD)/5_2_route.odb $(SETTINGS) flow/eco.tcl flow/limits.tcl flow/report.tcl constraints/func.sdc
+WIRES_INPUTS := $(BUILD)/5_3_eco.odb $(SETTINGS) flow/wires.tcl flow/limits.tcl flow/extract.tcl flow/wires_timing.tcl flow/report.tcl scripts/scale_spef.py constraints/func.sdc
 GDS_INPUTS := $(BUILD)/5_4_wires.odb $(SETTINGS) flow/final.tcl flow/merge_gds.py
 
 # Rewrite a stamp only when the checksums of its inputs change
@@ -119,7 +119,20 @@ $(BUILD)/5_4_wires.odb: $(BUILD)/wires.sum
 	  TIMING_PREFIX=$(BUILD)/5_3_wires LIMIT_SHARE=0.95 \
 	  $(WIRES_TIMING) > $(BUILD)/5_3_wires_slow.log 2>&1 || { tail -20 $(BUILD)/5_3_wires_slow.log; exit 1; }
 	@grep -E '^(timing|wires):' $(BUILD)/5_3_wires_slow.log
-	SPEF_SLOW=$(BUILD)/5_3_eco_slow.spef SPEF_FAST=$(BUILD)/5_3_eco_fast.spef $(LAYOUT) flow/wires.tcl \
+	SPEF_SLOW=$(BUILD)/5_3_eco_slow.spef SPEF_FAST=$(BUILD)/5_3_eco_fast.spef WIRES_TARGET=5_4_1 $(LAYOUT) flow/wires.tcl \
+	  > $(BUILD)/5_4_1_edit.log 2>&1 || { tail -20 $(BUILD)/5_4_1_edit.log; exit 1; }
+	@grep -E '^(route|wires):' $(BUILD)/5_4_1_edit.log
+	LAYOUT_DEF=$(BUILD)/5_4_1.def SPEF_FILE=$(BUILD)/5_4_1.spef $(EXTRACT) > $(BUILD)/5_4_1_extract.log 2>&1 \
+	  || { tail -20 $(BUILD)/5_4_1_extract.log; exit 1; }
+	$(PYTHON) scripts/scale_spef.py $(BUILD)/5_4_1.spef $(BUILD)/5_4_1_slow.spef 1.12
+	$(PYTHON) scripts/scale_spef.py $(BUILD)/5_4_1.spef $(BUILD)/5_4_1_fast.spef 0.88
+	for corner in slow fast; do \
+	  LAYOUT_DEF=$(BUILD)/5_4_1.def SPEF_FILE=$(BUILD)/5_4_1_$$corner.spef TIMING_CORNER=$$corner \
+	    TIMING_STAGE=5_4_1 TIMING_PREFIX=$(BUILD)/5_4_1 LIMIT_SHARE=0.95 \
+	    $(WIRES_TIMING) > $(BUILD)/5_4_1_$$corner.log 2>&1 || { tail -20 $(BUILD)/5_4_1_$$corner.log; exit 1; }; \
+	done
+	@grep -E '^(timing|wires):' $(BUILD)/5_4_1_slow.log $(BUILD)/5_4_1_fast.log
+	SPEF_SLOW=$(BUILD)/5_4_1_slow.spef SPEF_FAST=$(BUILD)/5_4_1_fast.spef WIRES_SOURCE=5_4_1 $(LAYOUT) flow/wires.tcl \
 	  > $(BUILD)/5_4_wires_edit.log 2>&1 || { tail -20 $(BUILD)/5_4_wires_edit.log; exit 1; }
 	@grep -E '^(route|wires):' $(BUILD)/5_4_wires_edit.log
 	LAYOUT_DEF=$(BUILD)/5_4_wires.def SPEF_FILE=$(BUILD)/5_4_wires.spef $(EXTRACT) > $(BUILD)/5_4_extract.log 2>&1 \
@@ -131,7 +144,7 @@ $(BUILD)/5_4_wires.odb: $(BUILD)/wires.sum
 	    TIMING_STAGE=5_4_wires TIMING_PREFIX=$(BUILD)/5_4_wires LIMIT_SHARE=0.95 \
 	    $(WIRES_TIMING) > $(BUILD)/5_4_wires_$$corner.log 2>&1 || { tail -20 $(BUILD)/5_4_wires_$$corner.log; exit 1; }; \
 	done
-	cat $(BUILD)/5_4_wires_edit.log $(BUILD)/5_4_wires_slow.log $(BUILD)/5_4_wires_fast.log > $(BUILD)/5_4_wires.log
+	cat $(BUILD)/5_4_1_edit.log $(BUILD)/5_4_wires_edit.log $(BUILD)/5_4_wires_slow.log $(BUILD)/5_4_wires_fast.log > $(BUILD)/5_4_wires.log
 	@grep -E '^(timing|wires):' $(BUILD)/5_4_wires_slow.log $(BUILD)/5_4_wires_fast.log
 
 # Final DEF and netlist, and the GDS merged with the cells' and macros' layouts

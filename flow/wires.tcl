@@ -5,7 +5,9 @@ source $flow_root/flow/report.tcl
 set build_dir $::env(BUILD_DIR)
 
 # Read the repaired route and the wires as sign-off extracts them at each corner
-read_db $build_dir/5_3_eco.odb
+set source_stage [expr {[info exists ::env(WIRES_SOURCE)] ? $::env(WIRES_SOURCE) : "5_3_eco"}]
+set target_stage [expr {[info exists ::env(WIRES_TARGET)] ? $::env(WIRES_TARGET) : "5_4_wires"}]
+read_db $build_dir/$source_stage.odb
 set ::clock_tree_built 1
 read_sdc $flow_root/constraints/func.sdc
 source $rc_file
@@ -27,9 +29,55 @@ foreach instance [$block getInsts] {
 # on an estimate until it is extracted again.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.03
+
+# Upsize the drivers that these wires put within 5% of a slew or load limit
+# Repair passed over a test_mode net of 3 mm whose far end read 2.59 ns against
+# the limit of 2.51, so such drivers are sized up directly.
+source $flow_root/flow/limits.tcl
+proc upsize_near_limits {limits} {
+  set block [ord::get_db_block]
+  foreach driver [drivers_near_limits $limits 1.0 0.95] {
+    set instance [get_cells -of_objects [get_pins $driver]]
+    set cell [get_property $instance ref_name]
+    set larger [larger_cell $cell]
+    if {$larger eq ""} {
+      puts "wires: $driver ($cell) is near a limit and has no larger cell"
+      continue
+    }
+    replace_cell [get_full_name $instance] $larger
+    set db_instance [$block findInst [get_full_name $instance]]
+    if {[$db_instance getPlacementStatus] eq "FIRM"} {
+      $db_instance setPlacementStatus PLACED
+    }
+    puts "wires: $driver upsized from $cell to $larger, [net_figures $limits $driver]"
+  }
+}
+# The first pass reads the limits in this session. The second reads the
+# reports of sign-off-style timing on the first pass's extracted wires, since
+# this session's own delay calculation read the long test_mode net under 95%.
+if {$source_stage eq "5_3_eco"} {
+  upsize_near_limits [read_limits $build_dir/${source_stage}_limits_before.txt]
+} else {
+  upsize_near_limits [parse_limits [list $build_dir/${source_stage}_limits_slow.txt \
+    $build_dir/${source_stage}_limits_fast.txt]]
+}
+
+# Repair on the first pass only
+# A second pass starts from the first one's extracted wires and only upsizes,
+# since repair times the nets that it changes on an estimate, and one test_mode
+# net so changed read 2.63 ns once routed.
+if {$source_stage eq "5_3_eco"} {
+  repair_design -slew_margin 10 -cap_margin 10
+
+  # Repair the test nets as well
+  # Case analysis holds scan_en and test_mode constant, and repair passes over
+  # constant nets, but sign-off holds their slew and load to the limits too.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -setup -setup_margin 0.1
+  repair_timing -hold -hold_margin 0.03
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 detailed_placement
@@ -58,7 +106,7 @@ puts "wires: $changed cells new, resized or moved, [dict size $touched_nets] net
 
 # Route the changed nets
 global_route -end_incremental
-detailed_route -output_drc $build_dir/5_4_wires_drc.rpt -bottom_routing_layer Metal2 \
+detailed_route -output_drc $build_dir/${target_stage}_drc.rpt -bottom_routing_layer Metal2 \
   -top_routing_layer Metal5 -verbose 1
 
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
@@ -66,9 +114,9 @@ global_connect
 puts "route: [mend_route_markers] router violations left"
 
 # Count what the landing checks judge
-report_route_checks $build_dir/5_4_wires
+report_route_checks $build_dir/$target_stage
 
 # Save the repaired route
-write_db $build_dir/5_4_wires.odb
-write_def $build_dir/5_4_wires.def
+write_db $build_dir/$target_stage.odb
+write_def $build_dir/$target_stage.def
 puts "wires: saved"
