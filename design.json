@@ -71,7 +71,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=peaks",
+      "+test=peaks,peak_drops",
       "+test=spectrum",
       "+test=fraction",
       "+test=registers",

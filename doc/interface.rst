@@ -154,6 +154,19 @@ above the link's rate loses words. Writes into the body take precedence over
 reads from it, so the link can idle for as long as the head passes two words a
 cycle.
 
+Past the buffer, up to 18 peak words wait for the host: one in the readout's
+output register, 16 in the output FIFO and one on ``link_out``. Words move past
+the buffer only in cycles in which the head passes fewer than two words to the
+body. While ``link_out_ready`` is held low, the dropped words follow from two
+rules:
+
+- Once 18 words wait past the buffer, the buffer keeps the words that it holds
+  and refuses every later word until the host takes one.
+- A burst into a held output with nothing past the buffer keeps its first 1024
+  words. As the 18 places past the buffer fill, each frees a place in the
+  buffer that the next arriving word takes, so 18 of the later words are kept
+  as well, in arrival order.
+
 Spectrum mode
 ~~~~~~~~~~~~~
 

@@ -174,6 +174,13 @@ package event_processor_model_pkg;
     longint unsigned peaks_refused[$];
     longint peaks_refused_word[$];
 
+    // Buffer fill, for bursts into a held output. The bench sets the outlet
+    // to the words that can have left the buffer: those past it towards the
+    // host plus those the host has taken.
+    bit peak_fill_exact;
+    longint peak_accepted;
+    longint peak_outlet;
+
     // outputs
     longint unsigned peaks[$];
     spectrum_packet packets[$];
@@ -220,6 +227,9 @@ package event_processor_model_pkg;
       peaks.delete();
       peaks_refused.delete();
       peaks_refused_word.delete();
+      peak_fill_exact = 0;
+      peak_accepted = 0;
+      peak_outlet = 0;
       packets.delete();
     endfunction
 
@@ -609,10 +619,12 @@ package event_processor_model_pkg;
       int accepted;
       leaving = peak_head < 2 ? peak_head : 2;
       room = PEAK_HEAD - peak_head + leaving;
+      if (peak_fill_exact && PEAK_CAPACITY - buffer_fill() < room)
+        room = int'(PEAK_CAPACITY - buffer_fill());
       accepted = 0;
       foreach (arriving[k]) begin
         if (k < room) begin
-          if (peak_head_exact && peaks.size() >= PEAK_CAPACITY)
+          if (peak_head_exact && !peak_fill_exact && peaks.size() >= PEAK_CAPACITY)
             peak_capacity_reached = 1;
           peaks.push_back(arriving[k]);
           accepted++;
@@ -626,6 +638,12 @@ package event_processor_model_pkg;
           peaks.push_back(arriving[k]);
       end
       peak_head = peak_head + accepted - leaving;
+      peak_accepted += accepted;
+    endfunction
+
+    // Words in the peak-list buffer at the start of a cycle
+    function longint buffer_fill();
+      return peak_accepted > peak_outlet ? peak_accepted - peak_outlet : 0;
     endfunction
 
     // One word entering the block
@@ -666,6 +684,12 @@ package event_processor_model_pkg;
     function void readout_done();
       if (acc_state == ACC_ENDED && !end_pending)
         acc_state = ACC_IDLE;
+    endfunction
+
+    // Take back the drops of words that were taken after all
+    function void peaks_taken_late(int amount);
+      register_count[COUNT_PEAK_DROPS] -= amount;
+      packet_count[COUNT_PEAK_DROPS] -= amount;
     endfunction
 
     function void peaks_dropped(longint unsigned amount);

@@ -22,6 +22,10 @@ module event_processor_tb;
   // FIFO and the word held on link_out
   localparam int LINK_LOSS_SLACK = 17;
 
+  // Peak words that can wait past the peak-list buffer: the readout's output
+  // register, the output FIFO and link_out
+  localparam int PEAK_PAST_BUFFER = 18;
+
   localparam real LINK_PERIOD = 10.0;
   localparam real LINK_PHASE = 3.7013;
   localparam real CORE_PHASE = 0.5;
@@ -156,6 +160,12 @@ module event_processor_tb;
   longint core_edges;
   real core_edge_time;
   real core_edge_period;
+
+  // peak drop state
+  longint burst_first;
+  int late_window;
+  int late_taken;
+  int late_index;
 
   // request side
   request_item request_queue[$];
@@ -613,6 +623,8 @@ module event_processor_tb;
   function automatic void check_peak(logic [63:0] data);
     int found;
     peaks_seen++;
+    if (model.peak_fill_exact)
+      model.peak_outlet++;
     if (capture_peaks) begin
       captured.push_back(data);
       return;
@@ -629,6 +641,8 @@ module event_processor_tb;
       end
       stale_peaks.delete();
     end
+    if (model.peaks.size() == 0 && late_window > 0 && late_peak(data))
+      return;
     if (model.peaks.size() == 0) begin
       fail($sformatf("peak word %h with none expected", data));
       return;
@@ -2279,6 +2293,157 @@ module event_processor_tb;
     commit_settings();
   endtask
 
+  // Peak drops by position
+
+  // Hold the output and track the buffer fill. With an empty output, words
+  // move past the buffer only once it refuses words, so up to 18 refused
+  // words may still be taken late, in order.
+  task automatic hold_for_burst(bit output_filled);
+    read_register('h19);
+    ready_mode = READY_LOW;
+    model.peak_fill_exact = 1;
+    model.peak_accepted = 0;
+    model.peak_outlet = output_filled ? PEAK_PAST_BUFFER : 0;
+    model.peaks_refused.delete();
+    model.peaks_refused_word.delete();
+    late_window = output_filled ? 0 : PEAK_PAST_BUFFER;
+    late_taken = 0;
+    late_index = 0;
+  endtask
+
+  // Take a refused word that moved into the room freed past the buffer
+  function automatic bit late_peak(logic [63:0] data);
+    for (int k = late_index; k < model.peaks_refused.size(); k++)
+      if (model.peaks_refused[k] == data) begin
+        if (late_taken == late_window)
+          fail($sformatf("peak word %h taken late after %0d late words", data, late_taken));
+        late_taken++;
+        late_index = k;
+        model.peaks_refused.delete(k);
+        model.peaks_refused_word.delete(k);
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  function automatic longint peak_sample(longint unsigned data);
+    return (data[63:36] + 128) / 256;
+  endfunction
+
+  function automatic string peak_place(longint unsigned data);
+    return $sformatf("extraction %0d sample %0d", data[15:0], peak_sample(data));
+  endfunction
+
+  // Release the output, then check the delivered count and PEAK_DROPS
+  task automatic release_burst(longint arrived, longint delivered_before, int first_word, int first_lane);
+    longint refused;
+    longint delivered;
+    int lane;
+    core_words(40);
+    ready_mode = READY_ALWAYS;
+    settle_peaks();
+    model.peak_fill_exact = 0;
+    model.peaks_taken_late(late_taken);
+    refused = model.peaks_refused.size();
+    delivered = peaks_seen - delivered_before;
+    if (late_taken > 0)
+      progress($sformatf("%0d refused words taken late as room opened past the buffer", late_taken));
+    if (late_window > 0 && arrived > PEAK_CAPACITY + PEAK_PAST_BUFFER && late_taken != late_window)
+      fail($sformatf("%0d refused words taken late, expected %0d", late_taken, late_window));
+    late_window = 0;
+    if (refused > 0)
+      progress($sformatf("%0d peak words delivered, %0d dropped, the first at %s (burst word %0d), the last at %s (burst word %0d)",
+                         delivered, refused, peak_place(model.peaks_refused[0]), model.peaks_refused_word[0] - burst_first,
+                         peak_place(model.peaks_refused[$]), model.peaks_refused_word[$] - burst_first));
+    if (delivered + refused != arrived)
+      fail($sformatf("%0d peak words delivered and %0d dropped of %0d", delivered, refused, arrived));
+    if (arrived > PEAK_CAPACITY + PEAK_PAST_BUFFER && delivered != PEAK_CAPACITY + PEAK_PAST_BUFFER)
+      fail($sformatf("%0d peak words delivered from a burst into a held output, expected %0d",
+                     delivered, PEAK_CAPACITY + PEAK_PAST_BUFFER));
+    if (refused > 0) begin
+      lane = peak_sample(model.peaks_refused[0]) % LANES;
+      if (model.peaks_refused_word[0] - burst_first != first_word || lane != first_lane)
+        fail($sformatf("first drop at burst word %0d lane %0d, expected word %0d lane %0d",
+                       model.peaks_refused_word[0] - burst_first, lane, first_word, first_lane));
+    end
+    expect_peak_drops(refused);
+  endtask
+
+  // Plant a burst of words with the given apex counts
+  task automatic plant_burst(int counts[$]);
+    burst_first = source.word + 4;
+    foreach (counts[k])
+      apex_word(burst_first + k, counts[k]);
+  endtask
+
+  task automatic test_peak_drops();
+    int counts[$];
+    source.noise = 8;
+    place_now(new_placement(PLACE_NONE));
+    write_register('h01, 0);
+    write_register('h06, 100);
+    commit_settings();
+    marker_period = 0;
+    ready_mode = READY_ALWAYS;
+    marker_at[source.word + 2] = 1;
+    core_words(20);
+    settle_peaks();
+
+    // Expect the first drop where the buffer reaches 1024 words, counting the
+    // 12 slow words still in it, or where the head is full
+    progress("two peak words a cycle for 560 cycles into a held, empty output");
+    counts.delete();
+    repeat (560)
+      counts.push_back(2);
+    drop_burst(counts, 0, 512, 1);
+
+    progress("eight peak words a cycle for 560 cycles into a held, empty output");
+    counts.delete();
+    repeat (560)
+      counts.push_back(8);
+    drop_burst(counts, 0, 2, 9);
+
+    progress("two peak words a cycle for 560 cycles once 18 words wait past the buffer");
+    counts.delete();
+    repeat (560)
+      counts.push_back(2);
+    drop_burst(counts, 1, 506, 1);
+
+    progress("buffer filled inside a word of eight peak words");
+    counts.delete();
+    repeat (500)
+      counts.push_back(2);
+    repeat (4)
+      counts.push_back(8);
+    drop_burst(counts, 1, 501, 9);
+  endtask
+
+  // Send one burst into a held output, after 30 slow words when filled
+  task automatic drop_burst(int counts[$], bit output_filled, int first_word, int first_lane);
+    int slow[$];
+    longint arrived;
+    longint delivered_before;
+    hold_for_burst(output_filled);
+    delivered_before = peaks_seen;
+    arrived = 0;
+    if (output_filled) begin
+      repeat (30) begin
+        slow.push_back(1);
+        slow.push_back(0);
+        slow.push_back(0);
+        slow.push_back(0);
+      end
+      plant_burst(slow);
+      core_words(slow.size() + 100);
+      arrived = 30;
+    end
+    plant_burst(counts);
+    core_words(counts.size() + 30);
+    foreach (counts[k])
+      arrived += counts[k];
+    release_burst(arrived, delivered_before, first_word, first_lane);
+  endtask
+
   // Watchdog
 
   initial begin
@@ -2292,7 +2457,20 @@ module event_processor_tb;
 
   // Main sequence
 
+  // Split a comma-separated list of tests
+  function automatic void test_names(string list, ref string names[$]);
+    int start;
+    start = 0;
+    for (int k = 0; k <= list.len(); k++)
+      if (k == list.len() || list.getc(k) == ",") begin
+        if (k > start)
+          names.push_back(list.substr(start, k - 1));
+        start = k + 1;
+      end
+  endfunction
+
   initial begin
+    string names[$];
     scan_en = 0;
     test_mode = 0;
     scan_core_in = 0;
@@ -2326,7 +2504,9 @@ module event_processor_tb;
     $display("[0 ns] %s: seed %0d, core period %0.3f ns, link period %0.3f ns, %0d slots, queue depth %0d", test_name, seed, core_period, LINK_PERIOD, SLOTS, QUEUE_DEPTH);
 
     power_up();
-    case (test_name)
+    test_names(test_name, names);
+    foreach (names[k])
+    case (names[k])
       "workload": test_workload();
       "peaks": test_peaks();
       "spectrum": test_spectrum();
@@ -2339,7 +2519,8 @@ module event_processor_tb;
       "edges": test_edges();
       "saturation": test_saturation();
       "commit": test_commit();
-      default: fail($sformatf("unknown test %s", test_name));
+      "peak_drops": test_peak_drops();
+      default: fail($sformatf("unknown test %s", names[k]));
     endcase
     finish_test();
 
