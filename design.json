@@ -74,7 +74,7 @@
       "+test=peaks,peak_drops",
       "+test=spectrum",
       "+test=fraction",
-      "+test=registers",
+      "+test=registers,latency",
       "+test=settings",
       "+test=banks",
       "+test=resets",

@@ -248,6 +248,45 @@ packets, never inside a spectrum packet, and it may come before or after peak
 words whose apexes arrive while the request is processed: that order is free.
 Responses leave in the order of their requests.
 
+Latency
+~~~~~~~
+
+The latencies below hold while the output is free: ``link_out_ready`` is high,
+no spectrum packet is open and no earlier word or response waits. Edges are
+rising edges, and a word is taken at the ``link_clk`` edge at which
+``link_out_valid`` and ``link_out_ready`` are both high. Tc is the
+``core_clk`` period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - From
+     - To
+     - Latency
+   * - ``link_clk`` edge that takes the header of a read, or the data word of
+       a write
+     - response word taken
+     - 6 or 7 ``link_clk`` edges later, more than 2 Tc + 40 ns and at most
+       3 Tc + 50 ns
+   * - ``link_clk`` edge that takes a header with a bad opcode
+     - response word taken
+     - 2 ``link_clk`` edges later
+   * - ``core_clk`` edge that takes the word holding an apex, in peak-list
+       mode
+     - its peak word taken
+     - more than 24 Tc + 40 ns and at most 24 Tc + 50 ns (250.5 to 260.5 ns)
+   * - ``link_clk`` edge that takes spectrum word 4095
+     - status word 0 taken
+     - the next ``link_clk`` edge
+
+Once the first word of a spectrum packet has been taken, each of its 4103
+words is taken at the ``link_clk`` edge after the one before it. A request or
+answer that crosses between the clocks is counted from the first edge of the
+other clock after it changes. A synchroniser that resolves late adds one cycle
+of its clock to that crossing, so in silicon a response can come one core and
+one link cycle later, and a peak word one link cycle later.
+
 Configuration
 -------------
 

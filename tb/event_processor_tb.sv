@@ -161,6 +161,18 @@ module event_processor_tb;
   real core_edge_time;
   real core_edge_period;
 
+  // latency state
+  real entry_time[64];
+  real peak_entry[longint unsigned];
+  longint noted_peaks;
+  bit timing_peaks;
+  bit timing_packets;
+  real peak_latency[$];
+  real previous_take;
+  logic [1:0] previous_take_kind;
+  real status_gaps[$];
+  real spectrum_gap_worst;
+
   // peak drop state
   longint burst_first;
   int late_window;
@@ -350,6 +362,7 @@ module event_processor_tb;
         if (!trial_request.answered)
           fork_variants();
       model.push_word(drive_hg, drive_lg, drive_marker);
+      note_entry();
       foreach (variants[k])
         variants[k].push_word(drive_hg, drive_lg, drive_marker);
       if (drive_marker)
@@ -559,13 +572,13 @@ module event_processor_tb;
       fail($sformatf("response %h for tag %0d address %h", data, item.tag, item.address));
       return;
     end
+    item.answer_time = $realtime;
     if (item.bad) begin
       if (data[63:56] != STATUS_OPCODE)
         fail($sformatf("bad header %h answered %h, expected status 2", item.header, data));
       return;
     end
     item.status_seen = data[63:56];
-    item.answer_time = $realtime;
     item.answered = 1;
 
     // check a request taken in the reset window
@@ -2293,6 +2306,23 @@ module event_processor_tb;
     commit_settings();
   endtask
 
+  // Start from peak-list mode with no accumulation, readout or peak waiting
+  task automatic quiet_start();
+    marker_period = 0;
+    place_now(new_placement(PLACE_NONE));
+    ready_mode = READY_ALWAYS;
+    write_register('h01, 0);
+    write_register('h06, 100);
+    commit_settings();
+    while (model.acc_state == ACC_RUNNING) begin
+      marker_at[source.word + 4] = 1;
+      core_words(40);
+    end
+    while (model.packets.size() > 0 || packet_open || readout_pending)
+      @(posedge core_clk);
+    settle_peaks();
+  endtask
+
   // Peak drops by position
 
   // Hold the output and track the buffer fill. With an empty output, words
@@ -2378,13 +2408,8 @@ module event_processor_tb;
 
   task automatic test_peak_drops();
     int counts[$];
+    quiet_start();
     source.noise = 8;
-    place_now(new_placement(PLACE_NONE));
-    write_register('h01, 0);
-    write_register('h06, 100);
-    commit_settings();
-    marker_period = 0;
-    ready_mode = READY_ALWAYS;
     marker_at[source.word + 2] = 1;
     core_words(20);
     settle_peaks();
@@ -2442,6 +2467,125 @@ module event_processor_tb;
     foreach (counts[k])
       arrived += counts[k];
     release_burst(arrived, delivered_before, first_word, first_lane);
+  endtask
+
+  // Latency at the ports
+
+  // Note the entry time of each word and of the peaks that it gives
+  function automatic void note_entry();
+    longint total;
+    longint word;
+    word = model.words - 1;
+    entry_time[word % 64] = $realtime;
+    total = peaks_seen + model.peaks.size();
+    if (timing_peaks && word >= 2)
+      for (int k = model.peaks.size() - int'(total - noted_peaks); k < model.peaks.size(); k++)
+        if (k >= 0)
+          peak_entry[model.peaks[k]] = entry_time[(word - 2) % 64];
+    noted_peaks = total;
+  endfunction
+
+  // Time the words that the host takes
+  always @(posedge link_clk) begin
+    if (link_rst_n === 1'b1 && link_out_valid === 1'b1 && link_out_ready === 1'b1) begin
+      if (timing_peaks && link_out_kind == 2'd0 && peak_entry.exists(link_out_data)) begin
+        peak_latency.push_back($realtime - peak_entry[link_out_data]);
+        peak_entry.delete(link_out_data);
+      end
+      if (timing_packets && link_out_kind == 2'd3)
+        status_gaps.push_back($realtime - previous_take);
+      if (timing_packets && link_out_kind == 2'd1 && previous_take_kind == 2'd1 && $realtime - previous_take > spectrum_gap_worst)
+        spectrum_gap_worst = $realtime - previous_take;
+      previous_take = $realtime;
+      previous_take_kind = link_out_kind;
+    end
+  end
+
+  function automatic int link_edges(real span);
+    return int'(span / LINK_PERIOD);
+  endfunction
+
+  // Check that every figure lies in its window, and show where they fell
+  function automatic void check_window(string what, real values[$], real low, real high, string unit);
+    real least;
+    real most;
+    least = values.min()[0];
+    most = values.max()[0];
+    foreach (values[k])
+      if (values[k] < low || values[k] > high)
+        fail($sformatf("%s: %0.2f %s, outside %0.2f to %0.2f", what, values[k], unit, low, high));
+    progress($sformatf("%s: %0d taken %0.2f to %0.2f %s, window %0.2f to %0.2f", what, values.size(), least, most, unit, low, high));
+  endfunction
+
+  task automatic test_latency();
+    request_item items[$];
+    real read_edges[$];
+    real write_edges[$];
+    real bad_edges[$];
+    real period;
+    longint m;
+    quiet_start();
+    period = core_edge_period;
+
+    // Requests one at a time, at phases that drift between the clocks
+    progress("register requests with the output free");
+    for (int k = 0; k < 90; k++) begin
+      case (k % 3)
+        0: send_read('h06);
+        1: send_write('h03, k % 32);
+        default: send_raw(3, 0, 'h02);
+      endcase
+      items.push_back(request_queue[$]);
+      wait_requests();
+      repeat (random.range(0, 3))
+        @(posedge link_clk);
+    end
+    foreach (items[k])
+      case (k % 3)
+        0: read_edges.push_back(link_edges(items[k].answer_time - items[k].launch_time));
+        1: write_edges.push_back(link_edges(items[k].answer_time - items[k].launch_time));
+        default: bad_edges.push_back(link_edges(items[k].answer_time - items[k].launch_time));
+      endcase
+    check_window("reads answered, in link edges after the header", read_edges, 6, 7, "edges");
+    check_window("writes answered, in link edges after the data word", write_edges, 6, 7, "edges");
+    check_window("bad headers answered, in link edges after the header", bad_edges, 2, 2, "edges");
+
+    // One apex every 40 words, at every lane
+    progress("isolated apexes with the output free");
+    m = source.word + 4;
+    marker_at[m] = 1;
+    wait_word(m + 4);
+    peak_latency.delete();
+    timing_peaks = 1;
+    for (int k = 0; k < 64; k++)
+      source.hg_override[(m + 10 + 40 * k) * LANES + (k * 5) % LANES] = 600;
+    wait_word(m + 10 + 40 * 64 + 40);
+    settle_peaks();
+    timing_peaks = 0;
+    if (peak_latency.size() != 64)
+      fail($sformatf("%0d of 64 peak words timed", peak_latency.size()));
+    check_window("peak words, in ns after the apex word entered", peak_latency, 24 * period + 40.0 + 0.001, 24 * period + 50.0, "ns");
+
+    progress("status packet after the spectrum words");
+    write_register('h02, 1);
+    write_register('h01, 1);
+    commit_settings();
+    wait_word(1110);
+    status_gaps.delete();
+    spectrum_gap_worst = 0.0;
+    for (int k = 0; k < 2; k++) begin
+      m = source.word + 4;
+      marker_at[m] = 1;
+      marker_at[m + 40] = 1;
+      timing_packets = 1;
+      wait_spectra(spectra_seen + 1);
+      timing_packets = 0;
+    end
+    check_window("status words, in ns after the word before", status_gaps, LINK_PERIOD - 0.01, LINK_PERIOD + 0.01, "ns");
+    if (spectrum_gap_worst > LINK_PERIOD + 0.01)
+      fail($sformatf("spectrum words taken up to %0.1f ns apart with link_out_ready high", spectrum_gap_worst));
+    write_register('h01, 0);
+    commit_settings();
   endtask
 
   // Watchdog
@@ -2520,6 +2664,7 @@ module event_processor_tb;
       "saturation": test_saturation();
       "commit": test_commit();
       "peak_drops": test_peak_drops();
+      "latency": test_latency();
       default: fail($sformatf("unknown test %s", names[k]));
     endcase
     finish_test();
