@@ -380,6 +380,12 @@ greater or equal, so lowering ``E`` never stretches an accumulation.
 A commit whose response has left the block before a marker word enters applies
 at that marker. A commit that is in flight while the marker word enters applies
 at that marker or at the next one, with all six settings at the same marker.
+The active copy changes more than 2 and at most 3 core cycles after the
+``link_clk`` edge that takes the data word of the ``COMMIT`` write. A marker
+word taken at a ``core_clk`` edge at most 2 core cycles after that edge
+therefore gets the old settings, and one taken more than 3 core cycles after it
+gets the new ones, both for its extraction and for an accumulation that it
+starts.
 
 Counters
 ~~~~~~~~

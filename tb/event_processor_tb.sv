@@ -161,6 +161,20 @@ module event_processor_tb;
   real core_edge_time;
   real core_edge_period;
 
+  // accumulation trial state
+  bit trial_accumulation;
+  real trial_marker_time;
+  bit variants_committed;
+  bit variants_frozen;
+  bit capture_packets;
+  longint unsigned captured_words[$];
+  logic [1:0] captured_kinds[$];
+  bit captured_last[$];
+  typedef int lane_samples_t[LANES];
+  lane_samples_t missed_hg[$];
+  lane_samples_t missed_lg[$];
+  bit missed_marker[$];
+
   // latency state
   real entry_time[64];
   real peak_entry[longint unsigned];
@@ -363,8 +377,7 @@ module event_processor_tb;
           fork_variants();
       model.push_word(drive_hg, drive_lg, drive_marker);
       note_entry();
-      foreach (variants[k])
-        variants[k].push_word(drive_hg, drive_lg, drive_marker);
+      push_variants();
       if (drive_marker)
         marker_time = $realtime;
       // Words refused by a full buffer depend on when the link took the
@@ -416,7 +429,7 @@ module event_processor_tb;
   // Fork one model for each mix of D, G, p and T
   function automatic void fork_variants();
     event_processor_model twin;
-    for (int subset = 0; subset < 16; subset++) begin
+    for (int subset = 0; subset < (trial_accumulation ? 64 : 16); subset++) begin
       twin = model.copy();
       if (subset[0])
         twin.active.delay = twin.pending.delay;
@@ -426,6 +439,12 @@ module event_processor_tb;
         twin.active.prewindow = twin.pending.prewindow;
       if (subset[3])
         twin.active.threshold = twin.pending.threshold;
+      if (subset[4]) begin
+        twin.active.spectrum = twin.pending.spectrum;
+        twin.active.width_log2 = twin.pending.width_log2;
+      end
+      if (subset[5])
+        twin.active.extractions = twin.pending.extractions;
       variants.push_back(twin);
     end
   endfunction
@@ -776,6 +795,12 @@ module event_processor_tb;
     if (verbose && kind != 1)
       progress($sformatf("output word %h kind %0d last %0d", data, kind, last));
     last_output_word = link_words;
+    if (capture_packets && kind != 2) begin
+      captured_words.push_back(data);
+      captured_kinds.push_back(kind);
+      captured_last.push_back(last);
+      return;
+    end
     if ((kind == 0 || kind == 2) && packet_open) begin
       fail($sformatf("word %h of kind %0d inside a spectrum packet", data, kind));
       packet_open = 0;
@@ -2304,6 +2329,240 @@ module event_processor_tb;
     marker_period = 0;
     write_register('h01, 0);
     commit_settings();
+    accumulation_sweep("MODE, EXTRACTIONS and the extraction settings at every cycle offset around a commit in flight", '{'h01, 'h11}, 1, 62);
+    accumulation_sweep("peak-list and spectrum mode swapped at every other cycle offset around a commit in flight", '{'h00, 'h11}, 2, 61);
+  endtask
+
+  // Accumulation settings at a commit in flight
+
+  // Push a word into the trial's models. The mixes take the new settings
+  // right after the trial marker, since every later marker comes after the
+  // response. Once every accumulation has ended, the words are kept for the
+  // chosen model alone.
+  function automatic void push_variants();
+    if (variants_frozen) begin
+      missed_hg.push_back(drive_hg);
+      missed_lg.push_back(drive_lg);
+      missed_marker.push_back(drive_marker);
+      return;
+    end
+    foreach (variants[k])
+      variants[k].push_word(drive_hg, drive_lg, drive_marker);
+    if (trial_accumulation && drive_marker && variants.size() > 0 && !variants_committed) begin
+      foreach (variants[k])
+        variants[k].commit();
+      variants_committed = 1;
+    end
+  endfunction
+
+  // Words that a model predicts for the trial: peak words, then its packets
+  function automatic void predicted(event_processor_model item, ref longint unsigned words[$], ref logic [1:0] kinds[$]);
+    words.delete();
+    kinds.delete();
+    foreach (item.peaks[k]) begin
+      words.push_back(item.peaks[k]);
+      kinds.push_back(2'd0);
+    end
+    foreach (item.packets[p]) begin
+      item.capture_status(item.packets[p]);
+      for (int k = 0; k < 4096; k++) begin
+        words.push_back({item.packets[p].totals[2 * k + 1], item.packets[p].totals[2 * k]});
+        kinds.push_back(2'd1);
+      end
+      foreach (item.packets[p].status[k]) begin
+        words.push_back(item.packets[p].status[k]);
+        kinds.push_back(2'd3);
+      end
+    end
+  endfunction
+
+  function automatic bit same_output(longint unsigned words[$], logic [1:0] kinds[$], longint unsigned other_words[$], logic [1:0] other_kinds[$]);
+    if (words.size() != other_words.size())
+      return 0;
+    foreach (words[k])
+      if (words[k] != other_words[k] || kinds[k] != other_kinds[k])
+        return 0;
+    return 1;
+  endfunction
+
+  // Check the captured words in the usual way against the chosen model
+  function automatic void replay_captured();
+    foreach (captured_words[k])
+      case (captured_kinds[k])
+        2'd0: check_peak(captured_words[k]);
+        2'd1: check_spectrum(captured_words[k], captured_last[k]);
+        default: check_status(captured_words[k], captured_last[k]);
+      endcase
+    captured_words.delete();
+    captured_kinds.delete();
+    captured_last.delete();
+  endfunction
+
+  // Commit set A or B with its MODE and EXTRACTIONS, with a marker in flight
+  task automatic accumulation_trial(int offset, int gap, int target, int modes[2], int least_told, ref real latest_old, ref real earliest_new);
+    request_item item;
+    longint plateau;
+    longint unsigned old_words[$];
+    logic [1:0] old_kinds[$];
+    longint unsigned new_words[$];
+    logic [1:0] new_kinds[$];
+    longint unsigned mix_words[$];
+    logic [1:0] mix_kinds[$];
+    longint unsigned seen_words[$];
+    logic [1:0] seen_kinds[$];
+    int chosen;
+    int mixes_told;
+    string told;
+    real after_launch;
+    string outcome;
+
+    // new set, and a plateau that only p = 10 reaches
+    while (readout_pending || packet_open || model.acc_state != ACC_IDLE)
+      @(posedge core_clk);
+    write_set(target);
+    send_write('h01, modes[target]);
+    send_write('h02, target == 0 ? 1 : 2);
+    wait_requests();
+    plateau = source.word + 2;
+    for (longint n = plateau * LANES; n < (plateau + 20) * LANES; n++)
+      source.hg_override[n] = 64;
+    wait_word(plateau + 30);
+
+    // commit with the first of four markers in flight
+    capture_packets = 1;
+    markers_may_meet = 1;
+    trial_accumulation = 1;
+    variants_committed = 0;
+    variants_frozen = 0;
+    item = new_request(1, 'h08, 1, 1, 0);
+    item.marker_offset = offset;
+    item.outcome_pending = 1;
+    item.data_gap = gap;
+    trial_request = item;
+    request_queue.push_back(item);
+    wait_requests();
+    markers_may_meet = 0;
+    for (int k = 1; k < 4; k++) begin
+      marker_at[trial_marker_word + 40 * k] = 1;
+      source.hg_override[(trial_marker_word + 40 * k + 5) * LANES + 6] = 700;
+    end
+    wait_word(trial_marker_word + 130);
+    variants_frozen = variants.size() > 0;
+    trial_request = null;
+
+    // wait for the spectrum, if any, and for the output to fall quiet
+    settle_quiet();
+    capture_packets = 0;
+    seen_words = captured_words;
+    seen_kinds = captured_kinds;
+
+    // compare with every mix of old and new settings
+    mixes_told = -1;
+    if (variants.size() == 0) begin
+      predicted(model, new_words, new_kinds);
+      chosen = same_output(seen_words, seen_kinds, new_words, new_kinds) ? 63 : -1;
+      if (chosen < 0)
+        fail($sformatf("offset %0d gap %0d: a marker after the COMMIT response did not take the new settings", offset, gap));
+    end
+    else begin
+      predicted(variants[0], old_words, old_kinds);
+      predicted(variants[63], new_words, new_kinds);
+      chosen = -1;
+      if (same_output(seen_words, seen_kinds, old_words, old_kinds))
+        chosen = 0;
+      else if (same_output(seen_words, seen_kinds, new_words, new_kinds))
+        chosen = 63;
+      mixes_told = 0;
+      for (int subset = 1; subset < 63; subset++) begin
+        predicted(variants[subset], mix_words, mix_kinds);
+        if (!same_output(mix_words, mix_kinds, old_words, old_kinds) && !same_output(mix_words, mix_kinds, new_words, new_kinds))
+          mixes_told++;
+        if (chosen < 0 && same_output(seen_words, seen_kinds, mix_words, mix_kinds))
+          chosen = subset;
+      end
+      if (mixes_told < least_told)
+        fail($sformatf("bench: offset %0d gap %0d tells only %0d of 62 mixes from all old and all new, expected %0d", offset, gap, mixes_told, least_told));
+      if (chosen > 0 && chosen < 63)
+        fail($sformatf("offset %0d gap %0d: the accumulation took a mix of old and new settings (new for mask %b of D, G, p, T, MODE, EXTRACTIONS)", offset, gap, chosen[5:0]));
+      else if (chosen < 0)
+        fail($sformatf("offset %0d gap %0d: %0d words match no mix of old and new settings", offset, gap, seen_words.size()));
+      model = variants[chosen < 0 ? 63 : chosen];
+      model.commit();
+      variants.delete();
+    end
+
+    // bring the chosen model up to date, then check every word the usual way
+    foreach (missed_hg[k])
+      model.push_word(missed_hg[k], missed_lg[k], missed_marker[k]);
+    missed_hg.delete();
+    missed_lg.delete();
+    missed_marker.delete();
+    variants_frozen = 0;
+    trial_accumulation = 0;
+    replay_captured();
+    settle_peaks();
+
+    // record when the marker entered
+    told = mixes_told < 0 ? "no mixes forked" : $sformatf("%0d mixes told apart", mixes_told);
+    after_launch = trial_marker_time - item.launch_time;
+    if (after_launch <= 2 * core_edge_period && chosen == 63)
+      fail($sformatf("offset %0d gap %0d: a marker %0.1f ns after the COMMIT data word took the new settings, at most 2 core cycles", offset, gap, after_launch));
+    if (after_launch > 3 * core_edge_period && chosen == 0)
+      fail($sformatf("offset %0d gap %0d: a marker %0.1f ns after the COMMIT data word took the old settings, over 3 core cycles", offset, gap, after_launch));
+    if (chosen == 63) begin
+      outcome = "new";
+      if (after_launch < earliest_new)
+        earliest_new = after_launch;
+    end
+    else begin
+      outcome = chosen == 0 ? "old" : "mixed";
+      if (after_launch > latest_old)
+        latest_old = after_launch;
+    end
+    progress($sformatf("offset %0d gap %0d: marker entered %0.1f ns after the COMMIT data word, %s its response: %s MODE %h, EXTRACTIONS %0d and extraction settings (%s)",
+                       offset, gap, after_launch, trial_marker_time > item.answer_time ? "after" : "before", outcome,
+                       chosen == 0 ? modes[1 - target] : modes[target], (chosen == 0 ? 1 - target : target) == 0 ? 1 : 2, told));
+  endtask
+
+  // Wait for the output to stay quiet for 400 link cycles
+  task automatic settle_quiet();
+    longint quiet_from;
+    forever begin
+      quiet_from = link_words;
+      repeat (400)
+        @(posedge link_clk);
+      if (link_words == quiet_from)
+        break;
+    end
+  endtask
+
+  // Sweep the marker over the commit's data word in steps of about 4 ns, by
+  // the marker's word and the gap before the data word, then twice after the
+  // response. In peak-list mode EXTRACTIONS has no effect, so a sweep that
+  // swaps the modes can tell only 61 of the 62 mixes apart.
+  task automatic accumulation_sweep(string name, int modes[2], int step, int least_told);
+    real latest_old;
+    real earliest_new;
+    int target;
+    progress(name);
+    quiet_start();
+    write_set(0);
+    write_register('h01, modes[0]);
+    write_register('h02, 1);
+    commit_settings();
+    latest_old = -1000.0;
+    earliest_new = 1000.0;
+    target = 1;
+    for (int offset = 0; offset < 8; offset += step)
+      for (int gap = 4; gap >= 2; gap--) begin
+        accumulation_trial(offset, gap, target, modes, least_told, latest_old, earliest_new);
+        target = 1 - target;
+      end
+    accumulation_trial(10, 2, target, modes, least_told, latest_old, earliest_new);
+    accumulation_trial(14, 2, 1 - target, modes, least_told, latest_old, earliest_new);
+    progress($sformatf("markers up to %0.1f ns after the COMMIT data word took the old settings, markers from %0.1f ns on the new",
+                       latest_old, earliest_new));
+    quiet_start();
   endtask
 
   // Start from peak-list mode with no accumulation, readout or peak waiting
@@ -2477,6 +2736,8 @@ module event_processor_tb;
     longint word;
     word = model.words - 1;
     entry_time[word % 64] = $realtime;
+    if (word == trial_marker_word)
+      trial_marker_time = $realtime;
     total = peaks_seen + model.peaks.size();
     if (timing_peaks && word >= 2)
       for (int k = model.peaks.size() - int'(total - noted_peaks); k < model.peaks.size(); k++)
