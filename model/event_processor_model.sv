@@ -241,6 +241,8 @@ package event_processor_model_pkg;
       foreach (owner[k])
         twin.owner[k] = copy_extraction(owner[k], copies);
       twin.current = copy_extraction(current, copies);
+      foreach (packets[k])
+        twin.packets[k] = new packets[k];
       return twin;
     endfunction
 
@@ -603,8 +605,9 @@ package event_processor_model_pkg;
       if (!retire_before_insert)
         retire_cycle();
 
-      // end of the last extraction by its sample count
-      if (item != null && item.kind == EXT_SPECTRUM && item.last_of_accumulation && acc_state == ACC_RUNNING) begin
+      // End the last extraction by its sample count. An extraction that was
+      // closed already belongs to an earlier accumulation.
+      if (item != null && item.kind == EXT_SPECTRUM && item.last_of_accumulation && !item.closed && acc_state == ACC_RUNNING) begin
         if ((word + 1 - item.first_word) * LANES > (longint'(BINS) << item.width_log2) + 3) begin
           close_extraction(item, item.first_word + ((longint'(BINS) << item.width_log2) / LANES) + 1);
           finish_accumulation();
