@@ -72,7 +72,7 @@
     "plusargs": [
       "+test=workload",
       "+test=peaks,peak_drops",
-      "+test=spectrum",
+      "+test=spectrum,markers",
       "+test=fraction",
       "+test=registers,latency",
       "+test=settings",

@@ -186,6 +186,21 @@ ignored. Once the last apex of the accumulation has been added, the spectrum is
 sent as one packet: 4096 spectrum words, in bin order, then seven status words.
 Each bin is cleared as it is read, so the next accumulation starts from zero.
 
+At the ports, the end of the skipped span follows the ``link_clk`` edge that
+takes status word 6, with ``link_out_ready`` high:
+
+- A marker word taken by the block more than 170 ns plus 10 core cycles (258 ns)
+  before that edge starts a skipped extraction.
+- A marker word taken less than 40 ns plus 10 core cycles (128 ns) before that
+  edge, or later, starts the next accumulation.
+- A marker word in between does either.
+
+A skipped extraction whose marker word was taken more than 170 ns plus 17 core
+cycles (319 ns) before that edge is counted in the packet's status words. A
+later one is counted there or in the next status packet. The 40 ns are the
+crossing of the output FIFO with no word ahead of status word 6, and the 170 ns
+the crossing with 16 words ahead.
+
 A marker while the block is in spectrum mode but the bank clear after a core
 reset has not finished also starts a skipped extraction.
 
@@ -413,6 +428,13 @@ Requests that meet
 - A configuration write during an extraction or a readout applies as stated
   in "When settings take effect".
 - A read of a counter and an increment in the same cycle: see "Counters".
+- A read of ``STATE`` and a marker: the read shows a marker word taken by the
+  block at least 11 core cycles before the ``link_clk`` edge that takes the
+  read's header, and never one taken less than 10 core cycles before it.
+- A read of ``SKIPPED`` and a skipped extraction: the read counts it if its
+  marker word was taken at least 13 core cycles before the edge that takes the
+  read's header. If it was taken less than 12 core cycles before, the next read
+  counts it.
 - Two writes to one register before a commit: the later one is committed.
 - A write and a commit: the commit copies the values written before it, and a
   later write waits for the next commit.

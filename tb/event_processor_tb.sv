@@ -104,6 +104,7 @@ module event_processor_tb;
     int pre_reset_status;
     longint unsigned pre_reset_value;
     bit check_out_drops;
+    int probe;
     longint unsigned state_at_issue;
     int data_gap;
 
@@ -174,6 +175,18 @@ module event_processor_tb;
   lane_samples_t missed_hg[$];
   lane_samples_t missed_lg[$];
   bit missed_marker[$];
+
+  // marker probe state
+  longint probe_word = -1;
+  real probe_time;
+  bit probe_fork_armed;
+  bit probe_forked;
+  real packet_first_time;
+  real status_last_time;
+  int probe_outcomes[string];
+  real probe_times[$];
+  longint unsigned probe_counts[$];
+  longint unsigned skips_read;
 
   // latency state
   real entry_time[64];
@@ -375,6 +388,7 @@ module event_processor_tb;
       if (drive_marker && trial_request != null && variants.size() == 0)
         if (!trial_request.answered)
           fork_variants();
+      fork_probe();
       model.push_word(drive_hg, drive_lg, drive_marker);
       note_entry();
       push_variants();
@@ -592,6 +606,10 @@ module event_processor_tb;
       return;
     end
     item.answer_time = $realtime;
+    if (item.probe != 0) begin
+      answer_probe(item, data);
+      return;
+    end
     if (item.bad) begin
       if (data[63:56] != STATUS_OPCODE)
         fail($sformatf("bad header %h answered %h, expected status 2", item.header, data));
@@ -799,6 +817,10 @@ module event_processor_tb;
       captured_words.push_back(data);
       captured_kinds.push_back(kind);
       captured_last.push_back(last);
+      return;
+    end
+    if (capture_packets) begin
+      check_response(data);
       return;
     end
     if ((kind == 0 || kind == 2) && packet_open) begin
@@ -2348,6 +2370,11 @@ module event_processor_tb;
     end
     foreach (variants[k])
       variants[k].push_word(drive_hg, drive_lg, drive_marker);
+    if (probe_forked) begin
+      variants[1].readout_done();
+      variants[2].readout_done();
+      probe_forked = 0;
+    end
     if (trial_accumulation && drive_marker && variants.size() > 0 && !variants_committed) begin
       foreach (variants[k])
         variants[k].commit();
@@ -2565,6 +2592,266 @@ module event_processor_tb;
     quiet_start();
   endtask
 
+  // Markers against requests and readouts
+
+  // Fork the outcomes of a marker near the end of a readout: it starts an
+  // accumulation, or it is skipped and counted in this status packet or the
+  // next one
+  function automatic void fork_probe();
+    event_processor_model twin;
+    if (!(probe_fork_armed && drive_marker && model.words == probe_word))
+      return;
+    probe_fork_armed = 0;
+    twin = model.copy();
+    twin.readout_done();
+    variants.push_back(twin);
+    variants.push_back(model.copy());
+    twin = model.copy();
+    if (twin.packets.size() > 0)
+      twin.capture_status(twin.packets[0]);
+    variants.push_back(twin);
+    probe_forked = 1;
+  endfunction
+
+  function automatic void count_outcome(string outcome);
+    if (!probe_outcomes.exists(outcome))
+      probe_outcomes[outcome] = 0;
+    probe_outcomes[outcome]++;
+  endfunction
+
+  // Settle a STATE read that probes a marker
+  function automatic void answer_probe(request_item item, logic [63:0] data);
+    longint unsigned expected;
+    longint unsigned status[$];
+    real offset;
+    int chosen;
+    bit seen;
+    string outcome;
+    string side;
+    if (data[63:56] != STATUS_DONE) begin
+      fail($sformatf("probe read answered %h", data));
+      return;
+    end
+
+    // a marker in an accumulation, counted or not by a read soon after it
+    if (item.probe == 1) begin
+      offset = item.launch_time - probe_time;
+      expected = model.state_value();
+      seen = data[31:0] == expected[31:0];
+      expected[31:16] = expected[31:16] - 1;
+      if (!seen && data[31:0] != expected[31:0])
+        fail($sformatf("STATE read %h, expected %h or the count before the marker", data[31:0], model.state_value()));
+      else if (offset >= 11 * core_edge_period && !seen)
+        fail($sformatf("STATE read %0.1f ns after a marker (over 11 core cycles) misses it", offset));
+      else if (offset < 10 * core_edge_period && seen)
+        fail($sformatf("STATE read %0.1f ns after a marker (under 10 core cycles) shows it", offset));
+      outcome = seen ? "shows the marker" : "misses the marker";
+      count_outcome({"STATE ", outcome});
+      progress($sformatf("STATE header taken %0.1f ns (%0.2f core cycles) after the marker word: the read %s", offset, offset / core_edge_period, outcome));
+      return;
+    end
+
+    // a skipped marker, counted by this read of SKIPPED or left for the next
+    if (item.probe == 3) begin
+      offset = item.launch_time - probe_times.pop_front();
+      expected = probe_counts.pop_front() - skips_read;
+      seen = data[31:0] == expected;
+      if (!seen && data[31:0] != expected - 1)
+        fail($sformatf("SKIPPED read %0d, expected %0d, or %0d without the last marker", data[31:0], expected, expected - 1));
+      else if (offset >= 13 * core_edge_period && !seen)
+        fail($sformatf("SKIPPED read %0.1f ns after a skipped marker (over 13 core cycles) misses it", offset));
+      else if (offset < 12 * core_edge_period && seen)
+        fail($sformatf("SKIPPED read %0.1f ns after a skipped marker (under 12 core cycles) counts it", offset));
+      skips_read += data[31:0];
+      outcome = seen ? "counts the marker" : "leaves the marker to the next read";
+      count_outcome({"SKIPPED ", outcome});
+      progress($sformatf("SKIPPED header taken %0.1f ns (%0.2f core cycles) after the marker word: the read %s", offset, offset / core_edge_period, outcome));
+      return;
+    end
+
+    // a marker near the end of a readout: starts or skipped
+    foreach (captured_words[k])
+      if (captured_kinds[k] == 2'd3)
+        status.push_back(captured_words[k]);
+    if (variants.size() != 3) begin
+      fail("bench: no outcomes forked at the probe marker");
+      return;
+    end
+    chosen = -1;
+    if (data[0])
+      chosen = 0;
+    else
+      for (int k = 1; k < 3; k++) begin
+        variants[k].capture_status(variants[k].packets[0]);
+        if (chosen < 0 && status.size() == STATUS_WORDS && status[6] == variants[k].packets[0].status[6])
+          chosen = k;
+      end
+    if (chosen < 0) begin
+      fail($sformatf("STATE %h and skip count %h after the probe marker match no outcome", data[31:0], status.size() > 6 ? status[6] : 0));
+      chosen = 1;
+    end
+    model = variants[chosen];
+    variants.delete();
+    capture_packets = 0;
+    if (packet_open && model.packets.size() > 0)
+      packet = model.packets[0];
+    replay_captured();
+
+    // The readout ended before the marker in every outcome
+    readout_pending = 0;
+    expected = model.state_value();
+    if (data[31:0] != expected[31:0])
+      fail($sformatf("STATE read %h after the probe marker, expected %h", data[31:0], expected[31:0]));
+    offset = probe_time - status_last_time;
+    if (offset < -(170.0 + 10 * core_edge_period) && chosen == 0)
+      fail($sformatf("marker %0.1f ns before status word 6 was taken started an accumulation", -offset));
+    if (offset >= -(40.0 + 10 * core_edge_period) && chosen != 0)
+      fail($sformatf("marker %0.1f ns before status word 6 was taken was skipped", -offset));
+    if (offset < -(170.0 + 17 * core_edge_period) && chosen == 2)
+      fail($sformatf("marker %0.1f ns before status word 6 was taken was counted in the next packet", -offset));
+    case (chosen)
+      0: outcome = "starts an accumulation";
+      1: outcome = "skipped, counted in this packet";
+      default: outcome = "skipped, counted in the next packet";
+    endcase
+    count_outcome(outcome);
+    side = offset < 0 ? "before" : "after";
+    progress($sformatf("marker taken %0.1f ns (%0.2f core cycles) %s status word 6 was taken: %s", offset < 0 ? -offset : offset,
+                       (offset < 0 ? -offset : offset) / core_edge_period, side, outcome));
+  endfunction
+
+  // Read STATE with its header taken at a given time after a marker
+  task automatic state_probe(real after);
+    longint word;
+    request_item item;
+    word = source.word + 4;
+    probe_word = word;
+    marker_at[word] = 1;
+    wait_word(word + 1);
+    #(probe_time + after - 15.0 - $realtime);
+    item = new_request(2, 'h07, 0, 0, 0);
+    item.probe = 1;
+    request_queue.push_back(item);
+    wait_requests();
+    wait_word(word + 40);
+  endtask
+
+  // Read SKIPPED at swept times after markers skipped during one readout.
+  // The responses wait for the end of the packet, four at most.
+  task automatic skipped_probes(real after[$]);
+    longint word;
+    request_item item;
+    while (!(packet_open && packet_word >= 400))
+      @(posedge core_clk);
+    markers_may_meet = 1;
+    foreach (after[k]) begin
+      word = source.word + 4;
+      probe_word = word;
+      marker_at[word] = 1;
+      wait_word(word + 1);
+      #(probe_time + after[k] - 15.0 - $realtime);
+      item = new_request(2, 'h1A, 0, 0, 0);
+      item.probe = 3;
+      request_queue.push_back(item);
+      while (!item.launched)
+        @(posedge link_clk);
+      wait_word(word + 30);
+    end
+    if (!packet_open)
+      fail("bench: the readout ended during the SKIPPED probes");
+    markers_may_meet = 0;
+    wait_requests();
+  endtask
+
+  // Place a marker at a time before or after status word 6 is taken
+  task automatic readout_probe(real offset);
+    longint last_word;
+    longint probe_at;
+    longint following;
+    request_item item;
+    while (!(packet_open && packet_word >= 1))
+      @(posedge core_clk);
+    @(posedge core_clk);
+    last_word = model.words + longint'((packet_first_time + 4102 * LINK_PERIOD - $realtime) / core_edge_period);
+    probe_at = model.words + longint'((packet_first_time + 4102 * LINK_PERIOD + offset - $realtime) / core_edge_period);
+    following = (probe_at > last_word ? probe_at : last_word) + 40;
+    probe_word = probe_at;
+    marker_at[probe_at] = 1;
+    marker_at[following] = 1;
+    marker_at[following + 40] = 1;
+    source.hg_override[(probe_at + 5) * LANES + 3] = 700;
+    source.hg_override[(following + 5) * LANES + 9] = 900;
+    capture_packets = 1;
+    probe_fork_armed = 1;
+    wait_word(following - 20);
+    item = new_request(2, 'h07, 0, 0, 0);
+    item.probe = 2;
+    request_queue.push_back(item);
+    wait_requests();
+    if (capture_packets) begin
+      fail("bench: the readout probe was never settled");
+      capture_packets = 0;
+      replay_captured();
+    end
+  endtask
+
+  task automatic test_markers();
+    real offsets[$];
+    quiet_start();
+
+    progress("STATE read at swept times after a marker in an accumulation");
+    write_register('h02, 23);
+    write_register('h01, 1);
+    commit_settings();
+    wait_word(1110);
+    marker_at[source.word + 4] = 1;
+    core_words(40);
+    for (int k = 0; k < 21; k++)
+      state_probe((8.5 + 0.25 * k) * core_edge_period);
+    marker_at[source.word + 4] = 1;
+    wait_spectra(spectra_seen + 1);
+
+    progress("SKIPPED read at swept times after markers skipped during a readout");
+    write_register('h02, 1);
+    commit_settings();
+    read_register('h1A);
+    skips_read = 0;
+    probe_times.delete();
+    probe_counts.delete();
+    for (int k = 0; k < 4; k++) begin
+      marker_at[source.word + 4] = 1;
+      marker_at[source.word + 44] = 1;
+      skipped_probes('{(11.0 + k * 0.25) * core_edge_period, (12.0 + k * 0.25) * core_edge_period,
+                       (13.0 + k * 0.25) * core_edge_period, (14.0 + k * 0.25) * core_edge_period});
+      while (packet_open || readout_pending)
+        @(posedge core_clk);
+    end
+
+    // SKIPPED now holds what the probes left, which the model gives once the reads are taken off
+    model.register_count[COUNT_SKIPPED] -= skips_read;
+    read_register('h1A);
+
+    // Alternate the bin width by a commit in each accumulation, so that each
+    // packet shows which marker started its accumulation
+    progress("marker at swept times around the end of a readout");
+    marker_at[source.word + 4] = 1;
+    marker_at[source.word + 44] = 1;
+    offsets = '{-420.0, -340.0, -300.0, -60.0, -20.0, 20.0};
+    for (int k = 0; k < 22; k++)
+      offsets.push_back(-280.0 + 9.0 * k);
+    offsets.sort();
+    foreach (offsets[k]) begin
+      readout_probe(offsets[k]);
+      write_register('h01, k % 2 == 0 ? 'h11 : 'h01);
+      commit_settings();
+    end
+    wait_spectra(spectra_seen + 1);
+    foreach (probe_outcomes[outcome])
+      progress($sformatf("%0d markers: %s", probe_outcomes[outcome], outcome));
+    quiet_start();
+  endtask
+
+
   // Start from peak-list mode with no accumulation, readout or peak waiting
   task automatic quiet_start();
     marker_period = 0;
@@ -2738,6 +3025,11 @@ module event_processor_tb;
     entry_time[word % 64] = $realtime;
     if (word == trial_marker_word)
       trial_marker_time = $realtime;
+    if (word == probe_word) begin
+      probe_time = $realtime;
+      probe_times.push_back($realtime);
+      probe_counts.push_back(model.register_count[COUNT_SKIPPED]);
+    end
     total = peaks_seen + model.peaks.size();
     if (timing_peaks && word >= 2)
       for (int k = model.peaks.size() - int'(total - noted_peaks); k < model.peaks.size(); k++)
@@ -2755,6 +3047,10 @@ module event_processor_tb;
       end
       if (timing_packets && link_out_kind == 2'd3)
         status_gaps.push_back($realtime - previous_take);
+      if (link_out_kind == 2'd1 && previous_take_kind != 2'd1)
+        packet_first_time = $realtime;
+      if (link_out_kind == 2'd3 && link_out_last === 1'b1)
+        status_last_time = $realtime;
       if (timing_packets && link_out_kind == 2'd1 && previous_take_kind == 2'd1 && $realtime - previous_take > spectrum_gap_worst)
         spectrum_gap_worst = $realtime - previous_take;
       previous_take = $realtime;
@@ -2926,6 +3222,7 @@ module event_processor_tb;
       "commit": test_commit();
       "peak_drops": test_peak_drops();
       "latency": test_latency();
+      "markers": test_markers();
       default: fail($sformatf("unknown test %s", names[k]));
     endcase
     finish_test();
