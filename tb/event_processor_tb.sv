@@ -2357,10 +2357,11 @@ module event_processor_tb;
 
   // Accumulation settings at a commit in flight
 
-  // Push a word into the trial's models. The mixes take the new settings
-  // right after the trial marker, since every later marker comes after the
-  // response. Once every accumulation has ended, the words are kept for the
-  // chosen model alone.
+  // Push a word into the forked models. In an accumulation trial the mixes
+  // take the new settings right after the trial marker, since every later
+  // marker comes after the response, and once every accumulation has ended
+  // the words are kept for the chosen model alone. The skipped outcomes of a
+  // readout probe end their readout right after the marker.
   function automatic void push_variants();
     if (variants_frozen) begin
       missed_hg.push_back(drive_hg);
@@ -2619,7 +2620,7 @@ module event_processor_tb;
     probe_outcomes[outcome]++;
   endfunction
 
-  // Settle a STATE read that probes a marker
+  // Settle a read that probes a marker
   function automatic void answer_probe(request_item item, logic [63:0] data);
     longint unsigned expected;
     longint unsigned status[$];
@@ -2827,7 +2828,7 @@ module event_processor_tb;
         @(posedge core_clk);
     end
 
-    // SKIPPED now holds what the probes left, which the model gives once the reads are taken off
+    // take the probes' reads off the model's count, then read the rest
     model.register_count[COUNT_SKIPPED] -= skips_read;
     read_register('h1A);
 
@@ -2850,7 +2851,6 @@ module event_processor_tb;
       progress($sformatf("%0d markers: %s", probe_outcomes[outcome], outcome));
     quiet_start();
   endtask
-
 
   // Start from peak-list mode with no accumulation, readout or peak waiting
   task automatic quiet_start();
