@@ -71,10 +71,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=peaks",
-      "+test=spectrum",
+      "+test=peaks,peak_drops",
+      "+test=spectrum,markers",
       "+test=fraction",
-      "+test=registers",
+      "+test=registers,latency",
       "+test=settings",
       "+test=banks",
       "+test=resets",

@@ -154,6 +154,19 @@ above the link's rate loses words. Writes into the body take precedence over
 reads from it, so the link can idle for as long as the head passes two words a
 cycle.
 
+Past the buffer, up to 18 peak words wait for the host: one in the readout's
+output register, 16 in the output FIFO and one on ``link_out``. Words move past
+the buffer only in cycles in which the head passes fewer than two words to the
+body. While ``link_out_ready`` is held low, the dropped words follow from two
+rules:
+
+- Once 18 words wait past the buffer, the buffer keeps the words that it holds
+  and refuses every later word until the host takes one.
+- A burst into a held output with nothing past the buffer keeps its first 1024
+  words. As the 18 places past the buffer fill, each frees a place in the
+  buffer that the next arriving word takes, so 18 of the later words are kept
+  as well, in arrival order.
+
 Spectrum mode
 ~~~~~~~~~~~~~
 
@@ -172,6 +185,21 @@ marker starts a skipped extraction, which is counted and whose apexes are
 ignored. Once the last apex of the accumulation has been added, the spectrum is
 sent as one packet: 4096 spectrum words, in bin order, then seven status words.
 Each bin is cleared as it is read, so the next accumulation starts from zero.
+
+At the ports, the end of the skipped span follows the ``link_clk`` edge that
+takes status word 6, with ``link_out_ready`` high:
+
+- A marker word taken by the block more than 170 ns plus 10 core cycles (258 ns)
+  before that edge starts a skipped extraction.
+- A marker word taken less than 40 ns plus 10 core cycles (128 ns) before that
+  edge, or later, starts the next accumulation.
+- A marker word in between does either.
+
+A skipped extraction whose marker word was taken more than 170 ns plus 17 core
+cycles (319 ns) before that edge is counted in the packet's status words. A
+later one is counted there or in the next status packet. The 40 ns are the
+crossing of the output FIFO with no word ahead of status word 6, and the 170 ns
+the crossing with 16 words ahead.
 
 A marker while the block is in spectrum mode but the bank clear after a core
 reset has not finished also starts a skipped extraction.
@@ -268,6 +296,45 @@ packets, never inside a spectrum packet, and it may come before or after peak
 words whose apexes arrive while the request is processed: that order is free.
 Responses leave in the order of their requests.
 
+Latency
+~~~~~~~
+
+The latencies below hold while the output is free: ``link_out_ready`` is high,
+no spectrum packet is open and no earlier word or response waits. Edges are
+rising edges, and a word is taken at the ``link_clk`` edge at which
+``link_out_valid`` and ``link_out_ready`` are both high. Tc is the
+``core_clk`` period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - From
+     - To
+     - Latency
+   * - ``link_clk`` edge that takes the header of a read, or the data word of
+       a write
+     - response word taken
+     - 6 or 7 ``link_clk`` edges later, more than 2 Tc + 40 ns and at most
+       3 Tc + 50 ns
+   * - ``link_clk`` edge that takes a header with a bad opcode
+     - response word taken
+     - 2 ``link_clk`` edges later
+   * - ``core_clk`` edge that takes the word holding an apex, in peak-list
+       mode
+     - its peak word taken
+     - more than 24 Tc + 40 ns and at most 24 Tc + 50 ns (250.5 to 260.5 ns)
+   * - ``link_clk`` edge that takes spectrum word 4095
+     - status word 0 taken
+     - the next ``link_clk`` edge
+
+Once the first word of a spectrum packet has been taken, each of its 4103
+words is taken at the ``link_clk`` edge after the one before it. A request or
+answer that crosses between the clocks is counted from the first edge of the
+other clock after it changes. A synchroniser that resolves late adds one cycle
+of its clock to that crossing, so in silicon a response can come one core and
+one link cycle later, and a peak word one link cycle later.
+
 Configuration
 -------------
 
@@ -361,6 +428,12 @@ greater or equal, so lowering ``E`` never stretches an accumulation.
 A commit whose response has left the block before a marker word enters applies
 at that marker. A commit that is in flight while the marker word enters applies
 at that marker or at the next one, with all six settings at the same marker.
+The active copy changes more than 2 and at most 3 core cycles after the
+``link_clk`` edge that takes the data word of the ``COMMIT`` write. A marker
+word taken at a ``core_clk`` edge at most 2 core cycles after that edge
+therefore gets the old settings, and one taken more than 3 core cycles after it
+gets the new ones, both for its extraction and for an accumulation that it
+starts.
 
 Counters
 ~~~~~~~~
@@ -388,6 +461,13 @@ Requests that meet
 - A configuration write during an extraction or a readout applies as stated
   in "When settings take effect".
 - A read of a counter and an increment in the same cycle: see "Counters".
+- A read of ``STATE`` and a marker: the read shows a marker word taken by the
+  block at least 11 core cycles before the ``link_clk`` edge that takes the
+  read's header, and never one taken less than 10 core cycles before it.
+- A read of ``SKIPPED`` and a skipped extraction: the read counts it if its
+  marker word was taken at least 13 core cycles before the edge that takes the
+  read's header. If it was taken less than 12 core cycles before, the next read
+  counts it.
 - Two writes to one register before a commit: the later one is committed.
 - A write and a commit: the commit copies the values written before it, and a
   later write waits for the next commit.

@@ -22,6 +22,10 @@ module event_processor_tb;
   // FIFO and the word held on link_out
   localparam int LINK_LOSS_SLACK = 17;
 
+  // Peak words that can wait past the peak-list buffer: the readout's output
+  // register, the output FIFO and link_out
+  localparam int PEAK_PAST_BUFFER = 18;
+
   localparam real LINK_PERIOD = 10.0;
   localparam real LINK_PHASE = 3.7013;
   localparam real CORE_PHASE = 0.5;
@@ -100,6 +104,7 @@ module event_processor_tb;
     int pre_reset_status;
     longint unsigned pre_reset_value;
     bit check_out_drops;
+    int probe;
     longint unsigned state_at_issue;
     int data_gap;
 
@@ -156,6 +161,50 @@ module event_processor_tb;
   longint core_edges;
   real core_edge_time;
   real core_edge_period;
+
+  // accumulation trial state
+  bit trial_accumulation;
+  real trial_marker_time;
+  bit variants_committed;
+  bit variants_frozen;
+  bit capture_packets;
+  longint unsigned captured_words[$];
+  logic [1:0] captured_kinds[$];
+  bit captured_last[$];
+  typedef int lane_samples_t[LANES];
+  lane_samples_t missed_hg[$];
+  lane_samples_t missed_lg[$];
+  bit missed_marker[$];
+
+  // marker probe state
+  longint probe_word = -1;
+  real probe_time;
+  bit probe_fork_armed;
+  bit probe_forked;
+  real packet_first_time;
+  real status_last_time;
+  int probe_outcomes[string];
+  real probe_times[$];
+  longint unsigned probe_counts[$];
+  longint unsigned skips_read;
+
+  // latency state
+  real entry_time[64];
+  real peak_entry[longint unsigned];
+  longint noted_peaks;
+  bit timing_peaks;
+  bit timing_packets;
+  real peak_latency[$];
+  real previous_take;
+  logic [1:0] previous_take_kind;
+  real status_gaps[$];
+  real spectrum_gap_worst;
+
+  // peak drop state
+  longint burst_first;
+  int late_window;
+  int late_taken;
+  int late_index;
 
   // request side
   request_item request_queue[$];
@@ -340,9 +389,10 @@ module event_processor_tb;
       if (drive_marker && trial_request != null && variants.size() == 0)
         if (!trial_request.answered)
           fork_variants();
+      fork_probe();
       model.push_word(drive_hg, drive_lg, drive_marker);
-      foreach (variants[k])
-        variants[k].push_word(drive_hg, drive_lg, drive_marker);
+      note_entry();
+      push_variants();
       if (drive_marker)
         marker_time = $realtime;
       // Words refused by a full buffer depend on when the link took the
@@ -394,7 +444,7 @@ module event_processor_tb;
   // Fork one model for each mix of D, G, p and T
   function automatic void fork_variants();
     event_processor_model twin;
-    for (int subset = 0; subset < 16; subset++) begin
+    for (int subset = 0; subset < (trial_accumulation ? 64 : 16); subset++) begin
       twin = model.copy();
       if (subset[0])
         twin.active.delay = twin.pending.delay;
@@ -404,6 +454,12 @@ module event_processor_tb;
         twin.active.prewindow = twin.pending.prewindow;
       if (subset[3])
         twin.active.threshold = twin.pending.threshold;
+      if (subset[4]) begin
+        twin.active.spectrum = twin.pending.spectrum;
+        twin.active.width_log2 = twin.pending.width_log2;
+      end
+      if (subset[5])
+        twin.active.extractions = twin.pending.extractions;
       variants.push_back(twin);
     end
   endfunction
@@ -550,13 +606,17 @@ module event_processor_tb;
       fail($sformatf("response %h for tag %0d address %h", data, item.tag, item.address));
       return;
     end
+    item.answer_time = $realtime;
+    if (item.probe != 0) begin
+      answer_probe(item, data);
+      return;
+    end
     if (item.bad) begin
       if (data[63:56] != STATUS_OPCODE)
         fail($sformatf("bad header %h answered %h, expected status 2", item.header, data));
       return;
     end
     item.status_seen = data[63:56];
-    item.answer_time = $realtime;
     item.answered = 1;
 
     // check a request taken in the reset window
@@ -613,6 +673,8 @@ module event_processor_tb;
   function automatic void check_peak(logic [63:0] data);
     int found;
     peaks_seen++;
+    if (model.peak_fill_exact)
+      model.peak_outlet++;
     if (capture_peaks) begin
       captured.push_back(data);
       return;
@@ -629,6 +691,8 @@ module event_processor_tb;
       end
       stale_peaks.delete();
     end
+    if (model.peaks.size() == 0 && late_window > 0 && late_peak(data))
+      return;
     if (model.peaks.size() == 0) begin
       fail($sformatf("peak word %h with none expected", data));
       return;
@@ -754,6 +818,16 @@ module event_processor_tb;
     if (verbose && kind != 1)
       progress($sformatf("output word %h kind %0d last %0d", data, kind, last));
     last_output_word = link_words;
+    if (capture_packets && kind != 2) begin
+      captured_words.push_back(data);
+      captured_kinds.push_back(kind);
+      captured_last.push_back(last);
+      return;
+    end
+    if (capture_packets) begin
+      check_response(data);
+      return;
+    end
     if ((kind == 0 || kind == 2) && packet_open) begin
       fail($sformatf("word %h of kind %0d inside a spectrum packet", data, kind));
       packet_open = 0;
@@ -2765,6 +2839,798 @@ module event_processor_tb;
     marker_period = 0;
     write_register('h01, 0);
     commit_settings();
+    accumulation_sweep("MODE, EXTRACTIONS and the extraction settings at every cycle offset around a commit in flight", '{'h01, 'h11}, 1, 62);
+    accumulation_sweep("peak-list and spectrum mode swapped at every other cycle offset around a commit in flight", '{'h00, 'h11}, 2, 61);
+  endtask
+
+  // Accumulation settings at a commit in flight
+
+  // Push a word into the forked models. In an accumulation trial the mixes
+  // take the new settings right after the trial marker, since every later
+  // marker comes after the response, and once every accumulation has ended
+  // the words are kept for the chosen model alone. The skipped outcomes of a
+  // readout probe end their readout right after the marker.
+  function automatic void push_variants();
+    if (variants_frozen) begin
+      missed_hg.push_back(drive_hg);
+      missed_lg.push_back(drive_lg);
+      missed_marker.push_back(drive_marker);
+      return;
+    end
+    foreach (variants[k])
+      variants[k].push_word(drive_hg, drive_lg, drive_marker);
+    if (probe_forked) begin
+      variants[1].readout_done();
+      variants[2].readout_done();
+      probe_forked = 0;
+    end
+    if (trial_accumulation && drive_marker && variants.size() > 0 && !variants_committed) begin
+      foreach (variants[k])
+        variants[k].commit();
+      variants_committed = 1;
+    end
+  endfunction
+
+  // Words that a model predicts for the trial: peak words, then its packets
+  function automatic void predicted(event_processor_model item, ref longint unsigned words[$], ref logic [1:0] kinds[$]);
+    words.delete();
+    kinds.delete();
+    foreach (item.peaks[k]) begin
+      words.push_back(item.peaks[k]);
+      kinds.push_back(2'd0);
+    end
+    foreach (item.packets[p]) begin
+      item.capture_status(item.packets[p]);
+      for (int k = 0; k < 4096; k++) begin
+        words.push_back({item.packets[p].totals[2 * k + 1], item.packets[p].totals[2 * k]});
+        kinds.push_back(2'd1);
+      end
+      foreach (item.packets[p].status[k]) begin
+        words.push_back(item.packets[p].status[k]);
+        kinds.push_back(2'd3);
+      end
+    end
+  endfunction
+
+  function automatic bit same_output(longint unsigned words[$], logic [1:0] kinds[$], longint unsigned other_words[$], logic [1:0] other_kinds[$]);
+    if (words.size() != other_words.size())
+      return 0;
+    foreach (words[k])
+      if (words[k] != other_words[k] || kinds[k] != other_kinds[k])
+        return 0;
+    return 1;
+  endfunction
+
+  // Check the captured words in the usual way against the chosen model
+  function automatic void replay_captured();
+    foreach (captured_words[k])
+      case (captured_kinds[k])
+        2'd0: check_peak(captured_words[k]);
+        2'd1: check_spectrum(captured_words[k], captured_last[k]);
+        default: check_status(captured_words[k], captured_last[k]);
+      endcase
+    captured_words.delete();
+    captured_kinds.delete();
+    captured_last.delete();
+  endfunction
+
+  // Commit set A or B with its MODE and EXTRACTIONS, with a marker in flight
+  task automatic accumulation_trial(int offset, int gap, int target, int modes[2], int least_told, ref real latest_old, ref real earliest_new);
+    request_item item;
+    longint plateau;
+    longint unsigned old_words[$];
+    logic [1:0] old_kinds[$];
+    longint unsigned new_words[$];
+    logic [1:0] new_kinds[$];
+    longint unsigned mix_words[$];
+    logic [1:0] mix_kinds[$];
+    longint unsigned seen_words[$];
+    logic [1:0] seen_kinds[$];
+    int chosen;
+    int mixes_told;
+    string told;
+    real after_launch;
+    string outcome;
+
+    // new set, and a plateau that only p = 10 reaches
+    while (readout_pending || packet_open || model.acc_state != ACC_IDLE)
+      @(posedge core_clk);
+    write_set(target);
+    send_write('h01, modes[target]);
+    send_write('h02, target == 0 ? 1 : 2);
+    wait_requests();
+    plateau = source.word + 2;
+    for (longint n = plateau * LANES; n < (plateau + 20) * LANES; n++)
+      source.hg_override[n] = 64;
+    wait_word(plateau + 30);
+
+    // commit with the first of four markers in flight
+    capture_packets = 1;
+    markers_may_meet = 1;
+    trial_accumulation = 1;
+    variants_committed = 0;
+    variants_frozen = 0;
+    item = new_request(1, 'h08, 1, 1, 0);
+    item.marker_offset = offset;
+    item.outcome_pending = 1;
+    item.data_gap = gap;
+    trial_request = item;
+    request_queue.push_back(item);
+    wait_requests();
+    markers_may_meet = 0;
+    for (int k = 1; k < 4; k++) begin
+      marker_at[trial_marker_word + 40 * k] = 1;
+      source.hg_override[(trial_marker_word + 40 * k + 5) * LANES + 6] = 700;
+    end
+    wait_word(trial_marker_word + 130);
+    variants_frozen = variants.size() > 0;
+    trial_request = null;
+
+    // wait for the spectrum, if any, and for the output to fall quiet
+    settle_quiet();
+    capture_packets = 0;
+    seen_words = captured_words;
+    seen_kinds = captured_kinds;
+
+    // compare with every mix of old and new settings
+    mixes_told = -1;
+    if (variants.size() == 0) begin
+      predicted(model, new_words, new_kinds);
+      chosen = same_output(seen_words, seen_kinds, new_words, new_kinds) ? 63 : -1;
+      if (chosen < 0)
+        fail($sformatf("offset %0d gap %0d: a marker after the COMMIT response did not take the new settings", offset, gap));
+    end
+    else begin
+      predicted(variants[0], old_words, old_kinds);
+      predicted(variants[63], new_words, new_kinds);
+      chosen = -1;
+      if (same_output(seen_words, seen_kinds, old_words, old_kinds))
+        chosen = 0;
+      else if (same_output(seen_words, seen_kinds, new_words, new_kinds))
+        chosen = 63;
+      mixes_told = 0;
+      for (int subset = 1; subset < 63; subset++) begin
+        predicted(variants[subset], mix_words, mix_kinds);
+        if (!same_output(mix_words, mix_kinds, old_words, old_kinds) && !same_output(mix_words, mix_kinds, new_words, new_kinds))
+          mixes_told++;
+        if (chosen < 0 && same_output(seen_words, seen_kinds, mix_words, mix_kinds))
+          chosen = subset;
+      end
+      if (mixes_told < least_told)
+        fail($sformatf("bench: offset %0d gap %0d tells only %0d of 62 mixes from all old and all new, expected %0d", offset, gap, mixes_told, least_told));
+      if (chosen > 0 && chosen < 63)
+        fail($sformatf("offset %0d gap %0d: the accumulation took a mix of old and new settings (new for mask %b of D, G, p, T, MODE, EXTRACTIONS)", offset, gap, chosen[5:0]));
+      else if (chosen < 0)
+        fail($sformatf("offset %0d gap %0d: %0d words match no mix of old and new settings", offset, gap, seen_words.size()));
+      model = variants[chosen < 0 ? 63 : chosen];
+      model.commit();
+      variants.delete();
+    end
+
+    // bring the chosen model up to date, then check every word the usual way
+    foreach (missed_hg[k])
+      model.push_word(missed_hg[k], missed_lg[k], missed_marker[k]);
+    missed_hg.delete();
+    missed_lg.delete();
+    missed_marker.delete();
+    variants_frozen = 0;
+    trial_accumulation = 0;
+    replay_captured();
+    settle_peaks();
+
+    // record when the marker entered
+    told = mixes_told < 0 ? "no mixes forked" : $sformatf("%0d mixes told apart", mixes_told);
+    after_launch = trial_marker_time - item.launch_time;
+    if (after_launch <= 2 * core_edge_period && chosen == 63)
+      fail($sformatf("offset %0d gap %0d: a marker %0.1f ns after the COMMIT data word took the new settings, at most 2 core cycles", offset, gap, after_launch));
+    if (after_launch > 3 * core_edge_period && chosen == 0)
+      fail($sformatf("offset %0d gap %0d: a marker %0.1f ns after the COMMIT data word took the old settings, over 3 core cycles", offset, gap, after_launch));
+    if (chosen == 63) begin
+      outcome = "new";
+      if (after_launch < earliest_new)
+        earliest_new = after_launch;
+    end
+    else begin
+      outcome = chosen == 0 ? "old" : "mixed";
+      if (after_launch > latest_old)
+        latest_old = after_launch;
+    end
+    progress($sformatf("offset %0d gap %0d: marker entered %0.1f ns after the COMMIT data word, %s its response: %s MODE %h, EXTRACTIONS %0d and extraction settings (%s)",
+                       offset, gap, after_launch, trial_marker_time > item.answer_time ? "after" : "before", outcome,
+                       chosen == 0 ? modes[1 - target] : modes[target], (chosen == 0 ? 1 - target : target) == 0 ? 1 : 2, told));
+  endtask
+
+  // Wait for the output to stay quiet for 400 link cycles
+  task automatic settle_quiet();
+    longint quiet_from;
+    forever begin
+      quiet_from = link_words;
+      repeat (400)
+        @(posedge link_clk);
+      if (link_words == quiet_from)
+        break;
+    end
+  endtask
+
+  // Sweep the marker over the commit's data word in steps of about 4 ns, by
+  // the marker's word and the gap before the data word, then twice after the
+  // response. In peak-list mode EXTRACTIONS has no effect, so a sweep that
+  // swaps the modes can tell only 61 of the 62 mixes apart.
+  task automatic accumulation_sweep(string name, int modes[2], int step, int least_told);
+    real latest_old;
+    real earliest_new;
+    int target;
+    progress(name);
+    quiet_start();
+    write_set(0);
+    write_register('h01, modes[0]);
+    write_register('h02, 1);
+    commit_settings();
+    latest_old = -1000.0;
+    earliest_new = 1000.0;
+    target = 1;
+    for (int offset = 0; offset < 8; offset += step)
+      for (int gap = 4; gap >= 2; gap--) begin
+        accumulation_trial(offset, gap, target, modes, least_told, latest_old, earliest_new);
+        target = 1 - target;
+      end
+    accumulation_trial(10, 2, target, modes, least_told, latest_old, earliest_new);
+    accumulation_trial(14, 2, 1 - target, modes, least_told, latest_old, earliest_new);
+    progress($sformatf("markers up to %0.1f ns after the COMMIT data word took the old settings, markers from %0.1f ns on the new",
+                       latest_old, earliest_new));
+    quiet_start();
+  endtask
+
+  // Markers against requests and readouts
+
+  // Fork the outcomes of a marker near the end of a readout: it starts an
+  // accumulation, or it is skipped and counted in this status packet or the
+  // next one
+  function automatic void fork_probe();
+    event_processor_model twin;
+    if (!(probe_fork_armed && drive_marker && model.words == probe_word))
+      return;
+    probe_fork_armed = 0;
+    twin = model.copy();
+    twin.readout_done();
+    variants.push_back(twin);
+    variants.push_back(model.copy());
+    twin = model.copy();
+    if (twin.packets.size() > 0)
+      twin.capture_status(twin.packets[0]);
+    variants.push_back(twin);
+    probe_forked = 1;
+  endfunction
+
+  function automatic void count_outcome(string outcome);
+    if (!probe_outcomes.exists(outcome))
+      probe_outcomes[outcome] = 0;
+    probe_outcomes[outcome]++;
+  endfunction
+
+  // Settle a read that probes a marker
+  function automatic void answer_probe(request_item item, logic [63:0] data);
+    longint unsigned expected;
+    longint unsigned status[$];
+    real offset;
+    int chosen;
+    bit seen;
+    string outcome;
+    string side;
+    if (data[63:56] != STATUS_DONE) begin
+      fail($sformatf("probe read answered %h", data));
+      return;
+    end
+
+    // a marker in an accumulation, counted or not by a read soon after it
+    if (item.probe == 1) begin
+      offset = item.launch_time - probe_time;
+      expected = model.state_value();
+      seen = data[31:0] == expected[31:0];
+      expected[31:16] = expected[31:16] - 1;
+      if (!seen && data[31:0] != expected[31:0])
+        fail($sformatf("STATE read %h, expected %h or the count before the marker", data[31:0], model.state_value()));
+      else if (offset >= 11 * core_edge_period && !seen)
+        fail($sformatf("STATE read %0.1f ns after a marker (over 11 core cycles) misses it", offset));
+      else if (offset < 10 * core_edge_period && seen)
+        fail($sformatf("STATE read %0.1f ns after a marker (under 10 core cycles) shows it", offset));
+      outcome = seen ? "shows the marker" : "misses the marker";
+      count_outcome({"STATE ", outcome});
+      progress($sformatf("STATE header taken %0.1f ns (%0.2f core cycles) after the marker word: the read %s", offset, offset / core_edge_period, outcome));
+      return;
+    end
+
+    // a skipped marker, counted by this read of SKIPPED or left for the next
+    if (item.probe == 3) begin
+      offset = item.launch_time - probe_times.pop_front();
+      expected = probe_counts.pop_front() - skips_read;
+      seen = data[31:0] == expected;
+      if (!seen && data[31:0] != expected - 1)
+        fail($sformatf("SKIPPED read %0d, expected %0d, or %0d without the last marker", data[31:0], expected, expected - 1));
+      else if (offset >= 13 * core_edge_period && !seen)
+        fail($sformatf("SKIPPED read %0.1f ns after a skipped marker (over 13 core cycles) misses it", offset));
+      else if (offset < 12 * core_edge_period && seen)
+        fail($sformatf("SKIPPED read %0.1f ns after a skipped marker (under 12 core cycles) counts it", offset));
+      skips_read += data[31:0];
+      outcome = seen ? "counts the marker" : "leaves the marker to the next read";
+      count_outcome({"SKIPPED ", outcome});
+      progress($sformatf("SKIPPED header taken %0.1f ns (%0.2f core cycles) after the marker word: the read %s", offset, offset / core_edge_period, outcome));
+      return;
+    end
+
+    // a marker near the end of a readout: starts or skipped
+    foreach (captured_words[k])
+      if (captured_kinds[k] == 2'd3)
+        status.push_back(captured_words[k]);
+    if (variants.size() != 3) begin
+      fail("bench: no outcomes forked at the probe marker");
+      return;
+    end
+    chosen = -1;
+    if (data[0])
+      chosen = 0;
+    else
+      for (int k = 1; k < 3; k++) begin
+        variants[k].capture_status(variants[k].packets[0]);
+        if (chosen < 0 && status.size() == STATUS_WORDS && status[6] == variants[k].packets[0].status[6])
+          chosen = k;
+      end
+    if (chosen < 0) begin
+      fail($sformatf("STATE %h and skip count %h after the probe marker match no outcome", data[31:0], status.size() > 6 ? status[6] : 0));
+      chosen = 1;
+    end
+    model = variants[chosen];
+    variants.delete();
+    capture_packets = 0;
+    if (packet_open && model.packets.size() > 0)
+      packet = model.packets[0];
+    replay_captured();
+
+    // The readout ended before the marker in every outcome
+    readout_pending = 0;
+    expected = model.state_value();
+    if (data[31:0] != expected[31:0])
+      fail($sformatf("STATE read %h after the probe marker, expected %h", data[31:0], expected[31:0]));
+    offset = probe_time - status_last_time;
+    if (offset < -(170.0 + 10 * core_edge_period) && chosen == 0)
+      fail($sformatf("marker %0.1f ns before status word 6 was taken started an accumulation", -offset));
+    if (offset >= -(40.0 + 10 * core_edge_period) && chosen != 0)
+      fail($sformatf("marker %0.1f ns before status word 6 was taken was skipped", -offset));
+    if (offset < -(170.0 + 17 * core_edge_period) && chosen == 2)
+      fail($sformatf("marker %0.1f ns before status word 6 was taken was counted in the next packet", -offset));
+    case (chosen)
+      0: outcome = "starts an accumulation";
+      1: outcome = "skipped, counted in this packet";
+      default: outcome = "skipped, counted in the next packet";
+    endcase
+    count_outcome(outcome);
+    side = offset < 0 ? "before" : "after";
+    progress($sformatf("marker taken %0.1f ns (%0.2f core cycles) %s status word 6 was taken: %s", offset < 0 ? -offset : offset,
+                       (offset < 0 ? -offset : offset) / core_edge_period, side, outcome));
+  endfunction
+
+  // Read STATE with its header taken at a given time after a marker
+  task automatic state_probe(real after);
+    longint word;
+    request_item item;
+    word = source.word + 4;
+    probe_word = word;
+    marker_at[word] = 1;
+    wait_word(word + 1);
+    #(probe_time + after - 15.0 - $realtime);
+    item = new_request(2, 'h07, 0, 0, 0);
+    item.probe = 1;
+    request_queue.push_back(item);
+    wait_requests();
+    wait_word(word + 40);
+  endtask
+
+  // Read SKIPPED at swept times after markers skipped during one readout.
+  // The responses wait for the end of the packet, four at most.
+  task automatic skipped_probes(real after[$]);
+    longint word;
+    request_item item;
+    while (!(packet_open && packet_word >= 400))
+      @(posedge core_clk);
+    markers_may_meet = 1;
+    foreach (after[k]) begin
+      word = source.word + 4;
+      probe_word = word;
+      marker_at[word] = 1;
+      wait_word(word + 1);
+      #(probe_time + after[k] - 15.0 - $realtime);
+      item = new_request(2, 'h1A, 0, 0, 0);
+      item.probe = 3;
+      request_queue.push_back(item);
+      while (!item.launched)
+        @(posedge link_clk);
+      wait_word(word + 30);
+    end
+    if (!packet_open)
+      fail("bench: the readout ended during the SKIPPED probes");
+    markers_may_meet = 0;
+    wait_requests();
+  endtask
+
+  // Place a marker at a time before or after status word 6 is taken
+  task automatic readout_probe(real offset);
+    longint last_word;
+    longint probe_at;
+    longint following;
+    request_item item;
+    while (!(packet_open && packet_word >= 1))
+      @(posedge core_clk);
+    @(posedge core_clk);
+    last_word = model.words + longint'((packet_first_time + 4102 * LINK_PERIOD - $realtime) / core_edge_period);
+    probe_at = model.words + longint'((packet_first_time + 4102 * LINK_PERIOD + offset - $realtime) / core_edge_period);
+    following = (probe_at > last_word ? probe_at : last_word) + 40;
+    probe_word = probe_at;
+    marker_at[probe_at] = 1;
+    marker_at[following] = 1;
+    marker_at[following + 40] = 1;
+    source.hg_override[(probe_at + 5) * LANES + 3] = 700;
+    source.hg_override[(following + 5) * LANES + 9] = 900;
+    capture_packets = 1;
+    probe_fork_armed = 1;
+    wait_word(following - 20);
+    item = new_request(2, 'h07, 0, 0, 0);
+    item.probe = 2;
+    request_queue.push_back(item);
+    wait_requests();
+    if (capture_packets) begin
+      fail("bench: the readout probe was never settled");
+      capture_packets = 0;
+      replay_captured();
+    end
+  endtask
+
+  task automatic test_markers();
+    real offsets[$];
+    quiet_start();
+
+    progress("STATE read at swept times after a marker in an accumulation");
+    write_register('h02, 23);
+    write_register('h01, 1);
+    commit_settings();
+    wait_word(1110);
+    marker_at[source.word + 4] = 1;
+    core_words(40);
+    for (int k = 0; k < 21; k++)
+      state_probe((8.5 + 0.25 * k) * core_edge_period);
+    marker_at[source.word + 4] = 1;
+    wait_spectra(spectra_seen + 1);
+
+    progress("SKIPPED read at swept times after markers skipped during a readout");
+    write_register('h02, 1);
+    commit_settings();
+    read_register('h1A);
+    skips_read = 0;
+    probe_times.delete();
+    probe_counts.delete();
+    for (int k = 0; k < 4; k++) begin
+      marker_at[source.word + 4] = 1;
+      marker_at[source.word + 44] = 1;
+      skipped_probes('{(11.0 + k * 0.25) * core_edge_period, (12.0 + k * 0.25) * core_edge_period,
+                       (13.0 + k * 0.25) * core_edge_period, (14.0 + k * 0.25) * core_edge_period});
+      while (packet_open || readout_pending)
+        @(posedge core_clk);
+    end
+
+    // take the probes' reads off the model's count, then read the rest
+    model.register_count[COUNT_SKIPPED] -= skips_read;
+    read_register('h1A);
+
+    // Alternate the bin width by a commit in each accumulation, so that each
+    // packet shows which marker started its accumulation
+    progress("marker at swept times around the end of a readout");
+    marker_at[source.word + 4] = 1;
+    marker_at[source.word + 44] = 1;
+    offsets = '{-420.0, -340.0, -300.0, -60.0, -20.0, 20.0};
+    for (int k = 0; k < 22; k++)
+      offsets.push_back(-280.0 + 9.0 * k);
+    offsets.sort();
+    foreach (offsets[k]) begin
+      readout_probe(offsets[k]);
+      write_register('h01, k % 2 == 0 ? 'h11 : 'h01);
+      commit_settings();
+    end
+    wait_spectra(spectra_seen + 1);
+    foreach (probe_outcomes[outcome])
+      progress($sformatf("%0d markers: %s", probe_outcomes[outcome], outcome));
+    quiet_start();
+  endtask
+
+  // Start from peak-list mode with no accumulation, readout or peak waiting
+  task automatic quiet_start();
+    marker_period = 0;
+    place_now(new_placement(PLACE_NONE));
+    ready_mode = READY_ALWAYS;
+    write_register('h01, 0);
+    write_register('h06, 100);
+    commit_settings();
+    while (model.acc_state == ACC_RUNNING) begin
+      marker_at[source.word + 4] = 1;
+      core_words(40);
+    end
+    while (model.packets.size() > 0 || packet_open || readout_pending)
+      @(posedge core_clk);
+    settle_peaks();
+  endtask
+
+  // Peak drops by position
+
+  // Hold the output and track the buffer fill. With an empty output, words
+  // move past the buffer only once it refuses words, so up to 18 refused
+  // words may still be taken late, in order.
+  task automatic hold_for_burst(bit output_filled);
+    read_register('h19);
+    ready_mode = READY_LOW;
+    model.peak_fill_exact = 1;
+    model.peak_accepted = 0;
+    model.peak_outlet = output_filled ? PEAK_PAST_BUFFER : 0;
+    model.peaks_refused.delete();
+    model.peaks_refused_word.delete();
+    late_window = output_filled ? 0 : PEAK_PAST_BUFFER;
+    late_taken = 0;
+    late_index = 0;
+  endtask
+
+  // Take a refused word that moved into the room freed past the buffer
+  function automatic bit late_peak(logic [63:0] data);
+    for (int k = late_index; k < model.peaks_refused.size(); k++)
+      if (model.peaks_refused[k] == data) begin
+        if (late_taken == late_window)
+          fail($sformatf("peak word %h taken late after %0d late words", data, late_taken));
+        late_taken++;
+        late_index = k;
+        model.peaks_refused.delete(k);
+        model.peaks_refused_word.delete(k);
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  function automatic longint peak_sample(longint unsigned data);
+    return (data[63:36] + 128) / 256;
+  endfunction
+
+  function automatic string peak_place(longint unsigned data);
+    return $sformatf("extraction %0d sample %0d", data[15:0], peak_sample(data));
+  endfunction
+
+  // Release the output, then check the delivered count and PEAK_DROPS
+  task automatic release_burst(longint arrived, longint delivered_before, int first_word, int first_lane);
+    longint refused;
+    longint delivered;
+    int lane;
+    core_words(40);
+    ready_mode = READY_ALWAYS;
+    settle_peaks();
+    model.peak_fill_exact = 0;
+    model.peaks_taken_late(late_taken);
+    refused = model.peaks_refused.size();
+    delivered = peaks_seen - delivered_before;
+    if (late_taken > 0)
+      progress($sformatf("%0d refused words taken late as room opened past the buffer", late_taken));
+    if (late_window > 0 && arrived > PEAK_CAPACITY + PEAK_PAST_BUFFER && late_taken != late_window)
+      fail($sformatf("%0d refused words taken late, expected %0d", late_taken, late_window));
+    late_window = 0;
+    if (refused > 0)
+      progress($sformatf("%0d peak words delivered, %0d dropped, the first at %s (burst word %0d), the last at %s (burst word %0d)",
+                         delivered, refused, peak_place(model.peaks_refused[0]), model.peaks_refused_word[0] - burst_first,
+                         peak_place(model.peaks_refused[$]), model.peaks_refused_word[$] - burst_first));
+    if (delivered + refused != arrived)
+      fail($sformatf("%0d peak words delivered and %0d dropped of %0d", delivered, refused, arrived));
+    if (arrived > PEAK_CAPACITY + PEAK_PAST_BUFFER && delivered != PEAK_CAPACITY + PEAK_PAST_BUFFER)
+      fail($sformatf("%0d peak words delivered from a burst into a held output, expected %0d",
+                     delivered, PEAK_CAPACITY + PEAK_PAST_BUFFER));
+    if (refused > 0) begin
+      lane = peak_sample(model.peaks_refused[0]) % LANES;
+      if (model.peaks_refused_word[0] - burst_first != first_word || lane != first_lane)
+        fail($sformatf("first drop at burst word %0d lane %0d, expected word %0d lane %0d",
+                       model.peaks_refused_word[0] - burst_first, lane, first_word, first_lane));
+    end
+    expect_peak_drops(refused);
+  endtask
+
+  // Plant a burst of words with the given apex counts
+  task automatic plant_burst(int counts[$]);
+    burst_first = source.word + 4;
+    foreach (counts[k])
+      apex_word(burst_first + k, counts[k]);
+  endtask
+
+  task automatic test_peak_drops();
+    int counts[$];
+    quiet_start();
+    source.noise = 8;
+    marker_at[source.word + 2] = 1;
+    core_words(20);
+    settle_peaks();
+
+    // Expect the first drop where the buffer reaches 1024 words, counting the
+    // 12 slow words still in it, or where the head is full
+    progress("two peak words a cycle for 560 cycles into a held, empty output");
+    counts.delete();
+    repeat (560)
+      counts.push_back(2);
+    drop_burst(counts, 0, 512, 1);
+
+    progress("eight peak words a cycle for 560 cycles into a held, empty output");
+    counts.delete();
+    repeat (560)
+      counts.push_back(8);
+    drop_burst(counts, 0, 2, 9);
+
+    progress("two peak words a cycle for 560 cycles once 18 words wait past the buffer");
+    counts.delete();
+    repeat (560)
+      counts.push_back(2);
+    drop_burst(counts, 1, 506, 1);
+
+    progress("buffer filled inside a word of eight peak words");
+    counts.delete();
+    repeat (500)
+      counts.push_back(2);
+    repeat (4)
+      counts.push_back(8);
+    drop_burst(counts, 1, 501, 9);
+  endtask
+
+  // Send one burst into a held output, after 30 slow words when filled
+  task automatic drop_burst(int counts[$], bit output_filled, int first_word, int first_lane);
+    int slow[$];
+    longint arrived;
+    longint delivered_before;
+    hold_for_burst(output_filled);
+    delivered_before = peaks_seen;
+    arrived = 0;
+    if (output_filled) begin
+      repeat (30) begin
+        slow.push_back(1);
+        slow.push_back(0);
+        slow.push_back(0);
+        slow.push_back(0);
+      end
+      plant_burst(slow);
+      core_words(slow.size() + 100);
+      arrived = 30;
+    end
+    plant_burst(counts);
+    core_words(counts.size() + 30);
+    foreach (counts[k])
+      arrived += counts[k];
+    release_burst(arrived, delivered_before, first_word, first_lane);
+  endtask
+
+  // Latency at the ports
+
+  // Note the entry time of each word and of the peaks that it gives
+  function automatic void note_entry();
+    longint total;
+    longint word;
+    word = model.words - 1;
+    entry_time[word % 64] = $realtime;
+    if (word == trial_marker_word)
+      trial_marker_time = $realtime;
+    if (word == probe_word) begin
+      probe_time = $realtime;
+      probe_times.push_back($realtime);
+      probe_counts.push_back(model.register_count[COUNT_SKIPPED]);
+    end
+    total = peaks_seen + model.peaks.size();
+    if (timing_peaks && word >= 2)
+      for (int k = model.peaks.size() - int'(total - noted_peaks); k < model.peaks.size(); k++)
+        if (k >= 0)
+          peak_entry[model.peaks[k]] = entry_time[(word - 2) % 64];
+    noted_peaks = total;
+  endfunction
+
+  // Time the words that the host takes
+  always @(posedge link_clk) begin
+    if (link_rst_n === 1'b1 && link_out_valid === 1'b1 && link_out_ready === 1'b1) begin
+      if (timing_peaks && link_out_kind == 2'd0 && peak_entry.exists(link_out_data)) begin
+        peak_latency.push_back($realtime - peak_entry[link_out_data]);
+        peak_entry.delete(link_out_data);
+      end
+      if (timing_packets && link_out_kind == 2'd3)
+        status_gaps.push_back($realtime - previous_take);
+      if (link_out_kind == 2'd1 && previous_take_kind != 2'd1)
+        packet_first_time = $realtime;
+      if (link_out_kind == 2'd3 && link_out_last === 1'b1)
+        status_last_time = $realtime;
+      if (timing_packets && link_out_kind == 2'd1 && previous_take_kind == 2'd1 && $realtime - previous_take > spectrum_gap_worst)
+        spectrum_gap_worst = $realtime - previous_take;
+      previous_take = $realtime;
+      previous_take_kind = link_out_kind;
+    end
+  end
+
+  function automatic int link_edges_in(real span);
+    return int'(span / LINK_PERIOD);
+  endfunction
+
+  // Check that every figure lies in its window, and show where they fell
+  function automatic void check_window(string what, real values[$], real low, real high, string unit);
+    real least;
+    real most;
+    least = values.min()[0];
+    most = values.max()[0];
+    foreach (values[k])
+      if (values[k] < low || values[k] > high)
+        fail($sformatf("%s: %0.2f %s, outside %0.2f to %0.2f", what, values[k], unit, low, high));
+    progress($sformatf("%s: %0d taken %0.2f to %0.2f %s, window %0.2f to %0.2f", what, values.size(), least, most, unit, low, high));
+  endfunction
+
+  task automatic test_latency();
+    request_item items[$];
+    real read_edges[$];
+    real write_edges[$];
+    real bad_edges[$];
+    real period;
+    longint m;
+    quiet_start();
+    period = core_edge_period;
+
+    // Requests one at a time, at phases that drift between the clocks
+    progress("register requests with the output free");
+    for (int k = 0; k < 90; k++) begin
+      case (k % 3)
+        0: send_read('h06);
+        1: send_write('h03, k % 32);
+        default: send_raw(3, 0, 'h02);
+      endcase
+      items.push_back(request_queue[$]);
+      wait_requests();
+      repeat (random.range(0, 3))
+        @(posedge link_clk);
+    end
+    foreach (items[k])
+      case (k % 3)
+        0: read_edges.push_back(link_edges_in(items[k].answer_time - items[k].launch_time));
+        1: write_edges.push_back(link_edges_in(items[k].answer_time - items[k].launch_time));
+        default: bad_edges.push_back(link_edges_in(items[k].answer_time - items[k].launch_time));
+      endcase
+    check_window("reads answered, in link edges after the header", read_edges, 6, 7, "edges");
+    check_window("writes answered, in link edges after the data word", write_edges, 6, 7, "edges");
+    check_window("bad headers answered, in link edges after the header", bad_edges, 2, 2, "edges");
+
+    // One apex every 40 words, at every lane
+    progress("isolated apexes with the output free");
+    m = source.word + 4;
+    marker_at[m] = 1;
+    wait_word(m + 4);
+    peak_latency.delete();
+    timing_peaks = 1;
+    for (int k = 0; k < 64; k++)
+      source.hg_override[(m + 10 + 40 * k) * LANES + (k * 5) % LANES] = 600;
+    wait_word(m + 10 + 40 * 64 + 40);
+    settle_peaks();
+    timing_peaks = 0;
+    if (peak_latency.size() != 64)
+      fail($sformatf("%0d of 64 peak words timed", peak_latency.size()));
+    check_window("peak words, in ns after the apex word entered", peak_latency, 24 * period + 40.0 + 0.001, 24 * period + 50.0, "ns");
+
+    progress("status packet after the spectrum words");
+    write_register('h02, 1);
+    write_register('h01, 1);
+    commit_settings();
+    wait_word(1110);
+    status_gaps.delete();
+    spectrum_gap_worst = 0.0;
+    for (int k = 0; k < 2; k++) begin
+      m = source.word + 4;
+      marker_at[m] = 1;
+      marker_at[m + 40] = 1;
+      timing_packets = 1;
+      wait_spectra(spectra_seen + 1);
+      timing_packets = 0;
+    end
+    check_window("status words, in ns after the word before", status_gaps, LINK_PERIOD - 0.01, LINK_PERIOD + 0.01, "ns");
+    if (spectrum_gap_worst > LINK_PERIOD + 0.01)
+      fail($sformatf("spectrum words taken up to %0.1f ns apart with link_out_ready high", spectrum_gap_worst));
+    write_register('h01, 0);
+    commit_settings();
   endtask
 
   // Watchdog
@@ -2780,7 +3646,20 @@ module event_processor_tb;
 
   // Main sequence
 
+  // Split a comma-separated list of tests
+  function automatic void test_names(string list, ref string names[$]);
+    int start;
+    start = 0;
+    for (int k = 0; k <= list.len(); k++)
+      if (k == list.len() || list.getc(k) == ",") begin
+        if (k > start)
+          names.push_back(list.substr(start, k - 1));
+        start = k + 1;
+      end
+  endfunction
+
   initial begin
+    string names[$];
     scan_en = 0;
     test_mode = 0;
     scan_core_in = 0;
@@ -2814,7 +3693,9 @@ module event_processor_tb;
     $display("[0 ns] %s: seed %0d, core period %0.3f ns, link period %0.3f ns, %0d slots, queue depth %0d", test_name, seed, core_period, LINK_PERIOD, SLOTS, QUEUE_DEPTH);
 
     power_up();
-    case (test_name)
+    test_names(test_name, names);
+    foreach (names[k])
+    case (names[k])
       "workload": test_workload();
       "peaks": test_peaks();
       "spectrum": begin test_spectrum(); test_readout_start(); end
@@ -2827,7 +3708,10 @@ module event_processor_tb;
       "edges": test_edges();
       "saturation": test_saturation();
       "commit": test_commit();
-      default: fail($sformatf("unknown test %s", test_name));
+      "peak_drops": test_peak_drops();
+      "latency": test_latency();
+      "markers": test_markers();
+      default: fail($sformatf("unknown test %s", names[k]));
     endcase
     finish_test();
 
