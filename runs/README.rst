@@ -73,6 +73,8 @@ Run                                 Stage       WNS (ns)    TNS (ns)   Hold     
 ``outline-3`` (no dangling cells)   wires       +0.099      0.00       -0.016    0            0      n/a
 ``outline-4`` (56.0%, hold repair)  wires       +0.063      0.00       +0.066    0            0      2.83
 ``signoff-8`` (``outline-4``)       sign-off    +0.063      0.00       +0.066    n/a          30     2.83
+``outline-5`` (clean, two passes)   wires       +0.015      0.00       +0.074    0            0      2.88
+``signoff-9`` (``outline-5``)       sign-off    +0.015      0.00       +0.074    n/a          0      2.88
 ==================================  ==========  ==========  =========  ========  ===========  =====  ==========
 
 Records:
@@ -81,6 +83,8 @@ Records:
   taken back, region densities and the congestion map.
 - ``signoff_8.rst``: the first sign-off in the frozen outline, its port buffer
   and NW.b1 failures.
+- ``signoff_9.rst``: the whole sign-off from a clean checkout in the frozen
+  outline, which passes, and the two rebuilds that failed before it.
 - ``pair_trial.rst``: upright banks, pin access and grid hookup.
 - ``first_placement.rst``: the full design through placement, region densities.
 - ``floorplan_channels.rst``: upright peak-list macros, wider pair channels, read
