@@ -169,7 +169,7 @@ $(BUILD)/final.png: $(BUILD)/6_final.gds
 	LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/final_picture.log 2>&1 || { tail -5 $(BUILD)/final_picture.log; exit 1; }
 
-# Hand-off views, one session a corner, with the pin order and their check
+# Hand-off views, one session a corner and one for the corner-free views, with the pin order and their check
 VIEWS := build/views
 views: $(VIEWS)/check.log
 $(VIEWS)/check.log: $(BUILD)/6_final.gds flow/views.tcl flow/settings.tcl flow/layout_settings.tcl constraints/func.sdc scripts/pin_order.py scripts/check_views.py
@@ -178,7 +178,9 @@ $(VIEWS)/check.log: $(BUILD)/6_final.gds flow/views.tcl flow/settings.tcl flow/l
 	  > $(VIEWS)/views_fast.log 2>&1 || { tail -20 $(VIEWS)/views_fast.log; exit 1; }
 	VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) SPEF_FILE=$(BUILD)/5_4_wires_slow.spef $(LAYOUT) flow/views.tcl \
 	  > $(VIEWS)/views_slow.log 2>&1 || { tail -20 $(VIEWS)/views_slow.log; exit 1; }
-	@grep -h '^views:' $(VIEWS)/views_fast.log $(VIEWS)/views_slow.log
+	VIEW_CORNER=none VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl \
+	  > $(VIEWS)/views_none.log 2>&1 || { tail -20 $(VIEWS)/views_none.log; exit 1; }
+	@grep -h '^views:' $(VIEWS)/views_fast.log $(VIEWS)/views_slow.log $(VIEWS)/views_none.log
 	cp $(BUILD)/6_final.gds $(VIEWS)/$(TOP).gds
 	$(PYTHON) scripts/pin_order.py $(BUILD)/6_final.def $(VIEWS)/$(TOP)_pins.csv
 	$(PYTHON) scripts/check_views.py $(VIEWS) > $@.new 2>&1 || { cat $@.new; exit 1; }

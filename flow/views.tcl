@@ -14,11 +14,13 @@ foreach lef $macro_lefs {
   read_lef $lef
 }
 
-# Read this corner alone
-# With both corners loaded, the fast model takes the slow clock-to-output.
-define_corners $corner
-foreach lib [set ${corner}_libs] {
-  read_liberty -corner $corner $lib
+# Read one corner alone
+# With both corners loaded, the fast model takes the slow clock-to-output. The
+# session without a model reads the slow corner.
+set lib_corner [expr {$corner eq "none" ? "slow" : $corner}]
+define_corners $lib_corner
+foreach lib [set ${lib_corner}_libs] {
+  read_liberty -corner $lib_corner $lib
 }
 
 # Read the routed design
@@ -26,38 +28,55 @@ read_db $build_dir/5_4_wires.odb
 source $rc_file
 set ::clock_tree_built 1
 
+# Write the corner-free views from a session of their own
+if {$corner eq "none"} {
+  read_sdc $flow_root/constraints/func.sdc
+  write_sdc $views_dir/$design_top.sdc
+  puts "views: wrote $design_top.sdc"
+
+  # Write the netlist without fill
+  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $views_dir/$design_top.v
+  puts "views: wrote $design_top.v"
+
+  # Write the abstract
+  # Every layer that the block uses is blocked over the die, so the chip routes
+  # over it on TopMetal2 alone.
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design_top.lef
+  puts "views: wrote $design_top.lef"
+  exit
+}
+
 # Read the constraints without the input drivers
 # The timing model would count the driver of the clock pins into every arc, so
-# the drivers are applied only after the model is written.
+# the drivers are left out of the model.
 set sdc_file [open $flow_root/constraints/func.sdc]
 set model_lines {}
-set driver_lines {}
 set reset_lines {}
 foreach line [split [read $sdc_file] "\n"] {
-  if {[string match "set_driving_cell *" [string trim $line]]} {
-    lappend driver_lines $line
-  } elseif {[string match {set_max_delay * -from \[get_ports {core_rst_n link_rst_n}\]} [string trim $line]]} {
+  if {[string match "set_driving_cell *" [string trim $line]]} continue
+  if {[string match {set_max_delay * -from \[get_ports {core_rst_n link_rst_n}\]} [string trim $line]]} {
     lappend reset_lines $line
-  } else {
-    lappend model_lines $line
+    continue
   }
+  lappend model_lines $line
 }
+close $sdc_file
 
 # Leave the reset pins untimed in the model
 # The model would turn their bound of one core period into a setup arc to the
 # clock, with the clock's insertion taken off, 1.4 to 2.1 ns optimistic at the
-# slow corner. Both resets are asynchronous, so the chip bounds their nets itself.
+# slow corner. Both resets are asynchronous, so the chip bounds their nets
+# itself, and the constraints view keeps the bound.
 if {[llength $reset_lines] != 1} {
   error "views: expected one bound on the reset pins in the constraints, found [llength $reset_lines]"
 }
 lappend model_lines "set_false_path -from \[get_ports {core_rst_n link_rst_n}\]"
-close $sdc_file
 set model_sdc $views_dir/model_$corner.sdc
 set model_file [open $model_sdc w]
 puts $model_file [join $model_lines "\n"]
 close $model_file
 read_sdc $model_sdc
-puts "views: $corner constraints read, [llength $driver_lines] driver lines held back"
+puts "views: $corner constraints read for the model"
 
 # Read the wires as sign-off extracts them at this corner, and hand them on
 file copy -force $::env(SPEF_FILE) $views_dir/${design_top}_$corner.spef
@@ -69,25 +88,3 @@ puts "views: wrote ${design_top}_$corner.spef"
 write_timing_model -corner $corner -library_name ${design_top}_$corner \
   -cell_name $design_top $views_dir/${design_top}_$corner.lib
 puts "views: wrote ${design_top}_$corner.lib"
-
-# Write the corner-free views once, from the slow session
-if {$corner ne "slow"} {
-  exit
-}
-
-# Write the constraints as the flow used them, drivers included
-foreach line $driver_lines {
-  eval $line
-}
-write_sdc $views_dir/$design_top.sdc
-puts "views: wrote $design_top.sdc"
-
-# Write the netlist without fill
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $views_dir/$design_top.v
-puts "views: wrote $design_top.v"
-
-# Write the abstract
-# Every layer that the block uses is blocked over the die, so the chip routes
-# over it on TopMetal2 alone.
-write_abstract_lef -bloat_occupied_layers $views_dir/$design_top.lef
-puts "views: wrote $design_top.lef"

@@ -10,6 +10,10 @@ import sys
 TOP = "event_processor"
 PARTS = ["layout", "abstract", "liberty", "timing"]
 TOLERANCE_NS = 0.020
+
+# A model may read a port up to the hold uncertainty worse than the block,
+# which costs the chip margin but hides no miss
+PESSIMISM_NS = 0.050
 CAP_TOLERANCE = 0.05
 CAP_FLOOR_PF = 0.0005
 TM2_SPACE_UM = 5.0
@@ -872,12 +876,15 @@ def read_slacks(path):
 
 def check_timing(args, ports):
     print(f"timing: test top on the models against the routed block, tolerance {TOLERANCE_NS * 1000:.0f} ps", flush=True)
-    clocks, _, constant, _ = sdc_view(args.sdc)
+    clocks, _, constant, bounded = sdc_view(args.sdc)
     clock_ports = {port for ports_of in clocks.values() for port in ports_of}
     note(f"timing: clock ports {', '.join(sorted(clock_ports))} left out, whose slack in the block is that of its "
          f"worst inner path and which the model holds only as a minimum period")
     note(f"timing: {', '.join(sorted(constant))} left out, constant by case analysis in this mode")
-    clock_ports |= constant
+    if bounded:
+        note(f"timing: {', '.join(sorted(bounded))} left out, asynchronous and untimed in the model, "
+             f"bounded by the constraints view alone")
+    clock_ports |= constant | bounded
     for corner in ("slow", "fast"):
         block = read_slacks(os.path.join(args.top_dir, f"block_ports_{corner}.csv"))
         ideal = read_slacks(os.path.join(args.top_dir, f"top_ports_{corner}_ideal.csv"))
@@ -897,12 +904,15 @@ def check_timing(args, ports):
                         one_sided.append(f"{name} {own:.3f} in the block, {model:.3f} on the model")
                     continue
                 compared += 1
-                if abs(model - own) > TOLERANCE_NS:
+                if model - own > TOLERANCE_NS or own - model > PESSIMISM_NS:
                     far.append((abs(model - own), f"{name} {own:.3f} in the block, {model:.3f} on the model"))
+                elif own - model > TOLERANCE_NS:
+                    note(f"timing: {corner} {check} of {name} {(own - model) * 1000:.0f} ps pessimistic on the model")
             far.sort(reverse=True)
             judge(not far and not one_sided and compared > 0,
                   f"timing: {corner} {check}, {compared - len(far)} of {compared} port slacks within "
-                  f"{TOLERANCE_NS * 1000:.0f} ps of the block's own",
+                  f"{TOLERANCE_NS * 1000:.0f} ps of the block's own, or pessimistic by at most "
+                  f"{PESSIMISM_NS * 1000:.0f} ps",
                   [f"off by {gap * 1000:.0f} ps: {text}" for gap, text in far]
                   + [f"timed on one side only: {text}" for text in one_sided])
             slacks = [(values[index], name) for name, values in wired.items()
