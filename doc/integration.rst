@@ -8,10 +8,10 @@ unmirrored, because the sample pins are in lane order from west to east and the
 link pins are on the north edge. The floorplan settings give a 4:1 die, which
 is derived in "Event processor specification", section "Floorplan".
 
-The block of run ``signoff-7`` (commit 9aa2eee) is 5261.76 x 1315.44 um
-(6.92 mm2), with the core inset by 10.08 um on the west and east and 11.34 um
-on the south and north. The next layout has a smaller outline, so take every
-size, pin position and count from the views rather than from these notes.
+The block of run ``signoff-9`` (commit 5e47026, the frozen outline) is
+5050.08 x 1262.52 um (6.376 mm2), with the core inset by 13.44 um on the west
+and east and 7.56 um on the south and north. Take every size, pin position and
+count from the views rather than from these notes.
 
 Hand-off views
 --------------
@@ -94,7 +94,7 @@ Take exact positions from that file. The table below gives the arrangement.
      - either side of ``link_clk``, at a pitch of 1.92 um, all within the
        centre channel
 
-In the views of 9aa2eee the south edge has 457 pins and the north edge 105.
+In the views of ``signoff-9`` the south edge has 457 pins and the north edge 105.
 Route the ADC buses straight north into the block, lane by lane, so that each
 lane's wires stay short and of equal length. Note that the link scan pins are
 on the south edge with the other test pins, although they are timed on
@@ -158,12 +158,12 @@ for its lower layers and vias. A wider pitch moves the feed points apart and
 takes more of the block's share, so keep the pitch above.
 
 Fed at the crossings of the sparsest strap layout that these rules allow
-(seven chip straps for each net, 182.13 um apart, the outer ones 100 um inside
-the core edges), the workload gives a worst static drop of 1.83 mV (0.15%) on
-``VDD`` and 1.75 mV (0.15%) on ``VSS`` at the typical corner (run ``eco-2``,
-``make feed-points``, ``runs/feed_points.rst``). The test top builds the same
-sparse layout from the views of 9aa2eee, seven pairs at 184.83 um, and joins
-each of the 139 TopMetal1 pins at seven crossings.
+(seven chip straps for each net, 174.57 um apart, the outer ones 100 um inside
+the core edges), the workload gives a worst static drop of 1.50 mV (0.13%) at
+the typical corner (run ``signoff-9``, feed points from ``make feed-points``,
+``runs/feed_points.rst``). The test top builds the same
+sparse layout from the views of ``signoff-9``, seven pairs at 177.27 um, and
+joins each of the 133 TopMetal1 pins at seven crossings.
 
 TopMetal2 spacing
 ~~~~~~~~~~~~~~~~~
@@ -214,8 +214,8 @@ uncertainty is 3% of the period and the hold uncertainty 50 ps.
 Each clock pin drives the block's own tree. The Liberty views carry its
 insertion delay as the clock's minimum and maximum tree path, which the chip's
 clock tree must take into account when it balances the block against its
-neighbours. The figures below are from the views of 9aa2eee, at the smallest
-input slew.
+neighbours. The figures below are from the views of ``signoff-9``, at the
+smallest input slew, and from its sign-off report for the mean arrival.
 
 .. list-table::
    :header-rows: 1
@@ -227,20 +227,21 @@ input slew.
      - ``link_clk`` slow
      - ``link_clk`` fast
    * - insertion, least to largest
-     - 1.524 to 2.424 ns
-     - 0.669 to 1.066 ns
-     - 1.405 to 1.431 ns
-     - 0.661 to 0.678 ns
+     - 1.516 to 2.833 ns
+     - 0.686 to 1.241 ns
+     - 1.280 to 1.329 ns
+     - 0.598 to 0.629 ns
    * - mean arrival at the registers
-     - 2.243 ns
-     - 0.977 ns
-     - 1.476 ns
-     - 0.693 ns
+     - 2.338 ns
+     - 1.049 ns
+     - 1.390 ns
+     - 0.646 ns
 
 The spread of ``core_clk`` insertion includes the bank macros, which the tree
 clocks ahead of the registers that capture their read data. In run
-``signoff-7`` the registers' arrivals spread by 0.376 ns at the slow corner, and
-those on port paths lie within 0.157 ns of the mean (sign-off's port skew).
+``signoff-9`` the registers' arrivals spread by 0.784 ns at the slow corner,
+the bank macros included, and those on port paths lie within 0.198 ns of the
+mean (sign-off's port skew).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -311,7 +312,7 @@ it from every output delay, the late arrival for ``-max`` and the early one for
 ``-min``. The SDC view cannot be read on the models as it stands, because its
 ``-reference_pin`` options name registers inside the block. ``make chip-top``
 measures the arrivals on the routed block and prints them. The figures below
-are from the views of 9aa2eee.
+are from the views of ``signoff-9``.
 
 .. list-table::
    :header-rows: 1
@@ -323,19 +324,19 @@ are from the views of 9aa2eee.
      - ``link_clk`` slow
      - ``link_clk`` fast
    * - late, for ``-max``
-     - 2.355 ns
-     - 1.026 ns
-     - 1.549 ns
-     - 0.727 ns
+     - 2.455 ns
+     - 1.102 ns
+     - 1.459 ns
+     - 0.679 ns
    * - early, for ``-min``
-     - 2.131 ns
-     - 0.928 ns
-     - 1.402 ns
-     - 0.658 ns
+     - 2.221 ns
+     - 0.997 ns
+     - 1.320 ns
+     - 0.614 ns
 
 For example, at the slow corner the sample inputs take
-``set_input_delay -clock core_clk -max 5.855`` and ``-min 2.131``, and the link
-outputs take ``set_output_delay -clock link_clk -max 2.951`` and ``-min -1.402``.
+``set_input_delay -clock core_clk -max 5.955`` and ``-min 2.221``, and the link
+outputs take ``set_output_delay -clock link_clk -max 3.041`` and ``-min -1.320``.
 Keep the block's drivers and loads, its 5% derates and its clock
 uncertainty, which the comparison under "Checking the views" also applies to
 the models. Hold ``scan_en`` and ``test_mode`` at 0 by case analysis, as
@@ -385,12 +386,12 @@ After the later of the two releases, ``link_in_ready`` rises within 12
 because ``test_mode`` bypasses the synchronisers.
 
 At the chip, set a false path to both reset pins of the block, as the
-specification treats them as asynchronous and untimed to either clock. Note
-that the Liberty views of 9aa2eee do not follow that. They carry each reset as
-a ``setup_rising`` arc to its own clock with the clock's insertion already
-taken off, so a ``set_max_delay -ignore_clock_latency`` on the pin, as the
-block's own SDC has it, reads 2.07 ns optimistic for ``core_rst_n`` and
-1.38 ns for ``link_rst_n`` at the slow corner.
+specification treats them as asynchronous and untimed to either clock, and
+bound each reset net's delay to the pin by one core period, as the block's own
+SDC bounds the path from the pin to its synchroniser. The Liberty views carry
+no arc on the reset pins. Written without that, the models took the bound as a
+``setup_rising`` arc with the clock's insertion already taken off, 1.4 to
+2.1 ns optimistic at the slow corner.
 
 Scan and test mode
 ------------------
@@ -438,9 +439,9 @@ What the views leave out
   kit's nominal rules, scaled by 1.12 and 0.88, as sign-off times the block.
 - The wire resistance of a port's net inside the block. Liberty gives a pin a
   lumped capacitance, so a port whose net runs far inside the block is timed
-  slightly apart from the routed block. In the views of 9aa2eee that is
-  ``link_in_data`` bits 18, 19 and 23, whose nets carry 120 to 192 fF, by 22
-  to 39 ps.
+  slightly apart from the routed block. Each port's buffer stands at its pin,
+  so the port nets are short. In the views of ``signoff-9`` the largest gap is
+  ``adc_marker``, 33 ps pessimistic for hold.
 - Asynchronous reset arcs, as described under "Resets".
 
 Checking the views
@@ -487,7 +488,8 @@ the abstract moved by one track, a port taken out of the slow model, and one
 input's setup times raised by 0.1 ns. They are generated by the scripts in
 ``tests/cases/``.
 
-The views of 9aa2eee give the results below.
+The views of ``signoff-9`` give the results below (``make chip-top`` on commit
+c30b4fc, which writes the models with the reset pins untimed).
 
 .. list-table::
    :header-rows: 1
@@ -496,29 +498,27 @@ The views of 9aa2eee give the results below.
    * - Part
      - Result
    * - layout
-     - passes, 139 of 139 supply pins joined at 7 crossings each, TM2.bR least
+     - passes, 133 of 133 supply pins joined at 7 crossings each, TM2.bR least
        spacing 5.00 um, 0 router markers, 562 of 562 nets routed
    * - abstract
      - passes, all 562 pins match the GDS, the routed DEF and the pin order
    * - models
-     - fails on the two resets at both corners, which are timed as
-       ``setup_rising``. Everything else passes, input capacitances 2.6 to
-       191.8 fF (slow) and within 5% of the block's nets
+     - passes, both resets untimed, input capacitances 2.4 to 38.2 fF (slow)
+       and within 5% of the block's nets
    * - timing, slow setup
-     - 553 of 558 ports within 20 ps. Off are ``core_rst_n`` (2073 ps),
-       ``link_rst_n`` (1375 ps) and ``link_in_data`` bits 23, 19 and 18
-       (39, 37 and 31 ps, the model pessimistic)
+     - passes, 556 of 556 ports within 20 ps
    * - timing, slow hold
-     - 552 of 556 ports within 20 ps. Off are ``adc_marker`` (41 ps, the model
-       pessimistic) and ``link_in_data`` bits 23, 19 and 18 (22 to 32 ps, the
-       model optimistic)
-   * - timing, fast setup
-     - 553 of 558, off are both resets (918 and 648 ps) and the same three
-       ``link_in_data`` bits (24 to 34 ps)
-   * - timing, fast hold
-     - 554 of 556, off are ``link_in_data`` bits 23 and 19 (27 and 24 ps)
+     - passes, ``adc_marker`` 33 ps pessimistic on the model, the others
+       within 20 ps
+   * - timing, fast setup and hold
+     - passes, 556 of 556 ports within 20 ps
 
-On its routed wires the test top keeps at least 0.412 ns of setup slack
-(``adc_hg[189]``) and 0.122 ns of hold slack (``adc_hg[45]``) at any port.
-Its longest route, about 750 um to the east edge, moves ``scan_core_out[31]``
-by 315 ps at the slow corner.
+The two reset pins are left out of the comparison, since the models leave them
+untimed on purpose. A model may read a port up to 50 ps worse than the block
+(the hold uncertainty), which costs the chip margin but hides no miss. A model
+that reads a port more than 20 ps better fails.
+
+On its routed wires the test top keeps at least 1.096 ns of setup slack
+(``link_out_data[4]``) and 0.192 ns of hold slack (``scan_core_in[31]``) at
+any port. Its longest route, to the east edge, moves ``scan_core_out[31]`` by
+305 ps at the slow corner.
