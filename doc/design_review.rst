@@ -6,7 +6,7 @@ requirements and the plan. Each finding below was shown with a failing case,
 fixed in the plan and carried into the specification ("Event processor
 interface" and the block specification). The last column names the bench run
 or flow run that covers it. Every bench run named below passes on the RTL
-(sign-off bench check, run ``signoff-7``, commit 9aa2eee). A finding whose run does not pass yet
+(sign-off bench check, run ``signoff-9``, commit 5e47026). A finding whose run does not pass yet
 is marked open.
 
 .. list-table::
@@ -96,8 +96,8 @@ is marked open.
        sized by simulation.
      - placement run with the region densities printed by the placement
        script and zero global-route overflow. The 60% budget was withdrawn
-       at the frozen outline (F1 to F4 below). In run ``outline-4`` the south
-       band is at 72.0%, the pair channels at 64.0 to 66.0% and the centre at
+       at the frozen outline (F1 to F4 below). In run ``outline-5`` the south
+       band is at 71.8%, the pair channels at 64.7 to 66.2% and the centre at
        72.9% as placed, global routing ends with zero overflow and detailed
        routing with no marker (``runs/frozen_outline.rst``).
    * - R9
@@ -226,10 +226,10 @@ the run or check that shows it on the layout.
        share a tie (17,147 ties down to 4,341), edges without pins abut with
        1.92 um keep-outs (1,545 um for the channels), and each pair's fence
        takes a strip of the south band below it.
-     - run ``outline-4``: pair channels 64.0 to 66.0%, south band 72.0%,
-       centre 72.9%, zero global-route overflow, no router marker, setup
-       +0.063 ns and hold +0.066 ns on sign-off's extraction
-       (``runs/frozen_outline.rst``)
+     - run ``outline-5``: pair channels 64.7 to 66.2%, south band 71.8%,
+       centre 72.9%, zero global-route overflow, no router marker; sign-off
+       ``signoff-9`` passes with setup +0.015 ns and hold +0.074 ns
+       (``runs/frozen_outline.rst``, ``runs/signoff_9.rst``)
    * - F2
      - The plan's 5.05 x 1.26 mm die was not 4:1 on the row grid, and the
        exact 56% die lay within the rounding of the quoted 2.16 mm2.
@@ -247,7 +247,7 @@ the run or check that shows it on the layout.
      - The specification gives the frozen arrangement: 328 um pair channels,
        a 226 um centre, a 560 um band under the banks and 461 um under the
        peak-list macros.
-     - the floorplan log of run ``outline-4`` and the specification's
+     - the floorplan log of run ``outline-5`` and the specification's
        "Macro row" and "South band"
    * - F4
      - 56% cannot be checked on the placed design, which reads about 70% of

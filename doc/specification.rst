@@ -803,7 +803,7 @@ removes function.
 
 - Synthesis chooses buffers before the cells have places. They are removed
   before the first placement (7,805 of them), and repair puts back those that
-  the placed wires need.
+  the placed wires need. Each port keeps its own buffer beside its pin.
 - About 15,000 registers without a reset tie their ``RESET_B`` pin high. Each
   tied pin first gets a tie cell beside it, then the pins in one bucket of
   28.8 x 15.12 um share one tie, up to the library's fanout limit of 8. This
@@ -831,20 +831,21 @@ are in ``flow/region_limits.tcl``.
    * - south band
      - 2.771 mm2
      - lanes, ``baseline``, ``compact``, event slots, strips under the pairs
-     - 72.0%
+     - 71.8%
      - 72.1%
    * - each pair channel
      - 0.222 mm2
      - two ``bank_queue``, two ``bank_update``
-     - 64.0 to 66.0%
-     - 65.3 to 66.1%
+     - 64.7 to 66.2%
+     - 66.2%
    * - centre channel
      - 0.153 mm2
      - ``peak_stage``, output FIFO, link side
      - 72.9%
      - 73.1%
 
-The placed figures are from run ``outline-4`` (``runs/frozen_outline.rst``).
+The placed figures are from run ``outline-5``, the layout of ``signoff-9``
+(``runs/frozen_outline.rst``).
 
 Pins
 ~~~~
@@ -925,9 +926,10 @@ the registers that capture their read data, which widens the 7.41 ns read path.
 ``link_clk`` enters at the north centre and drives only the link logic in the
 centre channel, so its tree is small.
 
-In the signed-off layout (run ``signoff-7``) the mean clock arrival at the
-registers is 2.24 ns at the slow corner, the skew 0.376 ns and the largest
-slew at a register clock pin 71 ps. In the clock tree run ``cts-3``
+In the signed-off layout (run ``signoff-9``) the mean clock arrival at the
+registers is 2.34 ns at the slow corner, the arrivals spread by 0.78 ns with
+the bank macros included, and the largest slew at a register clock pin is
+79 ps. In the clock tree run ``cts-3``
 (``runs/clock_tree_route.rst``) the bank macros got their clock about 0.9 ns
 ahead of the registers that capture their read data.
 
@@ -944,5 +946,6 @@ in one word are dropped and counted as dropped apexes. Nothing is added to
 reach a size.
 
 The first synthesis at ``SLOTS`` = 8 gave 113,971 cells (run ``place-4``), and
-the signed-off netlist has 114,416 (run ``signoff-7``). That is the nearest
+the signed-off netlist has 113,717 (run ``signoff-9``), since synthesis no
+longer keeps cells that drive nothing. That is the nearest
 count to the 110,000-cell estimate within the range, so ``SLOTS`` stays at 8.

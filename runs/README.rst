@@ -75,6 +75,7 @@ Run                                 Stage       WNS (ns)    TNS (ns)   Hold     
 ``signoff-8`` (``outline-4``)       sign-off    +0.063      0.00       +0.066    n/a          30     2.83
 ``outline-5`` (clean, two passes)   wires       +0.015      0.00       +0.074    0            0      2.88
 ``signoff-9`` (``outline-5``)       sign-off    +0.015      0.00       +0.074    n/a          0      2.88
+``release-1.0`` (``outline-5``)     sign-off    +0.015      0.00       +0.074    n/a          0      2.88
 ==================================  ==========  ==========  =========  ========  ===========  =====  ==========
 
 Records:
@@ -85,6 +86,7 @@ Records:
   and NW.b1 failures.
 - ``signoff_9.rst``: the whole sign-off from a clean checkout in the frozen
   outline, which passes, and the two rebuilds that failed before it.
+- ``release_1_0.rst``: the release run of commit 5e47026.
 - ``pair_trial.rst``: upright banks, pin access and grid hookup.
 - ``first_placement.rst``: the full design through placement, region densities.
 - ``floorplan_channels.rst``: upright peak-list macros, wider pair channels, read
