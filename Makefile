@@ -169,22 +169,32 @@ $(BUILD)/final.png: $(BUILD)/6_final.gds
 	LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/final_picture.log 2>&1 || { tail -5 $(BUILD)/final_picture.log; exit 1; }
 
-# Hand-off views, one session a corner and one for the corner-free views, with the pin order and their check
+# Hand-off views, one session a corner and mode and one for the corner-free views, with the pin order and their check
 VIEWS := build/views
+VIEWS_TRIAL := build/views_trial
 views: $(VIEWS)/check.log
-$(VIEWS)/check.log: $(BUILD)/6_final.gds flow/views.tcl flow/settings.tcl flow/layout_settings.tcl constraints/func.sdc scripts/pin_order.py scripts/check_views.py
+$(VIEWS)/check.log: $(BUILD)/6_final.gds flow/views.tcl flow/settings.tcl flow/layout_settings.tcl constraints/func.sdc constraints/shift.sdc \
+  scripts/pin_order.py scripts/check_views.py tests/cases/views_enable_untimed.py
 	@mkdir -p $(VIEWS)
-	VIEW_CORNER=fast VIEWS_DIR=$(VIEWS) SPEF_FILE=$(BUILD)/5_4_wires_fast.spef $(LAYOUT) flow/views.tcl \
-	  > $(VIEWS)/views_fast.log 2>&1 || { tail -20 $(VIEWS)/views_fast.log; exit 1; }
-	VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) SPEF_FILE=$(BUILD)/5_4_wires_slow.spef $(LAYOUT) flow/views.tcl \
-	  > $(VIEWS)/views_slow.log 2>&1 || { tail -20 $(VIEWS)/views_slow.log; exit 1; }
+	for mode in func shift; do for corner in fast slow; do \
+	  VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) SPEF_FILE=$(BUILD)/5_4_wires_$$corner.spef $(LAYOUT) flow/views.tcl \
+	    > $(VIEWS)/views_$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 	VIEW_CORNER=none VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl \
 	  > $(VIEWS)/views_none.log 2>&1 || { tail -20 $(VIEWS)/views_none.log; exit 1; }
-	@grep -h '^views:' $(VIEWS)/views_fast.log $(VIEWS)/views_slow.log $(VIEWS)/views_none.log
+	@grep -h '^views:' $(VIEWS)/views_func_*.log $(VIEWS)/views_shift_*.log $(VIEWS)/views_none.log
 	cp $(BUILD)/6_final.gds $(VIEWS)/$(TOP).gds
 	$(PYTHON) scripts/pin_order.py $(BUILD)/6_final.def $(VIEWS)/$(TOP)_pins.csv
+	@echo "views: trial, the shift enable's arcs taken out of the slow shift model"
+	rm -rf $(VIEWS_TRIAL) && mkdir -p $(VIEWS_TRIAL)
+	for file in $(abspath $(VIEWS))/$(TOP)*; do ln -s $$file $(VIEWS_TRIAL)/; done
+	rm $(VIEWS_TRIAL)/$(TOP)_shift_slow.lib
+	$(PYTHON) tests/cases/views_enable_untimed.py $(VIEWS)/$(TOP)_shift_slow.lib $(VIEWS_TRIAL)/$(TOP)_shift_slow.lib scan_en
+	! $(PYTHON) scripts/check_views.py $(VIEWS_TRIAL) > $(VIEWS_TRIAL)/check.log 2>&1
+	grep 'FAIL  shift_slow lib: shift arcs on .*missing scan_en setup_rising to core_clk' $(VIEWS_TRIAL)/check.log
 	$(PYTHON) scripts/check_views.py $(VIEWS) > $@.new 2>&1 || { cat $@.new; exit 1; }
 	@mv $@.new $@
+	@grep '^note' $@
 	@tail -1 $@
 
 # Supply feed points at the chip's TopMetal2 straps, for the [power] table of the sign-off configuration

@@ -8,6 +8,12 @@ import sys
 
 TOP = "event_processor"
 CLOCKS = ["core_clk", "link_clk"]
+MODELS = ["slow", "fast", "shift_slow", "shift_fast"]
+
+# Scan ports of the shift models and the clocks that they shift on
+SCAN_CLOCKS = {"scan_core": "core_clk", "scan_link": "link_clk"}
+ENABLE = "scan_en"
+HELD = "test_mode"
 failures = []
 
 
@@ -67,6 +73,7 @@ def liberty_cell(path):
     pins = {}
     pin = None
     arc = None
+    table = ""
     for line in open(path):
         match = re.match(r'\s*pin\("([^"]+)"\)', line)
         if match:
@@ -76,7 +83,7 @@ def liberty_cell(path):
         if pin is None:
             continue
         if re.match(r"\s*timing\(\)", line):
-            arc = {"related": None, "type": None, "values": []}
+            arc = {"related": None, "type": None, "values": [], "firsts": []}
             pins[pin].append(arc)
         elif arc is not None:
             match = re.match(r'\s*related_pin\s*:\s*"([^"]+)"', line)
@@ -85,8 +92,14 @@ def liberty_cell(path):
             match = re.match(r"\s*timing_type\s*:\s*(\w+)", line)
             if match:
                 arc["type"] = match.group(1)
+            match = re.match(r"\s*(\w+)\(", line)
+            if match and match.group(1) != "values":
+                table = match.group(1)
             if "values(" in line or line.lstrip().startswith('"'):
-                arc["values"] += [float(value) for value in re.findall(r"-?\d+\.?\d*(?:e-?\d+)?", line)]
+                numbers = [float(value) for value in re.findall(r"-?\d+\.?\d*(?:e-?\d+)?", line)]
+                if "values(" in line and numbers and ("constraint" in table or table.startswith("cell_")):
+                    arc["firsts"].append(numbers[0])
+                arc["values"] += numbers
     return pins
 
 
@@ -103,6 +116,46 @@ def clock_to_output(pins, ports):
     return delays
 
 
+def first_value(arc):
+    """Value at the smallest slew and load, the larger of rise and fall."""
+    return max(arc["firsts"]) if arc["firsts"] else None
+
+
+def check_scan_arcs(corner, cell, ports):
+    """Setup and hold on each scan input and the enable, clock-to-output on each scan output."""
+    missing = []
+    wanted_inputs = {name: [clock] for name in ports for prefix, clock in SCAN_CLOCKS.items()
+                     if name.startswith(prefix + "_in[")}
+    wanted_outputs = {name: clock for name in ports for prefix, clock in SCAN_CLOCKS.items()
+                      if name.startswith(prefix + "_out[")}
+
+    # The enable reaches the chains of both clocks
+    wanted_inputs[ENABLE] = CLOCKS
+    for name, clocks in sorted(wanted_inputs.items()):
+        for clock in clocks:
+            kinds = {arc["type"] for arc in cell.get(name, []) if arc["related"] == clock}
+            for kind in ("setup_rising", "hold_rising"):
+                if kind not in kinds:
+                    missing.append(f"{name} {kind} to {clock}")
+    for name, clock in sorted(wanted_outputs.items()):
+        kinds = {arc["type"] for arc in cell.get(name, []) if arc["related"] == clock}
+        if "rising_edge" not in kinds:
+            missing.append(f"{name} rising_edge to {clock}")
+    count = sum(len(clocks) for clocks in wanted_inputs.values()) + len(wanted_outputs)
+    judge(not missing, f"{corner} lib: shift arcs on {count - len(missing)} of {count} scan ports and clocks"
+          + (f", missing {', '.join(missing[:4])}" + (" and more" if len(missing) > 4 else "") if missing else ""))
+    judge(not cell.get(HELD), f"{corner} lib: {HELD} untimed, held by case analysis")
+
+    # Report the arcs of the first chain of each clock and of the enable
+    for name in ("scan_core_in[0]", "scan_core_out[0]", "scan_link_in[0]", "scan_link_out[0]", ENABLE):
+        values = []
+        for arc in sorted(cell.get(name, []), key=lambda arc: (arc["related"], arc["type"])):
+            value = first_value(arc)
+            if value is not None:
+                values.append(f"{arc['type']} {arc['related']} {value:.3f}")
+        print(f"note  {corner} lib: {name} {', '.join(values) or 'no arcs'} ns")
+
+
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: check_views.py VIEWS_DIR")
@@ -110,6 +163,7 @@ def main():
     files = {
         "gds": f"{TOP}.gds", "lef": f"{TOP}.lef", "netlist": f"{TOP}.v", "sdc": f"{TOP}.sdc",
         "pins": f"{TOP}_pins.csv", "slow": f"{TOP}_slow.lib", "fast": f"{TOP}_fast.lib",
+        "shift_slow": f"{TOP}_shift_slow.lib", "shift_fast": f"{TOP}_shift_fast.lib",
         "spef_slow": f"{TOP}_slow.spef", "spef_fast": f"{TOP}_fast.spef",
     }
     print(f"views: checking {views}")
@@ -141,8 +195,9 @@ def main():
 
     # Check each timing model
     output_delays = {}
-    for corner in ("slow", "fast"):
-        cell = liberty_cell(path[corner])
+    cells = {}
+    for corner in MODELS:
+        cell = cells[corner] = liberty_cell(path[corner])
         missing = sorted(set(ports) - set(cell))
         judge(not missing, f"{corner} lib: {len(ports) - len(missing)} of {len(ports)} ports"
               + (f", first missing {missing[0]}" if missing else ""))
@@ -153,18 +208,24 @@ def main():
         output_delays[corner] = clock_to_output(cell, ports)
 
     # Compare clock-to-output between the corners
-    slow, fast = output_delays["slow"], output_delays["fast"]
-    common = sorted(set(slow) & set(fast))
     outputs = {name for name, direction in ports.items() if direction == "output"}
-    judge(set(slow) == outputs and set(fast) == outputs,
-          f"lib: {len(common)} of {len(outputs)} outputs with clock-to-output arcs at both corners")
-    slower = [name for name in common if fast[name] >= slow[name]]
-    if common:
-        worst_slow = max(common, key=lambda name: slow[name])
-        worst_fast = max(common, key=lambda name: fast[name])
-        judge(not slower, f"lib: fast clock-to-output below slow on every output "
-              f"(largest {fast[worst_fast]:.3f} ns fast, {slow[worst_slow]:.3f} ns slow)"
-              + (f", not on {slower[0]}" if slower else ""))
+    for prefix in ("", "shift_"):
+        slow, fast = output_delays[prefix + "slow"], output_delays[prefix + "fast"]
+        common = sorted(set(slow) & set(fast))
+        label = f"{prefix.rstrip('_')} lib" if prefix else "lib"
+        judge(set(slow) == outputs and set(fast) == outputs,
+              f"{label}: {len(common)} of {len(outputs)} outputs with clock-to-output arcs at both corners")
+        slower = [name for name in common if fast[name] >= slow[name]]
+        if common:
+            worst_slow = max(common, key=lambda name: slow[name])
+            worst_fast = max(common, key=lambda name: fast[name])
+            judge(not slower, f"{label}: fast clock-to-output below slow on every output "
+                  f"(largest {fast[worst_fast]:.3f} ns fast, {slow[worst_slow]:.3f} ns slow)"
+                  + (f", not on {slower[0]}" if slower else ""))
+
+    # Check the shift arcs of the scan ports
+    for corner in ("shift_slow", "shift_fast"):
+        check_scan_arcs(corner, cells[corner], ports)
 
     # Check the parasitics and the constraints
     for corner in ("slow", "fast"):
