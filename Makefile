@@ -276,13 +276,15 @@ CHIP_TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 CHIP_TOP_TRIALS = $(CHIP_TOP_DIR)/trials
 CHIP_TOP_CHECK = $(PYTHON_EXE) scripts/check_chip_top.py --views $(VIEWS) --top-dir $(CHIP_TOP_DIR) \
   --block-def $(BLOCK_DEF) --tech-lef $(CHIP_TOP_PLATFORM)/lef/sg13g2_tech.lef --func-sdc constraints/func.sdc \
+  --shift-sdc constraints/shift.sdc \
   --cell-lib-slow $(CHIP_TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   --cell-lib-fast $(CHIP_TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 CHIP_TOP_TIMING = $(OPENROAD) -threads 2 -exit flow/chip_top_timing.tcl
 
 .PHONY: chip-top
 chip-top: $(VIEWS)/check.log
-	rm -rf $(CHIP_TOP_DIR) && mkdir -p $(CHIP_TOP_TRIALS)/supply_cut $(CHIP_TOP_TRIALS)/close_straps $(CHIP_TOP_TRIALS)/setup_shift
+	rm -rf $(CHIP_TOP_DIR) && mkdir -p $(CHIP_TOP_TRIALS)/supply_cut $(CHIP_TOP_TRIALS)/close_straps $(CHIP_TOP_TRIALS)/setup_shift \
+	  $(CHIP_TOP_TRIALS)/scan_setup_shift
 	@echo "chip top: layout"
 	VIEWS_DIR=$(VIEWS) BLOCK_LEF=$(VIEWS)/$(TOP).lef CHIP_TOP_DIR=$(CHIP_TOP_DIR) $(LAYOUT) flow/chip_top.tcl \
 	  > $(CHIP_TOP_DIR)/layout.log 2>&1 || { tail -20 $(CHIP_TOP_DIR)/layout.log; exit 1; }
@@ -304,6 +306,19 @@ chip-top: $(VIEWS)/check.log
 	    || { tail -20 $(CHIP_TOP_DIR)/top_$$corner.log; exit 1; }; \
 	done
 	@grep -h '^timing:' $(CHIP_TOP_DIR)/top_slow.log $(CHIP_TOP_DIR)/top_fast.log
+	@echo "chip top: routed block timed in shift at both corners, two sessions side by side"
+	pids=""; for corner in slow fast; do \
+	  VIEWS_DIR=$(VIEWS) CHIP_TOP_DIR=$(CHIP_TOP_DIR) TIMING_MODE=shift TIMING_CORNER=$$corner TIMING_SIDE=block $(CHIP_TOP_TIMING) \
+	    > $(CHIP_TOP_DIR)/block_shift_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	[ $$status -eq 0 ] || { tail -5 $(CHIP_TOP_DIR)/block_shift_slow.log $(CHIP_TOP_DIR)/block_shift_fast.log; exit 1; }
+	@grep -h '^timing:' $(CHIP_TOP_DIR)/block_shift_slow.log $(CHIP_TOP_DIR)/block_shift_fast.log
+	for corner in slow fast; do \
+	  VIEWS_DIR=$(VIEWS) BLOCK_LEF=$(VIEWS)/$(TOP).lef BLOCK_LIB=$(VIEWS)/$(TOP)_shift_$$corner.lib CHIP_TOP_DIR=$(CHIP_TOP_DIR) \
+	    TIMING_MODE=shift TIMING_CORNER=$$corner TIMING_SIDE=top $(CHIP_TOP_TIMING) > $(CHIP_TOP_DIR)/top_shift_$$corner.log 2>&1 \
+	    || { tail -20 $(CHIP_TOP_DIR)/top_shift_$$corner.log; exit 1; }; \
+	done
+	@grep -h '^timing:' $(CHIP_TOP_DIR)/top_shift_slow.log $(CHIP_TOP_DIR)/top_shift_fast.log
 	@echo "chip top: trial, a supply strap of the block cut short"
 	$(PYTHON) tests/cases/chip_top_supply_cut.py $(VIEWS)/$(TOP).lef $(CHIP_TOP_TRIALS)/supply_cut/$(TOP).lef
 	VIEWS_DIR=$(VIEWS) BLOCK_LEF=$(CHIP_TOP_TRIALS)/supply_cut/$(TOP).lef CHIP_TOP_DIR=$(CHIP_TOP_TRIALS)/supply_cut \
@@ -338,5 +353,16 @@ chip-top: $(VIEWS)/check.log
 	  > $(CHIP_TOP_TRIALS)/setup_shift/top_slow.log 2>&1
 	! $(CHIP_TOP_CHECK) --only timing --top-dir $(CHIP_TOP_TRIALS)/setup_shift > $(CHIP_TOP_TRIALS)/setup_shift/check.log 2>&1
 	grep 'off by [0-9]* ps: adc_hg\[5\] ' $(CHIP_TOP_TRIALS)/setup_shift/check.log
+	@echo "chip top: trial, the first core chain's setup times raised by 0.1 ns in the slow shift model"
+	$(PYTHON) tests/cases/chip_top_setup_shift.py $(VIEWS)/$(TOP)_shift_slow.lib \
+	  $(CHIP_TOP_TRIALS)/scan_setup_shift/$(TOP)_shift_slow.lib 'scan_core_in[0]' 0.1
+	cd $(CHIP_TOP_DIR) && cp chip_top.def chip_top_slow.spef references_shift_slow.txt block_ports_slow.csv block_ports_fast.csv \
+	  block_ports_shift_slow.csv block_ports_shift_fast.csv top_ports_shift_fast_ideal.csv top_ports_shift_fast_wired.csv \
+	  trials/scan_setup_shift/
+	VIEWS_DIR=$(VIEWS) BLOCK_LEF=$(VIEWS)/$(TOP).lef BLOCK_LIB=$(CHIP_TOP_TRIALS)/scan_setup_shift/$(TOP)_shift_slow.lib \
+	  CHIP_TOP_DIR=$(CHIP_TOP_TRIALS)/scan_setup_shift TIMING_MODE=shift TIMING_CORNER=slow TIMING_SIDE=top $(CHIP_TOP_TIMING) \
+	  > $(CHIP_TOP_TRIALS)/scan_setup_shift/top_shift_slow.log 2>&1
+	! $(CHIP_TOP_CHECK) --only shift --top-dir $(CHIP_TOP_TRIALS)/scan_setup_shift > $(CHIP_TOP_TRIALS)/scan_setup_shift/check.log 2>&1
+	grep 'off by [0-9]* ps in shift: scan_core_in\[0\] ' $(CHIP_TOP_TRIALS)/scan_setup_shift/check.log
 	@echo "chip top: the views"
 	$(CHIP_TOP_CHECK) > $(CHIP_TOP_DIR)/check.log 2>&1; status=$$?; cat $(CHIP_TOP_DIR)/check.log; exit $$status

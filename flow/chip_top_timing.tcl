@@ -6,6 +6,8 @@ set views_dir $::env(VIEWS_DIR)
 set top_dir $::env(CHIP_TOP_DIR)
 set corner $::env(TIMING_CORNER)
 set timing_side $::env(TIMING_SIDE)
+set mode [expr {[info exists ::env(TIMING_MODE)] ? $::env(TIMING_MODE) : "func"}]
+set tag [expr {$mode eq "func" ? $corner : "shift_$corner"}]
 set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
 
 # Read the technology and cells
@@ -29,7 +31,7 @@ proc write_port_slacks {file ports} {
       [get_property $port slack_max] [get_property $port slack_min] $pin_cap $wire_cap] ,]
   }
   close $table
-  puts "timing: $::timing_side $::corner wrote [llength $ports] ports to $file"
+  puts "timing: $::timing_side $::mode $::corner wrote [llength $ports] ports to $file"
 }
 
 # Time as sign-off does: propagated clocks, OCV, recovery and gating checks
@@ -40,6 +42,18 @@ proc time_as_signoff {} {
   sta::set_analysis_type_cmd on_chip_variation
   sta::set_recovery_removal_checks_enabled 1
   sta::set_gated_clk_checks_enabled 1
+}
+
+# Read the constraints of the mode
+# In shift, scan_en is freed as in the shift models, so that its arcs are
+# compared too. No other check of a scan flop depends on the enable.
+proc read_mode_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::flow_root/constraints/$::mode.sdc
+  if {$::mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  time_as_signoff
 }
 
 if {$timing_side eq "block"} {
@@ -57,12 +71,10 @@ if {$timing_side eq "block"} {
   report_parasitic_annotation
 
   # Read the block's own constraints
-  set ::clock_tree_built 1
-  read_sdc $flow_root/constraints/func.sdc
-  time_as_signoff
+  read_mode_constraints
 
   # Record the clock arrival at the register that the port budgets count from
-  set references [open $top_dir/references_$corner.txt w]
+  set references [open $top_dir/references_$tag.txt w]
   foreach clock {core_clk link_clk} {
     set words [at_mean_arrival $clock]
     set index [lsearch $words -reference_pin]
@@ -73,11 +85,11 @@ if {$timing_side eq "block"} {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     puts $references "$clock $late $early [get_full_name $pin]"
-    puts [format "timing: block %s %s budgets start at %s, late %.4f ns, early %.4f ns, mean of registers %.4f ns" \
-      $corner $clock [get_full_name $pin] $late $early [mean_clock_arrival $clock]]
+    puts [format "timing: block %s %s %s budgets start at %s, late %.4f ns, early %.4f ns, mean of registers %.4f ns" \
+      $mode $corner $clock [get_full_name $pin] $late $early [mean_clock_arrival $clock]]
   }
   close $references
-  write_port_slacks $top_dir/block_ports_$corner.csv [get_ports *]
+  write_port_slacks $top_dir/block_ports_$tag.csv [get_ports *]
   exit
 }
 
@@ -92,7 +104,7 @@ read_def $top_dir/chip_top.def
 # which the model does not contain. That arrival is added to every input delay
 # and taken from every output delay that names the clock without a reference pin.
 set offsets [dict create]
-set references [open $top_dir/references_$corner.txt]
+set references [open $top_dir/references_$tag.txt]
 foreach line [split [string trim [read $references]] "\n"] {
   lassign $line clock late early
   dict set offsets $clock max $late
@@ -128,12 +140,10 @@ foreach command {set_input_delay set_output_delay} {
 }
 
 # Read the block's own constraints on the top's ports
-set ::clock_tree_built 1
-read_sdc $flow_root/constraints/func.sdc
-time_as_signoff
+read_mode_constraints
 
 # Time the top with ideal wires, then with its routed wires
-write_port_slacks $top_dir/top_ports_${corner}_ideal.csv [get_ports *]
+write_port_slacks $top_dir/top_ports_${tag}_ideal.csv [get_ports *]
 read_spef $top_dir/chip_top_$corner.spef
 report_parasitic_annotation
-write_port_slacks $top_dir/top_ports_${corner}_wired.csv [get_ports *]
+write_port_slacks $top_dir/top_ports_${tag}_wired.csv [get_ports *]

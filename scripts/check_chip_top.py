@@ -8,7 +8,7 @@ import re
 import sys
 
 TOP = "event_processor"
-PARTS = ["layout", "abstract", "liberty", "timing"]
+PARTS = ["layout", "abstract", "liberty", "timing", "shift"]
 TOLERANCE_NS = 0.020
 
 # A model may read a port up to the hold uncertainty worse than the block,
@@ -19,6 +19,10 @@ CAP_FLOOR_PF = 0.0005
 TM2_SPACE_UM = 5.0
 TM2_WIDE_UM = 5.0
 TM2_RUN_UM = 50.0
+
+# Shift ports: the enable is timed in the shift models, and each clock's first chain is reported
+FREED = {"scan_en"}
+CHAIN_ENDS = ["scan_core_in[0]", "scan_core_out[0]", "scan_link_in[0]", "scan_link_out[0]"]
 failures = []
 
 
@@ -872,6 +876,37 @@ def read_slacks(path):
     return rows
 
 
+def compare_slacks(part, corner, check, index, names, left_out, block, model_side, mode=""):
+    """Judge each port's slack on the model against the block's own; returns the ports compared."""
+    far, one_sided, compared = [], [], []
+    where = f" in {mode}" if mode else ""
+    for name in names:
+        if name in left_out:
+            continue
+        own = block.get(name, (None, None))[index]
+        model = model_side.get(name, (None, None))[index]
+        if own is None or model is None:
+            one_sided.append(f"{name} not timed in both")
+            continue
+        if own == float("inf") or model == float("inf"):
+            if own != model:
+                one_sided.append(f"{name} {own:.3f} in the block, {model:.3f} on the model")
+            continue
+        compared.append(name)
+        if model - own > TOLERANCE_NS or own - model > PESSIMISM_NS:
+            far.append((abs(model - own), f"{name} {own:.3f} in the block, {model:.3f} on the model"))
+        elif own - model > TOLERANCE_NS:
+            note(f"{part}: {corner} {check} of {name} {(own - model) * 1000:.0f} ps pessimistic on the model")
+    far.sort(reverse=True)
+    judge(not far and not one_sided and compared,
+          f"{part}: {corner} {check}, {len(compared) - len(far)} of {len(compared)} port slacks within "
+          f"{TOLERANCE_NS * 1000:.0f} ps of the block's own, or pessimistic by at most "
+          f"{PESSIMISM_NS * 1000:.0f} ps",
+          [f"off by {gap * 1000:.0f} ps{where}: {text}" for gap, text in far]
+          + [f"timed on one side only{where}: {text}" for text in one_sided])
+    return compared
+
+
 # Part 4: port timing through the models against the routed block
 
 def check_timing(args, ports):
@@ -890,31 +925,7 @@ def check_timing(args, ports):
         ideal = read_slacks(os.path.join(args.top_dir, f"top_ports_{corner}_ideal.csv"))
         wired = read_slacks(os.path.join(args.top_dir, f"top_ports_{corner}_wired.csv"))
         for index, check in ((0, "setup"), (1, "hold")):
-            far, one_sided, compared = [], [], 0
-            for name in sorted(ports):
-                if name in clock_ports:
-                    continue
-                own = block.get(name, (None, None))[index]
-                model = ideal.get(name, (None, None))[index]
-                if own is None or model is None:
-                    one_sided.append(f"{name} not timed in both")
-                    continue
-                if own == float("inf") or model == float("inf"):
-                    if own != model:
-                        one_sided.append(f"{name} {own:.3f} in the block, {model:.3f} on the model")
-                    continue
-                compared += 1
-                if model - own > TOLERANCE_NS or own - model > PESSIMISM_NS:
-                    far.append((abs(model - own), f"{name} {own:.3f} in the block, {model:.3f} on the model"))
-                elif own - model > TOLERANCE_NS:
-                    note(f"timing: {corner} {check} of {name} {(own - model) * 1000:.0f} ps pessimistic on the model")
-            far.sort(reverse=True)
-            judge(not far and not one_sided and compared > 0,
-                  f"timing: {corner} {check}, {compared - len(far)} of {compared} port slacks within "
-                  f"{TOLERANCE_NS * 1000:.0f} ps of the block's own, or pessimistic by at most "
-                  f"{PESSIMISM_NS * 1000:.0f} ps",
-                  [f"off by {gap * 1000:.0f} ps: {text}" for gap, text in far]
-                  + [f"timed on one side only: {text}" for text in one_sided])
+            compare_slacks("timing", corner, check, index, sorted(ports), clock_ports, block, ideal)
             slacks = [(values[index], name) for name, values in wired.items()
                       if name in ports and name not in clock_ports and values[index] != float("inf")]
             worst = min(slacks) if slacks else (float("nan"), "none")
@@ -934,6 +945,47 @@ def check_timing(args, ports):
          + "; ".join(exceptions))
     ratios = spef_ratio(args)
     note(f"timing: both SPEF views are one extraction scaled, fast to slow capacitance {ratios}")
+
+
+# Part 5: scan shift through the shift models against the routed block
+
+def case_analysis(path):
+    """Ports held by case analysis in a constraints file as written, not as a view."""
+    held = set()
+    for line in open(need(path)):
+        match = re.match(r"\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^]}]+)\}?\]", line)
+        if match:
+            held.update(match.group(1).split())
+    return held
+
+
+def check_shift(args, ports):
+    print(f"shift: test top on the shift models against the routed block in shift, tolerance "
+          f"{TOLERANCE_NS * 1000:.0f} ps", flush=True)
+    clocks, _, _, bounded = sdc_view(args.sdc)
+    clock_ports = {port for ports_of in clocks.values() for port in ports_of}
+    held = case_analysis(args.shift_sdc) - FREED
+    if not held:
+        raise Unparsed(f"{args.shift_sdc}: no port held by case analysis")
+    note(f"shift: {', '.join(sorted(held))} left out, constant by case analysis in shift; "
+         f"{', '.join(sorted(FREED))} timed, as the shift models time it")
+    left_out = clock_ports | bounded | held
+    scan_ports = sorted(name for name in ports if name.startswith(("scan_core_", "scan_link_"))) + sorted(FREED)
+    for corner in ("slow", "fast"):
+        block = read_slacks(os.path.join(args.top_dir, f"block_ports_shift_{corner}.csv"))
+        ideal = read_slacks(os.path.join(args.top_dir, f"top_ports_shift_{corner}_ideal.csv"))
+        for index, check in ((0, "setup"), (1, "hold")):
+            compared = compare_slacks("shift", corner, check, index, sorted(ports), left_out, block, ideal, "shift")
+            uncompared = [name for name in scan_ports if name not in compared]
+            judge(not uncompared, f"shift: {corner} {check}, {len(scan_ports) - len(uncompared)} of {len(scan_ports)} "
+                  f"scan ports and the enable timed in both", [f"not compared: {name}" for name in uncompared])
+
+            # Report the ends of the first chain of each clock
+            for name in CHAIN_ENDS + sorted(FREED):
+                own, model = block.get(name, (None, None))[index], ideal.get(name, (None, None))[index]
+                if own is not None and model is not None:
+                    note(f"shift: {corner} {check} {name} {own:.3f} ns in the block, {model:.3f} ns on the model, "
+                         f"{(model - own) * 1000:+.0f} ps")
 
 
 def spef_ratio(args):
@@ -961,6 +1013,7 @@ def main():
     parser.add_argument("--block-def", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--func-sdc", required=True)
+    parser.add_argument("--shift-sdc", required=True)
     parser.add_argument("--cell-lib-slow", required=True)
     parser.add_argument("--cell-lib-fast", required=True)
     parser.add_argument("--top-def")
@@ -986,15 +1039,17 @@ def main():
         try:
             lef = read_lef(args.lef) if part in ("layout", "abstract") else None
             ports, buses = netlist_ports(os.path.join(args.views, f"{TOP}.v")) \
-                if part in ("liberty", "timing") else (None, None)
+                if part in ("liberty", "timing", "shift") else (None, None)
             if part == "layout":
                 check_layout(args, lef)
             elif part == "abstract":
                 check_abstract(args, lef)
             elif part == "liberty":
                 check_liberty(args, ports, buses)
-            else:
+            elif part == "timing":
                 check_timing(args, ports)
+            else:
+                check_shift(args, ports)
         except Exception as error:
             judge(False, f"{part}: can't run, {error}")
 
