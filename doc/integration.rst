@@ -34,6 +34,9 @@ checkout.
      - Timing model at 1.08 V and 125 C, for setup.
    * - Liberty, fast
      - Timing model at 1.32 V and -40 C, for hold.
+   * - Liberty, shift slow and shift fast
+     - Timing models of scan shift at the same corners, with the shift
+       enable timed (see "Scan shift models").
    * - netlist
      - Gate-level Verilog of the routed block, with the macros as instances.
    * - SPEF
@@ -44,10 +47,12 @@ checkout.
      - Every pin by edge, in order from west to east, with its layer.
 
 ``make views`` writes the views into ``build/views/`` from the routed
-database, each Liberty model in a session with only its own corner loaded, and
-checks that every port is in the LEF and in both models, that both clocks have
-their arcs, and that the fast model's clock-to-output lies below the slow
-one's. Both SPEF files are sign-off's extraction of the routed wires, with the
+database, each Liberty model in a session with only its own corner and mode
+loaded, and checks that every port is in the LEF and in all four models, that
+both clocks have their arcs, that the fast model's clock-to-output lies below
+the slow one's in each mode, and that the shift models carry every scan arc
+listed under "Scan shift models". A copy of the slow shift model without the
+arcs of ``scan_en`` must fail that check before the views are checked. Both SPEF files are sign-off's extraction of the routed wires, with the
 capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast corner as
 sign-off times them, and each timing model is written on its own SPEF.
 
@@ -343,9 +348,11 @@ the models. Hold ``scan_en`` and ``test_mode`` at 0 by case analysis, as
 the block's SDC does, and treat both reset pins as asynchronous (see
 "Resets").
 
-In scan shift mode the views give no model. Time shift on the block's netlist
-and SPEF with ``constraints/shift.sdc``, whose budgets are in the table above,
-or flat in the chip.
+In scan shift, read the shift models in place of the functional ones and
+constrain the ports with the shift budgets of the table above, moved by the
+same arrivals. Hold ``test_mode`` at 1 and leave ``scan_en`` free, so that the
+enable's arcs are timed. You can also time shift flat on the block's netlist
+and SPEF with ``constraints/shift.sdc``.
 
 Resets
 ------
@@ -420,18 +427,113 @@ Scan and test mode
 The chains are made of mux-D scan flops and each stays in one clock domain.
 Shift both clocks at 25 MHz, with ``test_mode`` and ``scan_en`` high.
 ``scan_en`` and ``test_mode`` are static in functional mode, so the chip can
-drive them from a test controller without a timed path, and the models carry
-no arc for them. The SRAM macros are not on any chain and their BIST ports are
+drive them from a test controller without a timed path, and the functional
+models carry no arc for them. ``scan_en`` changes between shift and capture,
+and the shift models time it against both clocks. The SRAM macros are not on any chain and their BIST ports are
 tied inactive, so the memories cannot be tested through this block.
 
 The core domain has 32 chains of 824 to 829 flops and the link domain 2
 chains of 211 to 213 flops (run ``place-9``).
 
+Scan shift models
+~~~~~~~~~~~~~~~~~
+
+``event_processor_shift_slow.lib`` and ``event_processor_shift_fast.lib`` are
+written from ``constraints/shift.sdc``, one corner a session, with
+``test_mode`` held at 1 and ``scan_en`` left free. They hold the same cell,
+``event_processor``, as the functional models, so each scenario of the chip's
+timing must read exactly one model of its own mode.
+
+The shift arcs are kept out of the functional models because a Liberty cell has
+one set of arcs for every mode, and a chip's timing reads them all. In the
+functional models the enable's setup arc of 9.6 ns would be timed against the
+114 MHz clock wherever the chip does not hold ``scan_en``, and the minimum
+periods would carry the shift uncertainty. Each model is read with the
+constraints of its own mode instead, as the block's own sign-off does it.
+
+The scan flops' setup and hold checks do not depend on the enable, so the arcs
+of ``scan_core_in``, ``scan_link_in``, ``scan_core_out`` and ``scan_link_out``
+in the shift models agree with the functional models' within 1 ps. The shift
+models add the enable's arcs and the shift period's figures. The table gives
+the values of the first chain of each clock at the smallest slew and load,
+from ``make views`` on the views of ``signoff-9``. Each value is the larger of
+rise and fall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Port and arc
+     - Clock
+     - Shift slow
+     - Shift fast
+   * - ``scan_core_in[0]`` setup
+     - ``core_clk``
+     - -0.817 ns
+     - -0.464 ns
+   * - ``scan_core_in[0]`` hold
+     - ``core_clk``
+     - 1.241 ns
+     - 0.646 ns
+   * - ``scan_core_out[0]`` clock-to-output
+     - ``core_clk``
+     - 3.118 ns
+     - 1.352 ns
+   * - ``scan_link_in[0]`` setup
+     - ``link_clk``
+     - 1.008 ns
+     - 0.202 ns
+   * - ``scan_link_in[0]`` hold
+     - ``link_clk``
+     - -0.419 ns
+     - 0.022 ns
+   * - ``scan_link_out[0]`` clock-to-output
+     - ``link_clk``
+     - 3.162 ns
+     - 1.291 ns
+   * - ``scan_en`` setup
+     - ``core_clk``
+     - 9.596 ns
+     - 3.406 ns
+   * - ``scan_en`` hold
+     - ``core_clk``
+     - 2.179 ns
+     - 0.983 ns
+   * - ``scan_en`` setup
+     - ``link_clk``
+     - 4.721 ns
+     - 1.661 ns
+   * - ``scan_en`` hold
+     - ``link_clk``
+     - -0.617 ns
+     - -0.089 ns
+   * - minimum period
+     - ``core_clk``
+     - 9.696 ns
+     - 4.813 ns
+   * - minimum period
+     - ``link_clk``
+     - 8.755 ns
+     - 4.037 ns
+
+The enable reaches about 27,000 flops through its own buffer tree, which no
+sign-off mode times, because both modes hold ``scan_en`` by case analysis. Its
+hold to ``core_clk`` is tight. At the fast corner the enable must change at
+least 1.03 ns after the ``core_clk`` edge at the block's pin, which is 35 ps
+later than the shift budget's minimum input delay of 0 ns gives (0.997 ns
+after the edge, at the reference register). Delay the enable at the chip by at
+least that much, and check it with the shift models.
+
+The shift models leave out what the functional models leave out, and also
+capture. A capture cycle runs with ``test_mode`` high and ``scan_en`` low,
+which neither model is written for and the block's sign-off does not time.
+
 What the views leave out
 ------------------------
 
-- Scan shift mode. The models and the SDC view are written in functional
-  mode only.
+- Scan shift in the SDC view, which holds the functional constraints only.
+  The shift constraints are ``constraints/shift.sdc`` in the block's checkout.
+- Capture with ``test_mode`` high, as described under "Scan shift models".
 - The SDC's exceptions with ``-to``, which are the bounds and hold false paths
   between the two clocks. They lie inside the block, so no port path depends
   on them.
@@ -451,7 +553,7 @@ Checking the views
 the top's edges, and checks the views as a chip top reads them. Give ``VIEWS``
 and ``CHIP_TOP_DIR`` to read the views from and write the results to other
 folders, and ``-o VIEWS/check.log`` to take the views as they stand. It runs in
-under two minutes with four threads.
+about five minutes with four threads.
 
 1. Layout. The router reads the LEF and both models, builds the chip straps of
    the table above with a macro grid, places a top pin across from every block
@@ -473,20 +575,25 @@ under two minutes with four threads.
    own ``constraints/func.sdc`` and the arrivals above, is compared with its
    slack in the routed block's netlist and SPEF, one corner a session. The
    clock pins, and the test pins held by case analysis, are left out.
+5. Shift. The same comparison is made on the shift models under
+   ``constraints/shift.sdc``, with ``scan_en`` freed on both sides as in the
+   shift models. Every scan port and ``scan_en`` must be compared at both
+   corners, and the check prints both ends of the first chain of each clock.
 
-The tolerance in part 4 is 20 ps for each port, setup and hold, at both
+The tolerance in parts 4 and 5 is 20 ps for each port, setup and hold, at both
 corners. On an ordinary port the model's table lookup leaves under 3 ps, so a
 larger difference means that the model misses something. The hold uncertainty
 of 50 ps is the smallest margin that the chip relies on at a port, and 20 ps
 keeps a model error well inside it.
 
 The test top is timed twice, with ideal wires for the comparison and again on
-its own extracted wires, which only report the chip's share. Six trials run
+its own extracted wires, which only report the chip's share. Seven trials run
 first, and each must fail with its own message: a VDD strap of the abstract
 cut short, the chip straps 4 um apart, one net's wires taken out, a pin of
-the abstract moved by one track, a port taken out of the slow model, and one
-input's setup times raised by 0.1 ns. They are generated by the scripts in
-``tests/cases/``.
+the abstract moved by one track, a port taken out of the slow model, one
+input's setup times raised by 0.1 ns, and the setup of ``scan_core_in[0]``
+raised by 0.1 ns in the slow shift model. They are generated by the scripts
+in ``tests/cases/``.
 
 The views of ``signoff-9`` give the results below (``make chip-top`` on commit
 c30b4fc, which writes the models with the reset pins untimed).
@@ -512,11 +619,59 @@ c30b4fc, which writes the models with the reset pins untimed).
        within 20 ps
    * - timing, fast setup and hold
      - passes, 556 of 556 ports within 20 ps
+   * - shift, slow and fast, setup and hold
+     - passes, 557 of 557 ports within 20 ps, ``adc_marker`` 33 ps
+       pessimistic on the slow hold, all 68 scan ports and ``scan_en``
+       compared
 
 The two reset pins are left out of the comparison, since the models leave them
 untimed on purpose. A model may read a port up to 50 ps worse than the block
 (the hold uncertainty), which costs the chip margin but hides no miss. A model
 that reads a port more than 20 ps better fails.
+
+The ends of the first chain of each clock and the enable compare as below in
+shift (slack in the block, then on the model, in ns). With the tester's budgets
+of 10 ns, the chains keep over 26 ns of setup slack. The enable's fast hold is
+the miss described under "Scan shift models".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Port
+     - Slow setup
+     - Slow hold
+     - Fast setup
+     - Fast hold
+   * - ``scan_core_in[0]``
+     - 27.218, 27.221
+     - 0.863, 0.860
+     - 28.183, 28.185
+     - 0.275, 0.273
+   * - ``scan_core_out[0]``
+     - 27.790, 27.786
+     - 0.805, 0.808
+     - 28.407, 28.404
+     - 0.284, 0.286
+   * - ``scan_link_in[0]``
+     - 26.383, 26.385
+     - 1.627, 1.625
+     - 27.940, 27.941
+     - 0.518, 0.516
+   * - ``scan_link_out[0]``
+     - 26.746, 26.742
+     - 1.737, 1.741
+     - 28.045, 28.044
+     - 0.607, 0.608
+   * - ``scan_en``
+     - 16.683, 16.682
+     - 0.013, 0.012
+     - 24.263, 24.262
+     - -0.035, -0.035
+
+The trial with the raised scan setup fails with
+``off by 97 ps in shift: scan_core_in[0] 27.218 in the block, 27.121 on the
+model``.
 
 On its routed wires the test top keeps at least 1.096 ns of setup slack
 (``link_out_data[4]``) and 0.192 ns of hold slack (``scan_core_in[31]``) at

@@ -20,7 +20,8 @@ it: equivalence of the synthesized and the routed netlist with the RTL, the
 scan shift through all 34 chains, the four-state reset check on RTL and
 netlist, the reset-domain check and the views' check. The test chip top
 (`make chip-top`) passes on those views with commit c30b4fc, which writes the
-timing models with the reset pins untimed. `signoff/pending` is empty.
+timing models with the reset pins untimed. The scan shift models, added after
+release 1.0, pass the same check on those views. `signoff/pending` is empty.
 Release 1.0 is commit 5e47026: `signoff run --release` on the same clean
 checkout gives **SIGNOFF PASS** with the release bars, 30 checks including the
 record (`runs/release_1_0.rst`).
@@ -66,7 +67,12 @@ Limits of the verification, as run:
   command allows over 10,000 cells).
 - The test chip top (`make chip-top`) checks connectivity and TM2.bR with its
   own geometry and routes on ideal top wires; the kit's DRC deck is not run on
-  it, and scan shift has no timing model.
+  it. Capture with `test_mode` high has no timing model.
+- Both sign-off modes hold `scan_en` by case analysis, so its buffer tree is
+  timed only by the shift models and the test chip top. At the fast corner its
+  hold to `core_clk` misses the shift budget's minimum input delay by 35 ps,
+  and the chip must delay the enable by that much (`doc/integration.rst`,
+  "Scan shift models").
 
 ## Building
 
@@ -87,9 +93,9 @@ the design. `build/` holds every result and is never committed.
 | `make dangling` | no cell of the synthesized netlist whose outputs drive nothing |
 | `make mutant-proofs` | patched copies of the accumulation control proved against the RTL from reset |
 | `make gds` | fill and the merged GDS |
-| `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC and pin order |
+| `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners in functional mode and in scan shift, netlist, SPEF, SDC and pin order |
 | `make bench-sim` | every bench run in the team's four-state simulator |
-| `make chip-top` | the hand-off views read by a test chip top: supply straps, a routed net to each edge, the abstract against the GDS and DEF, the models against the block's own port timing |
+| `make chip-top` | the hand-off views read by a test chip top: supply straps, a routed net to each edge, the abstract against the GDS and DEF, the models against the block's own port timing in functional mode and in scan shift |
 | `make signoff` | the whole sign-off run on the routed block, then the project's checks, the views and the test chip top |
 
 The test command is `make ci`, which `.ci/run` calls.
