@@ -284,7 +284,7 @@ CHIP_TOP_TIMING = $(OPENROAD) -threads 2 -exit flow/chip_top_timing.tcl
 .PHONY: chip-top
 chip-top: $(VIEWS)/check.log
 	rm -rf $(CHIP_TOP_DIR) && mkdir -p $(CHIP_TOP_TRIALS)/supply_cut $(CHIP_TOP_TRIALS)/close_straps $(CHIP_TOP_TRIALS)/setup_shift \
-	  $(CHIP_TOP_TRIALS)/scan_setup_shift
+	  $(CHIP_TOP_TRIALS)/scan_setup_shift $(CHIP_TOP_TRIALS)/enable_hold
 	@echo "chip top: layout"
 	VIEWS_DIR=$(VIEWS) BLOCK_LEF=$(VIEWS)/$(TOP).lef CHIP_TOP_DIR=$(CHIP_TOP_DIR) $(LAYOUT) flow/chip_top.tcl \
 	  > $(CHIP_TOP_DIR)/layout.log 2>&1 || { tail -20 $(CHIP_TOP_DIR)/layout.log; exit 1; }
@@ -364,5 +364,11 @@ chip-top: $(VIEWS)/check.log
 	  > $(CHIP_TOP_TRIALS)/scan_setup_shift/top_shift_slow.log 2>&1
 	! $(CHIP_TOP_CHECK) --only shift --top-dir $(CHIP_TOP_TRIALS)/scan_setup_shift > $(CHIP_TOP_TRIALS)/scan_setup_shift/check.log 2>&1
 	grep 'off by [0-9]* ps in shift: scan_core_in\[0\] ' $(CHIP_TOP_TRIALS)/scan_setup_shift/check.log
+	@echo "chip top: trial, the shift enable's hold slack in the block below zero at the fast corner"
+	cd $(CHIP_TOP_DIR) && cp chip_top.def *.csv *.txt trials/enable_hold/
+	$(PYTHON) tests/cases/chip_top_enable_hold.py $(CHIP_TOP_DIR)/block_ports_shift_fast.csv \
+	  $(CHIP_TOP_TRIALS)/enable_hold/block_ports_shift_fast.csv scan_en -0.035
+	! $(CHIP_TOP_CHECK) --only shift --top-dir $(CHIP_TOP_TRIALS)/enable_hold > $(CHIP_TOP_TRIALS)/enable_hold/check.log 2>&1
+	grep 'negative slack in shift: scan_en hold -0.035 ns in the block' $(CHIP_TOP_TRIALS)/enable_hold/check.log
 	@echo "chip top: the views"
 	$(CHIP_TOP_CHECK) > $(CHIP_TOP_DIR)/check.log 2>&1; status=$$?; cat $(CHIP_TOP_DIR)/check.log; exit $$status

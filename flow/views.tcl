@@ -1,7 +1,7 @@
 # Hand-off views
 
 source [file dirname [info script]]/settings.tcl
-set_thread_count 4
+set_thread_count $thread_count
 set build_dir $::env(BUILD_DIR)
 set views_dir $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)

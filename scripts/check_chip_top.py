@@ -980,6 +980,14 @@ def check_shift(args, ports):
             judge(not uncompared, f"shift: {corner} {check}, {len(scan_ports) - len(uncompared)} of {len(scan_ports)} "
                   f"scan ports and the enable timed in both", [f"not compared: {name}" for name in uncompared])
 
+            # Hold the freed enable to the tester budget
+            # Both sign-off modes hold scan_en by case analysis, so its own paths are judged here.
+            for name in sorted(FREED):
+                own = block.get(name, (None, None))[index]
+                judge(own is not None and own >= 0,
+                      f"shift: {corner} {check} of {name} in the block at the tester budget, slack >= 0",
+                      [f"negative slack in shift: {name} {check} {own} ns in the block"])
+
             # Report the ends of the first chain of each clock
             for name in CHAIN_ENDS + sorted(FREED):
                 own, model = block.get(name, (None, None))[index], ideal.get(name, (None, None))[index]
