@@ -632,7 +632,7 @@ def clock_table(sinks_path, buffers_path, corner):
         gates = len({row["gate"] for row in ends if row["gate"]})
         table.append([clock, part, str(len(ends)), str(gates), f"{min(arrivals):.3f}", f"{max(arrivals):.3f}",
                       f"{sum(arrivals) / len(arrivals):.3f}", f"{max(arrivals) - min(arrivals):.3f}",
-                      f"{min(levels)}-{max(levels)}", str(count)])
+                      f"{min(levels)} to {max(levels)}", str(count)])
     header = ["Clock", "Part", "Sinks", "Gates", "Min", "Max", "Mean", "Skew", "Levels", "Buffers"]
     macro_rows = []
     for clock in ("core_clk",):
@@ -698,6 +698,7 @@ def register_gates(sinks_path):
 
 def power_units(instances_path, netlist, directions, gates):
     registers = collections.defaultdict(lambda: [0, 0.0, 0, 0.0])
+    tree = {}
     named = collections.defaultdict(lambda: [0, 0.0])
     attributed = collections.defaultdict(lambda: [0, 0.0])
     added = collections.defaultdict(lambda: [0, 0.0])
@@ -731,6 +732,8 @@ def power_units(instances_path, netlist, directions, gates):
                     split[offset + 1] += watts
                 continue
             row = added_row(name)
+            if row == "clock tree buffers":
+                tree[name] = watts
             if row:
                 added[row][0] += 1
                 added[row][1] += watts
@@ -744,7 +747,24 @@ def power_units(instances_path, netlist, directions, gates):
             else:
                 orphans[0] += 1
                 orphans[1] += watts
-    return named, attributed, added, orphans, total * 1000, registers
+    return named, attributed, added, orphans, total * 1000, registers, tree
+
+
+def tree_power(buffers_path, tree):
+    buffers = read_tsv(buffers_path, ["clock", "buffer", "cell", "level", "gate"])
+    parts = collections.defaultdict(lambda: [0, 0.0])
+    for row in buffers:
+        name = row["buffer"].replace("\\", "")
+        if name not in tree:
+            fail(f"clock buffer {name} has no power")
+        part = parts[(row["clock"], "behind a gate" if row["gate"] else "ahead of the gates")]
+        part[0] += 1
+        part[1] += tree[name]
+    if sum(count for count, _ in parts.values()) != len(tree):
+        fail("clock buffers of the power list and of the trees differ")
+    rows = [[clock, part, str(count), f"{watts * 1000:.2f}"]
+            for (clock, part), (count, watts) in sorted(parts.items())]
+    return rst_table("Clock buffer power by part of the tree (mW)", ["Clock", "Part", "Buffers", "Power"], rows)
 
 
 def format_registers(registers):
@@ -963,12 +983,13 @@ def run(arguments, report):
     group_text, total = power_groups(report)
     sections.append(group_text)
     gates = register_gates(os.path.join(record, "clock_sinks_slow.tsv"))
-    named, attributed, added, orphans, unit_total, registers = power_units(
+    named, attributed, added, orphans, unit_total, registers, tree = power_units(
         os.path.join(arguments.signoff, "power", "instances.tsv"), netlist, directions, gates)
     if abs(unit_total - total) > 0.01 * total:
         fail(f"per-instance power adds up to {unit_total:.2f} mW, sign-off gives {total:.2f} mW")
     sections.append(format_units(named, attributed, added, orphans, unit_total))
     sections.append(format_registers(registers))
+    sections.append(tree_power(os.path.join(record, "clock_buffers_slow.tsv"), tree))
     print(f"record: power {unit_total:.2f} mW over instances, sign-off {total:.2f} mW")
 
     target = os.path.join(record, "tables.rst")
