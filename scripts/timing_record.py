@@ -816,11 +816,11 @@ def owner_unit(netlist, directions, name, cache):
         fail(f"instance {name} of the power list is not in the netlist")
     sinks = trace(netlist, directions, netlist.output_nets(name, directions), True, limit=60)
     votes = collections.Counter()
-    for sink, _ in sinks:
+    for sink, _ in sorted(sinks):
         unit = unit_of(sink) if sink != "port" else None
         if unit:
             votes[unit[0]] += 1
-    owner = votes.most_common(1)[0][0] if votes else None
+    owner = min(votes, key=lambda unit: (-votes[unit], unit)) if votes else None
     cache[name] = owner
     return owner
 
