@@ -87,6 +87,8 @@ Records:
 - ``signoff_9.rst``: the whole sign-off from a clean checkout in the frozen
   outline, which passes, and the two rebuilds that failed before it.
 - ``release_1_0.rst``: the release run of commit 5e47026.
+- ``paths_power.rst``: the worst paths, hold cells, clock trees and power of
+  release 1.0, with what limits each class of path.
 - ``pair_trial.rst``: upright banks, pin access and grid hookup.
 - ``first_placement.rst``: the full design through placement, region densities.
 - ``floorplan_channels.rst``: upright peak-list macros, wider pair channels, read

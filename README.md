@@ -91,6 +91,7 @@ the design. `build/` holds every result and is never committed.
 | `make bench-sim` | every bench run in the team's four-state simulator |
 | `make chip-top` | the hand-off views read by a test chip top: supply straps, a routed net to each edge, the abstract against the GDS and DEF, the models against the block's own port timing |
 | `make signoff` | the whole sign-off run on the routed block, then the project's checks, the views and the test chip top |
+| `make timing-record` | the worst paths, hold cells, clock trees and power of a signed-off build (give `BUILD` and `SIGNOFF_DIR`), timed on sign-off's extraction (`runs/paths_power.rst`) |
 
 The test command is `make ci`, which `.ci/run` calls.
 
