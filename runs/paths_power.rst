@@ -3,7 +3,8 @@ Worst paths, clock trees and power of release 1.0
 
 This record covers the layout of release 1.0 (commit 5e47026, layout run
 ``outline-5``) as the sign-off run ``signoff-9`` judged it. It was made with
-the scripts of commit fc98dd9 by one target::
+the scripts of commit fc98dd9 by one target, which you can run again on the
+next release build::
 
     make timing-record BUILD=<build>/flow SIGNOFF_DIR=<build>/signoff/event_processor
 
