@@ -75,6 +75,15 @@ if {$source_stage eq "5_3_eco"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+  # Repair hold from the scan enable
+  # Both modes hold scan_en by case analysis, so hold repair never sees its own
+  # paths, and a flop wired straight to the pin missed hold by 35 ps at the fast
+  # corner against the tester's budget.
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 0.03
+  set_case_analysis 0 [get_ports scan_en]
+
   repair_timing -setup -setup_margin 0.1
   repair_timing -hold -hold_margin 0.03
 }
