@@ -77,7 +77,7 @@
       "+test=registers,latency",
       "+test=settings",
       "+test=banks",
-      "+test=resets",
+      "+test=resets,reset_access",
       "+test=reset_sweep",
       "+test=edges",
       "+test=saturation",

@@ -286,7 +286,9 @@ example) is counted in the next status packet.
 
 If the core is reset while a spectrum packet is open at the link side, the
 link side closes the packet with seven status words. Word 0 has only the
-truncated bit set, words 1 to 6 are zero, and word 6 has ``last`` high.
+truncated bit set, words 1 to 6 are zero, and word 6 has ``last`` high. A word
+that waits on ``link_out`` when the reset reaches the link side stays there
+and is taken before the seven status words.
 
 Order
 ~~~~~
@@ -517,8 +519,13 @@ then served normally. Samples that enter while the core is in reset are
 discarded. The core leaves reset at the second rising edge of ``core_clk``
 after ``core_rst_n`` rises, so the sample words at those two edges are
 discarded too, with any marker that they carry, and the word at the third edge
-is the first one taken. After a link reset the first request word is taken at
-the first edge at which ``link_in_ready`` is high (see below).
+is the first one taken. The discarded words count as samples from before the
+reset, so they add nothing to a baseline or to the low-gain delay line, are
+never full-scale in the neighbourhood, and start no extraction with their
+marker. After a core reset the block is in peak-list mode with ``T`` at
+0x7FFF, so these first words can act only through the pre-window of a later
+extraction. After a link reset the first request word is taken at the first
+edge at which ``link_in_ready`` is high (see below).
 
 Ready after a reset
 ~~~~~~~~~~~~~~~~~~~

@@ -149,6 +149,7 @@ module event_processor_tb;
   longint next_marker;
   longint last_marker_word;
   longint markers_seen;
+  longint core_release_edge;
 
   // commit trial state
   event_processor_model variants[$];
@@ -381,8 +382,9 @@ module event_processor_tb;
       core_edge_period = $realtime - core_edge_time;
     core_edge_time = $realtime;
 
-    // take the word on the bus
-    if (core_rst_n === 1'b1 && drive_valid && !random_inputs) begin
+    // Take the word on the bus. The block discards the words at the first two
+    // edges after a core release, so the word waits for the third.
+    if (core_rst_n === 1'b1 && core_edges - core_release_edge > 2 && drive_valid && !random_inputs) begin
       if (dump_words)
         $display("WORD %0d %0d %p %p", model.words, drive_marker, drive_hg, drive_lg);
       model.peak_head_exact = peak_loss_mode != LOSS_BUFFER;
@@ -436,6 +438,7 @@ module event_processor_tb;
         adc_lg[12 * k +: 12] <= 12'(drive_lg[k]);
       end
       adc_marker <= drive_marker;
+      drive_discarded();
     end
   end
 
@@ -3633,6 +3636,401 @@ module event_processor_tb;
     commit_settings();
   endtask
 
+  // First access after a reset
+
+  localparam int RELEASE_CORE = 0;
+  localparam int RELEASE_LINK = 1;
+  localparam int RELEASE_BOTH = 2;
+  localparam int RELEASE_CORE_FIRST = 3;
+  localparam int RELEASE_LINK_FIRST = 4;
+
+  localparam int FEATURE_MARKER = 0;
+  localparam int FEATURE_APEX = 1;
+
+  // Words for the first four core edges after a release. The first two are
+  // driven in place of the waiting word, the last two become words 0 and 1.
+  int planned_hg[4][LANES];
+  int planned_lg[4][LANES];
+  bit planned_marker[4];
+  bit discard_planned = 0;
+
+  bit access_watch = 0;
+  real access_release;
+  real first_ready_time;
+  bit first_ready_offered;
+  real first_request_time;
+  logic [31:0] first_request_word;
+  real first_valid_time;
+  logic [63:0] first_valid_data;
+  real first_output_ready_time;
+  real first_taken_time;
+  logic [63:0] first_taken_data;
+  logic [1:0] first_taken_kind;
+  int taken_kinds[4];
+  bit collect_peaks = 0;
+  longint unsigned access_peaks[$];
+
+  always @(posedge core_rst_n)
+    core_release_edge = core_edges;
+
+  // Drive the planned words of the two edges after a core release
+  task automatic drive_discarded();
+    int index;
+    if (!discard_planned)
+      return;
+    index = core_rst_n !== 1'b1 ? 0 : int'(core_edges - core_release_edge);
+    if (index > 1)
+      return;
+    for (int k = 0; k < LANES; k++) begin
+      adc_hg[12 * k +: 12] <= 12'(planned_hg[index][k]);
+      adc_lg[12 * k +: 12] <= 12'(planned_lg[index][k]);
+    end
+    adc_marker <= planned_marker[index];
+  endtask
+
+  function automatic void clear_plan();
+    foreach (planned_hg[w, k]) begin
+      planned_hg[w][k] = 0;
+      planned_lg[w][k] = 0;
+    end
+    foreach (planned_marker[w])
+      planned_marker[w] = 0;
+  endfunction
+
+  function automatic void plant_first_words();
+    discard_planned = 1;
+    for (int w = 0; w < 2; w++) begin
+      for (int k = 0; k < LANES; k++) begin
+        source.hg_override[w * LANES + k] = planned_hg[w + 2][k];
+        source.lg_override[w * LANES + k] = planned_lg[w + 2][k];
+      end
+      if (planned_marker[w + 2])
+        marker_at[w] = 1;
+    end
+  endfunction
+
+  // Watch the request and output ports from the release on
+  always @(posedge link_clk) begin
+    if (access_watch && link_rst_n === 1'b1 && core_rst_n === 1'b1) begin
+      if (first_ready_time < 0.0 && link_in_ready === 1'b1) begin
+        first_ready_time = $realtime;
+        first_ready_offered = link_in_valid === 1'b1;
+      end
+      if (first_request_time < 0.0 && link_in_valid === 1'b1 && link_in_ready === 1'b1) begin
+        first_request_time = $realtime;
+        first_request_word = link_in_data;
+      end
+    end
+    if (access_watch && link_rst_n === 1'b1) begin
+      if (first_valid_time < 0.0 && link_out_valid === 1'b1) begin
+        first_valid_time = $realtime;
+        first_valid_data = link_out_data;
+      end
+      if (first_output_ready_time < 0.0 && link_out_ready === 1'b1)
+        first_output_ready_time = $realtime;
+      if (link_out_valid === 1'b1 && link_out_ready === 1'b1) begin
+        if (first_taken_time < 0.0) begin
+          first_taken_time = $realtime;
+          first_taken_data = link_out_data;
+          first_taken_kind = link_out_kind;
+        end
+        taken_kinds[link_out_kind]++;
+        if (collect_peaks && link_out_kind === 2'd0)
+          access_peaks.push_back(link_out_data);
+      end
+    end
+  end
+
+  function automatic string release_name(int order);
+    case (order)
+      RELEASE_CORE: return "core reset alone";
+      RELEASE_LINK: return "link reset alone";
+      RELEASE_BOTH: return "both resets released together";
+      RELEASE_CORE_FIRST: return "core released before the link";
+      default: return "link released before the core";
+    endcase
+  endfunction
+
+  function automatic int edges_after_release(real t);
+    return int'($ceil((t - access_release) / LINK_PERIOD));
+  endfunction
+
+  // Assert one or both resets for the minimum length and release them, the
+  // second one stagger ns after the first. The first request is offered from
+  // the first link edge out of reset, and link_out_ready is high from the
+  // first release.
+  task automatic access_reset(int order, real stagger, request_item first);
+    real start;
+    bit core;
+    bit link;
+    core = order != RELEASE_LINK;
+    link = order != RELEASE_CORE;
+    start = clear_of_edges($realtime + 0.3);
+    #(start - $realtime);
+    ready_mode = READY_LOW;
+    if (core) begin
+      core_rst_n = 0;
+      core_reset_time = $realtime;
+    end
+    if (link) begin
+      link_rst_n = 0;
+      link_reset_time = $realtime;
+    end
+    ready_fault_seen = 0;
+    if (core) begin
+      core_reset_effects();
+      random_inputs = 1;
+      plant_first_words();
+    end
+    if (link) begin
+      link_reset_effects();
+      random_link_inputs = !core;
+    end
+    #(RESET_MIN_NS / 2.0);
+    random_inputs = 0;
+    random_link_inputs = 0;
+    #(clear_of_edges(start + RESET_MIN_NS) - $realtime);
+
+    // release
+    request_queue.push_back(first);
+    ready_mode = READY_ALWAYS;
+    first_ready_time = -1.0;
+    first_request_time = -1.0;
+    first_valid_time = -1.0;
+    first_output_ready_time = -1.0;
+    first_taken_time = -1.0;
+    foreach (taken_kinds[k])
+      taken_kinds[k] = 0;
+    access_watch = 1;
+    if (order == RELEASE_CORE_FIRST)
+      core_rst_n = 1;
+    if (order == RELEASE_LINK_FIRST)
+      link_rst_n = 1;
+    if (order == RELEASE_CORE_FIRST || order == RELEASE_LINK_FIRST)
+      #(clear_of_edges($realtime + stagger) - $realtime);
+    if (core)
+      core_rst_n = 1;
+    if (link)
+      link_rst_n = 1;
+    access_release = $realtime;
+    progress($sformatf("%s, released after %0.2f ns", release_name(order), $realtime - start));
+  endtask
+
+  // The first request word is taken at the first edge with link_in_ready
+  // high, and the first output word at its first valid edge with
+  // link_out_ready high.
+  function automatic void check_first_access(request_item first, string label);
+    real expected;
+    if (first_request_time < 0.0)
+      fail($sformatf("%s: the first request word was never taken", label));
+    else if (first_request_time != first_ready_time || !first_ready_offered || first_request_word !== first.header)
+      fail($sformatf("%s: request word %h taken at link edge %0d after the release, link_in_ready first high at edge %0d with link_in_valid %0d, expected header %h there",
+                     label, first_request_word, edges_after_release(first_request_time), edges_after_release(first_ready_time), first_ready_offered, first.header));
+    else
+      progress($sformatf("%s: header %h taken at link edge %0d after the release, the first with link_in_ready high",
+                         label, first.header, edges_after_release(first_request_time)));
+    expected = first_valid_time > first_output_ready_time ? first_valid_time : first_output_ready_time;
+    if (first_taken_time < 0.0)
+      fail($sformatf("%s: no output word after the release", label));
+    else if (first_taken_time != expected || first_taken_data !== first_valid_data)
+      fail($sformatf("%s: first output word %h taken at link edge %0d after the release, expected %h at edge %0d, its first valid edge with link_out_ready high",
+                     label, first_taken_data, edges_after_release(first_taken_time), first_valid_data, edges_after_release(expected)));
+    else
+      progress($sformatf("%s: first output word %h of kind %0d taken at link edge %0d, its first valid edge with link_out_ready high",
+                         label, first_taken_data, first_taken_kind, edges_after_release(first_taken_time)));
+  endfunction
+
+  // Release with a marker or an apex word at core edge 1, 2 or 3 after the
+  // core release. Only the word at edge 3 is taken, as word 0. The apex word
+  // acts on the baseline of extraction 0, whose 1024-sample pre-window reaches
+  // back to word 0, and its full-scale lane 15 switches lanes 0 and 1 of the
+  // next word to their low-gain samples.
+  task automatic release_trial(int order, int feature, int edge_index, bit read_first);
+    request_item first;
+    longint marker_word;
+    int baseline;
+    int expected_number;
+    int area;
+    int noise_before;
+    string feature_name;
+    string label;
+    feature_name = "apex word";
+    if (feature == FEATURE_MARKER)
+      feature_name = "marker";
+    label = $sformatf("%s, %s at core edge %0d", release_name(order), feature_name, edge_index);
+    noise_before = source.noise;
+    source.noise = 0;
+    source.clip_per_mille = 0;
+    clear_plan();
+    if (feature == FEATURE_MARKER)
+      planned_marker[edge_index - 1] = 1;
+    else begin
+      for (int k = 1; k < 15; k += 2)
+        planned_hg[edge_index - 1][k] = 2000;
+      planned_hg[edge_index - 1][15] = 2047;
+      planned_lg[edge_index][0] = 1000;
+      planned_lg[edge_index][1] = 1000;
+    end
+    if (read_first)
+      first = new_request(2, 'h00, 0, 0, 0);
+    else
+      first = new_request(1, 'h05, 10, 1, 0);
+    access_reset(order, 10.0 * (edge_index + 1), first);
+    if (read_first)
+      send_write('h05, 10);
+    send_write('h06, 100);
+    send_write('h08, 1);
+    wait_requests();
+    discard_planned = 0;
+    check_first_access(first, label);
+    if (first_taken_kind !== 2'd2 || first_taken_data[55:48] !== first.tag[7:0])
+      fail($sformatf("%s: first output word %h of kind %0d, expected the response to tag %0d", label, first_taken_data, first_taken_kind, first.tag));
+
+    // one extraction whose pre-window reaches word 0, with two apexes
+    marker_word = source.word + 2;
+    if (marker_word > 60)
+      fail($sformatf("bench: the marker at word %0d misses word 0 in its pre-window", marker_word));
+    marker_at[marker_word] = 1;
+    source.hg_override[(marker_word + 3) * LANES + 5] = 900;
+    source.hg_override[(marker_word + 7) * LANES + 11] = 900;
+    access_peaks.delete();
+    collect_peaks = 1;
+    wait_word(marker_word + 40);
+    settle_peaks();
+    collect_peaks = 0;
+    read_counters();
+
+    // Word 0 gives B = (6 * 2000 + 2 * 1000) / 1024 = 13, a discarded word nothing.
+    baseline = feature == FEATURE_APEX && edge_index == 3 ? 13 : 0;
+    expected_number = feature == FEATURE_MARKER && edge_index == 3 ? 1 : 0;
+    if (access_peaks.size() != 2)
+      fail($sformatf("%s: %0d peak words, expected 2", label, access_peaks.size()));
+    foreach (access_peaks[k]) begin
+      area = int'(signed'(access_peaks[k][35:16]));
+      if (access_peaks[k][15:0] != expected_number || area != 900 - 7 * baseline)
+        fail($sformatf("%s: peak word %h of extraction %0d with area %0d, expected extraction %0d and area %0d (baseline %0d)",
+                       label, access_peaks[k], access_peaks[k][15:0], area, expected_number, 900 - 7 * baseline, baseline));
+    end
+    if (access_peaks.size() == 2)
+      progress($sformatf("%s: peak words of extraction %0d with area %0d, baseline %0d", label, access_peaks[0][15:0],
+                         int'(signed'(access_peaks[0][35:16])), baseline));
+    access_watch = 0;
+    source.noise = noise_before;
+  endtask
+
+  // Reset the link as a run of apexes, one a word, reaches the output gate,
+  // with nothing waiting past it. Every peak word lost is then discarded and
+  // counted, and the rest leave in order from the restart.
+  task automatic link_release_trial(bit read_first);
+    request_item first;
+    longint first_apex;
+    longint lost_before;
+    longint lost;
+    string label;
+    label = "link reset alone in peak traffic, write first";
+    if (read_first)
+      label = "link reset alone in peak traffic, read first";
+    source.clip_per_mille = 0;
+    write_register('h06, 100);
+    commit_settings();
+    first_apex = source.word + 8;
+    marker_at[first_apex - 4] = 1;
+    for (int k = 0; k < 60; k++)
+      source.hg_override[(first_apex + k) * LANES + 8] = 900;
+
+    // The first peak word reaches the gate 24 core edges after its word,
+    // at least two edges after the core has seen the link go down.
+    wait_word(first_apex + 19);
+    peak_loss_mode = LOSS_LINK;
+    lost_before = peaks_lost;
+    if (read_first)
+      first = new_request(2, 'h06, 0, 0, 0);
+    else
+      first = new_request(1, 'h06, 100, 1, 0);
+    access_reset(RELEASE_LINK, 0.0, first);
+    wait_requests();
+    wait_word(first_apex + 80);
+    settle_peaks();
+    lost = peaks_lost - lost_before;
+    check_first_access(first, label);
+    if (first_taken_kind !== 2'd0)
+      fail($sformatf("%s: first output word %h of kind %0d, expected a peak word", label, first_taken_data, first_taken_kind));
+    if (lost == 0 || lost >= 60)
+      fail($sformatf("bench: %0d of 60 peak words lost in the link reset", lost));
+    else
+      progress($sformatf("%s: %0d of 60 peak words discarded, the rest taken in order", label, lost));
+    access_watch = 0;
+    expect_out_drops(lost);
+  endtask
+
+  // Reset the core while a spectrum word is held on link_out and the FIFO is
+  // full. That word is taken first, then the seven closing status words, and
+  // nothing of the FIFO.
+  task automatic held_packet_core_reset();
+    request_item first;
+    placement item;
+    longint start;
+    logic [63:0] held_data;
+    string label;
+    label = "core reset alone, spectrum word held";
+    write_register('h06, 100);
+    write_register('h02, 1);
+    write_register('h01, 1);
+    commit_settings();
+    wait_word(1110);
+
+    // An apex every other sample from word 20 puts one in every bin pair of
+    // spectrum words 160 to 520, so the held word is not zero.
+    start = source.word + 4;
+    marker_at[start] = 1;
+    marker_at[start + 100] = 1;
+    wait_word(start + 18);
+    item = new_placement(PLACE_GAPS);
+    item.gap_min = 2;
+    item.gap_max = 2;
+    item.length = 48 * LANES;
+    place_now(item);
+    while (!(packet_open && packet_word > 200))
+      @(posedge link_clk);
+    ready_mode = READY_LOW;
+    repeat (40)
+      @(posedge link_clk);
+    place_now(new_placement(PLACE_NONE));
+    held_data = link_out_data;
+    if (link_out_valid !== 1'b1 || link_out_kind !== 2'd1)
+      fail("bench: no spectrum word held on link_out before the core reset");
+    clear_plan();
+    first = new_request(2, 'h00, 0, 0, 0);
+    access_reset(RELEASE_CORE, 0.0, first);
+    wait_requests();
+    core_words(100);
+    discard_planned = 0;
+    check_first_access(first, label);
+    if (first_taken_kind !== 2'd1 || first_taken_data !== held_data)
+      fail($sformatf("%s: first output word %h of kind %0d, expected the held spectrum word %h", label, first_taken_data, first_taken_kind, held_data));
+    if (taken_kinds[1] != 1 || taken_kinds[3] != STATUS_WORDS || taken_kinds[0] != 0)
+      fail($sformatf("%s: %0d spectrum, %0d status and %0d peak words after the release, expected 1, %0d and 0",
+                     label, taken_kinds[1], taken_kinds[3], taken_kinds[0], STATUS_WORDS));
+    else
+      progress($sformatf("%s: the held word, then %0d closing status words", label, STATUS_WORDS));
+    access_watch = 0;
+  endtask
+
+  task automatic test_reset_access();
+    int orders[4] = '{RELEASE_CORE, RELEASE_BOTH, RELEASE_CORE_FIRST, RELEASE_LINK_FIRST};
+    progress("first access after each reset, link_out_ready high from the release");
+    ready_mode = READY_ALWAYS;
+    marker_period = 0;
+    place_now(new_placement(PLACE_NONE));
+    settle_peaks();
+    link_release_trial(1);
+    link_release_trial(0);
+    held_packet_core_reset();
+    foreach (orders[k])
+      for (int trial = 0; trial < 6; trial++)
+        release_trial(orders[k], trial < 3 ? FEATURE_MARKER : FEATURE_APEX, trial % 3 + 1, (k + trial) % 2 == 0);
+  endtask
+
   // Watchdog
 
   initial begin
@@ -3711,6 +4109,7 @@ module event_processor_tb;
       "peak_drops": test_peak_drops();
       "latency": test_latency();
       "markers": test_markers();
+      "reset_access": test_reset_access();
       default: fail($sformatf("unknown test %s", names[k]));
     endcase
     finish_test();
