@@ -76,7 +76,7 @@
       "+test=fraction",
       "+test=registers,latency",
       "+test=settings",
-      "+test=banks",
+      "+test=banks,readout_held",
       "+test=resets,reset_access",
       "+test=reset_sweep",
       "+test=edges",

@@ -237,6 +237,30 @@ waiting, ``link_out_valid`` therefore rises with the first spectrum word more
 than N core cycles plus 3 link cycles after ``R``, and at most N core cycles
 plus 4 link cycles after it. At ``N = 32`` that is 310.7 to 320.7 ns.
 
+``link_out_ready`` does not move that point. The register on ``link_out`` is
+loaded whenever it is empty, and the readout writes into an empty FIFO without
+waiting for the link, so the first spectrum word reaches ``link_out`` at the
+same edge and then waits there until you take it. With the output FIFO empty
+and no response waiting at the end of the accumulation, the first spectrum
+word is taken at the first ``link_clk`` edge at which ``link_out_ready`` is
+high, counting only the edges more than N core cycles plus 4 link cycles after
+``R``. This holds for any pattern of ``link_out_ready``.
+
+If you hold ``link_out_ready`` low and raise it at edge ``U``, the first
+spectrum word is therefore taken no earlier than ``U`` and more than N core
+cycles plus 4 link cycles after ``R``. It is taken at the latest at ``U`` or at
+N core cycles plus 5 link cycles after ``R``, whichever is later, and exactly at
+``U`` when ``U`` is more than N core cycles plus 4 link cycles after ``R``. At
+``N = 32``, and with ``U`` at most 320.7 ns after ``R``, the word is taken more
+than 320.7 ns and at most 330.7 ns after ``R``.
+
+Once the first spectrum word has been taken, each later word of the packet is
+taken at the next edge at which ``link_out_ready`` is high, also when the
+output was held until the FIFO filled. The FIFO holds 16 words, and a place
+that the link frees is written again four core cycles later and seen at the
+link side within three more link cycles, so the FIFO never runs empty inside a
+packet.
+
 Output stream
 -------------
 

@@ -35,6 +35,7 @@ module event_processor_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
+  localparam int READY_PATTERN = 3;
 
   // peak loss accounting
   localparam int LOSS_NONE = 0;
@@ -892,6 +893,7 @@ module event_processor_tb;
     case (ready_mode)
       READY_ALWAYS: link_out_ready <= 1;
       READY_LOW: link_out_ready <= 0;
+      READY_PATTERN: link_out_ready <= held_ready();
       default: link_out_ready <= random.range(0, 99) < ready_percent;
     endcase
   end
@@ -4031,6 +4033,156 @@ module event_processor_tb;
         release_trial(orders[k], trial < 3 ? FEATURE_MARKER : FEATURE_APEX, trial % 3 + 1, (k + trial) % 2 == 0);
   endtask
 
+  // Readout start with the output held
+
+  localparam int HELD_RELEASE = 0;
+  localparam int HELD_FIXED = 1;
+  localparam int HELD_RANDOM = 2;
+  localparam bit [9:0] HELD_SEQUENCE = 10'b1001101011;
+
+  int held_pattern;
+  real held_ready_from;
+  bench_random held_random;
+  bit held_watch = 0;
+  real held_window_start;
+  real held_expected;
+  real held_taken;
+  int held_bubbles;
+  int held_ready_edges;
+
+  // Value of link_out_ready for the next link edge
+  function automatic bit held_ready();
+    case (held_pattern)
+      HELD_FIXED: return HELD_SEQUENCE[link_edges % 10];
+      HELD_RANDOM: return held_random.range(0, 99) < 50;
+      default: return $realtime + LINK_PERIOD > held_ready_from;
+    endcase
+  endfunction
+
+  // Time the first spectrum word, then look for an edge with link_out_ready
+  // high that takes no word before the packet ends
+  always @(posedge link_clk)
+    if (held_watch && link_rst_n === 1'b1) begin
+      if (held_taken < 0.0) begin
+        if (held_expected < 0.0 && $realtime > held_window_start && link_out_ready === 1'b1)
+          held_expected = $realtime;
+        if (link_out_valid === 1'b1 && link_out_ready === 1'b1) begin
+          held_taken = $realtime;
+          if (link_out_kind !== 2'd1)
+            fail($sformatf("word %h of kind %0d taken ahead of the first spectrum word", link_out_data, link_out_kind));
+        end
+      end
+      else if (link_out_ready === 1'b1) begin
+        held_ready_edges++;
+        if (link_out_valid !== 1'b1)
+          held_bubbles++;
+        else if (link_out_kind === 2'd3 && link_out_last === 1'b1)
+          held_watch = 0;
+      end
+    end
+
+  // End one accumulation with the output held from before its end word, and
+  // time its first spectrum word. A release is counted in link edges from the
+  // word's own edge, the one that takes it when link_out_ready is high.
+  task automatic readout_held_trial(int pattern, int release_edges, int bank);
+    longint first;
+    longint last;
+    int cycles;
+    real end_edge;
+    real start_edge;
+    real predicted;
+    string label;
+    placement item;
+    while (readout_pending || packet_open)
+      @(posedge core_clk);
+    send_write('h01, 1);
+    send_write('h02, 1);
+    send_write('h08, 1);
+    wait_requests();
+    case (pattern)
+      HELD_FIXED: label = "link_out_ready in a fixed pattern";
+      HELD_RANDOM: label = "link_out_ready random, half high";
+      default: begin
+        if (release_edges == 0)
+          label = "link_out_ready raised at the word's own edge";
+        else
+          label = $sformatf("link_out_ready raised at edge %0d from the word's own edge", release_edges);
+      end
+    endcase
+    if (bank >= 0)
+      label = $sformatf("%s, bank %0d filled", label, bank);
+
+    item = new_placement(PLACE_GAPS);
+    item.gap_min = 20;
+    item.gap_max = 60;
+    place_now(item);
+    first = source.word + 4;
+    last = first + 100;
+    marker_at[first] = 1;
+    marker_at[last] = 1;
+    wait_word(last - 20);
+    if (bank >= 0) begin
+      place_now(new_placement(PLACE_NONE));
+      bank_words(last - 14, 14, first, 0, bank);
+    end
+
+    // hold the output from before the end word
+    held_pattern = pattern;
+    held_ready_from = 1.0e12;
+    held_window_start = 1.0e12;
+    held_expected = -1.0;
+    held_taken = -1.0;
+    held_bubbles = 0;
+    held_ready_edges = 0;
+    ready_mode = READY_PATTERN;
+    held_watch = 1;
+    word_edge(last, end_edge);
+    wait_word(last + 3);
+    place_now(new_placement(PLACE_NONE));
+    cycles = 27 + model.end_backlog;
+    if (cycles < 32)
+      cycles = 32;
+    predicted = end_edge + cycles * core_edge_period;
+    held_window_start = predicted + 4 * LINK_PERIOD;
+    held_ready_from = held_window_start + release_edges * LINK_PERIOD;
+    word_edge(last + cycles, start_edge);
+    if (start_edge < predicted - 0.01 || start_edge > predicted + 0.01)
+      fail($sformatf("bench: core edge R + %0d at %0.3f ns, predicted at %0.3f ns", cycles, start_edge, predicted));
+    wait_spectra(spectra_seen + 1);
+    ready_mode = READY_ALWAYS;
+    if (held_watch) begin
+      fail("bench: the spectrum packet was not seen whole");
+      held_watch = 0;
+      return;
+    end
+
+    // taken at the first edge with link_out_ready high after R + N Tc + 4 Tl
+    if (held_taken < 0.0 || held_taken != held_expected)
+      fail($sformatf("%s, backlog %0d: first spectrum word taken %0.2f ns after the end word, expected %0.2f ns, the first edge with link_out_ready high after %0d core cycles plus 40 ns (%0.2f ns)",
+                     label, model.end_backlog, held_taken - end_edge, held_expected - end_edge, cycles, held_window_start - end_edge));
+    else
+      progress($sformatf("%s, backlog %0d: first spectrum word taken %0.2f ns after the end word, %0d core cycles plus %0.2f ns",
+                         label, model.end_backlog, held_taken - end_edge, cycles, held_taken - start_edge));
+    if (held_bubbles != 0)
+      fail($sformatf("%s: %0d of %0d edges with link_out_ready high took no word inside the packet", label, held_bubbles, held_ready_edges));
+  endtask
+
+  task automatic test_readout_held();
+    int releases[7] = '{-4, -1, 0, 1, 2, 20, 300};
+    progress("first spectrum word after the end of an accumulation, link_out_ready held or toggling");
+    quiet_start();
+    held_random = new(seed + 2000);
+    write_register('h06, 100);
+    commit_settings();
+    wait_word(1110);
+    foreach (releases[k])
+      readout_held_trial(HELD_RELEASE, releases[k], k == 4 ? 3 : -1);
+    readout_held_trial(HELD_FIXED, 0, -1);
+    readout_held_trial(HELD_RANDOM, 0, 5);
+    write_register('h01, 0);
+    commit_settings();
+  endtask
+
   // Watchdog
 
   initial begin
@@ -4110,6 +4262,7 @@ module event_processor_tb;
       "latency": test_latency();
       "markers": test_markers();
       "reset_access": test_reset_access();
+      "readout_held": test_readout_held();
       default: fail($sformatf("unknown test %s", names[k]));
     endcase
     finish_test();
