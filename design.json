@@ -76,8 +76,8 @@
       "+test=fraction",
       "+test=registers,latency",
       "+test=settings",
-      "+test=banks",
-      "+test=resets",
+      "+test=banks,readout_held",
+      "+test=resets,reset_access",
       "+test=reset_sweep",
       "+test=edges",
       "+test=saturation",

@@ -237,6 +237,30 @@ waiting, ``link_out_valid`` therefore rises with the first spectrum word more
 than N core cycles plus 3 link cycles after ``R``, and at most N core cycles
 plus 4 link cycles after it. At ``N = 32`` that is 310.7 to 320.7 ns.
 
+``link_out_ready`` does not move that point. The register on ``link_out`` is
+loaded whenever it is empty, and the readout writes into an empty FIFO without
+waiting for the link, so the first spectrum word reaches ``link_out`` at the
+same edge and then waits there until you take it. With the output FIFO empty
+and no response waiting at the end of the accumulation, the first spectrum
+word is taken at the first ``link_clk`` edge at which ``link_out_ready`` is
+high, counting only the edges more than N core cycles plus 4 link cycles after
+``R``. This holds for any pattern of ``link_out_ready``.
+
+If you hold ``link_out_ready`` low and raise it at edge ``U``, the first
+spectrum word is therefore taken no earlier than ``U`` and more than N core
+cycles plus 4 link cycles after ``R``. It is taken at the latest at ``U`` or at
+N core cycles plus 5 link cycles after ``R``, whichever is later, and exactly at
+``U`` when ``U`` is more than N core cycles plus 4 link cycles after ``R``. At
+``N = 32``, and with ``U`` at most 320.7 ns after ``R``, the word is taken more
+than 320.7 ns and at most 330.7 ns after ``R``.
+
+Once the first spectrum word has been taken, each later word of the packet is
+taken at the next edge at which ``link_out_ready`` is high, also when the
+output was held until the FIFO filled. The FIFO holds 16 words, and a place
+that the link frees is written again four core cycles later and seen at the
+link side within three more link cycles, so the FIFO never runs empty inside a
+packet.
+
 Output stream
 -------------
 
@@ -286,7 +310,9 @@ example) is counted in the next status packet.
 
 If the core is reset while a spectrum packet is open at the link side, the
 link side closes the packet with seven status words. Word 0 has only the
-truncated bit set, words 1 to 6 are zero, and word 6 has ``last`` high.
+truncated bit set, words 1 to 6 are zero, and word 6 has ``last`` high. A word
+that waits on ``link_out`` when the reset reaches the link side stays there
+and is taken before the seven status words.
 
 Order
 ~~~~~
@@ -517,8 +543,13 @@ then served normally. Samples that enter while the core is in reset are
 discarded. The core leaves reset at the second rising edge of ``core_clk``
 after ``core_rst_n`` rises, so the sample words at those two edges are
 discarded too, with any marker that they carry, and the word at the third edge
-is the first one taken. After a link reset the first request word is taken at
-the first edge at which ``link_in_ready`` is high (see below).
+is the first one taken. The discarded words count as samples from before the
+reset, so they add nothing to a baseline or to the low-gain delay line, are
+never full-scale in the neighbourhood, and start no extraction with their
+marker. After a core reset the block is in peak-list mode with ``T`` at
+0x7FFF, so these first words can act only through the pre-window of a later
+extraction. After a link reset the first request word is taken at the first
+edge at which ``link_in_ready`` is high (see below).
 
 Ready after a reset
 ~~~~~~~~~~~~~~~~~~~
