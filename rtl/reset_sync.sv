@@ -9,6 +9,15 @@ module reset_sync (
   logic stage;
   logic held;
 
+`ifdef EP_LATE_SYNC
+  // let a release near the edge resolve late in simulation
+  sync_2ff_late u_late (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(1'b1),
+    .q(held)
+  );
+`else
   // assert at once, release after two edges
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -19,6 +28,7 @@ module reset_sync (
       held <= stage;
     end
   end
+`endif
 
   // let the pin through in test mode
   assign sync_rst_n = test_mode ? rst_n : held;

@@ -8,6 +8,18 @@ module sync_2ff #(
   output logic [WIDTH-1:0] q
 );
 
+`ifdef EP_LATE_SYNC
+  // Simulate late resolution with the testbench's model. Synthesis,
+  // equivalence and the mutants never set EP_LATE_SYNC.
+  sync_2ff_late #(
+    .WIDTH(WIDTH)
+  ) u_late (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(d),
+    .q(q)
+  );
+`else
   logic [WIDTH-1:0] stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -19,5 +31,6 @@ module sync_2ff #(
       q <= stage;
     end
   end
+`endif
 
 endmodule
