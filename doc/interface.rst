@@ -220,22 +220,23 @@ spectrum word into the output FIFO at core edge ``R + N``, where
 ``N = max(32, 28 + c)``. A backlog in the queues therefore delays the readout
 only when ``c`` is above 4.
 
-=============================================  ===============================
+=============================================  ============================================
 Step                                           Edge
-=============================================  ===============================
+=============================================  ============================================
 ending word registered at the pins             ``R``
 end point registered, 12-cycle drain started   ``R + 12``
 sweep started                                  ``R + 25``, or ``R + 21 + c``
 first spectrum word written into the FIFO      ``R + N``
-write pointer through two ``link_clk`` flops   2nd ``link_clk`` edge after it
-FIFO shown not empty                           3rd ``link_clk`` edge
-first spectrum word on ``link_out``            4th ``link_clk`` edge
-=============================================  ===============================
+write pointer through two ``link_clk`` flops   2nd ``link_clk`` edge after it, 3rd if late
+FIFO shown not empty                           3rd or 4th ``link_clk`` edge
+first spectrum word on ``link_out``            4th or 5th ``link_clk`` edge
+=============================================  ============================================
 
 With ``link_out_ready`` held high, the output FIFO empty and no response
 waiting, ``link_out_valid`` therefore rises with the first spectrum word more
 than N core cycles plus 3 link cycles after ``R``, and at most N core cycles
-plus 4 link cycles after it. At ``N = 32`` that is 310.7 to 320.7 ns.
+plus 5 link cycles after it. At ``N = 32`` that is 310.7 to 330.7 ns. The fifth
+link cycle is taken only when the write pointer's synchroniser resolves late.
 
 Output stream
 -------------
@@ -315,25 +316,31 @@ rising edges, and a word is taken at the ``link_clk`` edge at which
    * - ``link_clk`` edge that takes the header of a read, or the data word of
        a write
      - response word taken
-     - 6 or 7 ``link_clk`` edges later, more than 2 Tc + 40 ns and at most
-       3 Tc + 50 ns
+     - 6 to 9 ``link_clk`` edges later, more than 2 Tc + 40 ns and at most
+       4 Tc + 60 ns
    * - ``link_clk`` edge that takes a header with a bad opcode
      - response word taken
      - 2 ``link_clk`` edges later
    * - ``core_clk`` edge that takes the word holding an apex, in peak-list
        mode
      - its peak word taken
-     - more than 24 Tc + 40 ns and at most 24 Tc + 50 ns (250.5 to 260.5 ns)
+     - more than 24 Tc + 40 ns and at most 24 Tc + 60 ns (250.5 to 270.5 ns)
    * - ``link_clk`` edge that takes spectrum word 4095
      - status word 0 taken
      - the next ``link_clk`` edge
 
 Once the first word of a spectrum packet has been taken, each of its 4103
-words is taken at the ``link_clk`` edge after the one before it. A request or
+words is taken at the ``link_clk`` edge after the one before it, with one
+exception. When the write pointer resolves late, one idle link cycle can come
+before one of words 1 to 8. The readout writes a word every core cycle, and
+from word 9 on the FIFO holds a word in hand, because 9 core cycles are more
+than 10 ns shorter than 9 link cycles. A request or
 answer that crosses between the clocks is counted from the first edge of the
-other clock after it changes. A synchroniser that resolves late adds one cycle
-of its clock to that crossing, so in silicon a response can come one core and
-one link cycle later, and a peak word one link cycle later.
+other clock after it changes. A change that reaches a synchroniser near the
+edge can resolve one cycle of that clock late, and every bound in this document
+allows one late cycle at each synchroniser on the path. The request toggle adds
+one core cycle to a response and the answer toggle one link cycle. The write
+pointer of the output FIFO adds one link cycle to a peak word.
 
 Configuration
 -------------
@@ -428,12 +435,12 @@ greater or equal, so lowering ``E`` never stretches an accumulation.
 A commit whose response has left the block before a marker word enters applies
 at that marker. A commit that is in flight while the marker word enters applies
 at that marker or at the next one, with all six settings at the same marker.
-The active copy changes more than 2 and at most 3 core cycles after the
-``link_clk`` edge that takes the data word of the ``COMMIT`` write. A marker
-word taken at a ``core_clk`` edge at most 2 core cycles after that edge
-therefore gets the old settings, and one taken more than 3 core cycles after it
-gets the new ones, both for its extraction and for an accumulation that it
-starts.
+The active copy changes more than 2 and at most 4 core cycles after the
+``link_clk`` edge that takes the data word of the ``COMMIT`` write, the fourth
+when the request toggle resolves late. A marker word taken at a ``core_clk``
+edge at most 2 core cycles after that edge therefore gets the old settings, and
+one taken more than 4 core cycles after it gets the new ones, both for its
+extraction and for an accumulation that it starts.
 
 Counters
 ~~~~~~~~
@@ -463,11 +470,12 @@ Requests that meet
 - A read of a counter and an increment in the same cycle: see "Counters".
 - A read of ``STATE`` and a marker: the read shows a marker word taken by the
   block at least 11 core cycles before the ``link_clk`` edge that takes the
-  read's header, and never one taken less than 10 core cycles before it.
+  read's header, and never one taken less than 9 core cycles before it (10
+  when the request toggle resolves in time).
 - A read of ``SKIPPED`` and a skipped extraction: the read counts it if its
   marker word was taken at least 13 core cycles before the edge that takes the
-  read's header. If it was taken less than 12 core cycles before, the next read
-  counts it.
+  read's header. If it was taken less than 11 core cycles before (12 when the
+  request toggle resolves in time), the next read counts it.
 - Two writes to one register before a commit: the later one is committed.
 - A write and a commit: the commit copies the values written before it, and a
   later write waits for the next commit.
@@ -534,12 +542,16 @@ and the link's up flag rises at the third. The core takes the flag through two
 the echo comes back through two ``link_clk`` flops. After ``core_rst_n`` is
 released, the core reset synchroniser and the core's up flag take three
 ``core_clk`` edges, and the link takes the flag through two ``link_clk`` flops.
+A release near an edge can resolve one cycle late in the reset synchroniser,
+and so can each flag. That adds up to three link edges after a link release
+(the reset synchroniser, the echo and one link edge for the core's extra
+cycle) and up to two after a core release.
 
 ==========================  =============================  ===================
 Release that comes later    ``link_in_ready`` first high   Other domain
 ==========================  =============================  ===================
-``link_rst_n``              edge 6 or 7                    core running
-``core_rst_n``              edge 4, 5 or 6                 link running
+``link_rst_n``              edge 6 to 10                   core running
+``core_rst_n``              edge 4 to 8                    link running
 ==========================  =============================  ===================
 
 In every case ``link_in_ready`` is low before edge 6 after the release of

@@ -31,6 +31,13 @@ module event_processor_tb;
   localparam real CORE_PHASE = 0.5;
   localparam real RESET_MIN_NS = 40.0;
 
+  // Synchronisers may resolve one cycle late in this build
+`ifdef EP_LATE_SYNC
+  localparam bit LATE_SYNC = 1;
+`else
+  localparam bit LATE_SYNC = 0;
+`endif
+
   // ready patterns
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -199,6 +206,7 @@ module event_processor_tb;
   logic [1:0] previous_take_kind;
   real status_gaps[$];
   real spectrum_gap_worst;
+  int spectrum_index;
 
   // peak drop state
   longint burst_first;
@@ -1216,6 +1224,12 @@ module event_processor_tb;
     if (ready_rise_worst > 0)
       progress($sformatf("link_in_ready rose at most %0d link edges after the later release", ready_rise_worst));
     progress($sformatf("%0d words out, %0d peaks, %0d spectra, %0d responses", link_words, peaks_seen, spectra_seen, responses_seen));
+`ifdef EP_LATE_SYNC
+    progress($sformatf("%0d of %0d synchroniser input changes resolved one cycle late",
+                       sync_late_pkg::late_changes, sync_late_pkg::changes));
+    if (sync_late_pkg::late_changes == 0)
+      fail("no synchroniser input change resolved late");
+`endif
   endtask
 
   // Tests
@@ -2123,10 +2137,10 @@ module event_processor_tb;
 
     // the word is valid from the link edge before the one that takes it
     rise = readout_taken_time - LINK_PERIOD;
-    if (rise <= start_edge + 3 * LINK_PERIOD || rise > start_edge + 4 * LINK_PERIOD)
-      fail($sformatf("W = %0d, ended by %s, backlog %0d: first spectrum word valid %0.2f ns after the end word, expected %0d core cycles plus 30 to 40 ns (%0.2f to %0.2f ns)",
+    if (rise <= start_edge + 3 * LINK_PERIOD || rise > start_edge + 5 * LINK_PERIOD)
+      fail($sformatf("W = %0d, ended by %s, backlog %0d: first spectrum word valid %0.2f ns after the end word, expected %0d core cycles plus 30 to 50 ns (%0.2f to %0.2f ns)",
                      1 << width_log2, ending, model.end_backlog, rise - end_edge, cycles,
-                     start_edge - end_edge + 3 * LINK_PERIOD, start_edge - end_edge + 4 * LINK_PERIOD));
+                     start_edge - end_edge + 3 * LINK_PERIOD, start_edge - end_edge + 5 * LINK_PERIOD));
     else
       progress($sformatf("W = %0d, ended by %s, backlog %0d: first spectrum word valid %0.2f ns after the end word, %0d core cycles plus %0.2f ns",
                          1 << width_log2, ending, model.end_backlog, rise - end_edge, cycles, rise - start_edge));
@@ -2158,6 +2172,7 @@ module event_processor_tb;
   int ready_rise_link;
   int ready_rise_core;
   bit ready_early_seen;
+  int run_late_percent;
 
   // Count link edges since each release and hold link_in_ready to its earliest edge
   always @(posedge link_clk) begin
@@ -2188,6 +2203,16 @@ module event_processor_tb;
     end
   end
 
+  // Sweep with no late changes, then with every change late that may be, then
+  // with the run's own share
+  function automatic void late_share(int pass);
+`ifdef EP_LATE_SYNC
+    if (pass == 0)
+      run_late_percent = sync_late_pkg::percent;
+    sync_late_pkg::percent = pass == 0 ? 0 : (pass == 1 ? 100 : run_late_percent);
+`endif
+  endfunction
+
   // Time link_in_ready after link resets, the core running
   task automatic ready_after_link_reset();
     longint anchor;
@@ -2198,12 +2223,17 @@ module event_processor_tb;
     earliest = 1000;
     latest = 0;
     anchor = link_edges;
-    for (int trial = 0; trial < 16; trial++) begin
+    for (int trial = 0; trial < (LATE_SYNC ? 48 : 16); trial++) begin
+      if (trial % 16 == 0)
+        late_share(trial / 16);
       // Start each trial 101 link edges after the last, which moves the
       // core edges by 1.34 ns against the link edges.
       while (link_edges < anchor + 101 * (trial + 1))
         @(posedge link_clk);
-      pulse_reset(0, 1, RESET_MIN_NS, 1);
+
+      // Release 5 ns later in the link cycle after the first pass, where the
+      // reset synchroniser may resolve late.
+      pulse_reset(0, 1, RESET_MIN_NS + (trial < 16 ? 0.0 : 5.0), 1);
       waited = 0;
       while (ready_rise_link == 0 && waited < 20) begin
         @(posedge link_clk);
@@ -2220,10 +2250,14 @@ module event_processor_tb;
       wait_requests();
     end
     progress($sformatf("link_in_ready high from link edge %0d to %0d after the release", earliest, latest));
-    if (latest > 7)
-      fail($sformatf("link_in_ready first high at link edge %0d after a link reset with the core running, expected 6 or 7", latest));
+    if (latest > 10)
+      fail($sformatf("link_in_ready first high at link edge %0d after a link reset with the core running, expected 6 to 10", latest));
     if (earliest != 6)
       fail($sformatf("bench: no link reset of the sweep reached link edge 6 (earliest %0d)", earliest));
+    if (!LATE_SYNC && latest != 7)
+      fail($sformatf("bench: no link reset of the sweep reached link edge 7 (latest %0d)", latest));
+    if (LATE_SYNC && latest < 8)
+      fail($sformatf("bench: no link reset of the sweep resolved late past link edge 7 (latest %0d)", latest));
   endtask
 
   // Wait for a time that lies lag after a link edge and lead before a core edge
@@ -2249,7 +2283,9 @@ module event_processor_tb;
     progress("link released while the core is held in reset, link_in_ready timed from the core release");
     earliest = 1000;
     latest = 0;
-    for (int trial = 0; trial < 8; trial++) begin
+    for (int trial = 0; trial < (LATE_SYNC ? 24 : 8); trial++) begin
+      if (trial % 8 == 0)
+        late_share(trial / 8);
       start = clear_of_edges($realtime + 0.3);
       #(start - $realtime);
       core_rst_n = 0;
@@ -2275,7 +2311,7 @@ module event_processor_tb;
 
       // Release the core 1 or 9 ns after a link edge and 0.8 to 7.4 ns
       // before a core edge, which spans the rise from the 4th to the 6th edge.
-      wait_for_phase(trial < 4 ? 1.0 : 9.0, 0.8 + 2.2 * (trial % 4));
+      wait_for_phase(trial % 8 < 4 ? 1.0 : 9.0, 0.8 + 2.2 * (trial % 4));
       random_inputs = 0;
       send_read(0);
       core_rst_n = 1;
@@ -2295,10 +2331,14 @@ module event_processor_tb;
         progress($sformatf("link_in_ready high at link edge %0d after the core release", ready_rise_core));
     end
     progress($sformatf("link_in_ready high from link edge %0d to %0d after the core release", earliest, latest));
-    if (latest > 6)
-      fail($sformatf("link_in_ready first high at link edge %0d after a core release with the link running, expected 4 to 6", latest));
+    if (latest > 8)
+      fail($sformatf("link_in_ready first high at link edge %0d after a core release with the link running, expected 4 to 8", latest));
     if (earliest != 4)
       fail($sformatf("bench: no core release of the sweep reached link edge 4 (earliest %0d)", earliest));
+    if (!LATE_SYNC && latest != 6)
+      fail($sformatf("bench: no core release of the sweep reached link edge 6 (latest %0d)", latest));
+    if (LATE_SYNC && latest < 7)
+      fail($sformatf("bench: no core release of the sweep resolved late past link edge 6 (latest %0d)", latest));
   endtask
 
   // Link reset and the output
@@ -3023,8 +3063,8 @@ module event_processor_tb;
     after_launch = trial_marker_time - item.launch_time;
     if (after_launch <= 2 * core_edge_period && chosen == 63)
       fail($sformatf("offset %0d gap %0d: a marker %0.1f ns after the COMMIT data word took the new settings, at most 2 core cycles", offset, gap, after_launch));
-    if (after_launch > 3 * core_edge_period && chosen == 0)
-      fail($sformatf("offset %0d gap %0d: a marker %0.1f ns after the COMMIT data word took the old settings, over 3 core cycles", offset, gap, after_launch));
+    if (after_launch > 4 * core_edge_period && chosen == 0)
+      fail($sformatf("offset %0d gap %0d: a marker %0.1f ns after the COMMIT data word took the old settings, over 4 core cycles", offset, gap, after_launch));
     if (chosen == 63) begin
       outcome = "new";
       if (after_launch < earliest_new)
@@ -3132,8 +3172,8 @@ module event_processor_tb;
         fail($sformatf("STATE read %h, expected %h or the count before the marker", data[31:0], model.state_value()));
       else if (offset >= 11 * core_edge_period && !seen)
         fail($sformatf("STATE read %0.1f ns after a marker (over 11 core cycles) misses it", offset));
-      else if (offset < 10 * core_edge_period && seen)
-        fail($sformatf("STATE read %0.1f ns after a marker (under 10 core cycles) shows it", offset));
+      else if (offset < 9 * core_edge_period && seen)
+        fail($sformatf("STATE read %0.1f ns after a marker (under 9 core cycles) shows it", offset));
       outcome = seen ? "shows the marker" : "misses the marker";
       count_outcome({"STATE ", outcome});
       progress($sformatf("STATE header taken %0.1f ns (%0.2f core cycles) after the marker word: the read %s", offset, offset / core_edge_period, outcome));
@@ -3149,8 +3189,8 @@ module event_processor_tb;
         fail($sformatf("SKIPPED read %0d, expected %0d, or %0d without the last marker", data[31:0], expected, expected - 1));
       else if (offset >= 13 * core_edge_period && !seen)
         fail($sformatf("SKIPPED read %0.1f ns after a skipped marker (over 13 core cycles) misses it", offset));
-      else if (offset < 12 * core_edge_period && seen)
-        fail($sformatf("SKIPPED read %0.1f ns after a skipped marker (under 12 core cycles) counts it", offset));
+      else if (offset < 11 * core_edge_period && seen)
+        fail($sformatf("SKIPPED read %0.1f ns after a skipped marker (under 11 core cycles) counts it", offset));
       skips_read += data[31:0];
       outcome = seen ? "counts the marker" : "leaves the marker to the next read";
       count_outcome({"SKIPPED ", outcome});
@@ -3535,12 +3575,26 @@ module event_processor_tb;
       end
       if (timing_packets && link_out_kind == 2'd3)
         status_gaps.push_back($realtime - previous_take);
-      if (link_out_kind == 2'd1 && previous_take_kind != 2'd1)
+      if (link_out_kind == 2'd1 && previous_take_kind != 2'd1) begin
         packet_first_time = $realtime;
+        spectrum_index = 0;
+      end
+      else if (link_out_kind == 2'd1)
+        spectrum_index++;
       if (link_out_kind == 2'd3 && link_out_last === 1'b1)
         status_last_time = $realtime;
-      if (timing_packets && link_out_kind == 2'd1 && previous_take_kind == 2'd1 && $realtime - previous_take > spectrum_gap_worst)
-        spectrum_gap_worst = $realtime - previous_take;
+
+      // Allow one idle link cycle among the first nine spectrum words, where
+      // a late write pointer can leave the FIFO empty for a cycle.
+      if (timing_packets && link_out_kind == 2'd1 && previous_take_kind == 2'd1) begin
+        if (spectrum_index <= 8 && $realtime - previous_take > LINK_PERIOD + 0.01 && $realtime - previous_take < 2 * LINK_PERIOD + 0.01) begin
+          progress($sformatf("spectrum word %0d taken %0.1f ns after the word before", spectrum_index, $realtime - previous_take));
+          if ($realtime - packet_first_time > (spectrum_index + 1) * LINK_PERIOD + 0.01)
+            fail($sformatf("spectrum word %0d taken %0.1f ns after the first, over one idle link cycle", spectrum_index, $realtime - packet_first_time));
+        end
+        else if ($realtime - previous_take > spectrum_gap_worst)
+          spectrum_gap_worst = $realtime - previous_take;
+      end
       previous_take = $realtime;
       previous_take_kind = link_out_kind;
     end
@@ -3591,8 +3645,8 @@ module event_processor_tb;
         1: write_edges.push_back(link_edges_in(items[k].answer_time - items[k].launch_time));
         default: bad_edges.push_back(link_edges_in(items[k].answer_time - items[k].launch_time));
       endcase
-    check_window("reads answered, in link edges after the header", read_edges, 6, 7, "edges");
-    check_window("writes answered, in link edges after the data word", write_edges, 6, 7, "edges");
+    check_window("reads answered, in link edges after the header", read_edges, 6, 9, "edges");
+    check_window("writes answered, in link edges after the data word", write_edges, 6, 9, "edges");
     check_window("bad headers answered, in link edges after the header", bad_edges, 2, 2, "edges");
 
     // One apex every 40 words, at every lane
@@ -3609,7 +3663,7 @@ module event_processor_tb;
     timing_peaks = 0;
     if (peak_latency.size() != 64)
       fail($sformatf("%0d of 64 peak words timed", peak_latency.size()));
-    check_window("peak words, in ns after the apex word entered", peak_latency, 24 * period + 40.0 + 0.001, 24 * period + 50.0, "ns");
+    check_window("peak words, in ns after the apex word entered", peak_latency, 24 * period + 40.0 + 0.001, 24 * period + 60.0, "ns");
 
     progress("status packet after the spectrum words");
     write_register('h02, 1);

@@ -58,8 +58,15 @@ Limits of the verification, as run:
   since the FIFO's fill cannot be seen at the ports. The exact windows of
   `link_in_ready` after a release are checked in the directed sweeps; other
   resets check only the lower bounds and the 12-edge limit.
-- The readout start is timed with `link_out_ready` high only. Latency and marker
-  bounds are checked in RTL simulation, where synchronisers never resolve late.
+- The readout start is timed with `link_out_ready` high only. Latency, marker
+  and `link_in_ready` bounds are checked in RTL simulation twice: as written,
+  and in a second testbench build (`EP_LATE_SYNC`) in which a change that
+  reaches a synchroniser in the second half of the cycle before an edge
+  resolves one cycle late at random. The bounds of `doc/interface.rst` allow
+  one late cycle at each synchroniser on a path. The upper ends that need
+  every synchroniser of a reset path late at once (edge 10 after a link release,
+  edge 8 after a core release) are derived and not reached: the sweeps reach 9
+  and 7.
 - The interface's rule that a core release discards the sample words at its
   first two edges is stated but not tested.
 - The DRC extra rules are not run (`extra_rules = false`, which the sign-off
