@@ -86,8 +86,10 @@ scan-shift-bad: $(ROUTE_NETLIST)
 	  $(CHECKS)/scan_bad/closed_gate.v tb/scan_shift_tb.sv --top scan_shift_tb +seed=$(SCAN_SEED)
 	grep 'scan shift: FAIL, [1-9][0-9]* of 34 chains wrong' $(CHECKS)/scan_bad/shift.log
 
-# Every bench run of the design description in the four-state simulator
+# Every bench run of the design description in the four-state simulator, then
+# every run again with synchronisers that resolve late at random, one seed a run
 BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+LATE_SYNC_MODEL := tb/models/sync_2ff_late.sv
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
 bench-sim:
@@ -100,4 +102,15 @@ bench-sim:
 	  tail -1 $(CHECKS)/bench/$$run.log | grep -q '^BENCH PASS' \
 	    || { tail -5 $(CHECKS)/bench/$$run.log; echo "bench $$run: FAIL, last line is not BENCH PASS"; exit 1; }; \
 	  echo "bench $$run: PASS"; \
+	done
+	@seed=0; for run in $(BENCH_RUNS); do \
+	  seed=$$((seed + 1)); \
+	  echo "late-sync bench $$run: running, seed $$seed"; \
+	  timeout 300 $(POPPY_FOUR_STATE) -DFUNCTIONAL -DEP_LATE_SYNC $(CELL_MODEL_FILES) $(LATE_SYNC_MODEL) $(BENCH_FILES) --top event_processor_tb \
+	    +test=$$run +late_sync_seed=$$seed +period_ns=8.771 > $(CHECKS)/bench/late_$$run.log 2>&1 \
+	    || { tail -5 $(CHECKS)/bench/late_$$run.log; echo "late-sync bench $$run: FAIL"; exit 1; }; \
+	  tail -1 $(CHECKS)/bench/late_$$run.log | grep -q '^BENCH PASS' \
+	    || { tail -5 $(CHECKS)/bench/late_$$run.log; echo "late-sync bench $$run: FAIL, last line is not BENCH PASS"; exit 1; }; \
+	  grep 'synchroniser input changes resolved one cycle late' $(CHECKS)/bench/late_$$run.log; \
+	  echo "late-sync bench $$run: PASS"; \
 	done
