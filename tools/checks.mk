@@ -111,6 +111,7 @@ bench-sim:
 	    || { tail -5 $(CHECKS)/bench/late_$$run.log; echo "late-sync bench $$run: FAIL"; exit 1; }; \
 	  tail -1 $(CHECKS)/bench/late_$$run.log | grep -q '^BENCH PASS' \
 	    || { tail -5 $(CHECKS)/bench/late_$$run.log; echo "late-sync bench $$run: FAIL, last line is not BENCH PASS"; exit 1; }; \
-	  grep 'synchroniser input changes resolved one cycle late' $(CHECKS)/bench/late_$$run.log; \
+	  grep 'synchroniser input changes resolved one cycle late' $(CHECKS)/bench/late_$$run.log \
+	    || { echo "late-sync bench $$run: FAIL, no count of late changes"; exit 1; }; \
 	  echo "late-sync bench $$run: PASS"; \
 	done
