@@ -117,6 +117,8 @@ Records:
 - ``signoff_7.rst``: the seventh whole sign-off run, which passed.
 - ``drain_mutant_dangling.rst``: the surviving ``drain[3]`` mutant, proved
   not equivalent, and the cells that drove nothing after synthesis.
+- ``late_sync.rst``: the testbench build with synchronisers that resolve
+  late, and the interface bounds that it widened.
 
 The layout in ``build/flow`` is ``wires-1``: the flow rebuilt from synthesis on
 commit 9aa2eee, with the ``wires`` stage after the ECO. Its whole sign-off run

@@ -64,9 +64,9 @@ Limits of the verification, as run:
   reaches a synchroniser in the second half of the cycle before an edge
   resolves one cycle late at random. The bounds of `doc/interface.rst` allow
   one late cycle at each synchroniser on a path. The upper ends that need
-  every synchroniser of a reset path late at once (edge 10 after a link release,
-  edge 8 after a core release) are derived and not reached: the sweeps reach 9
-  and 7.
+  every synchroniser of a path late at once (9 link edges for a response, edge
+  10 after a link release, edge 8 after a core release) are derived and not
+  reached: the late build reaches 8, 9 and 7 (`runs/late_sync.rst`).
 - The interface's rule that a core release discards the sample words at its
   first two edges is stated but not tested.
 - The DRC extra rules are not run (`extra_rules = false`, which the sign-off
