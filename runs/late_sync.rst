@@ -71,3 +71,21 @@ build fails::
 
     BENCH FAIL 132678.7 ns core word 15118: reads answered, in link edges after the header: 8.00 edges, outside 6.00 to 7.00
     [132678.7 ns] registers,latency: reads answered, in link edges after the header: 30 taken 6.00 to 8.00 edges, window 6.00 to 7.00
+
+In sign-off
+-----------
+
+Sign-off's bench check runs only the design's own bench, and the extra bench
+counts for coverage and mutants. Coverage runs it on the RTL with the model,
+and every late run passed. The mutant check simulates a flattened netlist
+read without ``EP_LATE_SYNC``, so the extra bench finds no model there, says
+so after the resets and ends, since its runs would equal the plain bench's.
+The run with bench, coverage and mutants on commit e49ef38 (three jobs on
+three cores) took 36.7 minutes::
+
+    PASS  bench        16 of 16 items passed, 1812 s
+    PASS  coverage     3 of 3 items passed, 1831 s
+    PASS  mutants      2 of 2 items passed, 2202 s
+
+Coverage is 99.8% of lines and 99.2% of branches, and the mutant check
+catches 30 of 30 and 20 of 20. The bench check alone took 6 minutes.
