@@ -245,13 +245,15 @@ same edge and then waits there until you take it. With the output FIFO empty
 and no response waiting at the end of the accumulation, the first spectrum
 word is taken at the first ``link_clk`` edge at which ``link_out_ready`` is
 high, counting only the edges more than N core cycles plus 4 link cycles after
-``R``. This holds for any pattern of ``link_out_ready``.
+``R``, or plus 5 link cycles when the write pointer resolves late. This holds
+for any pattern of ``link_out_ready``.
 
 If you hold ``link_out_ready`` low and raise it at edge ``U``, the first
 spectrum word is therefore taken no earlier than ``U`` and more than N core
 cycles plus 4 link cycles after ``R``. It is taken at the latest at ``U`` or at
 N core cycles plus 5 link cycles after ``R``, whichever is later, and exactly at
-``U`` when ``U`` is more than N core cycles plus 4 link cycles after ``R``. At
+``U`` when ``U`` is more than N core cycles plus 5 link cycles after ``R``, or
+plus 4 when the write pointer resolves in time. At
 ``N = 32``, and with ``U`` at most 320.7 ns after ``R``, the word is taken more
 than 320.7 ns and at most 330.7 ns after ``R``.
 
@@ -259,8 +261,9 @@ Once the first spectrum word has been taken, each later word of the packet is
 taken at the next edge at which ``link_out_ready`` is high, also when the
 output was held until the FIFO filled. The FIFO holds 16 words, and a place
 that the link frees is written again four core cycles later and seen at the
-link side within three more link cycles, so the FIFO never runs empty inside a
-packet.
+link side within three more link cycles, so the FIFO runs empty inside a
+packet only for the one idle link cycle that a late write pointer can leave
+before one of words 1 to 8 (see "Latency").
 
 Output stream
 -------------
@@ -556,7 +559,10 @@ reset, so they add nothing to a baseline or to the low-gain delay line, are
 never full-scale in the neighbourhood, and start no extraction with their
 marker. After a core reset the block is in peak-list mode with ``T`` at
 0x7FFF, so these first words can act only through the pre-window of a later
-extraction. After a link reset the first request word is taken at the first
+extraction. The count holds when ``core_rst_n`` rises more than half a core
+cycle before the next rising edge. A release closer to the edge can be taken
+one edge later by the reset synchroniser, and the words at the first three
+edges are then discarded. After a link reset the first request word is taken at the first
 edge at which ``link_in_ready`` is high (see below).
 
 Ready after a reset

@@ -3811,6 +3811,21 @@ module event_processor_tb;
     return int'($ceil((t - access_release) / LINK_PERIOD));
   endfunction
 
+  // Time at or after t in the first half of a core cycle, clear of every edge
+  // A core release less than half a cycle ahead of an edge can be taken one
+  // edge later, and the count of discarded words then grows by one.
+  function automatic real early_in_core_cycle(real t);
+    real offset;
+    for (int k = 0; k < 400; k++) begin
+      t = clear_of_edges(t);
+      offset = (t - core_edge_time) - core_edge_period * $floor((t - core_edge_time) / core_edge_period);
+      if (offset < core_edge_period / 2.0 - 0.2)
+        return t;
+      t += 0.13;
+    end
+    return t;
+  endfunction
+
   // Assert one or both resets for the minimum length and release them, the
   // second one stagger ns after the first. The first request is offered from
   // the first link edge out of reset, and link_out_ready is high from the
@@ -3858,12 +3873,16 @@ module event_processor_tb;
     foreach (taken_kinds[k])
       taken_kinds[k] = 0;
     access_watch = 1;
+    if (core && order != RELEASE_LINK_FIRST)
+      #(early_in_core_cycle($realtime) - $realtime);
     if (order == RELEASE_CORE_FIRST)
       core_rst_n = 1;
     if (order == RELEASE_LINK_FIRST)
       link_rst_n = 1;
-    if (order == RELEASE_CORE_FIRST || order == RELEASE_LINK_FIRST)
+    if (order == RELEASE_CORE_FIRST)
       #(clear_of_edges($realtime + stagger) - $realtime);
+    if (order == RELEASE_LINK_FIRST)
+      #(early_in_core_cycle($realtime + stagger) - $realtime);
     if (core)
       core_rst_n = 1;
     if (link)
@@ -4100,7 +4119,10 @@ module event_processor_tb;
   bit held_watch = 0;
   real held_window_start;
   real held_expected;
+  real held_expected_late;
   real held_taken;
+  int held_words;
+  int held_late_bubbles;
   int held_bubbles;
   int held_ready_edges;
 
@@ -4120,6 +4142,8 @@ module event_processor_tb;
       if (held_taken < 0.0) begin
         if (held_expected < 0.0 && $realtime > held_window_start && link_out_ready === 1'b1)
           held_expected = $realtime;
+        if (held_expected_late < 0.0 && $realtime > held_window_start + LINK_PERIOD && link_out_ready === 1'b1)
+          held_expected_late = $realtime;
         if (link_out_valid === 1'b1 && link_out_ready === 1'b1) begin
           held_taken = $realtime;
           if (link_out_kind !== 2'd1)
@@ -4128,10 +4152,17 @@ module event_processor_tb;
       end
       else if (link_out_ready === 1'b1) begin
         held_ready_edges++;
-        if (link_out_valid !== 1'b1)
-          held_bubbles++;
-        else if (link_out_kind === 2'd3 && link_out_last === 1'b1)
-          held_watch = 0;
+        if (link_out_valid !== 1'b1) begin
+          if (LATE_SYNC && held_words < 8 && held_late_bubbles == 0)
+            held_late_bubbles++;
+          else
+            held_bubbles++;
+        end
+        else begin
+          held_words++;
+          if (link_out_kind === 2'd3 && link_out_last === 1'b1)
+            held_watch = 0;
+        end
       end
     end
 
@@ -4185,7 +4216,10 @@ module event_processor_tb;
     held_ready_from = 1.0e12;
     held_window_start = 1.0e12;
     held_expected = -1.0;
+    held_expected_late = -1.0;
     held_taken = -1.0;
+    held_words = 0;
+    held_late_bubbles = 0;
     held_bubbles = 0;
     held_ready_edges = 0;
     ready_mode = READY_PATTERN;
@@ -4210,8 +4244,12 @@ module event_processor_tb;
       return;
     end
 
-    // taken at the first edge with link_out_ready high after R + N Tc + 4 Tl
-    if (held_taken < 0.0 || held_taken != held_expected)
+    // taken at the first edge with link_out_ready high after R + N Tc + 4 Tl,
+    // or after one more link cycle when the write pointer resolves late
+    if (LATE_SYNC && held_taken >= 0.0 && held_taken != held_expected && held_taken == held_expected_late)
+      progress($sformatf("%s, backlog %0d: first spectrum word taken %0.2f ns after the end word, one link cycle late",
+                         label, model.end_backlog, held_taken - end_edge));
+    else if (held_taken < 0.0 || held_taken != held_expected)
       fail($sformatf("%s, backlog %0d: first spectrum word taken %0.2f ns after the end word, expected %0.2f ns, the first edge with link_out_ready high after %0d core cycles plus 40 ns (%0.2f ns)",
                      label, model.end_backlog, held_taken - end_edge, held_expected - end_edge, cycles, held_window_start - end_edge));
     else
