@@ -159,7 +159,7 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.sum
 picture: $(BUILD)/3_place.png
 $(BUILD)/3_place.png: $(BUILD)/3_place.odb
 	LAYOUT_DEF=$(BUILD)/3_place.def LAYOUT_PNG=$@ IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/3_place_picture.log 2>&1 || { tail -5 $(BUILD)/3_place_picture.log; exit 1; }
+	  $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/3_place_picture.log 2>&1 || { tail -n 5 $(BUILD)/3_place_picture.log; exit 1; }
 congestion-map: $(BUILD)/5_1_congestion.png
 $(BUILD)/5_1_congestion.png: $(BUILD)/5_1_groute.odb scripts/congestion_map.py
 	$(PYTHON) scripts/congestion_map.py $(BUILD)/5_1_groute.guide $(BUILD)/4_cts.def $@ \
@@ -167,7 +167,7 @@ $(BUILD)/5_1_congestion.png: $(BUILD)/5_1_groute.odb scripts/congestion_map.py
 final-picture: $(BUILD)/final.png
 $(BUILD)/final.png: $(BUILD)/6_final.gds
 	LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/final_picture.log 2>&1 || { tail -5 $(BUILD)/final_picture.log; exit 1; }
+	  $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/final_picture.log 2>&1 || { tail -n 5 $(BUILD)/final_picture.log; exit 1; }
 
 # Hand-off views, one session a corner and mode and one for the corner-free views, with the pin order and their check
 VIEWS := build/views
@@ -223,7 +223,7 @@ timing-record:
 	    SPEF_FILE=$(SIGNOFF_DIR)/parasitics/$$spef.spef $(RECORD_TIMING) > $(RECORD_DIR)/timing_$$corner.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	[ $$status -eq 0 ] || { tail -5 $(RECORD_DIR)/timing_slow.log $(RECORD_DIR)/timing_fast.log; exit 1; }
+	[ $$status -eq 0 ] || { tail -n 5 $(RECORD_DIR)/timing_slow.log $(RECORD_DIR)/timing_fast.log; exit 1; }
 	@grep -h -E '^(record:|worst slack)' $(RECORD_DIR)/timing_slow.log $(RECORD_DIR)/timing_fast.log
 	$(RECORD) --record $(RECORD_DIR) tables
 	@echo "record: trial, a path report cut before its required time"
@@ -331,7 +331,7 @@ chip-top: $(VIEWS)/check.log
 	  VIEWS_DIR=$(VIEWS) CHIP_TOP_DIR=$(CHIP_TOP_DIR) TIMING_CORNER=$$corner TIMING_SIDE=block $(CHIP_TOP_TIMING) \
 	    > $(CHIP_TOP_DIR)/block_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	[ $$status -eq 0 ] || { tail -5 $(CHIP_TOP_DIR)/block_slow.log $(CHIP_TOP_DIR)/block_fast.log; exit 1; }
+	[ $$status -eq 0 ] || { tail -n 5 $(CHIP_TOP_DIR)/block_slow.log $(CHIP_TOP_DIR)/block_fast.log; exit 1; }
 	@grep -h '^timing:' $(CHIP_TOP_DIR)/block_slow.log $(CHIP_TOP_DIR)/block_fast.log
 	for corner in slow fast; do \
 	  VIEWS_DIR=$(VIEWS) BLOCK_LEF=$(VIEWS)/$(TOP).lef BLOCK_LIB=$(VIEWS)/$(TOP)_$$corner.lib CHIP_TOP_DIR=$(CHIP_TOP_DIR) \
@@ -344,7 +344,7 @@ chip-top: $(VIEWS)/check.log
 	  VIEWS_DIR=$(VIEWS) CHIP_TOP_DIR=$(CHIP_TOP_DIR) TIMING_MODE=shift TIMING_CORNER=$$corner TIMING_SIDE=block $(CHIP_TOP_TIMING) \
 	    > $(CHIP_TOP_DIR)/block_shift_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	[ $$status -eq 0 ] || { tail -5 $(CHIP_TOP_DIR)/block_shift_slow.log $(CHIP_TOP_DIR)/block_shift_fast.log; exit 1; }
+	[ $$status -eq 0 ] || { tail -n 5 $(CHIP_TOP_DIR)/block_shift_slow.log $(CHIP_TOP_DIR)/block_shift_fast.log; exit 1; }
 	@grep -h '^timing:' $(CHIP_TOP_DIR)/block_shift_slow.log $(CHIP_TOP_DIR)/block_shift_fast.log
 	for corner in slow fast; do \
 	  VIEWS_DIR=$(VIEWS) BLOCK_LEF=$(VIEWS)/$(TOP).lef BLOCK_LIB=$(VIEWS)/$(TOP)_shift_$$corner.lib CHIP_TOP_DIR=$(CHIP_TOP_DIR) \

@@ -168,7 +168,17 @@ foreach inst [$block getInsts] {
   if {![regexp {^hold[0-9]+$} $name]} continue
   set input [get_pins $name/A]
   set output [get_pins $name/X]
-  set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+  set arrival_in [get_property $input arrival_min_rise]
+  set arrival_out [get_property $output arrival_min_rise]
+
+  # Mark the cells on the scan enable, which case analysis leaves untimed here
+  if {![string is double -strict $arrival_in] || ![string is double -strict $arrival_out]
+      || [string match -nocase "*inf*" "$arrival_in $arrival_out"]} {
+    puts $writer "$name\tuntimed\tuntimed"
+    incr count
+    continue
+  }
+  set delay [expr {$arrival_out - $arrival_in}]
   puts $writer "$name\t[get_property $output slack_min]\t$delay"
   incr count
 }

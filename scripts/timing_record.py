@@ -296,7 +296,10 @@ def hold_classes(netlist, directions, clocks, timing, stages):
         kind = classify_hold(netlist, sources, sinks, domains)
         if name not in timing:
             fail(f"hold cell {name} has no timing")
-        slacks[kind].append(timing[name])
+        if timing[name] is None and kind != "scan enable":
+            fail(f"hold cell {name} of class {kind} is untimed in func")
+        if timing[name] is not None:
+            slacks[kind].append(timing[name])
         if name not in stages:
             fail(f"hold cell {name} is in no stage layout")
         by_stage[kind][stages[name]] += 1
@@ -317,6 +320,8 @@ def classify_hold(netlist, sources, sinks, domains):
         return "scan chain"
     if any(pin == "RESET_B" for _, pin in sinks):
         return "reset"
+    if ("port", "scan_en") in sources:
+        return "scan enable"
     if any(name == "port" for name, _ in sources | sinks):
         return "port"
     if any(MACRO_CELL.match(netlist.cells[name]) for name, _ in sources):
@@ -852,11 +857,14 @@ def format_holds(rows, delays, examples, skews, slacks, by_stage):
                           for cell in sorted(delays[kind], key=lambda key: -delays[kind][key]))
         skew = f"{sum(skews[kind]) / len(skews[kind]):+.3f}" if skews[kind] else "n/a"
         ordered = sorted(slack for slack, _ in slacks[kind])
-        median = ordered[len(ordered) // 2]
-        needed = sum(1 for slack, delay in slacks[kind] if slack < delay)
         stage_counts = [str(by_stage[kind][stage]) for _, stage in STAGES]
-        table.append([kind, str(count)] + stage_counts + [skew, f"{median:.3f}", f"{100 * needed / count:.0f}%",
-                                                           cells])
+        if ordered:
+            median = f"{ordered[len(ordered) // 2]:.3f}"
+            needed = sum(1 for slack, delay in slacks[kind] if slack < delay)
+            share = f"{100 * needed / len(ordered):.0f}%"
+        else:
+            median, share = "untimed in func", "n/a"
+        table.append([kind, str(count)] + stage_counts + [skew, median, share, cells])
     total = sum(rows.values())
     stage_totals = [str(sum(by_stage[kind][stage] for kind in rows)) for _, stage in STAGES]
     table.append(["Total", str(total)] + stage_totals + ["", "", "", ""])
@@ -966,7 +974,10 @@ def run(arguments, report):
         clocks[row["sink"].replace("\\", "").rsplit("/", 1)[0]] = float(row["arrival_max_ns"])
     timing = {}
     for row in read_tsv(os.path.join(record, "hold_cells_fast.tsv"), ["cell", "slack_min_ns", "delay_ns"]):
-        timing[row["cell"]] = (float(row["slack_min_ns"]), float(row["delay_ns"]))
+        if row["slack_min_ns"] == "untimed" and row["delay_ns"] == "untimed":
+            timing[row["cell"]] = None
+        else:
+            timing[row["cell"]] = (float(row["slack_min_ns"]), float(row["delay_ns"]))
     stages = hold_stages(arguments.build)
     periods = {clock: figure(report, f"period_{clock}_ns") for clock in ("core_clk", "link_clk")}
     sections.insert(2, near_period(os.path.join(record, "all_ends_slow.txt"), periods, 0.1))
