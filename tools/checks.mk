@@ -39,7 +39,7 @@ mutant-proofs:
 $(ROUTE_NETLIST): $(BUILD)/5_4_wires.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	LAYOUT_DEF=$(BUILD)/5_4_wires.def NETLIST_FILE=$@ $(LAYOUT) scripts/write_netlist.tcl > $(CHECKS)/route/write_netlist.log 2>&1 \
-	  || { tail -5 $(CHECKS)/route/write_netlist.log; rm -f $@; echo "netlist: FAIL, none written from $(BUILD)/5_4_wires.def"; exit 1; }
+	  || { tail -n 5 $(CHECKS)/route/write_netlist.log; rm -f $@; echo "netlist: FAIL, none written from $(BUILD)/5_4_wires.def"; exit 1; }
 	@grep '^netlist:' $(CHECKS)/route/write_netlist.log
 
 # Routed netlist with stitched chains against the RTL, in functional mode
@@ -98,9 +98,9 @@ bench-sim:
 	  echo "bench $$run: running"; \
 	  timeout 300 $(POPPY_FOUR_STATE) -DFUNCTIONAL $(CELL_MODEL_FILES) $(BENCH_FILES) --top event_processor_tb \
 	    +test=$$run +period_ns=8.771 > $(CHECKS)/bench/$$run.log 2>&1 \
-	    || { tail -5 $(CHECKS)/bench/$$run.log; echo "bench $$run: FAIL"; exit 1; }; \
+	    || { tail -n 5 $(CHECKS)/bench/$$run.log; echo "bench $$run: FAIL"; exit 1; }; \
 	  tail -1 $(CHECKS)/bench/$$run.log | grep -q '^BENCH PASS' \
-	    || { tail -5 $(CHECKS)/bench/$$run.log; echo "bench $$run: FAIL, last line is not BENCH PASS"; exit 1; }; \
+	    || { tail -n 5 $(CHECKS)/bench/$$run.log; echo "bench $$run: FAIL, last line is not BENCH PASS"; exit 1; }; \
 	  echo "bench $$run: PASS"; \
 	done
 	@seed=0; for run in $(BENCH_RUNS); do \
@@ -108,9 +108,9 @@ bench-sim:
 	  echo "late-sync bench $$run: running, seed $$seed"; \
 	  timeout 300 $(POPPY_FOUR_STATE) -DFUNCTIONAL -DEP_LATE_SYNC $(CELL_MODEL_FILES) $(LATE_SYNC_MODEL) $(BENCH_FILES) --top event_processor_tb \
 	    +test=$$run +late_sync_seed=$$seed +period_ns=8.771 > $(CHECKS)/bench/late_$$run.log 2>&1 \
-	    || { tail -5 $(CHECKS)/bench/late_$$run.log; echo "late-sync bench $$run: FAIL"; exit 1; }; \
+	    || { tail -n 5 $(CHECKS)/bench/late_$$run.log; echo "late-sync bench $$run: FAIL"; exit 1; }; \
 	  tail -1 $(CHECKS)/bench/late_$$run.log | grep -q '^BENCH PASS' \
-	    || { tail -5 $(CHECKS)/bench/late_$$run.log; echo "late-sync bench $$run: FAIL, last line is not BENCH PASS"; exit 1; }; \
+	    || { tail -n 5 $(CHECKS)/bench/late_$$run.log; echo "late-sync bench $$run: FAIL, last line is not BENCH PASS"; exit 1; }; \
 	  grep 'synchroniser input changes resolved one cycle late' $(CHECKS)/bench/late_$$run.log \
 	    || { echo "late-sync bench $$run: FAIL, no count of late changes"; exit 1; }; \
 	  echo "late-sync bench $$run: PASS"; \
