@@ -446,7 +446,7 @@ timing must read exactly one model of its own mode.
 
 The shift arcs are kept out of the functional models because a Liberty cell has
 one set of arcs for every mode, and a chip's timing reads them all. In the
-functional models the enable's setup arc of 9.6 ns would be timed against the
+functional models the enable's setup arc of 9.5 ns would be timed against the
 114 MHz clock wherever the chip does not hold ``scan_en``, and the minimum
 periods would carry the shift uncertainty. Each model is read with the
 constraints of its own mode instead, as the block's own sign-off does it.
@@ -456,7 +456,7 @@ of ``scan_core_in``, ``scan_link_in``, ``scan_core_out`` and ``scan_link_out``
 in the shift models agree with the functional models' within 1 ps. The shift
 models add the enable's arcs and the shift period's figures. The table gives
 the values of the first chain of each clock at the smallest slew and load,
-from ``make views`` on the views of ``signoff-9``. Each value is the larger of
+from ``make views`` on the views of release 1.1. Each value is the larger of
 rise and fall.
 
 .. list-table::
@@ -470,59 +470,60 @@ rise and fall.
    * - ``scan_core_in[0]`` setup
      - ``core_clk``
      - -0.817 ns
-     - -0.464 ns
+     - -0.463 ns
    * - ``scan_core_in[0]`` hold
      - ``core_clk``
      - 1.241 ns
-     - 0.646 ns
+     - 0.645 ns
    * - ``scan_core_out[0]`` clock-to-output
      - ``core_clk``
      - 3.118 ns
      - 1.352 ns
    * - ``scan_link_in[0]`` setup
      - ``link_clk``
-     - 1.008 ns
-     - 0.202 ns
+     - 1.003 ns
+     - 0.200 ns
    * - ``scan_link_in[0]`` hold
      - ``link_clk``
-     - -0.419 ns
-     - 0.022 ns
+     - -0.415 ns
+     - 0.023 ns
    * - ``scan_link_out[0]`` clock-to-output
      - ``link_clk``
      - 3.162 ns
-     - 1.291 ns
+     - 1.292 ns
    * - ``scan_en`` setup
      - ``core_clk``
-     - 9.596 ns
-     - 3.406 ns
+     - 9.532 ns
+     - 3.369 ns
    * - ``scan_en`` hold
      - ``core_clk``
-     - 2.179 ns
-     - 0.983 ns
+     - 1.563 ns
+     - 0.744 ns
    * - ``scan_en`` setup
      - ``link_clk``
-     - 4.721 ns
-     - 1.661 ns
+     - 4.675 ns
+     - 1.638 ns
    * - ``scan_en`` hold
      - ``link_clk``
-     - -0.617 ns
-     - -0.089 ns
+     - -0.575 ns
+     - -0.069 ns
    * - minimum period
      - ``core_clk``
-     - 9.696 ns
-     - 4.813 ns
+     - 9.583 ns
+     - 4.803 ns
    * - minimum period
      - ``link_clk``
      - 8.755 ns
      - 4.037 ns
 
 The enable reaches about 27,000 flops through its own buffer tree, which no
-sign-off mode times, because both modes hold ``scan_en`` by case analysis. Its
-hold to ``core_clk`` is tight. At the fast corner the enable must change at
-least 1.03 ns after the ``core_clk`` edge at the block's pin, which is 35 ps
-later than the shift budget's minimum input delay of 0 ns gives (0.997 ns
-after the edge, at the reference register). Delay the enable at the chip by at
-least that much, and check it with the shift models.
+sign-off mode times, because both modes hold ``scan_en`` by case analysis. The
+layout's last repair therefore times the enable's hold with the enable free,
+and the test chip top fails if the enable's own slack in the block is negative
+at the shift budget. On release 1.1 its hold slack to ``core_clk`` is
++0.210 ns at the fast corner and +0.649 ns at the slow corner, with a minimum
+input delay of 0 ns at the reference register. Release 1.0 missed that hold by
+35 ps at the flop wired straight to the pin.
 
 The shift models leave out what the functional models leave out, and also
 capture. A capture cycle runs with ``test_mode`` high and ``scan_en`` low,
