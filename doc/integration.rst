@@ -8,9 +8,10 @@ unmirrored, because the sample pins are in lane order from west to east and the
 link pins are on the north edge. The floorplan settings give a 4:1 die, which
 is derived in "Event processor specification", section "Floorplan".
 
-The block of run ``signoff-9`` (commit 5e47026, the frozen outline) is
-5050.08 x 1262.52 um (6.376 mm2), with the core inset by 13.44 um on the west
-and east and 7.56 um on the south and north. Take every size, pin position and
+The block of release 1.1 (commit 8d206a3, sign-off run ``signoff-10``) keeps
+the outline frozen for release 1.0. It is 5050.08 x 1262.52 um (6.376 mm2),
+with the core inset by 13.44 um on the west and east and 7.56 um on the south
+and north. Take every size, pin position and
 count from the views rather than from these notes.
 
 Hand-off views
@@ -99,7 +100,7 @@ Take exact positions from that file. The table below gives the arrangement.
      - either side of ``link_clk``, at a pitch of 1.92 um, all within the
        centre channel
 
-In the views of ``signoff-9`` the south edge has 457 pins and the north edge 105.
+In the views of release 1.1 the south edge has 457 pins and the north edge 105.
 Route the ADC buses straight north into the block, lane by lane, so that each
 lane's wires stay short and of equal length. Note that the link scan pins are
 on the south edge with the other test pins, although they are timed on
@@ -165,9 +166,9 @@ takes more of the block's share, so keep the pitch above.
 Fed at the crossings of the sparsest strap layout that these rules allow
 (seven chip straps for each net, 174.57 um apart, the outer ones 100 um inside
 the core edges), the workload gives a worst static drop of 1.50 mV (0.13%) at
-the typical corner (run ``signoff-9``, feed points from ``make feed-points``,
+the typical corner (run ``signoff-10``, feed points from ``make feed-points``,
 ``runs/feed_points.rst``). The test top builds the same
-sparse layout from the views of ``signoff-9``, seven pairs at 177.27 um, and
+sparse layout from the views of release 1.1, seven pairs at 177.27 um, and
 joins each of the 133 TopMetal1 pins at seven crossings.
 
 TopMetal2 spacing
@@ -219,8 +220,9 @@ uncertainty is 3% of the period and the hold uncertainty 50 ps.
 Each clock pin drives the block's own tree. The Liberty views carry its
 insertion delay as the clock's minimum and maximum tree path, which the chip's
 clock tree must take into account when it balances the block against its
-neighbours. The figures below are from the views of ``signoff-9``, at the
-smallest input slew, and from its sign-off report for the mean arrival.
+neighbours. The figures below are from the views of release 1.1, at the
+smallest input slew, and from the report of run ``signoff-10`` for the mean
+arrival.
 
 .. list-table::
    :header-rows: 1
@@ -233,19 +235,19 @@ smallest input slew, and from its sign-off report for the mean arrival.
      - ``link_clk`` fast
    * - insertion, least to largest
      - 1.516 to 2.833 ns
-     - 0.686 to 1.241 ns
+     - 0.686 to 1.235 ns
      - 1.280 to 1.329 ns
      - 0.598 to 0.629 ns
    * - mean arrival at the registers
-     - 2.338 ns
-     - 1.049 ns
+     - 2.336 ns
+     - 1.048 ns
      - 1.390 ns
      - 0.646 ns
 
 The spread of ``core_clk`` insertion includes the bank macros, which the tree
 clocks ahead of the registers that capture their read data. In run
-``signoff-9`` the registers' arrivals spread by 0.784 ns at the slow corner,
-the bank macros included, and those on port paths lie within 0.198 ns of the
+``signoff-10`` the registers' arrivals spread by 0.786 ns at the slow corner,
+the bank macros included, and those on port paths lie within 0.196 ns of the
 mean (sign-off's port skew).
 
 Port budgets
@@ -317,7 +319,7 @@ it from every output delay, the late arrival for ``-max`` and the early one for
 ``-min``. The SDC view cannot be read on the models as it stands, because its
 ``-reference_pin`` options name registers inside the block. ``make chip-top``
 measures the arrivals on the routed block and prints them. The figures below
-are from the views of ``signoff-9``.
+are from the views of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -329,18 +331,18 @@ are from the views of ``signoff-9``.
      - ``link_clk`` slow
      - ``link_clk`` fast
    * - late, for ``-max``
-     - 2.455 ns
-     - 1.102 ns
+     - 2.453 ns
+     - 1.100 ns
      - 1.459 ns
      - 0.679 ns
    * - early, for ``-min``
-     - 2.221 ns
-     - 0.997 ns
+     - 2.219 ns
+     - 0.995 ns
      - 1.320 ns
      - 0.614 ns
 
 For example, at the slow corner the sample inputs take
-``set_input_delay -clock core_clk -max 5.955`` and ``-min 2.221``, and the link
+``set_input_delay -clock core_clk -max 5.953`` and ``-min 2.219``, and the link
 outputs take ``set_output_delay -clock link_clk -max 3.041`` and ``-min -1.320``.
 Keep the block's drivers and loads, its 5% derates and its clock
 uncertainty, which the comparison under "Checking the views" also applies to
@@ -433,7 +435,8 @@ and the shift models time it against both clocks. The SRAM macros are not on any
 tied inactive, so the memories cannot be tested through this block.
 
 The core domain has 32 chains of 824 to 829 flops and the link domain 2
-chains of 211 to 213 flops (run ``place-9``).
+chains of 212 and 216 flops (the routed netlist of release 1.1, as
+``scripts/scan_chains.py`` traces it).
 
 Scan shift models
 ~~~~~~~~~~~~~~~~~
@@ -518,7 +521,7 @@ rise and fall.
 
 The enable reaches about 27,000 flops through its own buffer tree, which no
 sign-off mode times, because both modes hold ``scan_en`` by case analysis. The
-layout's last repair therefore times the enable's hold with the enable free,
+wires stage therefore repairs the enable's hold with the enable free,
 and the test chip top fails if the enable's own slack in the block is negative
 at the shift budget. On release 1.1 its hold slack to ``core_clk`` is
 +0.210 ns at the fast corner and +0.649 ns at the slow corner, with a minimum
@@ -543,7 +546,7 @@ What the views leave out
 - The wire resistance of a port's net inside the block. Liberty gives a pin a
   lumped capacitance, so a port whose net runs far inside the block is timed
   slightly apart from the routed block. Each port's buffer stands at its pin,
-  so the port nets are short. In the views of ``signoff-9`` the largest gap is
+  so the port nets are short. In the views of release 1.1 the largest gap is
   ``adc_marker``, 33 ps pessimistic for hold.
 - Asynchronous reset arcs, as described under "Resets".
 
@@ -588,16 +591,17 @@ of 50 ps is the smallest margin that the chip relies on at a port, and 20 ps
 keeps a model error well inside it.
 
 The test top is timed twice, with ideal wires for the comparison and again on
-its own extracted wires, which only report the chip's share. Seven trials run
+its own extracted wires, which only report the chip's share. Eight trials run
 first, and each must fail with its own message: a VDD strap of the abstract
 cut short, the chip straps 4 um apart, one net's wires taken out, a pin of
 the abstract moved by one track, a port taken out of the slow model, one
-input's setup times raised by 0.1 ns, and the setup of ``scan_core_in[0]``
-raised by 0.1 ns in the slow shift model. They are generated by the scripts
+input's setup times raised by 0.1 ns, the setup of ``scan_core_in[0]``
+raised by 0.1 ns in the slow shift model, and the enable's fast hold slack in
+the block set to -35 ps. They are generated by the scripts
 in ``tests/cases/``.
 
-The views of ``signoff-9`` give the results below (``make chip-top`` on commit
-c30b4fc, which writes the models with the reset pins untimed).
+The views of release 1.1 give the results below (``make chip-top`` on the
+views of the layout that run ``signoff-10`` signed off).
 
 .. list-table::
    :header-rows: 1
@@ -611,7 +615,7 @@ c30b4fc, which writes the models with the reset pins untimed).
    * - abstract
      - passes, all 562 pins match the GDS, the routed DEF and the pin order
    * - models
-     - passes, both resets untimed, input capacitances 2.4 to 38.2 fF (slow)
+     - passes, both resets untimed, input capacitances 2.4 to 37.4 fF (slow)
        and within 5% of the block's nets
    * - timing, slow setup
      - passes, 556 of 556 ports within 20 ps
@@ -632,8 +636,9 @@ that reads a port more than 20 ps better fails.
 
 The ends of the first chain of each clock and the enable compare as below in
 shift (slack in the block, then on the model, in ns). With the tester's budgets
-of 10 ns, the chains keep over 26 ns of setup slack. The enable's fast hold is
-the miss described under "Scan shift models".
+of 10 ns, the chains keep over 26 ns of setup slack. The enable keeps
+0.210 ns of fast hold slack, where release 1.0 missed by 35 ps (see "Scan shift
+models").
 
 .. list-table::
    :header-rows: 1
@@ -645,36 +650,36 @@ the miss described under "Scan shift models".
      - Fast setup
      - Fast hold
    * - ``scan_core_in[0]``
-     - 27.218, 27.221
-     - 0.863, 0.860
-     - 28.183, 28.185
-     - 0.275, 0.273
+     - 27.219, 27.222
+     - 0.862, 0.859
+     - 28.185, 28.186
+     - 0.274, 0.272
    * - ``scan_core_out[0]``
-     - 27.790, 27.786
-     - 0.805, 0.808
-     - 28.407, 28.404
-     - 0.284, 0.286
+     - 27.788, 27.784
+     - 0.806, 0.810
+     - 28.406, 28.403
+     - 0.285, 0.287
    * - ``scan_link_in[0]``
-     - 26.383, 26.385
-     - 1.627, 1.625
-     - 27.940, 27.941
-     - 0.518, 0.516
+     - 26.388, 26.390
+     - 1.623, 1.621
+     - 27.942, 27.943
+     - 0.517, 0.515
    * - ``scan_link_out[0]``
-     - 26.746, 26.742
+     - 26.745, 26.741
      - 1.737, 1.741
      - 28.045, 28.044
      - 0.607, 0.608
    * - ``scan_en``
-     - 16.683, 16.682
-     - 0.013, 0.012
-     - 24.263, 24.262
-     - -0.035, -0.035
+     - 16.751, 16.749
+     - 0.649, 0.647
+     - 24.305, 24.304
+     - 0.210, 0.210
 
 The trial with the raised scan setup fails with
-``off by 97 ps in shift: scan_core_in[0] 27.218 in the block, 27.121 on the
+``off by 97 ps in shift: scan_core_in[0] 27.219 in the block, 27.122 on the
 model``.
 
-On its routed wires the test top keeps at least 1.096 ns of setup slack
-(``link_out_data[4]``) and 0.192 ns of hold slack (``scan_core_in[31]``) at
+On its routed wires the test top keeps at least 1.100 ns of setup slack
+(``link_out_data[4]``) and 0.191 ns of hold slack (``scan_core_in[31]``) at
 any port. Its longest route, to the east edge, moves ``scan_core_out[31]`` by
 305 ps at the slow corner.
