@@ -634,9 +634,10 @@ capture. The macros are not on any chain.
      - 2
      - ``scan_link_in``, ``scan_link_out``
 
-The stitched placement (run ``place-9``, ``runs/floorplan_channels.rst``) gives
-32 core chains of 824 to 829 flops and 2 link chains of 211 to 213 flops. The
-scan shift simulation (``make -f Makefile -f tools/checks.mk scan-shift``)
+The placement of release 1.1 gives 32 core chains of 824 to 829 flops and 2
+link chains of 212 and 216 flops (``make check``). Run ``place-9``
+(``runs/floorplan_channels.rst``) gave 211 to 213 flops in the link chains. The
+scan shift simulation (``make scan-shift``)
 shifts a random pattern through every chain in exactly its traced length.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper,
