@@ -76,6 +76,10 @@ Run                                 Stage       WNS (ns)    TNS (ns)   Hold     
 ``outline-5`` (clean, two passes)   wires       +0.015      0.00       +0.074    0            0      2.88
 ``signoff-9`` (``outline-5``)       sign-off    +0.015      0.00       +0.074    n/a          0      2.88
 ``release-1.0`` (``outline-5``)     sign-off    +0.015      0.00       +0.074    n/a          0      2.88
+``wires-2`` (enable hold repair)    wires       +0.124      0.00       +0.082    0            0      2.88
+``signoff-10`` (``wires-2``)        sign-off    +0.125      0.00       +0.082    n/a          0      2.88
+``outline-6`` (clean, 8d206a3)      wires       +0.124      0.00       +0.082    0            0      2.88
+``release-1.1`` (``outline-6``)     sign-off    +0.125      0.00       +0.082    n/a          0      2.88
 ==================================  ==========  ==========  =========  ========  ===========  =====  ==========
 
 Records:
@@ -87,8 +91,12 @@ Records:
 - ``signoff_9.rst``: the whole sign-off from a clean checkout in the frozen
   outline, which passes, and the two rebuilds that failed before it.
 - ``release_1_0.rst``: the release run of commit 5e47026.
+- ``signoff_10.rst``: the scan enable's hold miss that the shift models showed,
+  its repair in the wires stage, and the whole sign-off run of that layout.
+- ``drc_extra.rst``: the kit's extra DRC rules, their run times and result.
+- ``release_1_1.rst``: release 1.1 of commit 8d206a3 from a clean checkout.
 - ``paths_power.rst``: the worst paths, hold cells, clock trees and power of
-  release 1.0, with what limits each class of path.
+  release 1.1, with what limits each class of path.
 - ``pair_trial.rst``: upright banks, pin access and grid hookup.
 - ``first_placement.rst``: the full design through placement, region densities.
 - ``floorplan_channels.rst``: upright peak-list macros, wider pair channels, read
