@@ -9,6 +9,11 @@ which you can run again on the next release build::
 
     make timing-record BUILD=<build>/flow SIGNOFF_DIR=<build>/signoff/event_processor
 
+Made again on the clean-checkout build of release 1.1 with its release run
+(``SIGNOFF_DIR=<build>/signoff/release``, run ``release-1.1``), the target gives
+the same path, hold-cell and clock tables. Only the power of a few rows moves,
+by 0.01 mW.
+
 The target reads these files of the release build and of its sign-off folder:
 
 =======================================================================  ===========================================
