@@ -66,7 +66,9 @@ Limits of the verification, as run:
   interface gives no bound for when `link_out_valid` first rises.
 - Latency, marker, readout-start and `link_in_ready` bounds are checked in RTL
   simulation twice: as written, and in a second testbench build
-  (`EP_LATE_SYNC`, an extra bench in sign-off and in `make bench-sim`) in which
+  (`EP_LATE_SYNC`, an extra bench that sign-off's coverage check runs in
+  `make ci`, and a second loop of `make bench-sim`; a release run leaves extra
+  benches out) in which
   a change that reaches a synchroniser in the second half of the cycle before
   an edge resolves one cycle late at random, reset synchronisers included. The
   bounds of `doc/interface.rst` allow one late cycle at each synchroniser on a
@@ -92,8 +94,9 @@ Limits of the verification, as run:
 - The kit's extra DRC rules ran with `signoff run --only drc`, on release
   1.0's layout (`drc-extra-1`, clean, 2 h 57 min) and on this layout
   (`drc-extra-2`, still running at this commit), not inside a whole sign-off
-  run of the release checkout (`runs/drc_extra.rst`). The kit's density rules are not run:
-  the block has filler cells but no metal or active fill, which the chip adds.
+  run of the release checkout (`runs/drc_extra.rst`). The kit's density
+  rules are not run: the block has filler cells but no metal or active fill,
+  which the chip adds.
 - The test chip top (`make chip-top`) checks connectivity and TM2.bR with its
   own geometry and routes on ideal top wires; the kit's DRC deck is not run on
   it. It compares the functional and the shift models with the routed block
