@@ -37,7 +37,17 @@ whole run now takes about as long as the front-end deck.
 
 Run ``drc-extra-2`` reads the layout of release 1.1 (the GDS of
 ``signoff-10``, whose final DEF is byte-identical to the release's) with the
-configuration of 8d206a3. It was still running when this record was written.
+configuration of 8d206a3, whose time-outs of eight times served. It passed
+in 10,515 s, every deck again without a marker (front-end extra deck
+10,087 s, latch-up LU.c and LU.c1 4,655 s, LU.d 1,863 s, LU.d1 1,810 s,
+LU.a 794 s, metal and via rules 997 s)::
+
+    PASS  drc          3 of 3 items passed, 10515 s
+            note: density was not checked
+
+Nothing needed fixing. The extra rules have not yet run inside a whole
+sign-off run: ``make signoff`` was not run as a whole on the release
+checkout (``runs/release_1_1.rst``).
 
 The kit's density rules were not run (``decks.density`` is false). The block
 carries filler cells but no metal or active fill, which the chip adds, and the

@@ -61,6 +61,6 @@ the kit's extra rules needs about three hours for the extra front-end deck
 (``runs/drc_extra.rst``), which would not have ended before the release had
 to land. Its other parts ran here: the project's checks inside ``make ci``,
 the views and the test chip top. The extra rules ran on this layout as
-``drc-extra-2``, on the GDS of ``signoff-10``. The kit's
+``drc-extra-2``, on the GDS of ``signoff-10``, and passed with no marker. The kit's
 density rules were not run. ``runs/signoff.csv`` is still that of
 ``signoff-9``, which ``--record`` would renew from a whole run.

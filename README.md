@@ -21,8 +21,8 @@ release bars, 30 checks passed (run `release-1.1`, record
 was not run as a whole on that checkout, since its sign-off run with the kit's
 extra DRC rules takes about three hours; its other parts ran there. The final
 DEF is byte-identical to that of the whole sign-off run `signoff-10` (commit
-4a6f60e), which also passed, and `drc-extra-2` runs the extra rules on that
-layout. Release 1.1 repairs the hold of the scan enable, which release 1.0 missed by 35 ps at
+4a6f60e), which also passed, and the kit's extra DRC rules pass on that layout
+(`drc-extra-2`). Release 1.1 repairs the hold of the scan enable, which release 1.0 missed by 35 ps at
 the fast corner against the tester's budget, and adds shift-mode timing models,
 the kit's extra DRC rules in every whole sign-off run, and tests of the first
 access after each reset, of the readout start with the output held, and of
@@ -46,7 +46,7 @@ run that made it.
 | Static IR drop | 3% per rail | 0.13% (1.50 mV), fed at the chip's TopMetal2 crossings | 8d206a3, `release-1.1` |
 | Sustained spectrum workload, one apex per eight samples | >= 0.125 apexes a sample, 0 queue overflows, 0 dropped apexes | 0.125, 0, 0 | 8d206a3, `release-1.1` bench `+test=workload` |
 | Global route overflow | 0 | 0 | 8d206a3, `make check-route` in `make ci` |
-| Router DRC, kit DRC, LVS | clean | 0 router markers; DRC main rules clean; extra rules clean on release 1.0's layout (`drc-extra-1`), on this layout still running (`drc-extra-2`); LVS clean | 8d206a3, `release-1.1`; 4a6f60e, `drc-extra-2` |
+| Router DRC, kit DRC, LVS | clean | 0 router markers; DRC main rules clean; extra rules clean (`drc-extra-2`, 0 markers); LVS clean | 8d206a3, `release-1.1`; 4a6f60e, `drc-extra-2` |
 
 Open items: none of the targets. Setup closes with 125 ps to spare at the slow
 corner. `runs/paths_power.rst` gives the worst paths, hold cells, clock trees
@@ -93,7 +93,7 @@ Limits of the verification, as run:
   and toggling in a fixed and a seeded random pattern.
 - The kit's extra DRC rules ran with `signoff run --only drc`, on release
   1.0's layout (`drc-extra-1`, clean, 2 h 57 min) and on this layout
-  (`drc-extra-2`, still running at this commit), not inside a whole sign-off
+  (`drc-extra-2`, clean, 2 h 55 min), not inside a whole sign-off
   run of the release checkout (`runs/drc_extra.rst`). The kit's density
   rules are not run: the block has filler cells but no metal or active fill,
   which the chip adds.
