@@ -97,7 +97,7 @@ bench-sim:
 	@for run in $(BENCH_RUNS); do \
 	  echo "bench $$run: running"; \
 	  timeout 300 $(POPPY_FOUR_STATE) -DFUNCTIONAL $(CELL_MODEL_FILES) $(BENCH_FILES) --top event_processor_tb \
-	    +test=$$run +period_ns=8.771 > $(CHECKS)/bench/$$run.log 2>&1 \
+	    +test=$$run +period_ns=$(CORE_PERIOD_NS) > $(CHECKS)/bench/$$run.log 2>&1 \
 	    || { tail -n 5 $(CHECKS)/bench/$$run.log; echo "bench $$run: FAIL"; exit 1; }; \
 	  tail -1 $(CHECKS)/bench/$$run.log | grep -q '^BENCH PASS' \
 	    || { tail -n 5 $(CHECKS)/bench/$$run.log; echo "bench $$run: FAIL, last line is not BENCH PASS"; exit 1; }; \
@@ -107,7 +107,7 @@ bench-sim:
 	  seed=$$((seed + 1)); \
 	  echo "late-sync bench $$run: running, seed $$seed"; \
 	  timeout 300 $(POPPY_FOUR_STATE) -DFUNCTIONAL -DEP_LATE_SYNC $(CELL_MODEL_FILES) $(LATE_SYNC_MODEL) $(BENCH_FILES) --top event_processor_tb \
-	    +test=$$run +late_sync_seed=$$seed +period_ns=8.771 > $(CHECKS)/bench/late_$$run.log 2>&1 \
+	    +test=$$run +late_sync_seed=$$seed +period_ns=$(CORE_PERIOD_NS) > $(CHECKS)/bench/late_$$run.log 2>&1 \
 	    || { tail -n 5 $(CHECKS)/bench/late_$$run.log; echo "late-sync bench $$run: FAIL"; exit 1; }; \
 	  tail -1 $(CHECKS)/bench/late_$$run.log | grep -q '^BENCH PASS' \
 	    || { tail -n 5 $(CHECKS)/bench/late_$$run.log; echo "late-sync bench $$run: FAIL, last line is not BENCH PASS"; exit 1; }; \
