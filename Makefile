@@ -19,7 +19,21 @@ endif
 
 SETTINGS := flow/settings.tcl flow/layout_settings.tcl flow/load.tcl tools/hooks.tcl
 
-.PHONY: congestion-map wires reset-domains dangling all synth floorplan place cts groute route eco gds picture final-picture check early check-route ci ci-flow ci-bench signoff clean-flow FORCE views feed-points
+# Speed grade of the layout: the one layout is built to the core period of this
+# configuration's functional mode, and every read of the functional constraints
+# (synthesis, layout, views, records, bench runs) takes it from here
+FLOW_CONFIG ?= signoff/event_processor.toml
+CORE_PERIOD_NS := $(shell $(PYTHON) scripts/grade.py period $(FLOW_CONFIG))
+ifeq ($(filter grade:%,$(CORE_PERIOD_NS)),)
+export CORE_PERIOD_NS
+else
+$(error $(CORE_PERIOD_NS))
+endif
+GRADE_CONFIGS := signoff/event_processor.toml signoff/event_processor_125.toml
+PERIOD_114 = $(shell $(PYTHON) scripts/grade.py period signoff/event_processor.toml)
+PERIOD_125 = $(shell $(PYTHON) scripts/grade.py period signoff/event_processor_125.toml)
+
+.PHONY: grades grade-design congestion-map wires reset-domains dangling all synth floorplan place cts groute route eco gds picture final-picture check early check-route ci ci-flow ci-bench signoff clean-flow FORCE views feed-points
 all: gds views
 
 # Stage inputs, by content
@@ -36,7 +50,7 @@ GDS_INPUTS := $(BUILD)/5_4_wires.odb $(SETTINGS) flow/final.tcl flow/merge_gds.p
 # Rewrite a stamp only when the checksums of its inputs change
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); $(TOOL_VERSIONS); } > $@.new
+	@{ sha256sum $(1); echo "CORE_PERIOD_NS $(CORE_PERIOD_NS)"; $(TOOL_VERSIONS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
@@ -174,7 +188,7 @@ VIEWS := build/views
 VIEWS_TRIAL := build/views_trial
 views: $(VIEWS)/check.log
 $(VIEWS)/check.log: $(BUILD)/6_final.gds flow/views.tcl flow/settings.tcl flow/layout_settings.tcl constraints/func.sdc constraints/shift.sdc \
-  scripts/pin_order.py scripts/check_views.py tests/cases/views_enable_untimed.py
+  signoff/event_processor.toml signoff/event_processor_125.toml scripts/pin_order.py scripts/check_views.py tests/cases/views_enable_untimed.py
 	@mkdir -p $(VIEWS)
 	for mode in func shift; do for corner in fast slow; do \
 	  VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) SPEF_FILE=$(BUILD)/5_4_wires_$$corner.spef $(LAYOUT) flow/views.tcl \
@@ -182,7 +196,9 @@ $(VIEWS)/check.log: $(BUILD)/6_final.gds flow/views.tcl flow/settings.tcl flow/l
 	done; done
 	VIEW_CORNER=none VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl \
 	  > $(VIEWS)/views_none.log 2>&1 || { tail -20 $(VIEWS)/views_none.log; exit 1; }
-	@grep -h '^views:' $(VIEWS)/views_func_*.log $(VIEWS)/views_shift_*.log $(VIEWS)/views_none.log
+	CORE_PERIOD_NS=$(PERIOD_125) VIEW_CORNER=none VIEW_SDC_NAME=$(TOP)_125.sdc VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl \
+	  > $(VIEWS)/views_sdc_125.log 2>&1 || { tail -20 $(VIEWS)/views_sdc_125.log; exit 1; }
+	@grep -h '^views:' $(VIEWS)/views_func_*.log $(VIEWS)/views_shift_*.log $(VIEWS)/views_none.log $(VIEWS)/views_sdc_125.log
 	cp $(BUILD)/6_final.gds $(VIEWS)/$(TOP).gds
 	$(PYTHON) scripts/pin_order.py $(BUILD)/6_final.def $(VIEWS)/$(TOP)_pins.csv
 	@echo "views: trial, the shift enable's arcs taken out of the slow shift model"
@@ -192,7 +208,7 @@ $(VIEWS)/check.log: $(BUILD)/6_final.gds flow/views.tcl flow/settings.tcl flow/l
 	$(PYTHON) tests/cases/views_enable_untimed.py $(VIEWS)/$(TOP)_shift_slow.lib $(VIEWS_TRIAL)/$(TOP)_shift_slow.lib scan_en
 	! $(PYTHON) scripts/check_views.py $(VIEWS_TRIAL) > $(VIEWS_TRIAL)/check.log 2>&1
 	grep 'FAIL  shift_slow lib: shift arcs on .*missing scan_en setup_rising to core_clk' $(VIEWS_TRIAL)/check.log
-	$(PYTHON) scripts/check_views.py $(VIEWS) > $@.new 2>&1 || { cat $@.new; exit 1; }
+	$(PYTHON) scripts/check_views.py $(VIEWS) $(TOP).sdc=$(PERIOD_114) $(TOP)_125.sdc=$(PERIOD_125) > $@.new 2>&1 || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@grep '^note' $@
 	@tail -1 $@
@@ -260,7 +276,21 @@ ci-flow: wires
 ci-bench:
 	signoff run signoff/event_processor.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench -j 8
 
-ci: ci-bench ci-flow mutant-proofs
+ci: grades ci-bench ci-flow mutant-proofs
+
+# The grades' configurations agree with their design descriptions and limits,
+# and once a configuration whose period disagrees with its design description
+grades:
+	$(PYTHON) scripts/grade.py check $(GRADE_CONFIGS)
+	$(PYTHON) scripts/grade.py design design.json $$($(PYTHON) scripts/grade.py period signoff/event_processor_125.toml) \
+	  | cmp - design_125.json || { echo "grades: FAIL, design_125.json is not as make grade-design writes it"; exit 1; }
+	@mkdir -p $(CHECKS)
+	! $(PYTHON) scripts/grade.py check tests/cases/grade_period_mismatch.toml > $(CHECKS)/grades_bad.log
+	grep -q 'grade: FAIL, tests/cases/grade_period_mismatch.toml: design.json gives core_clk period_ns 8.771, the functional mode 8.0' $(CHECKS)/grades_bad.log
+
+# The 125 MHz grade's design description, generated from design.json
+grade-design:
+	$(PYTHON) scripts/grade.py design design.json $$($(PYTHON) scripts/grade.py period signoff/event_processor_125.toml) > design_125.json
 
 # Whole sign-off of the routed design, then the project's own checks
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv.

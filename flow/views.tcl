@@ -33,6 +33,13 @@ source $rc_file
 set ::clock_tree_built 1
 
 # Write the corner-free views from a session of their own
+# A grade's constraints view alone, at the core period of its environment
+if {$corner eq "none" && [info exists ::env(VIEW_SDC_NAME)]} {
+  read_sdc $flow_root/constraints/func.sdc
+  write_sdc $views_dir/$::env(VIEW_SDC_NAME)
+  puts "views: wrote $::env(VIEW_SDC_NAME) at a core period of $::env(CORE_PERIOD_NS) ns"
+  exit
+}
 if {$corner eq "none"} {
   read_sdc $flow_root/constraints/func.sdc
   write_sdc $views_dir/$design_top.sdc

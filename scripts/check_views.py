@@ -157,11 +157,20 @@ def check_scan_arcs(corner, cell, ports):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: check_views.py VIEWS_DIR")
+    if len(sys.argv) < 2:
+        sys.exit("usage: check_views.py VIEWS_DIR [SDC_NAME=CORE_PERIOD_NS ...]")
     views = sys.argv[1]
+    # The constraints view of each speed grade, with the core period it must give
+    grades = {}
+    for argument in sys.argv[2:]:
+        name, _, period = argument.partition("=")
+        try:
+            grades[name] = float(period)
+        except ValueError:
+            sys.exit(f"views: FAIL, unparsed grade argument {argument}")
     files = {
         "gds": f"{TOP}.gds", "lef": f"{TOP}.lef", "netlist": f"{TOP}.v", "sdc": f"{TOP}.sdc",
+        **{f"sdc {name}": name for name in grades if name != f"{TOP}.sdc"},
         "pins": f"{TOP}_pins.csv", "slow": f"{TOP}_slow.lib", "fast": f"{TOP}_fast.lib",
         "shift_slow": f"{TOP}_shift_slow.lib", "shift_fast": f"{TOP}_shift_fast.lib",
         "spef_slow": f"{TOP}_slow.spef", "spef_fast": f"{TOP}_fast.spef",
@@ -232,9 +241,17 @@ def main():
         with open(path[f"spef_{corner}"]) as spef:
             head = spef.read(4096)
         judge(f'*DESIGN "{TOP}"' in head, f"{corner} spef: design {TOP}")
-    sdc = open(path["sdc"]).read()
-    for clock in CLOCKS:
-        judge(re.search(rf"create_clock -name {clock}\b", sdc) is not None, f"sdc: clock {clock}")
+    sdc_views = {"sdc": path["sdc"], **{f"sdc {name}": path[f"sdc {name}"] for name in grades if name != f"{TOP}.sdc"}}
+    for label, sdc_path in sdc_views.items():
+        sdc = open(sdc_path).read()
+        for clock in CLOCKS:
+            judge(re.search(rf"create_clock -name {clock}\b", sdc) is not None, f"{label}: clock {clock}")
+        wanted = grades.get(os.path.basename(sdc_path))
+        if wanted is not None:
+            match = re.search(r"create_clock -name core_clk -period ([0-9.]+)", sdc)
+            judge(match is not None and abs(float(match.group(1)) - wanted) < 1e-6,
+                  f"{label}: core_clk period {match.group(1) if match else 'not found'} ns, "
+                  f"the grade's {wanted} ns")
 
     # Check the pin order against the ports
     with open(path["pins"]) as table:
