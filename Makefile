@@ -435,3 +435,15 @@ chip-top: $(VIEWS)/check.log
 	grep 'negative slack in shift: scan_en hold -0.035 ns in the block' $(CHIP_TOP_TRIALS)/enable_hold/check.log
 	@echo "chip top: the views"
 	$(CHIP_TOP_CHECK) > $(CHIP_TOP_DIR)/check.log 2>&1; status=$$?; cat $(CHIP_TOP_DIR)/check.log; exit $$status
+
+# This build's layout against another build's, such as a release's: the final
+# DEF byte for byte and the GDS with only its write dates left out, then once
+# with one GDS byte changed, which must fail
+REFERENCE ?=
+.PHONY: same-layout
+same-layout:
+	@test -n "$(REFERENCE)" || { echo "same layout: FAIL, give REFERENCE=<build>/flow"; exit 1; }
+	$(PYTHON) scripts/same_layout.py $(BUILD) $(REFERENCE)
+	@mkdir -p $(CHECKS)
+	! $(PYTHON) scripts/same_layout.py $(BUILD) $(REFERENCE) --flip 1000 > $(CHECKS)/same_layout_bad.log
+	grep -q 'same layout: FAIL, 6_final.gds differs at record' $(CHECKS)/same_layout_bad.log
