@@ -221,21 +221,27 @@ feed-points: $(BUILD)/6_final.gds
 # Worst paths, hold cells, clock trees and power of a signed-off layout
 # The layout is timed on sign-off's own extraction, whose SPEF carries the
 # corner's capacitance factor, in one session a corner at two threads each.
-# Give BUILD and SIGNOFF_DIR to record another build, such as a release's.
+# Give BUILD and SIGNOFF_DIR to record another build, such as a release's, and
+# RECORD_CONFIG to time it at another grade's core period, which the sign-off
+# run in SIGNOFF_DIR must have used too.
 SIGNOFF_DIR ?= build/signoff/event_processor
 RECORD_DIR ?= build/record
+RECORD_CONFIG ?= $(FLOW_CONFIG)
 RECORD_LEFS = $(shell echo 'source flow/settings.tcl; puts [join [concat [list $$cell_lef] $$macro_lefs] " "]' | tclsh)
-RECORD = $(PYTHON) scripts/timing_record.py --build $(BUILD) --signoff $(SIGNOFF_DIR) $(addprefix --lef ,$(RECORD_LEFS))
+RECORD = $(PYTHON) scripts/timing_record.py --build $(BUILD) --signoff $(SIGNOFF_DIR) $(addprefix --lef ,$(RECORD_LEFS)) \
+  --period $$(cat $(RECORD_DIR)/period.txt)
 RECORD_TIMING = $(OPENROAD) -threads 2 -exit flow/record_timing.tcl
 
 .PHONY: timing-record
 timing-record:
 	@mkdir -p $(RECORD_DIR)/trial
+	$(PYTHON) scripts/grade.py period $(RECORD_CONFIG) > $(RECORD_DIR)/period.txt || { cat $(RECORD_DIR)/period.txt; exit 1; }
+	@echo "record: core_clk at $$(cat $(RECORD_DIR)/period.txt) ns, the functional mode of $(RECORD_CONFIG)"
 	$(RECORD) --record $(RECORD_DIR) inputs
 	@echo "record: both corners, two sessions side by side"
 	pids=""; for corner in slow fast; do \
 	  case $$corner in slow) spef=slow_1p08V_125C ;; *) spef=fast_1p32V_m40C ;; esac; \
-	  RECORD_CORNER=$$corner RECORD_DIR=$(RECORD_DIR) LAYOUT_DEF=$(BUILD)/6_final.def \
+	  CORE_PERIOD_NS=$$(cat $(RECORD_DIR)/period.txt) RECORD_CORNER=$$corner RECORD_DIR=$(RECORD_DIR) LAYOUT_DEF=$(BUILD)/6_final.def \
 	    SPEF_FILE=$(SIGNOFF_DIR)/parasitics/$$spef.spef $(RECORD_TIMING) > $(RECORD_DIR)/timing_$$corner.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
@@ -248,7 +254,7 @@ timing-record:
 	grep 'record: FAIL, path to .* has no arrival, required time or slack' $(RECORD_DIR)/trial/tables.log
 	@echo "record: trial, a sign-off folder without its report"
 	! $(PYTHON) scripts/timing_record.py --build $(BUILD) --signoff $(RECORD_DIR)/trial --record $(RECORD_DIR)/trial \
-	  inputs > $(RECORD_DIR)/trial/inputs.log
+	  --period $$(cat $(RECORD_DIR)/period.txt) inputs > $(RECORD_DIR)/trial/inputs.log
 	grep 'record: FAIL, missing or empty input .*/report.json' $(RECORD_DIR)/trial/inputs.log
 
 # Floorplan and scan targets on the placed design, and once with region limits

@@ -105,6 +105,13 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 puts "record: $corner [llength $ends] ends timed without derates"
 
+# Check the core period that the constraints took
+set period [get_property [get_clocks core_clk] period]
+if {abs($period - $::env(CORE_PERIOD_NS)) > 1e-6} {
+  error "record: core_clk has a period of $period ns, CORE_PERIOD_NS is $::env(CORE_PERIOD_NS)"
+}
+puts "record: $corner core_clk period $period ns"
+
 # Walk each clock tree from its port to the sinks
 # Buffers and inverters count as levels. A clock gate starts a gated branch and
 # is not counted as a level.

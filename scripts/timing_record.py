@@ -886,11 +886,16 @@ def check_inputs(arguments):
     for key in ("figures", "inputs", "verdict"):
         if key not in report:
             fail(f"{report_path} has no {key}")
-    for path in [os.path.join(arguments.build, "6_final.def"), os.path.join(arguments.build, "6_final.v"),
-                 os.path.join(arguments.signoff, "power", "instances.tsv"),
-                 os.path.join(arguments.signoff, "parasitics", "slow_1p08V_125C.spef"),
-                 os.path.join(arguments.signoff, "parasitics", "fast_1p32V_m40C.spef")]:
+    inputs = [os.path.join(arguments.build, "6_final.def"), os.path.join(arguments.build, "6_final.v"),
+              os.path.join(arguments.signoff, "parasitics", "slow_1p08V_125C.spef"),
+              os.path.join(arguments.signoff, "parasitics", "fast_1p32V_m40C.spef")]
+    if power_ran(report):
+        inputs.append(os.path.join(arguments.signoff, "power", "instances.tsv"))
+    for path in inputs:
         need(path)
+    signed_period = figure(report, "period_core_clk_ns")
+    if abs(signed_period - float(arguments.period)) > 1e-9:
+        fail(f"sign-off timed core_clk at {signed_period} ns, the record at {arguments.period} ns")
     sdc_hash = hashlib.sha256(open(need(arguments.sdc), "rb").read()).hexdigest()
     signed = report["inputs"].get("constraints/func.sdc")
     if signed != sdc_hash:
@@ -903,8 +908,15 @@ def check_inputs(arguments):
             def_hash.update(block)
     if signed_def != def_hash.hexdigest():
         fail(f"{definition} differs from the layout that sign-off read")
-    print(f"record: inputs found, verdict {report['verdict']}, constraints and layout as signed off")
+    print(f"record: inputs found, verdict {report['verdict']}, constraints and layout as signed off, "
+          f"core_clk at {arguments.period} ns")
     return report
+
+
+def power_ran(report):
+    if not isinstance(report.get("not_run"), list):
+        fail("report.json has no list of checks not run")
+    return "power" not in report["not_run"]
 
 
 def main():
@@ -913,6 +925,7 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--record", required=True)
+    parser.add_argument("--period", required=True, help="core_clk period of the record, ns")
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--count", type=int, default=20)
@@ -991,17 +1004,21 @@ def run(arguments, report):
     sections.append(gated_branches(os.path.join(record, "clock_sinks_slow.tsv"),
                                    os.path.join(record, "clock_buffers_slow.tsv"), "slow"))
 
-    group_text, total = power_groups(report)
-    sections.append(group_text)
-    gates = register_gates(os.path.join(record, "clock_sinks_slow.tsv"))
-    named, attributed, added, orphans, unit_total, registers, tree = power_units(
-        os.path.join(arguments.signoff, "power", "instances.tsv"), netlist, directions, gates)
-    if abs(unit_total - total) > 0.01 * total:
-        fail(f"per-instance power adds up to {unit_total:.2f} mW, sign-off gives {total:.2f} mW")
-    sections.append(format_units(named, attributed, added, orphans, unit_total))
-    sections.append(format_registers(registers))
-    sections.append(tree_power(os.path.join(record, "clock_buffers_slow.tsv"), tree))
-    print(f"record: power {unit_total:.2f} mW over instances, sign-off {total:.2f} mW")
+    if power_ran(report):
+        group_text, total = power_groups(report)
+        sections.append(group_text)
+        gates = register_gates(os.path.join(record, "clock_sinks_slow.tsv"))
+        named, attributed, added, orphans, unit_total, registers, tree = power_units(
+            os.path.join(arguments.signoff, "power", "instances.tsv"), netlist, directions, gates)
+        if abs(unit_total - total) > 0.01 * total:
+            fail(f"per-instance power adds up to {unit_total:.2f} mW, sign-off gives {total:.2f} mW")
+        sections.append(format_units(named, attributed, added, orphans, unit_total))
+        sections.append(format_registers(registers))
+        sections.append(tree_power(os.path.join(record, "clock_buffers_slow.tsv"), tree))
+        print(f"record: power {unit_total:.2f} mW over instances, sign-off {total:.2f} mW")
+    else:
+        print(f"record: power skipped, {arguments.signoff} ran no power check (report.json lists it as not run)")
+        sections.append("Power: not recorded, since the sign-off run did not measure it.\n")
 
     target = os.path.join(record, "tables.rst")
     with open(target, "w") as writer:
