@@ -55,16 +55,16 @@ if {$corner eq "slow"} {
 
 # Add the worst paths into and out of the macros and ports
 set block [ord::get_db_block]
-set macros {}
+set macro_names {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    lappend macros [string map {\\ {}} [$inst getName]]
+    lappend macro_names [string map {\\ {}} [$inst getName]]
   }
 }
-if {[llength $macros] == 0} {
+if {[llength $macro_names] == 0} {
   error "record: no macros in the layout"
 }
-set macros [get_cells $macros]
+set macros [get_cells $macro_names]
 set options [list -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -digits 4]
 set full [list -format full_clock_expanded -fields {input_pin fanout cap slew}]
 close [open $out/class_paths_$corner.txt w]
@@ -111,6 +111,137 @@ if {abs($period - $::env(CORE_PERIOD_NS)) > 1e-6} {
   error "record: core_clk has a period of $period ns, CORE_PERIOD_NS is $::env(CORE_PERIOD_NS)"
 }
 puts "record: $corner core_clk period $period ns"
+
+# Write every end of both checks, with its start, clocks and slack
+# The worst end of each kind of path (group, check, clocks, the hierarchy above
+# the start and the end, and the end pin) gets its full path below, so that
+# every class and capture unit has its worst path in full.
+proc path_group {path_end} {
+  if {[$path_end is_path_delay]} {
+    return "path delay"
+  }
+  if {[$path_end check_role] in {recovery removal}} {
+    return asynchronous
+  }
+  if {[$path_end is_gated_clock]} {
+    return "gated clock"
+  }
+  return [get_name [$path_end target_clk]]
+}
+
+proc clock_name {clock} {
+  if {$clock eq "" || $clock eq "NULL"} {
+    return none
+  }
+  return [get_name $clock]
+}
+
+proc hierarchy_of {pin macro_set} {
+  set slash [string last / $pin]
+  if {$slash < 0} {
+    return port
+  }
+  set inst [string range $pin 0 [expr {$slash - 1}]]
+  if {[dict exists $macro_set $inst]} {
+    return "macro $inst"
+  }
+  return [string range $inst 0 [expr {[string last . $inst] - 1}]]
+}
+
+set macro_set [dict create]
+foreach name $macro_names {
+  dict set macro_set $name 1
+}
+set selected [dict create]
+foreach check {max min} {
+  set worst [dict create]
+  set count 0
+  set writer [open $out/all_${check}_$corner.tsv w]
+  puts $writer "group\trole\tstart\tstart_clock\tend\tend_clock\tslack_ns"
+  foreach path_end [find_timing_paths -path_delay $check -group_path_count 10000000 -endpoint_path_count 1] {
+    set group [path_group $path_end]
+    set role [$path_end check_role]
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end_pin [get_property $path_end endpoint]
+    set end [get_full_name $end_pin]
+    set start_clock [clock_name [get_property $path_end startpoint_clock]]
+    set end_clock [clock_name [get_property $path_end endpoint_clock]]
+    set slack [get_property $path_end slack]
+    puts $writer "$group\t$role\t$start\t$start_clock\t$end\t$end_clock\t$slack"
+    incr count
+    if {$check ne $delay} continue
+    set key [list $group $role $start_clock $end_clock [hierarchy_of $start $macro_set] \
+      [hierarchy_of $end $macro_set] [lindex [split $end /] end]]
+    if {[dict exists $worst $key]} {
+      lassign [dict get $worst $key] worst_slack worst_end
+      if {$slack > $worst_slack || ($slack == $worst_slack && [string compare $end $worst_end] >= 0)} continue
+    }
+    dict set worst $key [list $slack $end $end_pin]
+    if {$slack < 0} {
+      dict set selected $end $end_pin
+    }
+  }
+  close $writer
+  if {$count == 0} {
+    error "record: no $check ends"
+  }
+  dict for {key value} $worst {
+    dict set selected [lindex $value 1] [lindex $value 2]
+  }
+  puts "record: $corner $count $check ends, [dict size $worst] kinds of path"
+}
+
+# Write the full path of each selected end
+set writer [open $out/end_paths_$corner.txt w]
+close $writer
+dict for {name pin} $selected {
+  report_checks -to $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -digits 4 \
+    -format full_clock_expanded -fields {input_pin fanout cap slew} >> $out/end_paths_$corner.txt
+}
+puts "record: $corner [dict size $selected] ends in full in $out/end_paths_$corner.txt"
+
+# Split the derate of each selected end between the data path and the clock paths
+# Each part's derate is set to 1.0 alone. For setup the data and launch clock
+# take the late derate and the capture clock the early one, and for hold the
+# reverse, so the three parts add up to the whole derate of the path.
+proc group_slacks {selected delay} {
+  set slacks [dict create]
+  dict for {name pin} $selected {
+    foreach path_end [find_timing_paths -to $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+      dict set slacks [list $name [path_group $path_end]] [get_property $path_end slack]
+    }
+  }
+  return $slacks
+}
+
+set worst_before [sta::worst_slack_cmd $delay]
+set data_side [expr {$delay eq "max" ? "late" : "early"}]
+set capture_side [expr {$delay eq "max" ? "early" : "late"}]
+set derate_values {early 0.95 late 1.05}
+set base [group_slacks $selected $delay]
+set parts {}
+foreach {part kind side} [list data -data $data_side launch -clock $data_side capture -clock $capture_side] {
+  set_timing_derate -$side 1.0 $kind -cell_delay -net_delay
+  lappend parts $part [group_slacks $selected $delay]
+  set_timing_derate -$side [dict get $derate_values $side] $kind -cell_delay -net_delay
+}
+set writer [open $out/derate_split_$corner.tsv w]
+puts $writer "end\tgroup\tslack_ns\tdata_ns\tlaunch_clock_ns\tcapture_clock_ns"
+dict for {key slack} $base {
+  set line [list {*}$key $slack]
+  foreach {part slacks} $parts {
+    if {![dict exists $slacks $key]} {
+      error "record: $key has no slack with the $part derate removed"
+    }
+    lappend line [format %.6f [expr {[dict get $slacks $key] - $slack}]]
+  }
+  puts $writer [join $line \t]
+}
+close $writer
+if {[sta::worst_slack_cmd $delay] != $worst_before} {
+  error "record: the worst $delay slack moved when the derates were set back"
+}
+puts "record: $corner derates split for [dict size $base] ends"
 
 # Walk each clock tree from its port to the sinks
 # Buffers and inverters count as levels. A clock gate starts a gated branch and

@@ -469,20 +469,25 @@ def path_figures(path):
 
 
 def path_class(path, netlist):
-    start, end = path["start"], path["end"]
-    start_cell = netlist.cells.get(start)
-    end_cell = netlist.cells.get(end)
-    if path["group"] == "asynchronous":
-        return "reset"
     launch_clock = re.search(r"clocked by (\S+)\)?$", path["start_kind"])
     capture_clock = re.search(r"clocked by (\S+)\)?$", path["end_kind"])
-    if path["group"] == "path delay" or (launch_clock and capture_clock
-                                         and launch_clock.group(1) != capture_clock.group(1)):
+    return classify(netlist, path["group"], path["start"], "port" in path["start_kind"],
+                    launch_clock.group(1) if launch_clock else None, path["end"], "port" in path["end_kind"],
+                    capture_clock.group(1) if capture_clock else None,
+                    path["launch"][-1]["pin"] if path["launch"] else "")
+
+
+def classify(netlist, group, start, start_port, start_clock, end, end_port, end_clock, end_pin):
+    if group == "asynchronous":
+        return "reset"
+    if group == "path delay" or (start_clock and end_clock and start_clock != end_clock):
         return "crossing bound"
-    if "port" in path["start_kind"] or "port" in path["end_kind"]:
+    if start_port or end_port:
         return "port"
-    if path_figures(path)["end_pin"].endswith("/SCD"):
+    if end_pin.endswith("/SCD"):
         return "scan chain"
+    start_cell = netlist.cells.get(start)
+    end_cell = netlist.cells.get(end)
     if start_cell and MACRO_CELL.match(start_cell):
         return "SRAM read"
     if end_cell and MACRO_CELL.match(end_cell):
@@ -878,6 +883,325 @@ def format_holds(rows, delays, examples, skews, slacks, by_stage):
     return text + "\n" + "\n".join(lines) + "\n"
 
 
+# Every end at the record's period
+
+END_COLUMNS = ["group", "role", "start", "start_clock", "end", "end_clock", "slack_ns"]
+BANK_MACRO = re.compile(r"u_event_path\.u_bank\[(\d+)\]\.u_bank_sram\.u_sram$")
+SLACK_TOLERANCE = 0.0005
+
+
+def instance_of(pin):
+    return pin.rsplit("/", 1)[0] if "/" in pin else pin
+
+
+def read_ends(path, netlist):
+    """Worst path of each end, one row for each end and path group, with its class."""
+    rows = []
+    for row in read_tsv(path, END_COLUMNS):
+        try:
+            row["slack"] = float(row["slack_ns"])
+        except ValueError:
+            fail(f"unparsed slack in {path}: {row['slack_ns']}")
+        row["start_port"] = "/" not in row["start"]
+        row["end_port"] = "/" not in row["end"]
+        row["start_instance"] = instance_of(row["start"])
+        row["end_instance"] = instance_of(row["end"])
+        clocks = [None if row[key] == "none" else row[key] for key in ("start_clock", "end_clock")]
+        row["class"] = classify(netlist, row["group"], row["start_instance"], row["start_port"], clocks[0],
+                                row["end_instance"], row["end_port"], clocks[1], row["end"])
+        rows.append(row)
+    return rows
+
+
+def worst_by_end(rows):
+    """The worst row of each end over its path groups."""
+    worst = {}
+    for row in rows:
+        if row["end"] not in worst or row["slack"] < worst[row["end"]]["slack"]:
+            worst[row["end"]] = row
+    return list(worst.values())
+
+
+def summary(rows):
+    failing = [row["slack"] for row in rows if row["slack"] < 0]
+    return len(rows), len(failing), sum(failing), min(row["slack"] for row in rows)
+
+
+def check_agreement(report, ends):
+    """The record's worst slacks against sign-off's, to the picosecond."""
+    table = []
+    worst = {}
+    for check, delay in (("setup", "max"), ("hold", "min")):
+        for corner, full in (("slow", "slow_1p08V_125C"), ("fast", "fast_1p32V_m40C")):
+            recorded = min(row["slack"] for row in ends[(delay, corner)])
+            signed = signed_slack(report, check, full)
+            apart = abs(recorded - signed) * 1000
+            print(f"record: {check} at {corner} worst {recorded:+.4f} ns, sign-off {signed:+.4f} ns, "
+                  f"{apart:.2f} ps apart")
+            if abs(recorded - signed) > SLACK_TOLERANCE:
+                fail(f"worst {check} slack at {corner} {recorded:+.6f} ns is not sign-off's {signed:+.6f} ns")
+            worst.setdefault(check, []).append(recorded)
+            table.append([f"{check.capitalize()}, {corner} corner", f"{recorded:+.4f} ns", f"{signed:+.4f} ns",
+                          f"{apart:.1f} ps"])
+    for check in ("setup", "hold"):
+        overall = figure(report, f"{check}_slack_ns")
+        recorded = min(worst[check])
+        if abs(recorded - overall) > SLACK_TOLERANCE:
+            other = [key for key, value in report["figures"].items()
+                     if key.startswith(f"{check}_slack_") and "_func_" not in key
+                     and abs(value - overall) <= SLACK_TOLERANCE]
+            if not other:
+                fail(f"sign-off's {check}_slack_ns {overall:+.6f} is not the record's worst {recorded:+.6f} ns")
+            print(f"record: sign-off's {check}_slack_ns comes from {other[0]}, outside functional mode")
+            continue
+        table.append([f"{check.capitalize()}, sign-off's figure", f"{recorded:+.4f} ns", f"{overall:+.4f} ns",
+                      f"{abs(recorded - overall) * 1000:.1f} ps"])
+    return rst_table("Worst slack of the record and of sign-off", ["Check", "This record", "Sign-off", "Apart"],
+                     table)
+
+
+def class_summary(rows, title):
+    """Ends, failing ends and TNS by the class of each end's worst path, and WNS over every path."""
+    by_class = collections.defaultdict(list)
+    for row in worst_by_end(rows):
+        by_class[row["class"]].append(row)
+    worst = dict(worst_of(rows, lambda row: row["class"]))
+    table = []
+    for kind, row in worst.items():
+        count, failing, total, _ = summary(by_class[kind]) if by_class[kind] else (0, 0, 0.0, None)
+        table.append([kind, str(count), str(failing), f"{total:.3f}", f"{row['slack']:+.4f}"])
+    count, failing, total, least = summary(worst_by_end(rows))
+    table.append(["Total", str(count), str(failing), f"{total:.3f}", f"{least:+.4f}"])
+    return rst_table(title, ["Class", "Ends", "Failing", "TNS", "WNS"], table)
+
+
+def module_of(instance, port):
+    if port:
+        return "ports"
+    unit = unit_of(instance)
+    return unit[0] if unit else instance
+
+
+def failing_units(rows, title):
+    """Failing ends by capture unit, class and launch unit."""
+    groups = collections.defaultdict(list)
+    for row in rows:
+        if row["slack"] < 0:
+            groups[(row["group"], module_of(row["end_instance"], row["end_port"]), row["class"])].append(row)
+    units = collections.defaultdict(list)
+    for (group, module, _), members in groups.items():
+        units[(group, module)].extend(members)
+    table = []
+    for (group, module), members in sorted(units.items(), key=lambda item: -len(item[1])):
+        count, failing, total, worst = summary(members)
+        table.append([group, f"``{module}``", "", "", str(failing), f"{total:.3f}", f"{worst:+.4f}"])
+        parts = [(key, value) for key, value in groups.items() if key[:2] == (group, module)]
+        if len(parts) == 1 and len({module_of(row["start_instance"], row["start_port"]) for row in members}) == 1:
+            table[-1][2] = parts[0][0][2]
+            table[-1][3] = ", ".join(sorted({module_of(row["start_instance"], row["start_port"])
+                                             for row in members}))
+            continue
+        for (_, _, kind), part in sorted(parts, key=lambda item: -len(item[1])):
+            launch = collections.Counter(module_of(row["start_instance"], row["start_port"]) for row in part)
+            for source, _ in launch.most_common():
+                subset = [row for row in part if module_of(row["start_instance"], row["start_port"]) == source]
+                count, failing, total, worst = summary(subset)
+                table.append(["", "", kind, source, str(failing), f"{total:.3f}", f"{worst:+.4f}"])
+    count, failing, total, worst = summary(rows)
+    table.append(["Total", "", "", "", str(failing), f"{total:.3f}", ""])
+    return rst_table(title, ["Group", "Capture unit", "Class", "Launch unit", "Failing", "TNS", "WNS"], table)
+
+
+def read_split(path):
+    split = {}
+    for row in read_tsv(path, ["end", "group", "slack_ns", "data_ns", "launch_clock_ns", "capture_clock_ns"]):
+        try:
+            split[(row["end"], row["group"])] = tuple(float(row[key]) for key in
+                                                      ("slack_ns", "data_ns", "launch_clock_ns",
+                                                       "capture_clock_ns"))
+        except ValueError:
+            fail(f"unparsed line in {path}: {row}")
+    return split
+
+
+def full_path(paths, row):
+    """The full path of an end, which the session must have written."""
+    for path in paths.get(row["end"], []):
+        if path["group"] == row["group"] and abs(path["slack"] - row["slack"]) <= 0.0001:
+            return path
+    fail(f"no full path of {row['group']} end {row['end']} at {row['slack']:+.4f} ns")
+
+
+def index_paths(paths):
+    index = collections.defaultdict(list)
+    for path in paths:
+        index[path_figures(path)["end_pin"]].append(path)
+    return index
+
+
+def split_rows(picks, paths, split, netlist):
+    """Full figures and derate split of some ends, as (label, path, figures, class, split)."""
+    rows = []
+    for label, row in picks:
+        path = full_path(paths, row)
+        key = (row["end"], row["group"])
+        if key not in split:
+            fail(f"end {row['end']} of group {row['group']} has no derate split")
+        if abs(split[key][0] - row["slack"]) > 0.0001:
+            fail(f"end {row['end']} has {split[key][0]:+.4f} ns in the derate split, {row['slack']:+.4f} ns timed")
+        rows.append((label, path, path_figures(path), row["class"], split[key][1:]))
+    return rows
+
+
+def format_split(rows, title, label_name):
+    header = [label_name, "Slack", "Launch unit", "Capture unit", "Depth (buf)", "Cell", "Wire", "Buf+wire",
+              "Skew", "Derate", "Data", "Launch clk", "Capture clk"]
+    table = []
+    for label, path, figures, _, parts in rows:
+        skew = "n/a" if figures["skew"] is None else f"{figures['skew']:+.3f}"
+        table.append([label, f"{path['slack']:+.4f}", unit_label(path["start"]), unit_label(path["end"]),
+                      f"{figures['depth']} ({figures['buffers']})", f"{figures['cell_delay']:.3f}",
+                      f"{figures['wire_delay']:.3f}", f"{figures['buffer_delay'] + figures['wire_delay']:.3f}",
+                      skew, f"{sum(parts):.3f}"] + [f"{part:.3f}" for part in parts])
+    ends = [f"{label}: {path['start']}  ->  {figures['end_pin']}  (clock "
+            + ("n/a" if figures["launch_latency"] is None else
+               f"{figures['launch_latency']:.3f} ns/{figures['launch_levels']}")
+            + " -> " + ("n/a" if figures["capture_latency"] is None else
+                        f"{figures['capture_latency']:.3f} ns/{figures['capture_levels']}") + ")"
+            for label, path, figures, _, _ in rows]
+    return rst_table(title, header, table) + "\n::\n\n" + "\n".join("   " + line for line in ends) + "\n"
+
+
+def worst_of(rows, key):
+    worst = {}
+    for row in rows:
+        label = key(row)
+        if label is not None and (label not in worst or
+                                  (row["slack"], row["end"]) < (worst[label]["slack"], worst[label]["end"])):
+            worst[label] = row
+    return sorted(worst.items(), key=lambda item: (item[1]["slack"], item[1]["end"]))
+
+
+def sink_arrivals(sinks_path):
+    arrivals = {}
+    for row in read_tsv(sinks_path, ["clock", "sink", "cell", "levels", "gate", "arrival_max_ns", "arrival_min_ns"]):
+        arrivals[row["sink"].replace("\\", "")] = float(row["arrival_max_ns"])
+    return arrivals
+
+
+def bank_table(rows, paths, arrivals):
+    """Read and write ends of each bank macro side by side."""
+    banks = collections.defaultdict(lambda: {"read": [], "write": []})
+    for row in rows:
+        start = BANK_MACRO.match(row["start_instance"])
+        end = BANK_MACRO.match(row["end_instance"])
+        if start and not row["end_port"]:
+            banks[int(start.group(1))]["read"].append(row)
+        if end and row["end"].rsplit("/", 1)[1].startswith("A_"):
+            banks[int(end.group(1))]["write"].append(row)
+    if not banks:
+        fail("no bank macro ends")
+    table = []
+    for bank in sorted(banks):
+        sides = banks[bank]
+        if not sides["read"] or not sides["write"]:
+            fail(f"bank {bank} has no read or no write ends")
+        macro = f"u_event_path.u_bank[{bank}].u_bank_sram.u_sram"
+        clock = arrivals.get(f"{macro}/B_CLK")
+        if clock is None or f"{macro}/A_CLK" not in arrivals:
+            fail(f"bank {bank} macro has no clock arrival")
+        readers = {row["end_instance"] for row in sides["read"] if ".bin_read[" in row["end_instance"]}
+        reader_clocks = [arrivals[f"{name}/CLK"] for name in readers if f"{name}/CLK" in arrivals]
+        if not reader_clocks or len(reader_clocks) != len(readers):
+            fail(f"bank {bank} has bin read registers without a clock arrival")
+        lead = sum(reader_clocks) / len(reader_clocks) - clock
+        read = summary(sides["read"])
+        write = summary(sides["write"])
+        worst_read = min(sides["read"], key=lambda row: row["slack"])
+        worst_write = min(sides["write"], key=lambda row: row["slack"])
+        skews = []
+        for row in (worst_read, worst_write):
+            figures = path_figures(full_path(paths, row))
+            skews.append("n/a" if figures["skew"] is None else f"{figures['skew']:+.3f}")
+        earlier = max(0.0, -read[3])
+        table.append([str(bank), f"{clock:.3f}", f"{arrivals[macro + '/A_CLK'] - clock:+.3f}", f"{lead:+.3f}",
+                      f"{read[3]:+.4f}", str(read[1]), f"{read[2]:.3f}", skews[0],
+                      f"{write[3]:+.4f}", str(write[1]), f"{write[2]:.3f}", skews[1],
+                      worst_write["end"].rsplit("/", 1)[1], f"{earlier:.3f}", f"{write[3] - earlier:+.4f}"])
+    header = ["Bank", "B_CLK", "A_CLK-B_CLK", "Lead", "Read WNS", "Failing", "TNS", "Skew",
+              "Write WNS", "Failing", "TNS", "Skew", "Worst write pin", "Earlier", "Write then"]
+    return rst_table("Bank macros at the slow corner: read ends (B_CLK to the registers) and write ends "
+                     "(registers to A_* pins). Clocks are late arrivals, lead is the bin read registers' "
+                     "mean clock less B_CLK, skew is that of the worst path, earlier is the shift of the "
+                     "macro clock that the worst read needs, and write then is the worst write after it (ns)",
+                     header, table)
+
+
+def reset_table(ends):
+    """Recovery and removal of the ends that each synchroniser's held register drives."""
+    table = []
+    for corner in ("slow", "fast"):
+        for delay, check in (("max", "recovery"), ("min", "removal")):
+            groups = collections.defaultdict(list)
+            for row in ends[(delay, corner)]:
+                if row["group"] != "asynchronous":
+                    continue
+                match = re.match(r"(u_\w+_reset)\.held\b", row["start_instance"])
+                source = match.group(1) if match else ("port " + row["start"] if row["start_port"]
+                                                        else unit_label(row["start_instance"]))
+                groups[source].append(row)
+            if not groups:
+                fail(f"no {check} ends at the {corner} corner")
+            for source, members in sorted(groups.items()):
+                count, failing, total, worst = summary(members)
+                ends_of = min(members, key=lambda row: row["slack"])
+                table.append([corner, check, source, str(count), str(failing), f"{worst:+.4f}",
+                              unit_label(ends_of["end_instance"])])
+    if not any(row[2] == "u_core_reset" for row in table):
+        fail("no recovery ends from u_core_reset.held")
+    return rst_table("Recovery and removal by source (ns)",
+                     ["Corner", "Check", "Source", "Ends", "Failing", "Worst", "Worst end's unit"], table)
+
+
+def run_period(arguments, report, netlist):
+    """Sections of every end at the record's period."""
+    record = arguments.record
+    ends = {}
+    for delay in ("max", "min"):
+        for corner in ("slow", "fast"):
+            rows = read_ends(os.path.join(record, f"all_{delay}_{corner}.tsv"), netlist)
+            ends[(delay, corner)] = rows
+            print(f"record: {len(rows)} {delay} ends at the {corner} corner")
+    sections = [check_agreement(report, ends)]
+    period = float(arguments.period)
+
+    setup = worst_by_end(ends[("max", "slow")])
+    sections.append(class_summary(ends[("max", "slow")], f"Setup ends by class at the slow corner, core_clk at "
+                                                         f"{period:.3f} ns (TNS and WNS in ns)"))
+    sections.append(failing_units(setup, f"Failing setup ends by capture unit at {period:.3f} ns, "
+                                         "with their class and launch unit (ns)"))
+    for _, label in (("max", "setup"),):
+        count, failing, total, worst = summary(setup)
+        print(f"record: {label} at slow {failing} of {count} ends failing, TNS {total:.3f} ns, "
+              f"WNS {worst:+.4f} ns")
+
+    paths = index_paths(read_paths(os.path.join(record, "end_paths_slow.txt")))
+    split = read_split(os.path.join(record, "derate_split_slow.tsv"))
+    classes = split_rows(worst_of(ends[("max", "slow")], lambda row: row["class"]), paths, split, netlist)
+    sections.append(format_split(classes, "Worst setup path of each class at the slow corner, with the derate "
+                                          "split between the data path and the clock paths (ns)", "Class"))
+    units = split_rows(worst_of(setup, lambda row: module_of(row["end_instance"], row["end_port"])
+                                if row["slack"] < 0 else None), paths, split, netlist)
+    sections.append(format_split(units, "Worst failing setup path of each capture unit at the slow corner (ns)",
+                                 "Capture unit"))
+    arrivals = sink_arrivals(os.path.join(record, "clock_sinks_slow.tsv"))
+    sections.append(bank_table(ends[("max", "slow")], paths, arrivals))
+    sections.append(reset_table(ends))
+    for corner in ("fast", "slow"):
+        sections.append(class_summary(ends[("min", corner)], f"Hold ends by class at the {corner} corner (ns)"))
+    return sections
+
+
 # Inputs and main
 
 def check_inputs(arguments):
@@ -956,21 +1280,14 @@ def run(arguments, report):
     directions = read_directions(arguments.lef)
     netlist = Netlist(os.path.join(arguments.build, "6_final.v"), directions)
     print(f"record: {len(netlist.cells)} cells read from the netlist")
-    sections = []
 
-    for corner, check, full in (("slow", "setup", "slow_1p08V_125C"), ("fast", "hold", "fast_1p32V_m40C")):
+    sections = []
+    for corner, check in (("slow", "setup"), ("fast", "hold")):
         paths = read_paths(os.path.join(record, f"paths_{corner}.txt"))
         underated = read_underated(os.path.join(record, f"underated_{corner}.tsv"))
         rows = worst_table(paths, underated, netlist, arguments.count)
         extra = read_paths(os.path.join(record, f"class_paths_{corner}.txt"))
         classes = class_table(paths + extra, underated, netlist)
-        worst = rows[0][0]["slack"]
-        signed = signed_slack(report, check, full)
-        agreement = abs(worst - signed) * 1000
-        print(f"record: {check} at {corner} worst {worst:+.4f} ns, sign-off {signed:+.4f} ns, "
-              f"{agreement:.1f} ps apart")
-        if agreement > 5:
-            fail(f"worst {check} slack {worst:+.4f} ns is over 5 ps from sign-off's {signed:+.4f} ns")
         title = f"Worst {arguments.count} {check} ends in func at the {corner} corner (ns)"
         sections.append(format_worst(rows, title))
         sections.append(f"Ends of the {check} table:\n\n::\n\n" +
@@ -980,6 +1297,9 @@ def run(arguments, report):
                         "\n".join("   " + line for line in format_ends(classes).split("\n")) + "\n")
         classes = collections.Counter(kind for _, _, kind, _ in rows)
         print(f"record: {check} classes " + ", ".join(f"{kind} {count}" for kind, count in classes.items()))
+    period_sections = run_period(arguments, report, netlist)
+    first = len(period_sections)
+    sections = period_sections + sections
 
     clocks = {}
     for row in read_tsv(os.path.join(record, "clock_sinks_fast.tsv"),
@@ -993,7 +1313,7 @@ def run(arguments, report):
             timing[row["cell"]] = (float(row["slack_min_ns"]), float(row["delay_ns"]))
     stages = hold_stages(arguments.build)
     periods = {clock: figure(report, f"period_{clock}_ns") for clock in ("core_clk", "link_clk")}
-    sections.insert(2, near_period(os.path.join(record, "all_ends_slow.txt"), periods, 0.1))
+    sections.insert(first + 2, near_period(os.path.join(record, "all_ends_slow.txt"), periods, 0.1))
     holds, delays, examples, skews, slacks, by_stage = hold_classes(netlist, directions, clocks, timing, stages)
     sections.append(format_holds(holds, delays, examples, skews, slacks, by_stage))
     print("record: hold cells " + ", ".join(f"{kind} {count}" for kind, count in holds.most_common()))
