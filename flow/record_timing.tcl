@@ -170,6 +170,9 @@ foreach check {max min} {
     puts $writer "$group\t$role\t$start\t$start_clock\t$end\t$end_clock\t$slack"
     incr count
     if {$check ne $delay} continue
+    if {$slack < 0} {
+      dict set selected $end $end_pin
+    }
     set key [list $group $role $start_clock $end_clock [hierarchy_of $start $macro_set] \
       [hierarchy_of $end $macro_set] [lindex [split $end /] end]]
     if {[dict exists $worst $key]} {
@@ -177,9 +180,6 @@ foreach check {max min} {
       if {$slack > $worst_slack || ($slack == $worst_slack && [string compare $end $worst_end] >= 0)} continue
     }
     dict set worst $key [list $slack $end $end_pin]
-    if {$slack < 0} {
-      dict set selected $end $end_pin
-    }
   }
   close $writer
   if {$count == 0} {

@@ -1007,7 +1007,7 @@ def failing_units(rows, title):
                 subset = [row for row in part if module_of(row["start_instance"], row["start_port"]) == source]
                 count, failing, total, worst = summary(subset)
                 table.append(["", "", kind, source, str(failing), f"{total:.3f}", f"{worst:+.4f}"])
-    count, failing, total, worst = summary(rows)
+    _, failing, total, _ = summary(rows)
     table.append(["Total", "", "", "", str(failing), f"{total:.3f}", ""])
     return rst_table(title, ["Group", "Capture unit", "Class", "Launch unit", "Failing", "TNS", "WNS"], table)
 
@@ -1153,10 +1153,10 @@ def reset_table(ends):
             if not groups:
                 fail(f"no {check} ends at the {corner} corner")
             for source, members in sorted(groups.items()):
-                count, failing, total, worst = summary(members)
-                ends_of = min(members, key=lambda row: row["slack"])
+                count, failing, _, worst = summary(members)
+                worst_end = min(members, key=lambda row: row["slack"])
                 table.append([corner, check, source, str(count), str(failing), f"{worst:+.4f}",
-                              unit_label(ends_of["end_instance"])])
+                              unit_label(worst_end["end_instance"])])
     if not any(row[2] == "u_core_reset" for row in table):
         fail("no recovery ends from u_core_reset.held")
     return rst_table("Recovery and removal by source (ns)",
@@ -1180,13 +1180,15 @@ def run_period(arguments, report, netlist):
                                                          f"{period:.3f} ns (TNS and WNS in ns)"))
     sections.append(failing_units(setup, f"Failing setup ends by capture unit at {period:.3f} ns, "
                                          "with their class and launch unit (ns)"))
-    for _, label in (("max", "setup"),):
-        count, failing, total, worst = summary(setup)
-        print(f"record: {label} at slow {failing} of {count} ends failing, TNS {total:.3f} ns, "
-              f"WNS {worst:+.4f} ns")
+    count, failing, total, worst = summary(setup)
+    print(f"record: setup at slow {failing} of {count} ends failing, TNS {total:.3f} ns, WNS {worst:+.4f} ns")
 
     paths = index_paths(read_paths(os.path.join(record, "end_paths_slow.txt")))
     split = read_split(os.path.join(record, "derate_split_slow.tsv"))
+    for row in setup:
+        if row["slack"] < 0:
+            full_path(paths, row)
+    print("record: every failing end has its full path in end_paths_slow.txt")
     classes = split_rows(worst_of(ends[("max", "slow")], lambda row: row["class"]), paths, split, netlist)
     sections.append(format_split(classes, "Worst setup path of each class at the slow corner, with the derate "
                                           "split between the data path and the clock paths (ns)", "Class"))
