@@ -25,7 +25,7 @@ is SIGNOFF FAIL, as expected for a layout built to 8.771 ns::
     figures: period_ns=8 setup_slack_ns=-0.62245 hold_slack_ns=0.081665 timed_endpoints=1.3343e+05 exceptions=16 excepted_endpoints=27540 max_delays_ns=48
 
 The record was then made on that run's extraction with the scripts of commit
-cd29957, the last change to ``flow/record_timing.tcl`` and
+f17a651, the last change to ``flow/record_timing.tcl`` and
 ``scripts/timing_record.py``::
 
     make timing-record RECORD_CONFIG=signoff/event_processor_125.toml \
