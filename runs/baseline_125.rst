@@ -87,8 +87,9 @@ Total           66,714  333      -37.619  -0.6225     +0.1245
 The worst port is now an ADC input (``adc_hg[21]`` into ``adc_capture``),
 because the link side keeps its slack.
 
-The failing ends by capture unit, with the ends that the 125 MHz plan expected.
-Worst at 8.771 ns is the unit's worst end in ``runs/paths_power.rst``.
+The failing ends by capture unit are listed with the counts estimated for the
+grade beforehand. Worst at 8.771 ns is the unit's worst end in
+``runs/paths_power.rst``.
 
 ====================  ==============  ===================  =======  =======  =======  =================  ========
 Capture unit          Class           Launch unit          Failing  TNS      WNS      Worst at 8.771 ns  Expected
@@ -109,7 +110,7 @@ Capture unit          Class           Launch unit          Failing  TNS      WNS
 Total                                                      333      -37.619                              ~450
 ====================  ==============  ===================  =======  =======  =======  =================  ========
 
-The plan expected about 450 failing ends because it took the count of
+The estimate of about 450 failing ends took the count of
 ``runs/paths_power.rst``, which lists the ends under +0.797 ns, the margin of a
 clock 10% faster (7.974 ns). At 8.000 ns the margin is +0.747 ns, so 112 fewer
 ends fail, in the same units, and ``peak_stage`` and ``baseline`` pass with 19
