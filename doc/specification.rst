@@ -3,11 +3,12 @@ Event processor specification
 
 The event processor is the digitizer's dual-gain event path, built as one flat
 hard block in IHP SG13G2. It takes 16 high-gain and 16 low-gain samples on
-every cycle of the 114 MHz core clock, stitches them into one 16-bit stream,
-removes a baseline, finds the apexes and measures each one, and then either
-lists the peaks or co-adds them into an 8,192-bin spectrum held in eight SRAM
-banks. The results leave on a 64-bit stream on the 100 MHz link clock, which
-also carries the configuration requests and their responses.
+every cycle of the core clock (114 MHz, or 125 MHz in the second speed grade),
+stitches them into one 16-bit stream, removes a baseline, finds the apexes and
+measures each one, and then either lists the peaks or co-adds them into an
+8,192-bin spectrum held in eight SRAM banks. The results leave on a 64-bit
+stream on the 100 MHz link clock, which also carries the configuration requests
+and their responses.
 
 Everything that is seen at the ports and in the registers, including the
 numeric rules, is given in "Event processor interface". This document describes
@@ -506,7 +507,7 @@ Clocks, resets and crossings
      - Enters at
      - Drives
    * - ``core_clk``
-     - 114 MHz
+     - 114 or 125 MHz
      - south centre
      - the sample path, the event path, the banks, the peak-list buffer,
        ``readout``, ``output_gate``, ``register_file``, the write side of the
@@ -523,8 +524,9 @@ and no separate flat timing across a hierarchy is needed.
 
 The two clocks are asynchronous. In scan shift both run at 25 MHz. Three paths
 cross between them. The constraints bound all paths between the clocks to one
-core period (8.771 ns), so that a Gray-coded pointer or held field has settled
-before the synchroniser behind it can pass it on.
+core period (8.771 ns at 114 MHz, 8.000 ns at 125 MHz), so that a Gray-coded
+pointer or held field has settled before the synchroniser behind it can pass
+it on.
 
 .. list-table::
    :header-rows: 1
@@ -603,6 +605,123 @@ sees it, and the halves restart within about 100 ns of the later release.
 ``scripts/check_reset_domains.py`` (``make reset-domains``) traces every
 asynchronous clear in the synthesized and routed netlists back to its sources
 and fails on one that another domain drives.
+
+Speed grades
+------------
+
+The block has two speed grades. The 114 MHz grade (``core_clk`` at 8.771 ns)
+is the one released and signed off. The 125 MHz grade (8.000 ns) serves an
+ADC pair at 2.0 GS/s, which delivers 16 samples on every core cycle. Both
+grades are the same block. The function is the same cycle for cycle at every
+port, and so are the outline, the pins and their order, the power grid, the
+macros, the clock names, the modes and the port prefixes. ``link_clk`` stays at
+100 MHz and scan shift at 25 MHz in both grades.
+
+One layout serves both grades. It is built to the 114 MHz grade today and will
+be signed off under the limits of both.
+
+Configurations
+~~~~~~~~~~~~~~
+
+Each grade has a sign-off configuration of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 36 20
+
+   * - Grade
+     - Configuration
+     - Locked limits
+     - Design description
+   * - 114 MHz
+     - ``signoff/event_processor.toml``
+     - ``signoff/event_processor.limits.toml``
+     - ``design.json``
+   * - 125 MHz
+     - ``signoff/event_processor_125.toml``
+     - ``signoff/event_processor_125.limits.toml``
+     - ``design_125.json``
+
+Both configurations include ``signoff/event_processor_common.toml``, which
+holds everything that they share. The two limits files differ only in the core
+period and its setup uncertainty. ``design_125.json`` is ``design.json`` with
+the core clock at 8.000 ns. Edit ``design.json`` and regenerate the other with
+``make grade-design``.
+
+Each mode has one constraints file for both grades. ``constraints/func.sdc``
+takes the core period from the variable ``CORE_PERIOD_NS``, which each
+configuration sets for its functional mode, and stops with an error when the
+variable is missing. The setup uncertainty (3% of the period, rounded up to the
+picosecond), the bound on the reset pins and the bound on the paths between
+the clocks (one core period each) are derived from it. ``constraints/shift.sdc``
+keeps the tester's 40 ns in both grades.
+
+The Makefile reads the same variable from the configuration named by
+``FLOW_CONFIG`` (``signoff/event_processor.toml`` unless you give another) and
+exports it to synthesis, layout, views, the timing record and the bench runs,
+so the layout is built to that configuration's grade. ``make grades``, which
+``make ci`` runs, checks that each configuration's period agrees with its
+design description and its locked limit, and that ``design_125.json`` is what
+``make grade-design`` writes. A configuration whose period disagrees with its
+design description (``tests/cases/grade_period_mismatch.toml``) must fail it.
+
+Timing budget
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - 114 MHz
+     - 125 MHz
+   * - ``core_clk`` period
+     - 8.771 ns
+     - 8.000 ns
+   * - setup uncertainty, 3% of the period
+     - 0.264 ns
+     - 0.240 ns
+   * - period less the uncertainty, before the 5% derates
+     - 8.507 ns
+     - 7.760 ns
+   * - bound on the crossings and the reset pins
+     - 8.771 ns
+     - 8.000 ns
+   * - minimum reset of 40 ns, in whole core cycles
+     - 4
+     - 5
+   * - ``link_clk`` and scan shift periods
+     - 10 ns, 40 ns
+     - 10 ns, 40 ns
+
+Every ``core_clk`` end therefore needs 0.747 ns more slack at 125 MHz than at
+114 MHz. Hold does not move with the period, and neither do the port budgets,
+which are delays outside the block. The depths and bounds of the core are
+counted in core cycles (the bank queues, the peak-list head and body, the
+22-cycle bound, the commit and read windows), so they hold at either period.
+The output FIFO is still filled faster than the link drains it, at 125 against
+100 MHz.
+
+The released layout does not meet 8.000 ns. Every ``core_clk`` end with less
+than +0.747 ns at 8.771 ns falls short, about 450 ends in about twelve capture
+units. "Baseline of release 1.1 at 125 MHz" (``runs/baseline_125.rst``) gives
+the measured figures by class, and "Review of the 125 MHz speed grade" in
+"Design review" gives the fix planned for each class.
+
+Testbench period range
+~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench runs at the core period of the layout's grade. It is valid for
+any core period from 7.5 to 8.8 ns, and it computes every window that it
+checks from both periods by the formulas of "Event processor interface".
+
+The range stops at 8.8 ns because of the idle link cycle that a late write
+pointer can leave inside a spectrum packet (see "Readout start" in the
+interface). The interface allows it only among the first spectrum words, as
+many as the core takes to gain a whole link cycle on the link, which is nine at
+8.771 ns and six at 8.000 ns. That count grows without bound as the core period
+nears the link period, and near 8.9 ns it would exceed what the interface
+allows.
 
 Scan and clock gating
 ---------------------
@@ -689,6 +808,10 @@ the setup uncertainty of 0.264 ns, the setup time of the capturing flop and the
 of both macro types is therefore registered at the macro pins with no logic in
 front of the register, and the clock tree gives the bank macros their clock
 earlier than the flops that capture their read data.
+
+At 125 MHz only 0.59 ns is left, less than the uncertainty of 0.24 ns and the
+derate together, so the bank read can meet 8.000 ns only with its macro clock
+earlier still (see "Speed grades").
 
 Floorplan
 ---------
