@@ -43,7 +43,8 @@ checkout.
    * - SPEF
      - Parasitics of the routed block, for flat timing of the chip.
    * - SDC
-     - The block's functional constraints, with the port budgets below.
+     - The block's functional constraints, with the port budgets below, one
+       file for each speed grade (see "Speed grades").
    * - pin order
      - Every pin by edge, in order from west to east, with its layer.
 
@@ -61,6 +62,63 @@ sign-off times them, and each timing model is written on its own SPEF.
 views" below). Treat any figure through a macro as an estimate, because timing
 through a bank macro rests on the kit's Liberty model of the macro, whose fast
 corner is characterized at -55 C rather than -40 C.
+
+Speed grades
+------------
+
+One layout serves two speed grades, with ``core_clk`` at 114 MHz (8.771 ns) or
+at 125 MHz (8.000 ns). Release 1.1 is signed off at 114 MHz. The GDS, LEF,
+netlist, pin order, both SPEF files and all four Liberty models belong to that
+one layout and serve both grades, since their setup, hold and clock-to-output
+arcs do not depend on the period. Only the constraints view differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - View
+     - 114 MHz
+     - 125 MHz
+   * - GDS, LEF, netlist, pin order
+     - ``event_processor.gds``, ``.lef``, ``.v``, ``_pins.csv``
+     - the same files
+   * - SPEF
+     - ``event_processor_slow.spef``, ``event_processor_fast.spef``
+     - the same files
+   * - Liberty, functional
+     - ``event_processor_slow.lib``, ``event_processor_fast.lib``
+     - the same files
+   * - Liberty, scan shift
+     - ``event_processor_shift_slow.lib``, ``event_processor_shift_fast.lib``
+     - the same files
+   * - SDC
+     - ``event_processor.sdc``, ``core_clk`` at 8.771 ns
+     - ``event_processor_125.sdc``, ``core_clk`` at 8.000 ns
+
+``make views`` writes both constraints views from ``constraints/func.sdc``,
+each at its grade's core period, and fails when either holds another period.
+The models are written under the constraints of the grade that the layout is
+built to (114 MHz for release 1.1). Their minimum period of ``core_clk``
+includes that grade's setup uncertainty, so it reads 24 ps more than it would
+under the 125 MHz constraints.
+
+At 125 MHz the chip must do the following differently. Everything else in
+these notes holds for both grades.
+
+- Supply ``core_clk`` at 125 MHz (8.000 ns), from the ADC pair at 2.0 GS/s.
+  ``link_clk`` stays at 100 MHz, and both clocks still shift at 25 MHz.
+- Read ``event_processor_125.sdc`` in place of ``event_processor.sdc``. It
+  gives ``core_clk`` a setup uncertainty of 0.24 ns and bounds the crossings
+  and the reset pins to 8.000 ns. The port budgets, their reference registers
+  and the drivers and loads are the same in both views.
+- When you time the chip on the models, use the 125 MHz period with its
+  uncertainty of 0.24 ns, and bound each reset net to the pin by 8.000 ns.
+
+Until the 125 MHz grade is signed off, its views describe the released layout,
+which does not meet 8.000 ns ("Baseline of release 1.1 at 125 MHz",
+``runs/baseline_125.rst``). The slow functional model of release 1.1 gives
+``core_clk`` a minimum period of 8.647 ns, so a chip timed at 125 MHz on it
+reports the shortfall. Use these views to plan the chip, not to sign it off.
 
 Pins
 ----
@@ -205,7 +263,7 @@ Clocks
      - Scan shift
      - Source
    * - ``core_clk``
-     - 114 MHz (8.771 ns)
+     - 114 MHz (8.771 ns), or 125 MHz (8.000 ns) in the 125 MHz grade
      - 25 MHz (40 ns)
      - the ADC neighbour, at the south centre
    * - ``link_clk``
@@ -215,7 +273,8 @@ Clocks
 
 The two clocks are asynchronous to each other, and every crossing between them
 is inside the block, where the block's constraints bound it. The setup
-uncertainty is 3% of the period and the hold uncertainty 50 ps.
+uncertainty is 3% of the period (0.264 ns at 114 MHz, 0.24 ns at 125 MHz and
+0.3 ns on ``link_clk``) and the hold uncertainty 50 ps.
 
 Each clock pin drives the block's own tree. The Liberty views carry its
 insertion delay as the clock's minimum and maximum tree path, which the chip's
@@ -366,10 +425,11 @@ release. Inside the block each pin's path to its synchroniser is bounded to one
 core period in functional mode and one shift period in scan shift. Assert both
 together at power-up, with both clocks running.
 
-Hold each reset low for at least 40 ns (four cycles of each clock) with both
-clocks running. Either reset may also be applied alone while the other domain
-runs, and the block keeps its crossings consistent. "Event processor
-interface", section "Resets", gives the full effect, summarised below.
+Hold each reset low for at least 40 ns (four cycles of each clock, and five
+core cycles at 125 MHz) with both clocks running. Either reset may also be
+applied alone while the other domain runs, and the block keeps its crossings
+consistent. "Event processor interface", section "Resets", gives the full
+effect, summarised below.
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +595,7 @@ which neither model is written for and the block's sign-off does not time.
 What the views leave out
 ------------------------
 
-- Scan shift in the SDC view, which holds the functional constraints only.
+- Scan shift in the SDC views, which hold the functional constraints only.
   The shift constraints are ``constraints/shift.sdc`` in the block's checkout.
 - Capture with ``test_mode`` high, as described under "Scan shift models".
 - The SDC's exceptions with ``-to``, which are the bounds and hold false paths
@@ -577,8 +637,9 @@ about five minutes with four threads.
    the budget's ``sg13g2_buf_2``, and within 5% of its net in the routed block.
 4. Timing. Each port's slack on the models, in the test top under the block's
    own ``constraints/func.sdc`` and the arrivals above, is compared with its
-   slack in the routed block's netlist and SPEF, one corner a session. The
-   clock pins, and the test pins held by case analysis, are left out.
+   slack in the routed block's netlist and SPEF, one corner a session, at the
+   core period of the grade that the layout is built to. The clock pins, and
+   the test pins held by case analysis, are left out.
 5. Shift. The same comparison is made on the shift models under
    ``constraints/shift.sdc``, with ``scan_en`` freed on both sides as in the
    shift models. Every scan port and ``scan_en`` must be compared at both
