@@ -258,3 +258,142 @@ the run or check that shows it on the layout.
        with zero overflow.
      - ``make check`` in CI, which fails on a region over its limit in
        ``flow/region_limits.tcl`` and is seen to fail with limits of 50%
+
+Review of the 125 MHz speed grade
+---------------------------------
+
+The second speed grade keeps the block and its layout and shortens the core
+period to 8.000 ns, so the plan for it was reviewed against the released
+layout, its timing record and the interface. The findings were found by
+reading and arithmetic. Each is entered below with the test or run that covers
+it, both now and once the closure runs and the 125 MHz sign-off have been
+made. All five stay open until their runs pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Both ports of a bank macro share one clock net (``A_CLK`` and
+       ``B_CLK`` of ``bank_sram``), so the earlier clock that the read needs
+       moves the write as well. The bank write has +0.689 ns at 8.771 ns,
+       about -0.06 ns at 8.000 ns before the change and about -0.31 ns after
+       it.
+     - high
+     - ``B_CLK`` gets an earlier branch of its own, or the write data and
+       address are registered beside each macro and the forwarding of
+       pending sums is one entry longer. The readout start does not change.
+     - Now: setup of the bank read and write ends at 8.000 ns, side by side
+       in ``runs/baseline_125.rst``. Later: the same ends in the closure runs
+       and the 125 MHz sign-off. The bench's bin-update and readout runs
+       (``+test=banks,readout_held``, ``+test=spectrum,markers``) stay as
+       they are.
+   * - S2
+     - Scaling the low-gain samples by ``G`` before the delay is not exact
+       when the gain changes. With ``D`` = 31 and ``G`` going from 0x100 to
+       0x200 at a marker on word t, samples 16t to 16t+30 take low-gain
+       samples from words t-2 and t-1 and must be scaled by 2.0. Scaled at
+       entry they get 1.0, so a replaced sample reads 1000 where 2000 is due.
+     - high
+     - Scaling at entry is struck. The multiply stays after the delay, and
+       the register that is moved to shorten the path takes the gain with
+       it.
+     - A bench case that changes ``G`` at a marker with ``D`` = 31 and
+       full-scale codes within the next 31 samples, checked against the
+       model (the gain-change case of the settings run), on the RTL now and
+       on the moved register later.
+   * - S3
+     - At 8.000 ns every ``core_clk`` end with less than +0.747 ns at
+       8.771 ns fails, about 450 ends in twelve capture units. The bank
+       queues fall to about -0.39 ns, and the event slots, ``apex_detect``,
+       ``readout`` and ``lane_correct`` are short too. Only about 0.15 ns of
+       the worst path's 0.526 ns of derate is in its clock paths, so most of
+       it goes with the data path and not with the clock tree.
+     - high
+     - Each class is fixed at its cause (listed below), and the clock tree is
+       budgeted at about 0.1 ns.
+     - Now: ``runs/baseline_125.rst``, the released layout timed at
+       8.000 ns by class. Later: the closure runs and the 125 MHz sign-off.
+   * - S4
+     - A copy of the reset synchroniser's last stage in each region would put
+       the 6.65 ns of buffered reset wire into the settling time of the first
+       flop, which can go metastable. The regions could also be released a
+       cycle apart, against the rule for discarded words under "Resets" in
+       the interface.
+     - medium
+     - One synchroniser stays. If recovery falls short, a balanced buffer
+       tree is built from ``held``.
+     - Now: recovery at 8.000 ns in ``runs/baseline_125.rst``. Later:
+       sign-off's crossings and recovery checks in the 125 MHz sign-off. The
+       bench's first-access reset runs (``+test=resets,reset_access``) at
+       8.000 ns.
+   * - S5
+     - A testbench valid up to 9.0 ns would contradict the interface. The
+       idle link cycle is allowed only among the first nine spectrum words,
+       because nine core cycles gain more than a link cycle at 8.771 ns.
+       That fails above about 8.89 ns, so a correct design would fail the
+       late-sync bench at 9.0 ns.
+     - medium
+     - The testbench is valid from 7.5 to 8.8 ns, and its windows are
+       computed from both periods by the interface's formulas.
+     - The bench at 8.771, 8.333 and 8.000 ns, plain and with late
+       synchronisers (``make bench-periods``), and sign-off's bench runs of
+       both configurations.
+
+The classes of S3 and the fix planned for each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Class
+     - Fix
+   * - bank read (``B_CLK`` to ``bin_read``)
+     - an earlier clock for the bank macros' read port, on a branch of its
+       own, or with the write registered beside each macro (S1)
+   * - settings bits into the 16 stitch lanes
+     - a copy of the settings bits for each lane group
+   * - low-gain delay into the stitch multiply
+     - a register moved within the path, with the gain moved with it, and
+       the multiply kept after the delay (S2)
+   * - writes to the peak-list macros
+     - a copy of the pointer beside the macros, and their clock set between
+       read and write
+   * - bank queues
+     - the bank decode ahead of the ``channel_event`` registers, and those
+       registers duplicated in each pair channel
+   * - reset recovery
+     - one synchroniser, with a balanced buffer tree from ``held`` if needed
+       (S4)
+   * - clock tree
+     - budgeted at about 0.1 ns
+
+No fix above is aimed at the short ends of the event slots, ``apex_detect``,
+``readout`` and ``lane_correct``. ``runs/baseline_125.rst`` shows whether one
+of these fixes answers them or they need one of their own.
+
+These points of the plan were checked and found sound:
+
+- The bank read needs its macro clock at least 0.39 ns ahead of the
+  ``bin_read`` register at 8.000 ns, against 0.204 ns on its worst end in the
+  released layout.
+- The copies of the settings bits sit on the marker's port path, which keeps
+  at least +0.40 ns at 8.000 ns.
+- The peak-list macro read (6.3 to 6.7 ns) leaves room to move the macros'
+  clock later.
+- The crossing bound keeps about +1.71 ns at 8.000 ns.
+- Hold does not move with the period.
+- The depths of the bank queues and of the peak-list head and body, and the
+  22-cycle bound, are counted in core cycles.
+- The output FIFO is refilled at 125 MHz and drained at 100 MHz.
+- The commit and read windows are counts of core cycles.
+- A reset of 40 ns is five core cycles at 8.000 ns.
+- Scan shift is unchanged.
+- Static IR drop near 0.14% and power near 175 mW at 125 MHz, both estimates
+  and not runs.
+- The die stays under its goal, since the outline does not change.
