@@ -288,11 +288,11 @@ made. All five stay open until their runs pass.
      - ``B_CLK`` gets an earlier branch of its own, or the write data and
        address are registered beside each macro and the forwarding of
        pending sums is one entry longer. The readout start does not change.
-     - Now: setup of the bank read and write ends at 8.000 ns, side by side
-       in ``runs/baseline_125.rst``. Later: the same ends in the closure runs
-       and the 125 MHz sign-off. The bench's bin-update and readout runs
-       (``+test=banks,readout_held``, ``+test=spectrum,markers``) stay as
-       they are.
+     - Setup of the bank read and write ends at 8.000 ns, side by side in
+       ``runs/baseline_125.rst`` now, and in the closure runs and the
+       125 MHz sign-off later. The bench's bin-update and readout runs
+       (``+test=banks,readout_held``, ``+test=spectrum,markers``) are
+       unchanged.
    * - S2
      - Scaling the low-gain samples by ``G`` before the delay is not exact
        when the gain changes. With ``D`` = 31 and ``G`` going from 0x100 to
@@ -317,8 +317,8 @@ made. All five stay open until their runs pass.
      - high
      - Each class is fixed at its cause (listed below), and the clock tree is
        budgeted at about 0.1 ns.
-     - Now: ``runs/baseline_125.rst``, the released layout timed at
-       8.000 ns by class. Later: the closure runs and the 125 MHz sign-off.
+     - ``runs/baseline_125.rst`` (the released layout timed at 8.000 ns by
+       class) now, then the closure runs and the 125 MHz sign-off.
    * - S4
      - A copy of the reset synchroniser's last stage in each region would put
        the 6.65 ns of buffered reset wire into the settling time of the first
@@ -328,10 +328,10 @@ made. All five stay open until their runs pass.
      - medium
      - One synchroniser stays. If recovery falls short, a balanced buffer
        tree is built from ``held``.
-     - Now: recovery at 8.000 ns in ``runs/baseline_125.rst``. Later:
-       sign-off's crossings and recovery checks in the 125 MHz sign-off. The
-       bench's first-access reset runs (``+test=resets,reset_access``) at
-       8.000 ns.
+     - Recovery at 8.000 ns in ``runs/baseline_125.rst`` now, and
+       sign-off's crossings and recovery checks in the 125 MHz sign-off
+       later. The bench's first-access reset runs
+       (``+test=resets,reset_access``) at 8.000 ns.
    * - S5
      - A testbench valid up to 9.0 ns would contradict the interface. The
        idle link cycle is allowed only among the first nine spectrum words,
@@ -380,8 +380,8 @@ of these fixes answers them or they need one of their own.
 These points of the plan were checked and found sound:
 
 - The bank read needs its macro clock at least 0.39 ns ahead of the
-  ``bin_read`` register at 8.000 ns, against 0.204 ns on its worst end in the
-  released layout.
+  ``bin_read`` register at 8.000 ns, against a skew of 0.204 ns on its worst
+  end in the released layout.
 - The copies of the settings bits sit on the marker's port path, which keeps
   at least +0.40 ns at 8.000 ns.
 - The peak-list macro read (6.3 to 6.7 ns) leaves room to move the macros'
@@ -390,7 +390,8 @@ These points of the plan were checked and found sound:
 - Hold does not move with the period.
 - The depths of the bank queues and of the peak-list head and body, and the
   22-cycle bound, are counted in core cycles.
-- The output FIFO is refilled at 125 MHz and drained at 100 MHz.
+- The output FIFO is refilled at 125 MHz and drained at 100 MHz, so it still
+  runs ahead of the link.
 - The commit and read windows are counts of core cycles.
 - A reset of 40 ns is five core cycles at 8.000 ns.
 - Scan shift is unchanged.
