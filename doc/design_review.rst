@@ -309,9 +309,12 @@ made. All five stay open until their runs pass.
        on the moved register later.
    * - S3
      - At 8.000 ns every ``core_clk`` end with less than +0.747 ns at
-       8.771 ns fails, about 450 ends in twelve capture units. The bank
-       queues fall to about -0.39 ns, and the event slots, ``apex_detect``,
-       ``readout`` and ``lane_correct`` are short too. Only about 0.15 ns of
+       8.771 ns fails. That is at most 443 ends in ten capture units,
+       because the 445 ends in twelve units that ``runs/paths_power.rst``
+       counts for a clock 10% faster include one end each of ``peak_stage``
+       and ``baseline`` with more than +0.747 ns. The bank queues fall to
+       about -0.39 ns, and the event slots, ``apex_detect``, ``readout`` and
+       ``lane_correct`` are short too. Only about 0.15 ns of
        the worst path's 0.526 ns of derate is in its clock paths, so most of
        it goes with the data path and not with the clock tree.
      - high
