@@ -309,11 +309,10 @@ made. All five stay open until their runs pass.
        on the moved register later.
    * - S3
      - At 8.000 ns every ``core_clk`` end with less than +0.747 ns at
-       8.771 ns fails. That is at most 443 ends in ten capture units,
-       because the 445 ends in twelve units that ``runs/paths_power.rst``
-       counts for a clock 10% faster include one end each of ``peak_stage``
-       and ``baseline`` with more than +0.747 ns. The bank queues fall to
-       about -0.39 ns, and the event slots, ``apex_detect``, ``readout`` and
+       8.771 ns fails. The released layout timed at 8.000 ns has 333 such
+       ends in ten capture units (``bank_update`` 167, ``stitch_lane`` 92,
+       ``bank_queue`` 48, the rest 26), worst -0.622 ns. The bank queues
+       fall to -0.386 ns, and the event slots, ``apex_detect``, ``readout`` and
        ``lane_correct`` are short too. Only about 0.15 ns of
        the worst path's 0.526 ns of derate is in its clock paths, so most of
        it goes with the data path and not with the clock tree.
@@ -377,8 +376,14 @@ The classes of S3 and the fix planned for each:
      - budgeted at about 0.1 ns
 
 No fix above is aimed at the short ends of the event slots, ``apex_detect``,
-``readout`` and ``lane_correct``. ``runs/baseline_125.rst`` shows whether one
-of these fixes answers them or they need one of their own.
+``readout``, ``lane_correct`` and ``compact``. The baseline names a cause for
+each, and each needs a fix of its own: logic depth in the event slots
+(0.27 ns short) and ``lane_correct`` (0.15 ns), placement in ``apex_detect``
+(0.21 ns, a path of 1.7 mm) and ``readout`` (0.17 ns, 3.3 mm), and drive in
+``compact`` (0.08 ns, one flag through 27 buffers). The baseline also shows
+that an earlier ``B_CLK`` branch alone leaves the write of bank 4 0.058 ns
+short, and that the read of peak-list macro 0 has only +0.169 ns to give to
+a later clock, so the pointer copy must gain the rest of its 0.37 ns.
 
 These points of the plan were checked and found sound:
 

@@ -115,7 +115,7 @@ these notes holds for both grades.
   uncertainty of 0.24 ns, and bound each reset net to the pin by 8.000 ns.
 
 Until the 125 MHz grade is signed off, its views describe the released layout,
-which does not meet 8.000 ns ("Baseline of release 1.1 at 125 MHz",
+which does not meet 8.000 ns ("Release 1.1 layout at 125 MHz",
 ``runs/baseline_125.rst``). The slow functional model of release 1.1 gives
 ``core_clk`` a minimum period of 8.647 ns, so a chip timed at 125 MHz on it
 reports the shortfall. Use these views to plan the chip, not to sign it off.

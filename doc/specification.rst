@@ -703,11 +703,11 @@ The output FIFO is still filled faster than the link drains it, at 125 against
 100 MHz.
 
 The released layout does not meet 8.000 ns. Every ``core_clk`` end with less
-than +0.747 ns at 8.771 ns falls short. By the count in
-``runs/paths_power.rst`` that is at most 443 ends in ten capture units.
-"Baseline of release 1.1 at 125 MHz" (``runs/baseline_125.rst``) gives the
-measured figures by class, and "Review of the 125 MHz speed grade" in
-"Design review" gives the fix planned for each class.
+than +0.747 ns at 8.771 ns falls short: 333 ends in ten capture units, worst
+-0.622 ns, -37.62 ns in all (run ``grade125-timing-1``). "Release 1.1 layout
+at 125 MHz" (``runs/baseline_125.rst``) gives the figures by class, and
+"Review of the 125 MHz speed grade" in "Design review" gives the fix planned
+for each class.
 
 Testbench period range
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -4,8 +4,8 @@ include = ["signoff/event_processor.limits.toml", "signoff/event_processor_commo
 design = "design.json"
 
 # Modes: one constraints file each, serving both grades. The functional
-# constraints take the core period from CORE_PERIOD_NS; the flow builds the
-# layout to the period given here in event_processor.toml.
+# constraints take the core period from CORE_PERIOD_NS, and the flow builds
+# the layout to the period of the configuration that FLOW_CONFIG names.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
