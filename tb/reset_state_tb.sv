@@ -3,7 +3,6 @@
 
 module reset_state_tb;
 
-  localparam realtime CORE_HALF = 4.3855ns;
   localparam realtime LINK_HALF = 5.0ns;
   localparam realtime RESET_LENGTH = 40ns;
   localparam int RUN_CYCLES = 3000;
@@ -58,7 +57,14 @@ module reset_state_tb;
   );
 
   // Run both clocks, out of phase
-  always #(CORE_HALF) core_clk = running ? !core_clk : core_clk;
+  initial begin
+    realtime core_period;
+    core_period = 8.771ns;
+    void'($value$plusargs("period_ns=%f", core_period));
+    $display("reset state: core period %0.3f ns, link period %0.3f ns", core_period, 2 * LINK_HALF);
+    forever #(core_period / 2.0) core_clk = running ? !core_clk : core_clk;
+  end
+
   initial begin
     #1.3ns;
     forever #(LINK_HALF) link_clk = running ? !link_clk : link_clk;

@@ -61,6 +61,7 @@ module scan_shift_tb;
     int seed;
     int total_errors;
     int failing_chains;
+    real core_period;
 
     // Draw one random bit stream a chain
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -74,6 +75,12 @@ module scan_shift_tb;
     end
     $display("scan shift: %0d chains of %0d to %0d flops, %0d shift cycles, seed %0d",
              CHAIN_COUNT, CHAIN_LENGTH.min()[0], MAX_LENGTH, SHIFT_CYCLES, seed);
+
+    // The functional core period sets nothing in shift, which runs both
+    // clocks at the shift mode's 40 ns at every speed grade.
+    core_period = 8.771;
+    void'($value$plusargs("period_ns=%f", core_period));
+    $display("scan shift: core period %0.3f ns in functional mode, shift at 40 ns", core_period);
 
     // Shift at 40 ns on both clocks
     // Data changes 10 ns ahead of the rising edge, and the outputs are read
