@@ -52,19 +52,19 @@ scan-shift: $(ROUTE_NETLIST)
 	$(PYTHON) scripts/scan_chains.py $(ROUTE_NETLIST) --include $(CHECKS)/scan/scan_chains.svh
 	$(RUN_CHECK) "scan shift" $(CHECKS)/scan/shift.log 900 \
 	  $(POPPY_FOUR_STATE) -nospecify +incdir+$(CHECKS)/scan $(CELL_MODEL_FILES) $(MACRO_MODEL_FILES) \
-	  $(ROUTE_NETLIST) tb/scan_shift_tb.sv --top scan_shift_tb +seed=$(SCAN_SEED)
+	  $(ROUTE_NETLIST) tb/scan_shift_tb.sv --top scan_shift_tb +seed=$(SCAN_SEED) +period_ns=$(CORE_PERIOD_NS)
 
 # Outputs known after both resets, on the RTL
 reset-state:
 	$(RUN_CHECK) "reset state" $(CHECKS)/reset_rtl/reset.log 600 \
 	  $(POPPY_FOUR_STATE) -v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v $(MACRO_MODEL_FILES) \
-	  $(RTL_FILES) tb/reset_state_tb.sv --top reset_state_tb --seed $(RESET_SEED)
+	  $(RTL_FILES) tb/reset_state_tb.sv --top reset_state_tb --seed $(RESET_SEED) +period_ns=$(CORE_PERIOD_NS)
 
 # Outputs known after both resets, on the synthesized netlist
 reset-state-netlist: $(BUILD)/synth.v
 	$(RUN_CHECK) "reset state" $(CHECKS)/reset_synth/reset.log 900 \
 	  $(POPPY_FOUR_STATE) -nospecify $(CELL_MODEL_FILES) $(MACRO_MODEL_FILES) \
-	  $(BUILD)/synth.v tb/reset_state_tb.sv --top reset_state_tb --seed $(RESET_SEED)
+	  $(BUILD)/synth.v tb/reset_state_tb.sv --top reset_state_tb --seed $(RESET_SEED) +period_ns=$(CORE_PERIOD_NS)
 
 # Run the reset check on a copy of the RTL with a register left without reset
 reset-state-bad:
@@ -73,7 +73,7 @@ reset-state-bad:
 	patch -s -p0 -d $(CHECKS)/reset_bad < tests/cases/reset_state_unreset_register.patch
 	! $(RUN_CHECK) "reset state" $(CHECKS)/reset_bad/reset.log 600 \
 	  $(POPPY_FOUR_STATE) -v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v $(MACRO_MODEL_FILES) \
-	  $(addprefix $(CHECKS)/reset_bad/,$(RTL_FILES)) tb/reset_state_tb.sv --top reset_state_tb --seed $(RESET_SEED)
+	  $(addprefix $(CHECKS)/reset_bad/,$(RTL_FILES)) tb/reset_state_tb.sv --top reset_state_tb --seed $(RESET_SEED) +period_ns=$(CORE_PERIOD_NS)
 	grep 'reset state: FAIL, [1-9][0-9]* checks with an unknown control output' $(CHECKS)/reset_bad/reset.log
 
 # Run the shift check on a copy of the netlist with one clock gate closed in test mode
@@ -83,7 +83,7 @@ scan-shift-bad: $(ROUTE_NETLIST)
 	$(PYTHON) scripts/scan_chains.py $(CHECKS)/scan_bad/closed_gate.v --include $(CHECKS)/scan_bad/scan_chains.svh
 	! $(RUN_CHECK) "scan shift" $(CHECKS)/scan_bad/shift.log 900 \
 	  $(POPPY_FOUR_STATE) -nospecify +incdir+$(CHECKS)/scan_bad $(CELL_MODEL_FILES) $(MACRO_MODEL_FILES) \
-	  $(CHECKS)/scan_bad/closed_gate.v tb/scan_shift_tb.sv --top scan_shift_tb +seed=$(SCAN_SEED)
+	  $(CHECKS)/scan_bad/closed_gate.v tb/scan_shift_tb.sv --top scan_shift_tb +seed=$(SCAN_SEED) +period_ns=$(CORE_PERIOD_NS)
 	grep 'scan shift: FAIL, [1-9][0-9]* of 34 chains wrong' $(CHECKS)/scan_bad/shift.log
 
 # Every bench run of the design description in the four-state simulator, then
