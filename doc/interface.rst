@@ -15,7 +15,7 @@ Ports
 =====================  ===  =====  ==========  ===================================================
 Port                   Dir  Width  Clock       Use
 =====================  ===  =====  ==========  ===================================================
-``core_clk``           in   1                  core clock, 114 MHz
+``core_clk``           in   1                  core clock, 114 or 125 MHz by speed grade
 ``core_rst_n``         in   1      async       core domain reset, active low
 ``adc_hg``             in   192    core_clk    16 high-gain samples, lane k in bits 12k+11..12k
 ``adc_lg``             in   192    core_clk    16 low-gain samples, same packing
@@ -37,6 +37,13 @@ Port                   Dir  Width  Clock       Use
 ``scan_link_in``       in   2      link_clk    link domain scan chain inputs
 ``scan_link_out``      out  2      link_clk    link domain scan chain outputs
 =====================  ===  =====  ==========  ===================================================
+
+The block comes in two speed grades from one layout, with ``core_clk`` at
+114 MHz (8.771 ns) or 125 MHz (8.000 ns). ``link_clk`` runs at 100 MHz in both,
+asynchronous to ``core_clk``. In this document Tc is the ``core_clk`` period
+and Tl the ``link_clk`` period. Every bound that depends on the two periods is
+given as a formula in Tc and Tl, with its figures at both grades, and holds
+for any Tc from 7.5 to 8.8 ns at Tl = 10 ns (see "Latency" for both ends).
 
 Samples are 12-bit two's complement. Lane 0 is the oldest sample of a word,
 so the sample stream is ``s[16t + k]`` for word ``t`` and lane ``k``. A word is
@@ -189,17 +196,25 @@ Each bin is cleared as it is read, so the next accumulation starts from zero.
 At the ports, the end of the skipped span follows the ``link_clk`` edge that
 takes status word 6, with ``link_out_ready`` high:
 
-- A marker word taken by the block more than 170 ns plus 10 core cycles (258 ns)
-  before that edge starts a skipped extraction.
-- A marker word taken less than 40 ns plus 10 core cycles (128 ns) before that
-  edge, or later, starts the next accumulation.
+- A marker word taken by the block more than 17 Tl + 10 Tc before that edge
+  starts a skipped extraction.
+- A marker word taken less than 4 Tl + 10 Tc before that edge, or later,
+  starts the next accumulation.
 - A marker word in between does either.
 
-A skipped extraction whose marker word was taken more than 170 ns plus 17 core
-cycles (319 ns) before that edge is counted in the packet's status words. A
-later one is counted there or in the next status packet. The 40 ns are the
-crossing of the output FIFO with no word ahead of status word 6, and the 170 ns
-the crossing with 16 words ahead.
+A skipped extraction whose marker word was taken more than 17 Tl + 17 Tc
+before that edge is counted in the packet's status words. A later one is
+counted there or in the next status packet. The 4 Tl are the crossing of the
+output FIFO with no word ahead of status word 6, and the 17 Tl the crossing
+with 16 words ahead.
+
+=====================================  ==================  ========  ========
+Marker word taken before the edge      Bound               114 MHz   125 MHz
+=====================================  ==================  ========  ========
+skipped, if more than                  17 Tl + 10 Tc       257.7 ns  250.0 ns
+starts the next accumulation, if less  4 Tl + 10 Tc        127.7 ns  120.0 ns
+counted in this packet, if more than   17 Tl + 17 Tc       319.1 ns  306.0 ns
+=====================================  ==================  ========  ========
 
 A marker while the block is in spectrum mode but the bank clear after a core
 reset has not finished also starts a skipped extraction.
@@ -234,9 +249,10 @@ first spectrum word on ``link_out``            4th or 5th ``link_clk`` edge
 
 With ``link_out_ready`` held high, the output FIFO empty and no response
 waiting, ``link_out_valid`` therefore rises with the first spectrum word more
-than N core cycles plus 3 link cycles after ``R``, and at most N core cycles
-plus 5 link cycles after it. At ``N = 32`` that is 310.7 to 330.7 ns. The fifth
-link cycle is taken only when the write pointer's synchroniser resolves late.
+than N Tc + 3 Tl after ``R``, and at most N Tc + 5 Tl after it. At ``N = 32``
+that is 310.7 to 330.7 ns at 114 MHz and 286.0 to 306.0 ns at 125 MHz. The
+fifth link cycle is taken only when the write pointer's synchroniser resolves
+late.
 
 ``link_out_ready`` does not move that point. The register on ``link_out`` is
 loaded whenever it is empty, and the readout writes into an empty FIFO without
@@ -244,18 +260,19 @@ waiting for the link, so the first spectrum word reaches ``link_out`` at the
 same edge and then waits there until you take it. With the output FIFO empty
 and no response waiting at the end of the accumulation, the first spectrum
 word is taken at the first ``link_clk`` edge at which ``link_out_ready`` is
-high, counting only the edges more than N core cycles plus 4 link cycles after
-``R``, or plus 5 link cycles when the write pointer resolves late. This holds
-for any pattern of ``link_out_ready``.
+high, counting only the edges more than N Tc + 4 Tl after ``R``, or more than
+N Tc + 5 Tl when the write pointer resolves late. This holds for any pattern
+of ``link_out_ready``.
 
 If you hold ``link_out_ready`` low and raise it at edge ``U``, the first
-spectrum word is therefore taken no earlier than ``U`` and more than N core
-cycles plus 4 link cycles after ``R``. It is taken at the latest at ``U`` or at
-N core cycles plus 5 link cycles after ``R``, whichever is later, and exactly at
-``U`` when ``U`` is more than N core cycles plus 5 link cycles after ``R``, or
-plus 4 when the write pointer resolves in time. At
-``N = 32``, and with ``U`` at most 320.7 ns after ``R``, the word is taken more
-than 320.7 ns and at most 330.7 ns after ``R``.
+spectrum word is therefore taken no earlier than ``U`` and more than
+N Tc + 4 Tl after ``R``. It is taken at the latest at ``U`` or at
+N Tc + 5 Tl after ``R``, whichever is later, and exactly at ``U`` when ``U`` is
+more than N Tc + 5 Tl after ``R``, or more than N Tc + 4 Tl when the write
+pointer resolves in time. At ``N = 32``, and with ``U`` at most 32 Tc + 4 Tl
+after ``R`` (320.7 ns at 114 MHz, 296.0 ns at 125 MHz), the word is taken more
+than 32 Tc + 4 Tl and at most 32 Tc + 5 Tl after ``R`` (330.7 ns at 114 MHz,
+306.0 ns at 125 MHz).
 
 Once the first spectrum word has been taken, each later word of the packet is
 taken at the next edge at which ``link_out_ready`` is high, also when the
@@ -263,7 +280,7 @@ output was held until the FIFO filled. The FIFO holds 16 words, and a place
 that the link frees is written again four core cycles later and seen at the
 link side within three more link cycles, so the FIFO runs empty inside a
 packet only for the one idle link cycle that a late write pointer can leave
-before one of words 1 to 8 (see "Latency").
+before one of words 1 to K - 1 (see "Latency").
 
 Output stream
 -------------
@@ -332,8 +349,7 @@ Latency
 The latencies below hold while the output is free: ``link_out_ready`` is high,
 no spectrum packet is open and no earlier word or response waits. Edges are
 rising edges, and a word is taken at the ``link_clk`` edge at which
-``link_out_valid`` and ``link_out_ready`` are both high. Tc is the
-``core_clk`` period.
+``link_out_valid`` and ``link_out_ready`` are both high.
 
 .. list-table::
    :header-rows: 1
@@ -345,15 +361,18 @@ rising edges, and a word is taken at the ``link_clk`` edge at which
    * - ``link_clk`` edge that takes the header of a read, or the data word of
        a write
      - response word taken
-     - 6 to 9 ``link_clk`` edges later, more than 2 Tc + 40 ns and at most
-       4 Tc + 60 ns
+     - more than 2 Tc + 4 Tl and at most 4 Tc + 6 Tl later (57.5 to 95.1 ns
+       at 114 MHz, 56.0 to 92.0 ns at 125 MHz), at ``link_clk`` edge
+       5 + floor(2 Tc / Tl) to 6 + floor(4 Tc / Tl), which is edge 6 to 9 at
+       both grades
    * - ``link_clk`` edge that takes a header with a bad opcode
      - response word taken
      - 2 ``link_clk`` edges later
    * - ``core_clk`` edge that takes the word holding an apex, in peak-list
        mode
      - its peak word taken
-     - more than 24 Tc + 40 ns and at most 24 Tc + 60 ns (250.5 to 270.5 ns)
+     - more than 24 Tc + 4 Tl and at most 24 Tc + 6 Tl (250.5 to 270.5 ns at
+       114 MHz, 232.0 to 252.0 ns at 125 MHz)
    * - ``link_clk`` edge that takes spectrum word 4095
      - status word 0 taken
      - the next ``link_clk`` edge
@@ -361,9 +380,19 @@ rising edges, and a word is taken at the ``link_clk`` edge at which
 Once the first word of a spectrum packet has been taken, each of its 4103
 words is taken at the ``link_clk`` edge after the one before it, with one
 exception. When the write pointer resolves late, one idle link cycle can come
-before one of words 1 to 8. The readout writes a word every core cycle, and
-from word 9 on the FIFO holds a word in hand, because 9 core cycles are more
-than 10 ns shorter than 9 link cycles. A request or
+before one of words 1 to K - 1. The readout writes a word every core cycle and
+the link takes one every link cycle, so the FIFO gains Tl - Tc a word. From
+word K on it holds a word in hand, where K is the first count of words that
+gains more than a whole link cycle, K (Tl - Tc) > Tl::
+
+    K = floor(Tl / (Tl - Tc)) + 1
+
+K is 9 at 114 MHz (1.229 ns a word) and 6 at 125 MHz (2.0 ns a word), so the
+idle cycle can come before one of words 1 to 8 or 1 to 5. The interface allows
+it among the first eight words at most, which needs K <= 9, that is
+Tc < 8 Tl / 9 = 8.889 ns. At 9.0 ns K would be 11. This bounds the range of
+Tc at 8.8 ns. Its lower end, 7.5 ns, keeps the last response edge above at
+6 + floor(4 Tc / Tl) = 9. A request or
 answer that crosses between the clocks is counted from the first edge of the
 other clock after it changes. A change that reaches a synchroniser near the
 edge can resolve one cycle of that clock late, and every bound in this document
@@ -543,27 +572,27 @@ pointers and toggles until the other domain has seen the reset, and only then
 clears them. Each half starts again once both domains are out of reset and each
 has seen the other leave it.
 
-Each reset must be held low for at least 40 ns (four ``link_clk`` and four
-``core_clk`` cycles) with both clocks running. ``link_out_valid`` is low while
-the link domain is in reset. ``link_in_ready`` is low while the link domain is in
-reset, and from at most 3 ``link_clk`` cycles after ``core_rst_n`` is asserted
-until the core is out of reset. A read, or the data word of a write, taken in
-that window is answered with status 5. A write whose header was taken but not
-its data word waits with ``link_in_ready`` low until the core is back, and is
-then served normally. Samples that enter while the core is in reset are
-discarded. The core leaves reset at the second rising edge of ``core_clk``
-after ``core_rst_n`` rises, so the sample words at those two edges are
-discarded too, with any marker that they carry, and the word at the third edge
-is the first one taken. The discarded words count as samples from before the
-reset, so they add nothing to a baseline or to the low-gain delay line, are
+Each reset must be held low for at least 4 Tl (40 ns) with both clocks running,
+which is four cycles of each clock since Tc is below Tl. ``link_out_valid`` is
+low while the link domain is in reset. ``link_in_ready`` is low while the link
+domain is in reset, and from at most 3 ``link_clk`` cycles after ``core_rst_n``
+is asserted until the core is out of reset. A read, or the data word of a
+write, taken in that window is answered with status 5. A write whose header was
+taken but not its data word waits with ``link_in_ready`` low until the core is
+back, and is then served normally. Samples that enter while the core is in
+reset are discarded. The core leaves reset at the second rising edge of
+``core_clk`` after ``core_rst_n`` rises, so the sample words at those two edges
+are discarded too, with any marker that they carry, and the word at the third
+edge is the first one taken. The discarded words count as samples from before
+the reset, so they add nothing to a baseline or to the low-gain delay line, are
 never full-scale in the neighbourhood, and start no extraction with their
-marker. After a core reset the block is in peak-list mode with ``T`` at
-0x7FFF, so these first words can act only through the pre-window of a later
-extraction. The count holds when ``core_rst_n`` rises more than half a core
-cycle before the next rising edge. A release closer to the edge can be taken
-one edge later by the reset synchroniser, and the words at the first three
-edges are then discarded. After a link reset the first request word is taken at the first
-edge at which ``link_in_ready`` is high (see below).
+marker. After a core reset the block is in peak-list mode with ``T`` at 0x7FFF,
+so these first words can act only through the pre-window of a later extraction.
+The count holds when ``core_rst_n`` rises more than half a core cycle before
+the next rising edge. A release closer to the edge can be taken one edge later
+by the reset synchroniser, and the words at the first three edges are then
+discarded. After a link reset the first request word is taken at the first edge
+at which ``link_in_ready`` is high (see below).
 
 Ready after a reset
 ~~~~~~~~~~~~~~~~~~~
