@@ -145,6 +145,7 @@ module event_processor_tb;
   bit dump_words;
   int error_limit;
   int readout_margin;
+  int phase_trial;
 
   // sample side
   int drive_hg[LANES];
@@ -204,6 +205,8 @@ module event_processor_tb;
   bit timing_peaks;
   bit timing_packets;
   real peak_latency[$];
+  real peak_after[$];
+  int packet_hand_word;
   real previous_take;
   logic [1:0] previous_take_kind;
   real status_gaps[$];
@@ -283,34 +286,171 @@ module event_processor_tb;
 
   // Clocks
 
+  // Both clocks wander about their nominal edge grids along slow sines, as two
+  // free-running oscillators do, with periods that stay within 0.5% of nominal
+  // and average to it. The core's wander is the wider, so that in every half of
+  // its cycle the core edges slide more than a core period against the link
+  // edges and every phase relation between the clocks occurs at any period.
+  // Edges are placed from closed forms on a 1 ps grid, so the bench can name
+  // the time of any edge, past or future, exactly.
+  localparam real CORE_WANDER_NS = 12.0;
+  localparam real LINK_WANDER_NS = 5.0;
+  localparam real CORE_DRIFT = 0.005;
+  localparam real LINK_DRIFT = 0.004;
+  localparam real TWO_PI = 6.283185307179586;
+
+  longint core_wander_cycles;
+  longint link_wander_cycles;
+
+  function automatic real on_grid(real t);
+    return $floor(t * 1000.0 + 0.5) / 1000.0;
+  endfunction
+
+  // Rising edge k of each clock, and the falling edge after it
+  function automatic real core_rise(longint k);
+    return on_grid(CORE_PHASE + k * core_period + CORE_WANDER_NS * $sin(TWO_PI * k / core_wander_cycles));
+  endfunction
+
+  function automatic real core_fall(longint k);
+    return on_grid((core_rise(k) + core_rise(k + 1)) / 2.0);
+  endfunction
+
+  function automatic real link_rise(longint k);
+    return on_grid(LINK_PHASE + k * LINK_PERIOD + LINK_WANDER_NS * $sin(TWO_PI * k / link_wander_cycles + 1.0));
+  endfunction
+
+  function automatic real link_fall(longint k);
+    return on_grid((link_rise(k) + link_rise(k + 1)) / 2.0);
+  endfunction
+
+  // Index of the first rising edge after t
+  function automatic longint core_index_after(real t);
+    longint k;
+    k = longint'($floor((t - CORE_PHASE - CORE_WANDER_NS) / core_period)) - 1;
+    if (k < 0)
+      k = 0;
+    while (core_rise(k) <= t)
+      k++;
+    return k;
+  endfunction
+
+  function automatic longint link_index_after(real t);
+    longint k;
+    k = longint'($floor((t - LINK_PHASE - LINK_WANDER_NS) / LINK_PERIOD)) - 1;
+    if (k < 0)
+      k = 0;
+    while (link_rise(k) <= t)
+      k++;
+    return k;
+  endfunction
+
+  // Time of the n-th rising edge after t
+  function automatic real core_edge_after(real t, int n = 1);
+    return core_rise(core_index_after(t) + n - 1);
+  endfunction
+
+  function automatic real link_edge_after(real t, int n = 1);
+    return link_rise(link_index_after(t) + n - 1);
+  endfunction
+
+  // Time of the n-th rising edge before t
+  function automatic real link_edge_before(real t, int n = 1);
+    return link_rise(link_index_after(t - 0.0005) - n);
+  endfunction
+
+  // Rising edges after a and at or before b
+  function automatic int core_edges_between(real a, real b);
+    return int'(core_index_after(b) - core_index_after(a));
+  endfunction
+
+  function automatic int link_edges_between(real a, real b);
+    return int'(link_index_after(b) - link_index_after(a));
+  endfunction
+
+  // Period of the cycle that holds t
+  function automatic real core_period_at(real t);
+    longint k;
+    k = core_index_after(t);
+    return core_rise(k) - core_rise(k - 1);
+  endfunction
+
+  function automatic real link_period_at(real t);
+    longint k;
+    k = link_index_after(t);
+    return link_rise(k) - link_rise(k - 1);
+  endfunction
+
+  // Fraction of the core cycle that has passed at t
+  function automatic real core_phase_at(real t);
+    longint k;
+    k = core_index_after(t);
+    return (t - core_rise(k - 1)) / (core_rise(k) - core_rise(k - 1));
+  endfunction
+
   initial begin
     core_period = 8.771;
     void'($value$plusargs("period_ns=%f", core_period));
     core_edge_period = core_period;
+    core_wander_cycles = longint'($ceil(TWO_PI * CORE_WANDER_NS / (CORE_DRIFT * core_period)));
+    link_wander_cycles = longint'($ceil(TWO_PI * LINK_WANDER_NS / (LINK_DRIFT * LINK_PERIOD)));
     core_clk = 0;
-    #(CORE_PHASE);
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    for (longint k = 0; ; k++) begin
+      #(core_rise(k) - $realtime);
+      core_clk = 1;
+      #(core_fall(k) - $realtime);
+      core_clk = 0;
+    end
   end
 
   initial begin
     link_clk = 0;
-    #(LINK_PHASE);
-    forever #(LINK_PERIOD / 2.0) link_clk = ~link_clk;
+    for (longint k = 0; ; k++) begin
+      #(link_rise(k) - $realtime);
+      link_clk = 1;
+      #(link_fall(k) - $realtime);
+      link_clk = 0;
+    end
   end
 
-  // Return a time near t that is clear of every clock edge of both clocks
+  // Link edges within which any wanted phase between the clocks comes round:
+  // one whole wander cycle of the core clock, which holds a half cycle in
+  // which the core edges slide 2 (CORE_WANDER_NS - LINK_WANDER_NS) = 14 ns,
+  // more than a core period, against the link edges.
+  function automatic int phase_search_edges();
+    return int'($ceil(core_wander_cycles * core_period / LINK_PERIOD)) + 1;
+  endfunction
+
+  // Distance from t to the nearest edge of either clock, rising or falling
+  function automatic real edge_distance(real t);
+    longint k;
+    real nearest;
+    real times[6];
+    k = core_index_after(t);
+    times[0] = core_rise(k);
+    times[1] = k > 0 ? core_fall(k - 1) : core_rise(k);
+    times[2] = k > 0 ? core_rise(k - 1) : core_rise(k);
+    k = link_index_after(t);
+    times[3] = link_rise(k);
+    times[4] = k > 0 ? link_fall(k - 1) : link_rise(k);
+    times[5] = k > 0 ? link_rise(k - 1) : link_rise(k);
+    nearest = 1.0e9;
+    foreach (times[j])
+      if ((times[j] > t ? times[j] - t : t - times[j]) < nearest)
+        nearest = times[j] > t ? times[j] - t : t - times[j];
+    return nearest;
+  endfunction
+
+  // Return the first time from t on, in steps of 0.13 ns, that is more than
+  // 0.2 ns from every edge of both clocks. Two clocks of at least 7.4 ns leave
+  // such a time within every 4 ns, so 40 steps always find one.
   function automatic real clear_of_edges(real t);
-    real core_offset;
-    real link_offset;
-    real half_core;
-    half_core = core_edge_period / 2.0;
-    for (int k = 0; k < 200; k++) begin
-      core_offset = (t - core_edge_time) - half_core * $floor((t - core_edge_time) / half_core);
-      link_offset = (t - LINK_PHASE) - 5.0 * $floor((t - LINK_PHASE) / 5.0);
-      if (core_offset > 0.2 && core_offset < half_core - 0.2 && link_offset > 0.2 && link_offset < 4.8)
+    t = on_grid(t);
+    for (int k = 0; k < 40; k++) begin
+      if (edge_distance(t) > 0.2)
         return t;
-      t += 0.13;
+      t = on_grid(t + 0.13);
     end
+    fail($sformatf("bench: phase search clear_of_edges found no time clear of the clock edges within 40 steps after %0.3f ns", t));
     return t;
   endfunction
 
@@ -1683,6 +1823,54 @@ module event_processor_tb;
     wait_requests();
     wait_spectra(2);
     core_words(700);
+    quiet_start();
+    gain_at_marker();
+  endtask
+
+  // Raise the gain from 0x100 to 0x200 at the marker on word t, with D at 31
+  // in both extractions. Samples 16t to 16t + 30 then take their low-gain
+  // samples from words t - 2 and t - 1, written before the marker, and must
+  // be scaled by the new gain. A full-scale code every seven samples from
+  // 16t + 2 to 16t + 30 puts the five samples around it on the low-gain path,
+  // where a low-gain peak waits for each.
+  task automatic gain_at_marker();
+    longint first;
+    longint t;
+    longint n;
+    longint seen_before;
+    int noise_before;
+    int shape[5] = '{100, 300, 500, 300, 100};
+    progress("gain raised from 0x100 to 0x200 at a marker, D 31, full-scale codes in the 31 samples after it");
+    noise_before = source.noise;
+    source.noise = 0;
+    source.clip_per_mille = 0;
+    write_settings(31, 'h100, 6, 100);
+    first = source.word + 4;
+    marker_at[first] = 1;
+    wait_word(first + 2);
+    write_settings(31, 'h200, 6, 100);
+    t = source.word + 4;
+    if (t < first + 40)
+      t = first + 40;
+    for (n = 16 * (t - 2); n < 16 * (t + 3); n++) begin
+      source.hg_override[n] = 0;
+      source.lg_override[n] = 0;
+    end
+    for (longint apex = 16 * t + 2; apex <= 16 * t + 30; apex += 7) begin
+      source.hg_override[apex] = 2047;
+      for (int k = -2; k <= 2; k++)
+        source.lg_override[apex + k - 31] = shape[k + 2];
+    end
+    marker_at[t] = 1;
+    seen_before = peaks_seen;
+    wait_word(t + 40);
+    settle_peaks();
+    expect_extraction(31, 'h200, 6, 100);
+    if (peaks_seen - seen_before != 5)
+      fail($sformatf("%0d peak words from the extraction whose gain changed at its marker, expected 5", peaks_seen - seen_before));
+    else
+      progress("5 peak words from low-gain samples before the marker, scaled by the new gain, as the model gives");
+    source.noise = noise_before;
   endtask
 
   task automatic test_banks();
@@ -1915,7 +2103,7 @@ module event_processor_tb;
       peak_traffic_from_reset();
       core_words(60);
       @(posedge link_clk);
-      presented = $realtime + 2 * LINK_PERIOD;
+      presented = link_edge_after($realtime, 2);
       item = new_request(trial % 2 == 0 ? 2 : 1, 'h04, 400 + trial, trial % 2 == 1, 0);
       fork
         begin
@@ -1926,7 +2114,7 @@ module event_processor_tb;
       #(presented + shifts[trial / 2] - 0.3 - $realtime);
       pulse_reset(1, 0, RESET_MIN_NS, 1);
       wait_requests();
-      taken_edge = $ceil((item.launch_time - core_reset_time) / LINK_PERIOD);
+      taken_edge = link_edges_between(core_reset_time, item.launch_time);
       if (item.launched_in_reset)
         window_hits++;
       progress($sformatf("%s presented %0.1f ns after core_rst_n fell, launched at link edge %0d after it%s: status %0d",
@@ -1961,7 +2149,9 @@ module event_processor_tb;
     real target;
     real core_edge;
     int spectra;
+    int bound;
     string answer;
+    bound = int'($ceil(phase_search_edges() * LINK_PERIOD / core_period));
     spectra = spectra_seen;
     while (!(packet_open && packet_word > 300))
       @(posedge link_clk);
@@ -1969,15 +2159,28 @@ module event_processor_tb;
     item = request_queue[$];
     while (!item.launched)
       #0.5;
-    target = item.launch_time + step * core_period;
-    core_edge = core_edge_time;
-    while (core_edge < target || core_edge < $realtime)
-      core_edge += core_edge_period;
-    target = core_edge + step * core_edge_period / 16.0;
-    #(target - $realtime);
+
+    // Assert at the middle of phase bin step of 16, in the core cycle step
+    // cycles after the launch or in the first later one where that time is
+    // clear of the link edges.
+    core_edge = core_edge_after((item.launch_time > $realtime ? item.launch_time : $realtime) + 0.3, step + 1);
+    target = -1.0;
+    for (int k = 0; k < bound && target < 0.0; k++) begin
+      target = on_grid(core_edge + (step + 0.5) * core_period_at(core_edge + 0.01) / 16.0);
+      if (edge_distance(target) <= 0.2)
+        target = -1.0;
+      core_edge = core_edge_after(core_edge);
+    end
+    if (target < 0.0) begin
+      fail($sformatf("phase search %s reset in a readout: no time in phase bin %0d of 16 of core_clk clear of the link edges within %0d core cycles",
+                     core ? "core" : "link", step, bound));
+      target = clear_of_edges($realtime + 1.0);
+    end
+    #(target - 0.3 - $realtime);
     if (!packet_open)
       fail("bench: the readout ended before the reset");
     pulse_reset(core, !core, RESET_MIN_NS, 1);
+    sweep_note(core ? core_reset_time : link_reset_time, 16);
     wait_requests();
     if (item.answered)
       answer = $sformatf("answered with status %0d", item.status_seen);
@@ -1999,11 +2202,15 @@ module event_processor_tb;
     ready_mode = READY_ALWAYS;
     spectrum_traffic();
     progress("link reset alone at 16 core cycles and phases during a readout, in spectrum traffic");
+    sweep_start();
     for (int step = 0; step < 16; step++)
       readout_reset(0, step);
+    sweep_spread("link reset in a readout", 16, 16);
     progress("core reset alone at 16 core cycles and phases during a readout, in spectrum traffic");
+    sweep_start();
     for (int step = 0; step < 16; step++)
       readout_reset(1, step);
+    sweep_spread("core reset in a readout", 16, 16);
     wait_spectra(spectra_seen + 1, 1);
     write_register('h01, 0);
     commit_settings();
@@ -2087,6 +2294,7 @@ module event_processor_tb;
     real end_edge;
     real start_edge;
     real rise;
+    int rise_edge;
     string ending;
     placement item;
     while (readout_pending || packet_open)
@@ -2140,15 +2348,18 @@ module event_processor_tb;
       return;
     end
 
-    // the word is valid from the link edge before the one that takes it
-    rise = readout_taken_time - LINK_PERIOD;
-    if (rise <= start_edge + 3 * LINK_PERIOD || rise > start_edge + 5 * LINK_PERIOD)
-      fail($sformatf("W = %0d, ended by %s, backlog %0d: first spectrum word valid %0.2f ns after the end word, expected %0d core cycles plus 30 to 50 ns (%0.2f to %0.2f ns)",
-                     1 << width_log2, ending, model.end_backlog, rise - end_edge, cycles,
-                     start_edge - end_edge + 3 * LINK_PERIOD, start_edge - end_edge + 5 * LINK_PERIOD));
+    // The word is valid from the link edge before the one that takes it,
+    // the 4th or 5th after core edge R + N (more than N Tc + 3 Tl after R and
+    // at most N Tc + 5 Tl).
+    rise = link_edge_before(readout_taken_time);
+    rise_edge = link_edges_between(start_edge, rise);
+    if (rise_edge < 4 || rise_edge > 5)
+      fail($sformatf("W = %0d, ended by %s, backlog %0d: first spectrum word valid %0.2f ns after the end word, at link edge %0d after core edge R + %0d, expected edge 4 or 5 (%0.2f to %0.2f ns)",
+                     1 << width_log2, ending, model.end_backlog, rise - end_edge, rise_edge, cycles,
+                     link_edge_after(start_edge, 4) - end_edge, link_edge_after(start_edge, 5) - end_edge));
     else
-      progress($sformatf("W = %0d, ended by %s, backlog %0d: first spectrum word valid %0.2f ns after the end word, %0d core cycles plus %0.2f ns",
-                         1 << width_log2, ending, model.end_backlog, rise - end_edge, cycles, rise - start_edge));
+      progress($sformatf("W = %0d, ended by %s, backlog %0d: first spectrum word valid %0.2f ns after the end word, at link edge %0d after core edge R + %0d",
+                         1 << width_log2, ending, model.end_backlog, rise - end_edge, rise_edge, cycles));
   endtask
 
   task automatic test_readout_start();
@@ -2218,27 +2429,76 @@ module event_processor_tb;
 `endif
   endfunction
 
-  // Time link_in_ready after link resets, the core running
+  // Spread of the phases that a sweep reached, in bins of a core cycle. A
+  // sweep that reaches fewer bins than it was built for fails.
+  int sweep_bins[int];
+
+  function automatic void sweep_start();
+    sweep_bins.delete();
+  endfunction
+
+  function automatic void sweep_note(real t, int slices);
+    sweep_bins[int'($floor(core_phase_at(t) * slices))] = 1;
+  endfunction
+
+  function automatic void sweep_spread(string name, int slices, int promised);
+    string reached;
+    reached = "";
+    foreach (sweep_bins[b])
+      reached = {reached, $sformatf(" %0d", b)};
+    progress($sformatf("%s: %0d of %0d phase bins of core_clk reached (%s ), %0d promised", name, sweep_bins.size(), slices, reached.substr(1, reached.len() - 1), promised));
+    if (sweep_bins.size() < promised)
+      fail($sformatf("%s: the sweep reached %0d distinct phase bins of core_clk, fewer than the %0d it promises", name, sweep_bins.size(), promised));
+  endfunction
+
+  // Find the first link edge, from at least 20 edges ahead, at which a link
+  // reset of the given length that pulse_reset asserts there is released in
+  // phase bin bin of 16 of core_clk. Wait for that edge.
+  task automatic seek_release_phase(string name, int bin, real length_ns);
+    real link_time;
+    real start;
+    real release_time;
+    int bound;
+    bound = phase_search_edges();
+    link_time = link_edge_after($realtime, 20);
+    for (int k = 0; k < bound; k++) begin
+      start = clear_of_edges(link_time + 0.3);
+      release_time = clear_of_edges(start + length_ns);
+      if (int'($floor(core_phase_at(release_time) * 16)) == bin) begin
+        #(link_time - $realtime);
+        return;
+      end
+      link_time = link_edge_after(link_time);
+    end
+    fail($sformatf("phase search %s: no link reset released in phase bin %0d of 16 of core_clk within %0d link edges", name, bin, bound));
+  endtask
+
+  // Time link_in_ready after link resets, the core running, one release in
+  // each sixteenth of the core cycle
   task automatic ready_after_link_reset();
-    longint anchor;
     int earliest;
     int latest;
     int waited;
+    real length;
+    string name;
     progress("link reset alone at 16 phases of core_clk, link_in_ready timed from the release");
     earliest = 1000;
     latest = 0;
-    anchor = link_edges;
     for (int trial = 0; trial < (LATE_SYNC ? 48 : 16); trial++) begin
-      if (trial % 16 == 0)
+      if (trial % 16 == 0) begin
         late_share(trial / 16);
-      // Start each trial 101 link edges after the last, which moves the
-      // core edges by 1.34 ns against the link edges.
-      while (link_edges < anchor + 101 * (trial + 1))
-        @(posedge link_clk);
+        sweep_start();
+      end
 
       // Release 5 ns later in the link cycle after the first pass, where the
       // reset synchroniser may resolve late.
-      pulse_reset(0, 1, RESET_MIN_NS + (trial < 16 ? 0.0 : 5.0), 1);
+      length = RESET_MIN_NS + (trial < 16 ? 0.0 : 5.0);
+      name = $sformatf("link reset alone, pass %0d", trial / 16);
+      seek_release_phase(name, trial % 16, length);
+      pulse_reset(0, 1, length, 1);
+      sweep_note($realtime, 16);
+      if (trial % 16 == 15)
+        sweep_spread(name, 16, 16);
       waited = 0;
       while (ready_rise_link == 0 && waited < 20) begin
         @(posedge link_clk);
@@ -2265,23 +2525,32 @@ module event_processor_tb;
       fail($sformatf("bench: no link reset of the sweep resolved late past link edge 7 (latest %0d)", latest));
   endtask
 
-  // Wait for a time that lies lag after a link edge and lead before a core edge
-  task automatic wait_for_phase(real lag, real lead);
+  // Wait for a time, clear of every edge, that lies lag after a link edge and
+  // lead before a core edge, to within 0.55 ns
+  task automatic wait_for_phase(string name, real lag, real lead);
+    real link_time;
     real target;
-    real next_core;
-    forever begin
-      @(posedge link_clk);
-      target = $realtime + lag;
-      next_core = core_edge_time + core_edge_period * $ceil((target - core_edge_time) / core_edge_period);
-      if (next_core - target > lead - 0.55 && next_core - target < lead + 0.55)
-        break;
+    real ahead;
+    int bound;
+    bound = phase_search_edges();
+    link_time = link_edge_after($realtime);
+    for (int k = 0; k < bound; k++) begin
+      target = on_grid(link_time + lag);
+      ahead = core_edge_after(target) - target;
+      if (ahead > lead - 0.55 && ahead < lead + 0.55 && edge_distance(target) > 0.2) begin
+        #(target - $realtime);
+        return;
+      end
+      link_time = link_edge_after(link_time);
     end
-    #(clear_of_edges(target) - $realtime);
+    fail($sformatf("phase search %s: no time %0.1f ns after a link edge and %0.1f ns before a core edge within %0d link edges", name, lag, lead, bound));
   endtask
 
   // Release the link while the core is held in reset
   task automatic ready_with_core_held();
     real start;
+    real lag;
+    real lead;
     int earliest;
     int latest;
     int waited;
@@ -2289,8 +2558,10 @@ module event_processor_tb;
     earliest = 1000;
     latest = 0;
     for (int trial = 0; trial < (LATE_SYNC ? 24 : 8); trial++) begin
-      if (trial % 8 == 0)
+      if (trial % 8 == 0) begin
         late_share(trial / 8);
+        sweep_start();
+      end
       start = clear_of_edges($realtime + 0.3);
       #(start - $realtime);
       core_rst_n = 0;
@@ -2316,7 +2587,12 @@ module event_processor_tb;
 
       // Release the core 1 or 9 ns after a link edge and 0.8 to 7.4 ns
       // before a core edge, which spans the rise from the 4th to the 6th edge.
-      wait_for_phase(trial % 8 < 4 ? 1.0 : 9.0, 0.8 + 2.2 * (trial % 4));
+      lag = trial % 8 < 4 ? 1.0 : 9.0;
+      lead = 0.8 + 2.2 * (trial % 4);
+      wait_for_phase($sformatf("core release %0.1f ns after a link edge, %0.1f ns before a core edge", lag, lead), lag, lead);
+      sweep_note($realtime, 16);
+      if (trial % 8 == 7)
+        sweep_spread($sformatf("core release with the link up, pass %0d", trial / 8), 16, 4);
       random_inputs = 0;
       send_read(0);
       core_rst_n = 1;
@@ -2784,8 +3060,8 @@ module event_processor_tb;
       if (after_launch > latest_old)
         latest_old = after_launch;
     end
-    progress($sformatf("offset %0d: marker entered %0.1f ns (%0.2f core cycles) after the COMMIT data word, %s its response: %s settings",
-                       offset, after_launch, after_launch / core_period, order, outcome));
+    progress($sformatf("offset %0d: marker entered %0.1f ns after the COMMIT data word, at core edge %0d after it, %s its response: %s settings",
+                       offset, after_launch, core_edges_between(item.launch_time, marker_time), order, outcome));
   endtask
 
   task automatic test_commit();
@@ -2975,6 +3251,7 @@ module event_processor_tb;
     int mixes_told;
     string told;
     real after_launch;
+    int marker_edge;
     string outcome;
 
     // new set, and a plateau that only p = 10 reaches
@@ -3066,10 +3343,11 @@ module event_processor_tb;
     // record when the marker entered
     told = mixes_told < 0 ? "no mixes forked" : $sformatf("%0d mixes told apart", mixes_told);
     after_launch = trial_marker_time - item.launch_time;
-    if (after_launch <= 2 * core_edge_period && chosen == 63)
-      fail($sformatf("offset %0d gap %0d: a marker %0.1f ns after the COMMIT data word took the new settings, at most 2 core cycles", offset, gap, after_launch));
-    if (after_launch > 4 * core_edge_period && chosen == 0)
-      fail($sformatf("offset %0d gap %0d: a marker %0.1f ns after the COMMIT data word took the old settings, over 4 core cycles", offset, gap, after_launch));
+    marker_edge = core_edges_between(item.launch_time, trial_marker_time);
+    if (marker_edge <= 2 && chosen == 63)
+      fail($sformatf("offset %0d gap %0d: a marker %0.1f ns after the COMMIT data word, at core edge %0d after it, took the new settings", offset, gap, after_launch, marker_edge));
+    if (marker_edge > 4 && chosen == 0)
+      fail($sformatf("offset %0d gap %0d: a marker %0.1f ns after the COMMIT data word, at core edge %0d after it, took the old settings", offset, gap, after_launch, marker_edge));
     if (chosen == 63) begin
       outcome = "new";
       if (after_launch < earliest_new)
@@ -3158,6 +3436,7 @@ module event_processor_tb;
     longint unsigned expected;
     longint unsigned status[$];
     real offset;
+    int edges;
     int chosen;
     bit seen;
     string outcome;
@@ -3170,36 +3449,38 @@ module event_processor_tb;
     // a marker in an accumulation, counted or not by a read soon after it
     if (item.probe == 1) begin
       offset = item.launch_time - probe_time;
+      edges = core_edges_between(probe_time, item.launch_time);
       expected = model.state_value();
       seen = data[31:0] == expected[31:0];
       expected[31:16] = expected[31:16] - 1;
       if (!seen && data[31:0] != expected[31:0])
         fail($sformatf("STATE read %h, expected %h or the count before the marker", data[31:0], model.state_value()));
-      else if (offset >= 11 * core_edge_period && !seen)
-        fail($sformatf("STATE read %0.1f ns after a marker (over 11 core cycles) misses it", offset));
-      else if (offset < 9 * core_edge_period && seen)
-        fail($sformatf("STATE read %0.1f ns after a marker (under 9 core cycles) shows it", offset));
+      else if (edges >= 11 && !seen)
+        fail($sformatf("STATE read %0.1f ns after a marker (at core edge %0d after it) misses it", offset, edges));
+      else if (edges <= 8 && seen)
+        fail($sformatf("STATE read %0.1f ns after a marker (at core edge %0d after it) shows it", offset, edges));
       outcome = seen ? "shows the marker" : "misses the marker";
       count_outcome({"STATE ", outcome});
-      progress($sformatf("STATE header taken %0.1f ns (%0.2f core cycles) after the marker word: the read %s", offset, offset / core_edge_period, outcome));
+      progress($sformatf("STATE header taken %0.1f ns after the marker word, after core edge %0d from it: the read %s", offset, edges, outcome));
       return;
     end
 
     // a skipped marker, counted by this read of SKIPPED or left for the next
     if (item.probe == 3) begin
+      edges = core_edges_between(probe_times[0], item.launch_time);
       offset = item.launch_time - probe_times.pop_front();
       expected = probe_counts.pop_front() - skips_read;
       seen = data[31:0] == expected;
       if (!seen && data[31:0] != expected - 1)
         fail($sformatf("SKIPPED read %0d, expected %0d, or %0d without the last marker", data[31:0], expected, expected - 1));
-      else if (offset >= 13 * core_edge_period && !seen)
-        fail($sformatf("SKIPPED read %0.1f ns after a skipped marker (over 13 core cycles) misses it", offset));
-      else if (offset < 11 * core_edge_period && seen)
-        fail($sformatf("SKIPPED read %0.1f ns after a skipped marker (under 11 core cycles) counts it", offset));
+      else if (edges >= 13 && !seen)
+        fail($sformatf("SKIPPED read %0.1f ns after a skipped marker (at core edge %0d after it) misses it", offset, edges));
+      else if (edges <= 10 && seen)
+        fail($sformatf("SKIPPED read %0.1f ns after a skipped marker (at core edge %0d after it) counts it", offset, edges));
       skips_read += data[31:0];
       outcome = seen ? "counts the marker" : "leaves the marker to the next read";
       count_outcome({"SKIPPED ", outcome});
-      progress($sformatf("SKIPPED header taken %0.1f ns (%0.2f core cycles) after the marker word: the read %s", offset, offset / core_edge_period, outcome));
+      progress($sformatf("SKIPPED header taken %0.1f ns after the marker word, after core edge %0d from it: the read %s", offset, edges, outcome));
       return;
     end
 
@@ -3236,13 +3517,19 @@ module event_processor_tb;
     expected = model.state_value();
     if (data[31:0] != expected[31:0])
       fail($sformatf("STATE read %h after the probe marker, expected %h", data[31:0], expected[31:0]));
+
+    // Markers more than 17 Tl + 10 Tc before the edge that takes status word
+    // 6 are skipped, those less than 4 Tl + 10 Tc before it start the next
+    // accumulation, and those more than 17 Tl + 17 Tc before it are counted
+    // in this packet. Each sum is taken along the edges: core edge 10 or 17
+    // from the marker word against link edge 17 or 4 before status word 6.
     offset = probe_time - status_last_time;
-    if (offset < -(170.0 + 10 * core_edge_period) && chosen == 0)
-      fail($sformatf("marker %0.1f ns before status word 6 was taken started an accumulation", -offset));
-    if (offset >= -(40.0 + 10 * core_edge_period) && chosen != 0)
-      fail($sformatf("marker %0.1f ns before status word 6 was taken was skipped", -offset));
-    if (offset < -(170.0 + 17 * core_edge_period) && chosen == 2)
-      fail($sformatf("marker %0.1f ns before status word 6 was taken was counted in the next packet", -offset));
+    if (core_edge_after(probe_time, 10) < link_edge_before(status_last_time, 17) && chosen == 0)
+      fail($sformatf("marker %0.1f ns before status word 6 was taken, over 17 Tl + 10 Tc, started an accumulation", -offset));
+    if (core_edge_after(probe_time, 10) >= link_edge_before(status_last_time, 4) && chosen != 0)
+      fail($sformatf("marker %0.1f ns before status word 6 was taken, under 4 Tl + 10 Tc, was skipped", -offset));
+    if (core_edge_after(probe_time, 17) < link_edge_before(status_last_time, 17) && chosen == 2)
+      fail($sformatf("marker %0.1f ns before status word 6 was taken, over 17 Tl + 17 Tc, was counted in the next packet", -offset));
     case (chosen)
       0: outcome = "starts an accumulation";
       1: outcome = "skipped, counted in this packet";
@@ -3250,8 +3537,7 @@ module event_processor_tb;
     endcase
     count_outcome(outcome);
     side = offset < 0 ? "before" : "after";
-    progress($sformatf("marker taken %0.1f ns (%0.2f core cycles) %s status word 6 was taken: %s", offset < 0 ? -offset : offset,
-                       (offset < 0 ? -offset : offset) / core_edge_period, side, outcome));
+    progress($sformatf("marker taken %0.1f ns %s status word 6 was taken: %s", offset < 0 ? -offset : offset, side, outcome));
   endfunction
 
   // Read STATE with its header taken at a given time after a marker
@@ -3302,12 +3588,14 @@ module event_processor_tb;
     longint last_word;
     longint probe_at;
     longint following;
+    real status_edge;
     request_item item;
     while (!(packet_open && packet_word >= 1))
       @(posedge core_clk);
     @(posedge core_clk);
-    last_word = model.words + longint'((packet_first_time + 4102 * LINK_PERIOD - $realtime) / core_edge_period);
-    probe_at = model.words + longint'((packet_first_time + 4102 * LINK_PERIOD + offset - $realtime) / core_edge_period);
+    status_edge = link_edge_after(packet_first_time, 4102);
+    last_word = model.words + core_edges_between($realtime, status_edge);
+    probe_at = model.words + core_edges_between($realtime, status_edge + offset);
     following = (probe_at > last_word ? probe_at : last_word) + 40;
     probe_word = probe_at;
     marker_at[probe_at] = 1;
@@ -3571,17 +3859,31 @@ module event_processor_tb;
     noted_peaks = total;
   endfunction
 
+  // Spectrum word of a packet from which the FIFO holds a word in hand: the
+  // first k with k (Tl - Tc) > Tl, as the readout writes a word every core
+  // cycle and the link takes one every link cycle
+  function automatic int hand_word(real t);
+    real core_cycle;
+    real link_cycle;
+    core_cycle = core_period_at(t);
+    link_cycle = link_period_at(t);
+    return int'($floor(link_cycle / (link_cycle - core_cycle))) + 1;
+  endfunction
+
   // Time the words that the host takes
   always @(posedge link_clk) begin
+    int gap;
     if (link_rst_n === 1'b1 && link_out_valid === 1'b1 && link_out_ready === 1'b1) begin
       if (timing_peaks && link_out_kind == 2'd0 && peak_entry.exists(link_out_data)) begin
         peak_latency.push_back($realtime - peak_entry[link_out_data]);
+        peak_after.push_back(link_edges_between(core_edge_after(peak_entry[link_out_data], 24), $realtime));
         peak_entry.delete(link_out_data);
       end
       if (timing_packets && link_out_kind == 2'd3)
-        status_gaps.push_back($realtime - previous_take);
+        status_gaps.push_back(link_edges_between(previous_take, $realtime));
       if (link_out_kind == 2'd1 && previous_take_kind != 2'd1) begin
         packet_first_time = $realtime;
+        packet_hand_word = hand_word($realtime);
         spectrum_index = 0;
       end
       else if (link_out_kind == 2'd1)
@@ -3589,25 +3891,24 @@ module event_processor_tb;
       if (link_out_kind == 2'd3 && link_out_last === 1'b1)
         status_last_time = $realtime;
 
-      // Allow one idle link cycle among the first nine spectrum words, where
-      // a late write pointer can leave the FIFO empty for a cycle.
+      // Allow one idle link cycle before one of the spectrum words ahead of
+      // the hand word, where a late write pointer can leave the FIFO empty.
       if (timing_packets && link_out_kind == 2'd1 && previous_take_kind == 2'd1) begin
-        if (spectrum_index <= 8 && $realtime - previous_take > LINK_PERIOD + 0.01 && $realtime - previous_take < 2 * LINK_PERIOD + 0.01) begin
-          progress($sformatf("spectrum word %0d taken %0.1f ns after the word before", spectrum_index, $realtime - previous_take));
-          if ($realtime - packet_first_time > (spectrum_index + 1) * LINK_PERIOD + 0.01)
-            fail($sformatf("spectrum word %0d taken %0.1f ns after the first, over one idle link cycle", spectrum_index, $realtime - packet_first_time));
+        gap = link_edges_between(previous_take, $realtime);
+        if (spectrum_index < packet_hand_word && gap == 2) begin
+          progress($sformatf("spectrum word %0d taken at the 2nd link edge after the word before, allowed before words 1 to %0d",
+                             spectrum_index, packet_hand_word - 1));
+          if (link_edges_between(packet_first_time, $realtime) > spectrum_index + 1)
+            fail($sformatf("spectrum word %0d taken at link edge %0d after the first, over one idle link cycle",
+                           spectrum_index, link_edges_between(packet_first_time, $realtime)));
         end
-        else if ($realtime - previous_take > spectrum_gap_worst)
-          spectrum_gap_worst = $realtime - previous_take;
+        else if (gap > spectrum_gap_worst)
+          spectrum_gap_worst = gap;
       end
       previous_take = $realtime;
       previous_take_kind = link_out_kind;
     end
   end
-
-  function automatic int link_edges_in(real span);
-    return int'(span / LINK_PERIOD);
-  endfunction
 
   // Check that every figure lies in its window, and show where they fell
   function automatic void check_window(string what, real values[$], real low, real high, string unit);
@@ -3626,10 +3927,10 @@ module event_processor_tb;
     real read_edges[$];
     real write_edges[$];
     real bad_edges[$];
-    real period;
+    real early_edges[$];
+    real late_edges[$];
     longint m;
     quiet_start();
-    period = core_edge_period;
 
     // Requests one at a time, at phases that drift between the clocks
     progress("register requests with the output free");
@@ -3644,14 +3945,29 @@ module event_processor_tb;
       repeat (random.range(0, 3))
         @(posedge link_clk);
     end
-    foreach (items[k])
-      case (k % 3)
-        0: read_edges.push_back(link_edges_in(items[k].answer_time - items[k].launch_time));
-        1: write_edges.push_back(link_edges_in(items[k].answer_time - items[k].launch_time));
-        default: bad_edges.push_back(link_edges_in(items[k].answer_time - items[k].launch_time));
-      endcase
-    check_window("reads answered, in link edges after the header", read_edges, 6, 9, "edges");
-    check_window("writes answered, in link edges after the data word", write_edges, 6, 9, "edges");
+
+    // Responses come more than 2 Tc + 4 Tl and at most 4 Tc + 6 Tl after the
+    // edge that takes the request, which is link edge 5 + floor(2 Tc / Tl)
+    // to 6 + floor(4 Tc / Tl), 6 to 9 from 7.5 to 8.8 ns. Each response is
+    // also counted in link edges from core edges 2 and 4 after that edge.
+    foreach (items[k]) begin
+      if (k % 3 == 2)
+        bad_edges.push_back(link_edges_between(items[k].launch_time, items[k].answer_time));
+      else begin
+        if (k % 3 == 0)
+          read_edges.push_back(link_edges_between(items[k].launch_time, items[k].answer_time));
+        else
+          write_edges.push_back(link_edges_between(items[k].launch_time, items[k].answer_time));
+        early_edges.push_back(link_edges_between(core_edge_after(items[k].launch_time, 2), items[k].answer_time));
+        late_edges.push_back(link_edges_between(core_edge_after(items[k].launch_time, 4), items[k].answer_time));
+      end
+    end
+    check_window("reads answered, in link edges after the header", read_edges,
+                 5 + $floor(2 * core_period / LINK_PERIOD), 6 + $floor(4 * core_period / LINK_PERIOD), "edges");
+    check_window("writes answered, in link edges after the data word", write_edges,
+                 5 + $floor(2 * core_period / LINK_PERIOD), 6 + $floor(4 * core_period / LINK_PERIOD), "edges");
+    check_window("responses, in link edges after core edge 2 from the request (more than 2 Tc + 4 Tl)", early_edges, 5, 9, "edges");
+    check_window("responses, in link edges after core edge 4 from the request (at most 4 Tc + 6 Tl)", late_edges, 1, 6, "edges");
     check_window("bad headers answered, in link edges after the header", bad_edges, 2, 2, "edges");
 
     // One apex every 40 words, at every lane
@@ -3660,6 +3976,7 @@ module event_processor_tb;
     marker_at[m] = 1;
     wait_word(m + 4);
     peak_latency.delete();
+    peak_after.delete();
     timing_peaks = 1;
     for (int k = 0; k < 64; k++)
       source.hg_override[(m + 10 + 40 * k) * LANES + (k * 5) % LANES] = 600;
@@ -3668,7 +3985,9 @@ module event_processor_tb;
     timing_peaks = 0;
     if (peak_latency.size() != 64)
       fail($sformatf("%0d of 64 peak words timed", peak_latency.size()));
-    check_window("peak words, in ns after the apex word entered", peak_latency, 24 * period + 40.0 + 0.001, 24 * period + 60.0, "ns");
+    if (peak_latency.size() > 0)
+      progress($sformatf("peak words taken %0.2f to %0.2f ns after the apex word entered", peak_latency.min()[0], peak_latency.max()[0]));
+    check_window("peak words, in link edges after core edge 24 from the apex word (more than 24 Tc + 4 Tl, at most 24 Tc + 6 Tl)", peak_after, 5, 6, "edges");
 
     progress("status packet after the spectrum words");
     write_register('h02, 1);
@@ -3685,9 +4004,9 @@ module event_processor_tb;
       wait_spectra(spectra_seen + 1);
       timing_packets = 0;
     end
-    check_window("status words, in ns after the word before", status_gaps, LINK_PERIOD - 0.01, LINK_PERIOD + 0.01, "ns");
-    if (spectrum_gap_worst > LINK_PERIOD + 0.01)
-      fail($sformatf("spectrum words taken up to %0.1f ns apart with link_out_ready high", spectrum_gap_worst));
+    check_window("status words, in link edges after the word before", status_gaps, 1, 1, "edges");
+    if (spectrum_gap_worst > 1)
+      fail($sformatf("spectrum words taken up to %0.0f link edges apart with link_out_ready high", spectrum_gap_worst));
     write_register('h01, 0);
     commit_settings();
   endtask
@@ -3808,21 +4127,23 @@ module event_processor_tb;
   endfunction
 
   function automatic int edges_after_release(real t);
-    return int'($ceil((t - access_release) / LINK_PERIOD));
+    return link_edges_between(access_release, t);
   endfunction
 
   // Time at or after t in the first half of a core cycle, clear of every edge
   // A core release less than half a cycle ahead of an edge can be taken one
   // edge later, and the count of discarded words then grows by one.
+  // Two core periods of 0.13 ns steps hold the first half of a core cycle.
   function automatic real early_in_core_cycle(real t);
-    real offset;
-    for (int k = 0; k < 400; k++) begin
+    int bound;
+    bound = int'($ceil(2.0 * core_period / 0.13));
+    for (int k = 0; k < bound; k++) begin
       t = clear_of_edges(t);
-      offset = (t - core_edge_time) - core_edge_period * $floor((t - core_edge_time) / core_edge_period);
-      if (offset < core_edge_period / 2.0 - 0.2)
+      if (core_phase_at(t) * core_period_at(t) < core_period_at(t) / 2.0 - 0.2)
         return t;
-      t += 0.13;
+      t = on_grid(t + 0.13);
     end
+    fail($sformatf("bench: phase search early_in_core_cycle found no time in the first half of a core cycle within %0d steps", bound));
     return t;
   endfunction
 
@@ -4125,13 +4446,14 @@ module event_processor_tb;
   int held_late_bubbles;
   int held_bubbles;
   int held_ready_edges;
+  int held_hand_word;
 
   // Value of link_out_ready for the next link edge
   function automatic bit held_ready();
     case (held_pattern)
       HELD_FIXED: return HELD_SEQUENCE[link_edges % 10];
       HELD_RANDOM: return held_random.range(0, 99) < 50;
-      default: return $realtime + LINK_PERIOD > held_ready_from;
+      default: return link_edge_after($realtime) > held_ready_from + 0.0005;
     endcase
   endfunction
 
@@ -4140,9 +4462,10 @@ module event_processor_tb;
   always @(posedge link_clk)
     if (held_watch && link_rst_n === 1'b1) begin
       if (held_taken < 0.0) begin
-        if (held_expected < 0.0 && $realtime > held_window_start && link_out_ready === 1'b1)
+        held_hand_word = hand_word($realtime);
+        if (held_expected < 0.0 && $realtime > held_window_start + 0.0005 && link_out_ready === 1'b1)
           held_expected = $realtime;
-        if (held_expected_late < 0.0 && $realtime > held_window_start + LINK_PERIOD && link_out_ready === 1'b1)
+        if (held_expected_late < 0.0 && $realtime > link_edge_after(held_window_start) + 0.0005 && link_out_ready === 1'b1)
           held_expected_late = $realtime;
         if (link_out_valid === 1'b1 && link_out_ready === 1'b1) begin
           held_taken = $realtime;
@@ -4153,7 +4476,7 @@ module event_processor_tb;
       else if (link_out_ready === 1'b1) begin
         held_ready_edges++;
         if (link_out_valid !== 1'b1) begin
-          if (LATE_SYNC && held_words < 8 && held_late_bubbles == 0)
+          if (LATE_SYNC && held_words < held_hand_word - 1 && held_late_bubbles == 0)
             held_late_bubbles++;
           else
             held_bubbles++;
@@ -4230,9 +4553,9 @@ module event_processor_tb;
     cycles = 27 + model.end_backlog;
     if (cycles < 32)
       cycles = 32;
-    predicted = end_edge + cycles * core_edge_period;
-    held_window_start = predicted + 4 * LINK_PERIOD;
-    held_ready_from = held_window_start + release_edges * LINK_PERIOD;
+    predicted = core_edge_after(end_edge, cycles);
+    held_window_start = link_edge_after(predicted, 4);
+    held_ready_from = link_edge_after(predicted, 4 + release_edges);
     word_edge(last + cycles, start_edge);
     if (start_edge < predicted - 0.01 || start_edge > predicted + 0.01)
       fail($sformatf("bench: core edge R + %0d at %0.3f ns, predicted at %0.3f ns", cycles, start_edge, predicted));
@@ -4244,13 +4567,13 @@ module event_processor_tb;
       return;
     end
 
-    // taken at the first edge with link_out_ready high after R + N Tc + 4 Tl,
-    // or after one more link cycle when the write pointer resolves late
+    // taken at the first edge with link_out_ready high after the 4th link
+    // edge from R + N, or after the 5th when the write pointer resolves late
     if (LATE_SYNC && held_taken >= 0.0 && held_taken != held_expected && held_taken == held_expected_late)
       progress($sformatf("%s, backlog %0d: first spectrum word taken %0.2f ns after the end word, one link cycle late",
                          label, model.end_backlog, held_taken - end_edge));
     else if (held_taken < 0.0 || held_taken != held_expected)
-      fail($sformatf("%s, backlog %0d: first spectrum word taken %0.2f ns after the end word, expected %0.2f ns, the first edge with link_out_ready high after %0d core cycles plus 40 ns (%0.2f ns)",
+      fail($sformatf("%s, backlog %0d: first spectrum word taken %0.2f ns after the end word, expected %0.2f ns, the first edge with link_out_ready high after link edge 4 from core edge R + %0d (%0.2f ns)",
                      label, model.end_backlog, held_taken - end_edge, held_expected - end_edge, cycles, held_window_start - end_edge));
     else
       progress($sformatf("%s, backlog %0d: first spectrum word taken %0.2f ns after the end word, %0d core cycles plus %0.2f ns",
@@ -4344,6 +4667,21 @@ module event_processor_tb;
       $finish;
     end
 `endif
+
+    // Ask a phase search for a phase that cannot occur, a core edge more
+    // than a core period ahead or a seventeenth bin of sixteen, and end the
+    // run with the search's own failure.
+    if ($value$plusargs("phase_trial=%d", phase_trial)) begin
+      progress($sformatf("phase search trial %0d, for a phase that cannot occur", phase_trial));
+      if (phase_trial == 2)
+        seek_release_phase("trial", 16, RESET_MIN_NS);
+      else
+        wait_for_phase("trial", 1.0, 1.5 * core_period);
+      if (errors == 0)
+        $display("BENCH FAIL phase search trial %0d found a phase that cannot occur", phase_trial);
+      $finish;
+    end
+
     test_names(test_name, names);
     foreach (names[k])
     case (names[k])
