@@ -435,3 +435,30 @@ chip-top: $(VIEWS)/check.log
 	grep 'negative slack in shift: scan_en hold -0.035 ns in the block' $(CHIP_TOP_TRIALS)/enable_hold/check.log
 	@echo "chip top: the views"
 	$(CHIP_TOP_CHECK) > $(CHIP_TOP_DIR)/check.log 2>&1; status=$$?; cat $(CHIP_TOP_DIR)/check.log; exit $$status
+
+# Every bench run of the design description at the core periods of both grades
+# and one between them, built as sign-off builds the bench, plain and with
+# synchronisers that resolve late, then the phase searches asked for phases
+# that cannot occur
+BENCH_PERIODS ?= 8.771 8.333 8.0
+PERIODS_DIR := build/bench_periods
+PERIODS_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL --top-module event_processor_tb -j 2 \
+  -v $(CELL_MODELS)/sg13g2_stdcell.v -v $(CELL_MODELS)/sg13g2_udp.v
+
+.PHONY: bench-periods
+bench-periods: $(PERIODS_DIR)/plain/Vevent_processor_tb $(PERIODS_DIR)/late/Vevent_processor_tb
+	$(PYTHON) scripts/bench_periods.py --out $(PERIODS_DIR) --plain $(PERIODS_DIR)/plain/Vevent_processor_tb \
+	  --late $(PERIODS_DIR)/late/Vevent_processor_tb --jobs 3 $(BENCH_PERIODS)
+
+$(PERIODS_DIR)/plain/Vevent_processor_tb: $(BENCH_FILES) design.json
+	@mkdir -p $(PERIODS_DIR)
+	@echo "bench periods: building the plain bench"
+	$(PERIODS_BUILD) --Mdir $(@D) $(BENCH_FILES) > $(PERIODS_DIR)/plain_build.log 2>&1 \
+	  || { tail -n 20 $(PERIODS_DIR)/plain_build.log; echo "bench periods: FAIL, the plain bench did not build"; exit 1; }
+
+$(PERIODS_DIR)/late/Vevent_processor_tb: $(BENCH_FILES) $(LATE_SYNC_MODEL) design.json
+	@mkdir -p $(PERIODS_DIR)
+	@echo "bench periods: building the late-sync bench"
+	$(PERIODS_BUILD) -DEP_LATE_SYNC --Mdir $(@D) $(LATE_SYNC_MODEL) $(BENCH_FILES) > $(PERIODS_DIR)/late_build.log 2>&1 \
+	  || { tail -n 20 $(PERIODS_DIR)/late_build.log; echo "bench periods: FAIL, the late-sync bench did not build"; exit 1; }
