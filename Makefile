@@ -33,7 +33,7 @@ GRADE_CONFIGS := signoff/event_processor.toml signoff/event_processor_125.toml
 PERIOD_114 = $(shell $(PYTHON) scripts/grade.py period signoff/event_processor.toml)
 PERIOD_125 = $(shell $(PYTHON) scripts/grade.py period signoff/event_processor_125.toml)
 
-.PHONY: grades grade-design congestion-map wires reset-domains dangling all synth floorplan place cts groute route eco gds picture final-picture check early check-route ci ci-flow ci-bench signoff clean-flow FORCE views feed-points
+.PHONY: ci-bench-125 grades grade-design congestion-map wires reset-domains dangling all synth floorplan place cts groute route eco gds picture final-picture check early check-route ci ci-flow ci-bench signoff clean-flow FORCE views feed-points
 all: gds views
 
 # Stage inputs, by content
@@ -282,7 +282,11 @@ ci-flow: wires
 ci-bench:
 	signoff run signoff/event_processor.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench -j 8
 
-ci: grades ci-bench ci-flow mutant-proofs
+ci: grades ci-bench ci-bench-125 bench-periods ci-flow mutant-proofs
+
+# The 125 MHz grade's lock, design description and bench
+ci-bench-125:
+	signoff run signoff/event_processor_125.toml --only lock,design,bench --out build/signoff/ci_bench_125 -j 8
 
 # The grades' configurations agree with their design descriptions and limits,
 # and once a configuration whose period disagrees with its design description
@@ -459,15 +463,16 @@ same-layout:
 # synchronisers that resolve late, then the phase searches asked for phases
 # that cannot occur
 BENCH_PERIODS ?= 8.771 8.333 8.0
+PERIODS_JOBS ?= 8
 PERIODS_DIR := build/bench_periods
 PERIODS_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL --top-module event_processor_tb -j 2 \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL --top-module event_processor_tb -j $(PERIODS_JOBS) \
   -v $(CELL_MODELS)/sg13g2_stdcell.v -v $(CELL_MODELS)/sg13g2_udp.v
 
 .PHONY: bench-periods
 bench-periods: $(PERIODS_DIR)/plain/Vevent_processor_tb $(PERIODS_DIR)/late/Vevent_processor_tb
 	$(PYTHON) scripts/bench_periods.py --out $(PERIODS_DIR) --plain $(PERIODS_DIR)/plain/Vevent_processor_tb \
-	  --late $(PERIODS_DIR)/late/Vevent_processor_tb --jobs 3 $(BENCH_PERIODS)
+	  --late $(PERIODS_DIR)/late/Vevent_processor_tb --jobs $(PERIODS_JOBS) $(BENCH_PERIODS)
 
 $(PERIODS_DIR)/plain/Vevent_processor_tb: $(BENCH_FILES) design.json
 	@mkdir -p $(PERIODS_DIR)
