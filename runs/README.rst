@@ -10,7 +10,9 @@ extracted wires. Overflow is the router's count of tracks over the cut capacity
 (``clock_tree_route.rst`` explains the cuts). Area is the standard-cell area
 without fill. Sign-off rows give its setup and hold slack over all modes and
 corners, with its own extraction. The ``ci-*`` runs were made in a second build
-folder while a sign-off run read the first.
+folder while a sign-off run read the first. A row marked 8.000 ns times the
+layout against the 125 MHz grade's constraints; every other row is at the
+114 MHz grade's 8.771 ns.
 
 ==================================  ==========  ==========  =========  ========  ===========  =====  ==========
 Run                                 Stage       WNS (ns)    TNS (ns)   Hold      Overflow     DRC    Area (mm2)
@@ -80,6 +82,8 @@ Run                                 Stage       WNS (ns)    TNS (ns)   Hold     
 ``signoff-10`` (``wires-2``)        sign-off    +0.125      0.00       +0.082    n/a          0      2.88
 ``outline-6`` (clean, 8d206a3)      wires       +0.124      0.00       +0.082    0            0      2.88
 ``release-1.1`` (``outline-6``)     sign-off    +0.125      0.00       +0.082    n/a          0      2.88
+``grade125-timing-1`` (8.000 ns)    sign-off    -0.622      -37.62     +0.082    n/a          n/a    2.88
+``signoff-11`` (clean, a8b4e8e)     sign-off    +0.125      0.00       +0.082    n/a          0      2.88
 ==================================  ==========  ==========  =========  ========  ===========  =====  ==========
 
 Records:
@@ -129,6 +133,12 @@ Records:
   not equivalent, and the cells that drove nothing after synthesis.
 - ``late_sync.rst``: the testbench build with synchronisers that resolve
   late, and the interface bounds that it widened.
+- ``baseline_125.rst``: the release 1.1 layout timed at the 125 MHz grade's
+  8.000 ns, by class and capture unit, with what each class needs.
+- ``bench_grades.rst``: the testbench with drifting clocks, bounded phase
+  searches and windows from the periods, run at 8.771, 8.333 and 8.000 ns.
+- ``signoff_11.rst``: the whole sign-off run with the kit's extra DRC rules
+  on a clean checkout whose constraints take the period from the grade.
 
 The layout in ``build/flow`` is ``wires-1``: the flow rebuilt from synthesis on
 commit 9aa2eee, with the ``wires`` stage after the ECO. Its whole sign-off run
