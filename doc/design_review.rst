@@ -305,8 +305,10 @@ made. All five stay open until their runs pass.
        it.
      - A bench case that changes ``G`` at a marker with ``D`` = 31 and
        full-scale codes within the next 31 samples, checked against the
-       model (the gain-change case of the settings run), on the RTL now and
-       on the moved register later.
+       model: ``+test=settings`` (G from 0x100 to 0x200 at the marker on
+       word t, five full-scale codes from 16t+2 to 16t+30), passing at
+       8.771, 8.333 and 8.000 ns, plain and late (``bench-periods-1``), on
+       the RTL now and on the moved register later.
    * - S3
      - At 8.000 ns every ``core_clk`` end with less than +0.747 ns at
        8.771 ns fails. The released layout timed at 8.000 ns has 333 such
@@ -330,10 +332,12 @@ made. All five stay open until their runs pass.
      - medium
      - One synchroniser stays. If recovery falls short, a balanced buffer
        tree is built from ``held``.
-     - Recovery at 8.000 ns in ``runs/baseline_125.rst`` now, and
-       sign-off's crossings and recovery checks in the 125 MHz sign-off
-       later. The bench's first-access reset runs
-       (``+test=resets,reset_access``) at 8.000 ns.
+     - Recovery at 8.000 ns in ``runs/baseline_125.rst`` now (+0.057 ns
+       from ``u_core_reset.held`` at the slow corner, run
+       ``grade125-timing-1``), and sign-off's crossings and recovery checks
+       in the 125 MHz sign-off later. The bench's first-access reset runs
+       (``+test=resets,reset_access``) pass at 8.000 ns, plain and late
+       (``bench-periods-1``, ``bench-125-1``).
    * - S5
      - A testbench valid up to 9.0 ns would contradict the interface. The
        idle link cycle is allowed only among the first nine spectrum words,
@@ -344,8 +348,9 @@ made. All five stay open until their runs pass.
      - The testbench is valid from 7.5 to 8.8 ns, and its windows are
        computed from both periods by the interface's formulas.
      - The bench at 8.771, 8.333 and 8.000 ns, plain and with late
-       synchronisers (``make bench-periods``), and sign-off's bench runs of
-       both configurations.
+       synchronisers (``make bench-periods``, run ``bench-periods-1``: 72 of
+       72), and sign-off's bench runs of both configurations (``bench-114-1``,
+       ``bench-125-1``), all passing; ``runs/bench_grades.rst``.
 
 The classes of S3 and the fix planned for each:
 

@@ -12,7 +12,11 @@ which you can run again on the next release build::
 Made again on the clean-checkout build of release 1.1 with its release run
 (``SIGNOFF_DIR=<build>/signoff/release``, run ``release-1.1``), the target gives
 the same path, hold-cell and clock tables. Only the power of a few rows moves,
-by 0.01 mW.
+by 0.01 mW. With the scripts as extended for the 125 MHz record (commit
+f17a651), the target run on the clean-checkout build of ``signoff-11``
+(``SIGNOFF_DIR=<build>/signoff/event_processor``) gives the same worst setup
+(+0.1245 ns) and hold (+0.0817 ns at the fast corner, +0.2161 ns at the slow
+one), each equal to that run's own.
 
 The target reads these files of the release build and of its sign-off folder:
 
