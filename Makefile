@@ -194,7 +194,7 @@ $(VIEWS)/check.log: $(BUILD)/6_final.gds flow/views.tcl flow/settings.tcl flow/l
 	  VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) SPEF_FILE=$(BUILD)/5_4_wires_$$corner.spef $(LAYOUT) flow/views.tcl \
 	    > $(VIEWS)/views_$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	VIEW_CORNER=none VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl \
+	CORE_PERIOD_NS=$(PERIOD_114) VIEW_CORNER=none VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl \
 	  > $(VIEWS)/views_none.log 2>&1 || { tail -20 $(VIEWS)/views_none.log; exit 1; }
 	CORE_PERIOD_NS=$(PERIOD_125) VIEW_CORNER=none VIEW_SDC_NAME=$(TOP)_125.sdc VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl \
 	  > $(VIEWS)/views_sdc_125.log 2>&1 || { tail -20 $(VIEWS)/views_sdc_125.log; exit 1; }
