@@ -32,7 +32,9 @@ That commit takes the core period of the constraints from the grade's
 configuration. It rebuilds a synthesized netlist and final DEF byte-identical
 to release 1.1's and a GDS identical but for its write dates, so the figures
 below hold for the release layout. `runs/signoff.csv` holds that run's
-figures. `signoff/pending` lists only the 125 MHz grade's setup.
+figures. `signoff/pending` lists only the 125 MHz grade's setup. `make ci`,
+which now also runs the 125 MHz grade's bench and the bench at three core
+periods, passed on a clean clone of commit 1450a0e in 86 minutes.
 
 The block has a second speed grade at 125 MHz (`core_clk` at 8.000 ns) for an
 ADC pair at 2.0 GS/s: the same function, outline, pins and layout, with its own
