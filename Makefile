@@ -21,8 +21,9 @@ SETTINGS := flow/settings.tcl flow/layout_settings.tcl flow/load.tcl tools/hooks
 
 # Speed grade of the layout: the one layout is built to the core period of this
 # configuration's functional mode, and every read of the functional constraints
-# (synthesis, layout, views, records, bench runs) takes it from here
-FLOW_CONFIG ?= signoff/event_processor.toml
+# (synthesis, layout, views, records, bench runs) takes it from here. The layout
+# is built to the faster grade, 125 MHz, and the 114 MHz grade signs the same DEF.
+FLOW_CONFIG ?= signoff/event_processor_125.toml
 CORE_PERIOD_NS := $(shell $(PYTHON) scripts/grade.py period $(FLOW_CONFIG))
 ifeq ($(filter grade:%,$(CORE_PERIOD_NS)),)
 export CORE_PERIOD_NS
@@ -224,7 +225,7 @@ feed-points: $(BUILD)/6_final.gds
 # Give BUILD and SIGNOFF_DIR to record another build, such as a release's, and
 # RECORD_CONFIG to time it at another grade's core period, which the sign-off
 # run in SIGNOFF_DIR must have used too.
-SIGNOFF_DIR ?= build/signoff/event_processor
+SIGNOFF_DIR ?= build/signoff/$(basename $(notdir $(RECORD_CONFIG)))
 RECORD_DIR ?= build/record
 RECORD_CONFIG ?= $(FLOW_CONFIG)
 RECORD_LEFS = $(shell echo 'source flow/settings.tcl; puts [join [concat [list $$cell_lef] $$macro_lefs] " "]' | tclsh)
@@ -267,7 +268,7 @@ check: $(BUILD)/3_place.odb
 
 # Constraints against the locked limits, on the placed layout
 early: $(BUILD)/3_place.odb
-	signoff run signoff/event_processor.toml --early $(BUILD)/3_place.def --out build/signoff/early -j 8
+	signoff run $(FLOW_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/early -j 8
 
 # Routed design against the open items: overflow, router violations, unrouted nets, supplies, limits, slack
 check-route: $(BUILD)/5_4_wires.odb
@@ -302,10 +303,12 @@ grades:
 grade-design:
 	$(PYTHON) scripts/grade.py design design.json $$($(PYTHON) scripts/grade.py period signoff/event_processor_125.toml) > design_125.json
 
-# Whole sign-off of the routed design, then the project's own checks
+# Whole sign-off of the routed design under each grade, one run at a time, then
+# the project's own checks
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: gds
+	signoff run signoff/event_processor_125.toml --out build/signoff/event_processor_125 -j 8 $(SIGNOFF_ARGS)
 	signoff run signoff/event_processor.toml --out build/signoff/event_processor -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) checks reset-domains views chip-top
 
