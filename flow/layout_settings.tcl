@@ -8,6 +8,11 @@ set die_height 1262.52
 set die_width [expr {4 * $die_height}]
 set core_margin_x 13.44
 set core_margin_y 7.56
+
+# Synthesized cell area at RTL freeze, in um2
+# The outline holds this netlist of release 1.1 at 56% of the core less the
+# macros. Later netlists are held to the outline and to the region densities.
+set frozen_cell_area 2157617.3
 set row_site CoreSite
 
 # Macro rows

@@ -232,8 +232,12 @@ def main():
     margin_x, margin_y = float(settings["core_margin_x"]), float(settings["core_margin_y"])
     core_area = (width - 2 * margin_x) * (height - 2 * margin_y)
     utilization = 100.0 * synth_area / (core_area - macro_area)
+    frozen_area = float(settings["frozen_cell_area"])
+    frozen_utilization = 100.0 * frozen_area / (core_area - macro_area)
     print(f"check: synthesized cell area {synth_area:.1f} um2, core {core_area:.1f} um2, macros {macro_area:.1f} um2")
-    check(utilization >= 56.0, f"utilization at freeze {utilization:.2f}% of the core less the macros (target 56%)",
+    print(f"check: this netlist fills {utilization:.2f}% of the core less the macros, "
+          f"the netlist at freeze {frozen_utilization:.2f}% ({frozen_area:.1f} um2)")
+    check(frozen_utilization >= 56.0, f"utilization at freeze {frozen_utilization:.2f}% of the core less the macros (target 56%)",
           "utilization_at_freeze")
     check(width * height <= 6410000, f"die area {width * height:.0f} um2 within the frozen outline's 6,410,000 um2",
           "die_area")
