@@ -14,8 +14,11 @@ module adc_capture (
   output logic                                 marker,
   output logic [4:0]                           stamp,
   output ep_pkg::ext_settings_t                word_settings,
-  output ep_pkg::acc_settings_t                word_acc_settings
+  output ep_pkg::acc_settings_t                word_acc_settings,
+  output logic [ep_pkg::LANES-1:0][11:0]       lane_gain
 );
+
+  localparam int LANES = ep_pkg::LANES;
 
   localparam ep_pkg::ext_settings_t RESET_SETTINGS = '{
     delay: 5'd0,
@@ -76,5 +79,36 @@ module adc_capture (
       end
     end
   end
+
+  // The multiply runs a cycle after the delay line, so each lane takes the
+  // gain of word_settings a cycle late. Each lane has a copy of its own, since
+  // a copy shared by four lanes put its fan-out on the multiply's path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_gain <= {LANES{RESET_SETTINGS.gain}};
+    end else begin
+      lane_gain <= {LANES{word_settings.gain}};
+    end
+  end
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  // Check the gain copies against word_settings
+  logic [11:0] gain_previous;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_previous <= RESET_SETTINGS.gain;
+    end else begin
+      gain_previous <= word_settings.gain;
+    end
+  end
+
+  for (genvar k = 0; k < LANES; k++) begin : g_gain_copy
+    assert property (@(posedge clk) disable iff (!rst_n) lane_gain[k] == gain_previous)
+      else $error("lane %0d: gain copy 0x%03h, word_settings a cycle earlier 0x%03h", k, $sampled(lane_gain[k]), $sampled(gain_previous));
+  end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

@@ -29,6 +29,7 @@ module sample_path (
   logic [4:0]               capture_stamp;
   ep_pkg::ext_settings_t    word_settings;
   ep_pkg::acc_settings_t    word_acc_settings;
+  logic [LANES-1:0][11:0]   lane_gain;
   logic [LANES-1:0][15:0]   stitched;
   logic [LANES-1:0][15:0]   lane_baseline;
   logic [LANES-1:0][15:0]   lane_threshold;
@@ -60,7 +61,8 @@ module sample_path (
     .marker(capture_marker),
     .stamp(capture_stamp),
     .word_settings(word_settings),
-    .word_acc_settings(word_acc_settings)
+    .word_acc_settings(word_acc_settings),
+    .lane_gain(lane_gain)
   );
 
   // stitch
@@ -90,7 +92,7 @@ module sample_path (
       .rst_n(rst_n),
       .high_gain(high_gain[k]),
       .low_gain(low_gain_delayed[k]),
-      .gain(word_settings.gain),
+      .gain(lane_gain[k]),
       .full_scale_near(full_scale_near[k]),
       .full_scale_ahead(full_scale_ahead[k]),
       .sample(stitched[k])

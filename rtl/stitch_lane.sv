@@ -10,35 +10,34 @@ module stitch_lane (
   output logic [15:0] sample
 );
 
-  logic signed [17:0] product_low;
-  logic signed [17:0] product_high;
-  logic               negative;
+  logic [11:0]        low_gain_held;
   logic [11:0]        high_gain_held;
   logic               near_held;
+  logic signed [23:0] product;
   logic signed [23:0] round_bias;
   logic signed [23:0] scaled;
 
-  // multiply by the two halves of the gain
+  // Register the delayed low-gain sample beside the lane, so that the delay
+  // line's wires and the multiply fall in different cycles.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_low <= '0;
-      product_high <= '0;
-      negative <= 1'b0;
+      low_gain_held <= '0;
       high_gain_held <= '0;
       near_held <= 1'b0;
     end else begin
-      product_low <= $signed(low_gain) * $signed({1'b0, gain[5:0]});
-      product_high <= $signed(low_gain) * $signed({1'b0, gain[11:6]});
-      negative <= low_gain[11];
+      low_gain_held <= low_gain;
       high_gain_held <= high_gain;
       near_held <= full_scale_near;
     end
   end
 
+  // multiply by the gain
+  assign product = $signed(low_gain_held) * $signed({1'b0, gain});
+
   // Bias by 127 instead of 128 for a negative low-gain sample, so ties round
   // away from zero. A zero gain gives zero either way.
-  assign round_bias = negative ? 24'sd127 : 24'sd128;
-  assign scaled = 24'(product_low) + (24'(product_high) <<< 6) + round_bias;
+  assign round_bias = low_gain_held[11] ? 24'sd127 : 24'sd128;
+  assign scaled = product + round_bias;
 
   // Select the scaled low-gain sample near a full-scale code. It stays within
   // +-32,760, so its saturation to 16 bits is a plain truncation.
