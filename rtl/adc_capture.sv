@@ -15,10 +15,12 @@ module adc_capture (
   output logic [4:0]                           stamp,
   output ep_pkg::ext_settings_t                word_settings,
   output ep_pkg::acc_settings_t                word_acc_settings,
+  output logic [ep_pkg::LANE_GROUPS-1:0][4:0]  group_delay,
   output logic [ep_pkg::LANES-1:0][11:0]       lane_gain
 );
 
   localparam int LANES = ep_pkg::LANES;
+  localparam int GROUPS = ep_pkg::LANE_GROUPS;
 
   localparam ep_pkg::ext_settings_t RESET_SETTINGS = '{
     delay: 5'd0,
@@ -80,6 +82,16 @@ module adc_capture (
     end
   end
 
+  // Keep a copy of the delay for each lane group's shifter, written with
+  // word_settings, so that no select crosses the lane row.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_delay <= {GROUPS{RESET_SETTINGS.delay}};
+    end else if (adc_marker) begin
+      group_delay <= {GROUPS{settings.delay}};
+    end
+  end
+
   // The multiply runs a cycle after the delay line, so each lane takes the
   // gain of word_settings a cycle late. Each lane has a copy of its own, since
   // a copy shared by four lanes put its fan-out on the multiply's path.
@@ -93,7 +105,7 @@ module adc_capture (
 
 `ifndef SYNTHESIS
   /* verilator lint_off SYNCASYNCNET */
-  // Check the gain copies against word_settings
+  // Check the copies against word_settings
   logic [11:0] gain_previous;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -102,6 +114,11 @@ module adc_capture (
     end else begin
       gain_previous <= word_settings.gain;
     end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_delay_copy
+    assert property (@(posedge clk) disable iff (!rst_n) group_delay[g] == word_settings.delay)
+      else $error("lane group %0d: delay copy %0d, word_settings %0d", g, $sampled(group_delay[g]), $sampled(word_settings.delay));
   end
 
   for (genvar k = 0; k < LANES; k++) begin : g_gain_copy

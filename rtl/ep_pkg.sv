@@ -2,6 +2,7 @@
 package ep_pkg;
 
   localparam int LANES = 16;
+  localparam int LANE_GROUPS = 4;
   localparam int BANKS = 8;
   localparam int WINDOW = 7;
   localparam int STATUS_WORDS = 7;

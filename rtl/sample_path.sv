@@ -14,6 +14,7 @@ module sample_path (
 );
 
   localparam int LANES = ep_pkg::LANES;
+  localparam int GROUPS = ep_pkg::LANE_GROUPS;
   localparam int LAST_STAGE = 10;
 
   logic [LANES-1:0][11:0]   high_gain;
@@ -29,6 +30,7 @@ module sample_path (
   logic [4:0]               capture_stamp;
   ep_pkg::ext_settings_t    word_settings;
   ep_pkg::acc_settings_t    word_acc_settings;
+  logic [GROUPS-1:0][4:0]   group_delay;
   logic [LANES-1:0][11:0]   lane_gain;
   logic [LANES-1:0][15:0]   stitched;
   logic [LANES-1:0][15:0]   lane_baseline;
@@ -62,6 +64,7 @@ module sample_path (
     .stamp(capture_stamp),
     .word_settings(word_settings),
     .word_acc_settings(word_acc_settings),
+    .group_delay(group_delay),
     .lane_gain(lane_gain)
   );
 
@@ -70,7 +73,7 @@ module sample_path (
     .clk(clk),
     .rst_n(rst_n),
     .low_gain(low_gain),
-    .delay(word_settings.delay),
+    .delay(group_delay),
     .delayed(low_gain_delayed)
   );
 
