@@ -14,6 +14,8 @@ module lane_correct (
   logic [WAIT-1:0][15:0] waiting;
   logic signed [16:0]    difference;
   logic signed [15:0]    value;
+  logic signed [17:0]    margin;
+  logic                  exceeds;
 
   // wait for the baseline
   always_ff @(posedge clk or negedge rst_n) begin
@@ -35,6 +37,14 @@ module lane_correct (
     end
   end
 
+  // Test the threshold beside the saturation, not after it. With the waiting
+  // sample w, baseline b and threshold T, the margin w - b - T - 1 is not
+  // negative exactly when w - b > T. A positive overflow saturates to 0x7fff,
+  // which is not above T = 0x7fff, and a negative one to 0x8000, which the
+  // margin already rejects.
+  assign margin = 18'($signed(waiting[WAIT-1])) - 18'($signed(baseline)) - 18'($signed(threshold)) - 18'sd1;
+  assign exceeds = (margin >= 18'sd0) && (threshold != 16'h7fff);
+
   // register the corrected sample and its threshold test
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -42,7 +52,7 @@ module lane_correct (
       above <= 1'b0;
     end else begin
       corrected <= value;
-      above <= value > $signed(threshold);
+      above <= exceeds;
     end
   end
 
