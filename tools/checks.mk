@@ -12,7 +12,7 @@ SCAN_SEED ?= 1
 # Four-state simulation of RTL or netlist, from an unknown start
 POPPY_FOUR_STATE = poppy sim --timescale 1ns/1ps --threads 2
 
-.PHONY: bench-sim checks equivalence equivalence-route scan-shift reset-state reset-state-netlist reset-state-bad scan-shift-bad mutant-proofs
+.PHONY: bench-sim checks equivalence equivalence-route scan-shift reset-state reset-state-netlist reset-state-bad scan-shift-bad mutant-proofs correct-proofs
 
 checks: equivalence equivalence-route scan-shift reset-state reset-state-netlist
 
@@ -34,6 +34,19 @@ mutant-proofs:
 	  $(MUTANT_EQUIVALENCE) $(CHECKS)/mutants/drain_hold spectrum_control clk rst_n \
 	  tests/cases/spectrum_control_drain_hold.patch $(CONTROL_FILES)
 	grep 'mutant equivalence: FAIL, the mutant differs at sweep_start' $(CHECKS)/mutants/drain_hold.log
+
+# The threshold test of lane_correct against its form after the saturation, from reset
+# The first patch restores that form and must prove equal to the RTL. The
+# second drops the case of a threshold of 0x7fff and must differ at above.
+CORRECT_FILES := rtl/ep_pkg.sv rtl/lane_correct.sv
+correct-proofs:
+	$(RUN_CHECK) "mutant equivalence" $(CHECKS)/mutants/saturated_compare.log 900 \
+	  $(MUTANT_EQUIVALENCE) $(CHECKS)/mutants/saturated_compare lane_correct clk rst_n \
+	  tests/cases/lane_correct_saturated_compare.patch $(CORRECT_FILES)
+	! $(RUN_CHECK) "mutant equivalence" $(CHECKS)/mutants/full_threshold.log 900 \
+	  $(MUTANT_EQUIVALENCE) $(CHECKS)/mutants/full_threshold lane_correct clk rst_n \
+	  tests/cases/lane_correct_full_threshold.patch $(CORRECT_FILES)
+	grep 'mutant equivalence: FAIL, the mutant differs at above' $(CHECKS)/mutants/full_threshold.log
 
 # Netlist of the routed layout, without fill
 $(ROUTE_NETLIST): $(BUILD)/5_4_wires.odb scripts/write_netlist.tcl
