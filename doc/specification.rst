@@ -77,13 +77,15 @@ and constants are in ``ep_pkg``.
    * - ``lg_delay``
      - 1
      - core
-     - Delays the low-gain stream by ``D`` samples through a five-level
-       shifter over the current and two previous words.
+     - Delays the low-gain stream by ``D`` samples over the current and two
+       previous words, through a five-level shifter for each group of four
+       lanes.
    * - ``stitch_lane``
      - 16
      - core
-     - Multiplies by the gain, rounds, replaces the high-gain sample within
-       two samples of a full-scale code and saturates to 16 bits.
+     - Registers the delayed low-gain sample, then multiplies it by the
+       gain, rounds, replaces the high-gain sample within two samples of a
+       full-scale code and saturates to 16 bits.
    * - ``baseline``
      - 1
      - core
@@ -234,8 +236,8 @@ registered.
      - ``lg_delay``, ``stitch_lane``
      - 2
      - 3
-     - low-gain delay and two half products, then rounding, replacement and
-       saturation
+     - low-gain delay into a register beside each lane, then the multiply
+       by the gain, rounding, replacement and saturation
    * - baseline wait
      - ``baseline``, ``lane_correct``
      - 4
@@ -289,9 +291,12 @@ that the event's age is at most 22 cycles.
 A write to a setting lands in ``register_file``'s written copy, and a commit
 copies all six settings into the active copy in one cycle. ``adc_capture``
 latches both groups of active settings with each marker word as it enters. The
-per-extraction settings are used from there, and the accumulation settings
-travel with the marker word through ten stages to ``spectrum_control``, so a
-commit always reaches an extraction and its accumulation at the same marker.
+per-extraction settings are used from there. Each group of four lanes has its
+own copy of the delay, written with the marker word, and each lane has a copy
+of the gain, taken one cycle later for the multiply. An RTL assertion checks
+every copy against the latched settings. The accumulation settings travel with the marker word
+through ten stages to ``spectrum_control``, so a commit always reaches an
+extraction and its accumulation at the same marker.
 
 The lane 15 apex of one word needs lanes 0 to 2 of the next word as its
 neighbours, and lanes 15 and 0 lie about 5 mm apart. The three wrap-around
