@@ -8,6 +8,8 @@ module bank_queue
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     test_mode,
+  input  logic [SLOTS-1:0]         slot_valid,
+  input  logic [SLOTS-1:0][2:0]    slot_bank,
   input  bin_event_t [SLOTS-1:0]   bin_event,
   input  logic                     retire_ready,
   output logic                     head_valid,
@@ -56,11 +58,24 @@ module bank_queue
   assign retire = head_valid && retire_ready;
   assign room = (POINTER_BITS + 1)'(DEPTH) - count + (POINTER_BITS + 1)'(retire);
 
+  // Decode own events from the slots
+  // The match is registered here on the edge that loads the pair's channel
+  // copy of the events, so the queue control starts from a register beside
+  // it rather than from the bank bits on the channel nets.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        match[s] <= slot_valid[s] && (slot_bank[s] == 3'(BANK));
+      end
+    end
+  end
+
   // Rank own events in slot order
   always_comb begin
     arrivals = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      match[s] = bin_event[s].valid && (bin_event[s].bank == 3'(BANK));
       rank[s] = arrivals;
       arrivals = arrivals + 4'(match[s]);
     end
@@ -145,6 +160,12 @@ module bank_queue
   for (genvar s = 0; s < SLOTS; s++) begin : g_age
     assert property (@(posedge clk) disable iff (!rst_n) match[s] |-> 5'(cycle + 5'd1 - bin_event[s].stamp) <= 5'd22)
       else $error("bank %0d slot %0d: event is %0d cycles old", BANK, s, $sampled(5'(cycle + 5'd1 - bin_event[s].stamp)));
+  end
+
+  // Check the own match against the channel copy
+  for (genvar s = 0; s < SLOTS; s++) begin : g_match
+    assert property (@(posedge clk) disable iff (!rst_n) match[s] == (bin_event[s].valid && (bin_event[s].bank == 3'(BANK))))
+      else $error("bank %0d slot %0d: match %0b disagrees with the channel event", BANK, s, $sampled(match[s]));
   end
   /* verilator lint_on SYNCASYNCNET */
 `endif

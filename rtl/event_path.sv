@@ -25,6 +25,8 @@ module event_path
   word_tag_t                slot_tag;
   logic [3:0]               dropped;
   bin_event_t [SLOTS-1:0]   bin_event;
+  logic [SLOTS-1:0]         slot_valid;
+  logic [SLOTS-1:0][2:0]    slot_bank;
   peak_event_t [SLOTS-1:0]  peak_event;
   logic [3:0]               peak_drop;
   out_word_t                peak_word;
@@ -89,8 +91,16 @@ module event_path
     );
   end
 
+  // Send the valid and bank of each slot to every queue
+  for (genvar s = 0; s < SLOTS; s++) begin : u_slot_bank
+    assign slot_valid[s] = bin_event[s].valid;
+    assign slot_bank[s] = bin_event[s].bank;
+  end
+
   // Broadcast the slot events into each bank pair channel
-  // Each channel takes its own copy because the row spans the strip.
+  // Each channel takes its own copy because the row spans the strip. Only the
+  // address and area of the copy reach the gates, since each queue registers
+  // its own match from the slots.
   for (genvar p = 0; p < CHANNELS; p++) begin : u_channel
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -121,6 +131,8 @@ module event_path
       .clk          (clk),
       .rst_n        (rst_n),
       .test_mode    (test_mode),
+      .slot_valid   (slot_valid),
+      .slot_bank    (slot_bank),
       .bin_event    (channel_event[k / 2]),
       .retire_ready (retire_ready),
       .head_valid   (head_valid),
