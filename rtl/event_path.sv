@@ -39,7 +39,7 @@ module event_path
   logic [BANKS-1:0]         bank_clearing;
   logic [BANKS-1:0]         sweep_valid;
   logic [BANKS-1:0][31:0]   sweep_data;
-  logic                     sweep_read;
+  logic [BANKS-1:0]         sweep_read;
   logic [9:0]               sweep_address;
   logic                     sweep_start;
   logic [15:0]              accumulated;
@@ -149,7 +149,7 @@ module event_path
       .event_address (head_address),
       .event_area    (head_area),
       .event_ready   (retire_ready),
-      .sweep_read    (sweep_read),
+      .sweep_read    (sweep_read[k]),
       .sweep_address (sweep_address),
       .sweep_valid   (sweep_valid[k]),
       .sweep_data    (sweep_data[k]),

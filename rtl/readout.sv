@@ -8,7 +8,7 @@ module readout
   input  logic                   sweep_start,
   input  logic [15:0]            accumulated,
   output logic                   readout_done,
-  output logic                   sweep_read,
+  output logic [BANKS-1:0]       sweep_read,
   output logic [9:0]             sweep_address,
   input  logic [BANKS-1:0]       sweep_valid,
   input  logic [BANKS-1:0][31:0] sweep_data,
@@ -92,6 +92,8 @@ module readout
   end
 
   // Issue one bank address while a buffer entry is free
+  // Each bank takes its own copy of the read strobe, so that no one register
+  // drives the queue and update control of all eight banks across the strip.
   assign issue = (phase == SPECTRUM) && !issue_address[10] && (2'(in_flight + buffered) < 2'd2);
   assign capture = sweep_valid[0];
 
@@ -99,10 +101,10 @@ module readout
     if (!rst_n) begin
       issue_address <= '0;
       in_flight <= '0;
-      sweep_read <= 1'b0;
+      sweep_read <= '0;
       sweep_address <= '0;
     end else begin
-      sweep_read <= issue;
+      sweep_read <= {BANKS{issue}};
       sweep_address <= issue_address[9:0];
       if (phase == IDLE) begin
         issue_address <= '0;
@@ -267,6 +269,10 @@ module readout
 
   assert property (@(posedge clk) disable iff (!rst_n) !(capture && buffered == 2'd2))
     else $error("sweep data with no free entry");
+
+  // Check that the copies of the read strobe agree
+  assert property (@(posedge clk) disable iff (!rst_n) (sweep_read == '0) || (sweep_read == '1))
+    else $error("read strobe copies disagree: %b", $sampled(sweep_read));
   /* verilator lint_on SYNCASYNCNET */
 `endif
 
