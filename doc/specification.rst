@@ -126,8 +126,8 @@ and constants are in ``ep_pkg``.
    * - ``bank_queue``
      - 8
      - core
-     - Takes up to ``SLOTS`` events a cycle for its bank, in slot order, into
-       16 entries, and counts overflows.
+     - Registers which slot events are for its bank, takes up to ``SLOTS``
+       of them a cycle, in slot order, into 16 entries, and counts overflows.
    * - ``bank_update``
      - 8
      - core
@@ -267,7 +267,8 @@ registered.
      - ``event_path``, ``bank_queue``
      - 2
      - 18
-     - register in each pair channel, then write into the bank queue
+     - register the address and area in each pair channel and the bank
+       match in each queue, then write into the bank queue
    * - slot, peak list
      - ``event_slot``
      - 4
@@ -278,6 +279,12 @@ registered.
      - 1
      - 19
      - write into the head
+
+Each pair channel registers one copy of the slot events' address and area for
+its two queues. Each queue registers its own match of the slots' valid and bank
+on the same edge, so the queue control starts from registers inside the
+channel, and an RTL assertion checks that match against the channel copy in
+every cycle.
 
 An event therefore reaches its bank queue at cycle 18 and the head of the
 peak-list buffer at cycle 19, which leaves 4 and 3 cycles of the 22-cycle
@@ -335,6 +342,8 @@ swept address through the A port in its add stage. ``readout`` holds two such
 entries, picks the two bins of each spectrum word through the bank map, and
 sends 4,096 spectrum words and then the seven status words. It issues a new
 address only while an entry is free, so it waits whenever the output is held.
+The read strobe is registered once for each bank, and each copy drives
+only its own bank.
 
 After a core reset, each ``bank_update`` clears its bank in 1,024 cycles by
 writing zero to each address. ``STATE`` bit 2 is set during the clear, and
