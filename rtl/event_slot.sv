@@ -49,11 +49,11 @@ module event_slot
   logic [25:0] step_0;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // sum the window halves, find the bin index and quotient bit 6
+  // reduce the window to a sum and a carry word, find the bin index and quotient bit 6
   logic        peak_valid_1;
   logic        bin_valid_1;
-  logic [17:0] area_low_1;
-  logic [17:0] area_high_1;
+  logic [19:0] area_sum_1;
+  logic [19:0] area_carry_1;
   logic [19:0] index_1;
   logic        below_zero_1;
   logic [2:0]  width_1;
@@ -67,6 +67,34 @@ module event_slot
 
   logic [19:0] sample_index;
   logic [24:0] magnitude;
+  logic [6:0][19:0] term;
+  logic [39:0] level_a;
+  logic [39:0] level_b;
+  logic [39:0] level_c;
+  logic [39:0] level_d;
+  logic [39:0] level_e;
+
+  // add three words into a sum word and a carry word
+  function automatic logic [39:0] compress(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c);
+    logic [19:0] carry;
+    carry = (a & b) | (a & c) | (b & c);
+    return {carry[18:0], 1'b0, a ^ b ^ c};
+  endfunction
+
+  // Reduce the seven window samples in carry-save adders only
+  // A carry chain here came out 26 cells deep and bound the slot at 8.000 ns,
+  // so the one 20-bit add waits for the next stage, which has room for it.
+  always_comb begin
+    for (int i = 0; i < WINDOW; i++) begin
+      term[i] = 20'(signed'(slot_event.window[i]));
+    end
+  end
+
+  assign level_a = compress(term[0], term[1], term[2]);
+  assign level_b = compress(term[3], term[4], term[5]);
+  assign level_c = compress(level_a[19:0], level_a[39:20], level_b[19:0]);
+  assign level_d = compress(level_c[19:0], level_c[39:20], level_b[39:20]);
+  assign level_e = compress(level_d[19:0], level_d[39:20], term[6]);
 
   assign stage_enable[0] = slot_event.valid & (decision.peak | decision.spectrum);
   assign sample_index = {slot_tag.word_index, slot_event.lane};
@@ -84,10 +112,8 @@ module event_slot
   end
 
   always_ff @(posedge stage_clk[0]) begin
-    area_low_1 <= 18'(signed'(slot_event.window[0])) + 18'(signed'(slot_event.window[1]))
-                + 18'(signed'(slot_event.window[2])) + 18'(signed'(slot_event.window[3]));
-    area_high_1 <= 18'(signed'(slot_event.window[4])) + 18'(signed'(slot_event.window[5]))
-                 + 18'(signed'(slot_event.window[6]));
+    area_sum_1 <= level_e[19:0];
+    area_carry_1 <= level_e[39:20];
     index_1 <= sample_index - 20'(slot_event.fraction_negative);
     below_zero_1 <= (sample_index == 20'd0) & slot_event.fraction_negative;
     width_1 <= decision.width_log2;
@@ -136,7 +162,7 @@ module event_slot
   end
 
   always_ff @(posedge stage_clk[1]) begin
-    area_2 <= 20'(signed'(area_low_1)) + 20'(signed'(area_high_1));
+    area_2 <= area_sum_1 + area_carry_1;
     bank_2 <= bin[2:0] ^ bin[5:3] ^ bin[8:6] ^ bin[11:9];
     address_2 <= bin[12:3];
     stamp_2 <= stamp_1;
