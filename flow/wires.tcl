@@ -62,10 +62,10 @@ if {$source_stage eq "5_3_eco"} {
     $build_dir/${source_stage}_limits_fast.txt]]
 }
 
-# Repair on the first pass only
-# A second pass starts from the first one's extracted wires and only upsizes,
-# since repair times the nets that it changes on an estimate, and one test_mode
-# net so changed read 2.63 ns once routed.
+# Repair on the first pass, and only size cells on the second
+# A second pass starts from the first one's extracted wires and adds no
+# buffers for setup or slew, since repair times the nets that it changes on an
+# estimate, and one test_mode net so changed read 2.63 ns once routed.
 if {$source_stage eq "5_3_eco"} {
   repair_design -slew_margin 10 -cap_margin 10
 
@@ -85,6 +85,15 @@ if {$source_stage eq "5_3_eco"} {
   set_case_analysis 0 [get_ports scan_en]
 
   repair_timing -setup -setup_margin 0.1
+  repair_timing -hold -hold_margin 0.03
+} else {
+
+  # Size up the cells of paths still short on the first pass's wires
+  # Rerouting the first pass's changes moved some long nets, and at 8.000 ns a
+  # peak-list write came back 0.22 ns short through two inv_2 on 0.3 pF. Sizing
+  # keeps every net. Hold is repaired again only where the sizing left an end
+  # under the first pass's margin.
+  repair_timing -setup -setup_margin 0.05 -sequence size
   repair_timing -hold -hold_margin 0.03
 }
 report_worst_slack -max -digits 3

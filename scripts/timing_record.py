@@ -1227,7 +1227,7 @@ def check_inputs(arguments):
     if signed != sdc_hash:
         fail(f"{arguments.sdc} differs from the constraints that sign-off read")
     definition = os.path.join(arguments.build, "6_final.def")
-    signed_def = report["inputs"].get("build/flow/6_final.def")
+    signed_def = report["inputs"].get(os.path.normpath(definition), report["inputs"].get("build/flow/6_final.def"))
     def_hash = hashlib.sha256()
     with open(definition, "rb") as reader:
         for block in iter(lambda: reader.read(1 << 24), b""):
