@@ -129,14 +129,21 @@ module peak_stage
   // Drive the two macros, entry e in macro e[0] at address e[9:1]. The head
   // read pointer equals the low bits of the body write pointer, so even head
   // entries always go to macro 0 and odd ones to macro 1.
-  logic [1:0]       sram_read;
-  logic [1:0][8:0]  sram_write_address;
-  logic [1:0][8:0]  sram_address;
-  logic [1:0][63:0] sram_read_data;
-  logic [1:0][63:0] sram_write_data;
+  logic [HEAD_BITS-1:0]          head_read_next;
+  logic [1:0][COLUMN_BITS-1:0]   sram_write_entry;
+  logic [1:0]                    sram_read;
+  logic [1:0][8:0]               sram_write_address;
+  logic [1:0][8:0]               sram_address;
+  logic [1:0][63:0]              sram_read_data;
+  logic [1:0][63:0]              sram_write_data;
 
-  assign sram_write_data[0] = head_word[{head_read_pointer[HEAD_BITS-1:1] + (HEAD_BITS - 1)'(head_read_pointer[0]), 1'b0}];
-  assign sram_write_data[1] = head_word[{head_read_pointer[HEAD_BITS-1:1], 1'b1}];
+  assign head_read_next = head_read_pointer + HEAD_BITS'(drain);
+
+  // Select each macro's word with its own entry register, loaded with the head
+  // read pointer and already decoded for the macro's parity. Decoding from the
+  // shared pointer missed the macro setup at 125 MHz.
+  assign sram_write_data[0] = head_word[{sram_write_entry[0], 1'b0}];
+  assign sram_write_data[1] = head_word[{sram_write_entry[1], 1'b1}];
   assign sram_write_address[0] = body_write_pointer[9:1] + 9'(body_write_pointer[0]);
   assign sram_write_address[1] = body_write_pointer[9:1];
 
@@ -188,6 +195,7 @@ module peak_stage
     if (!rst_n) begin
       head_write_pointer <= '0;
       head_read_pointer <= '0;
+      sram_write_entry <= '0;
       head_count <= '0;
       body_write_pointer <= '0;
       body_read_pointer <= '0;
@@ -202,7 +210,9 @@ module peak_stage
       peak_drop <= '0;
     end else begin
       head_write_pointer <= head_write_pointer + HEAD_BITS'(accepted);
-      head_read_pointer <= head_read_pointer + HEAD_BITS'(drain);
+      head_read_pointer <= head_read_next;
+      sram_write_entry[0] <= head_read_next[HEAD_BITS-1:1] + COLUMN_BITS'(head_read_next[0]);
+      sram_write_entry[1] <= head_read_next[HEAD_BITS-1:1];
       head_count <= head_count + (HEAD_BITS + 1)'(accepted) - (HEAD_BITS + 1)'(drain);
       body_write_pointer <= body_write_pointer + 11'(drain);
       body_read_pointer <= body_read_pointer + 11'(issue);
@@ -229,7 +239,7 @@ module peak_stage
     end
   end
 
-  // check the age at the head write, the slot order and the body room
+  // check the head age, slot order, body room and macro selects
   /* verilator lint_off SYNCASYNCNET */
   for (genvar slot = 0; slot < SLOTS; slot++) begin : u_check
     head_age: assert property (
@@ -255,6 +265,16 @@ module peak_stage
     @(posedge clk) disable iff (!rst_n)
     head_read_pointer == body_write_pointer[HEAD_BITS-1:0]
   ) else $error("peak_stage: head read pointer and body write pointer out of step");
+
+  write_entry_even: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    sram_write_entry[0] == head_read_pointer[HEAD_BITS-1:1] + COLUMN_BITS'(head_read_pointer[0])
+  ) else $error("peak_stage: macro 0 write entry %0d, head read pointer %0d", sram_write_entry[0], head_read_pointer);
+
+  write_entry_odd: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    sram_write_entry[1] == head_read_pointer[HEAD_BITS-1:1]
+  ) else $error("peak_stage: macro 1 write entry %0d, head read pointer %0d", sram_write_entry[1], head_read_pointer);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
