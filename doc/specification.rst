@@ -493,7 +493,10 @@ entries (twice the next power of two at or above ``SLOTS``) that accepts up to
 macro ``e[0]``. The head moves up to two words a cycle into the body, one into
 each macro. Its read pointer and the body's write pointer advance together, so
 even head entries always go to macro 0 and odd ones to macro 1, and each macro
-takes its word through an 8-to-1 select. A body read waits while its macro is
+takes its word through an 8-to-1 select. Each select is a register of its own
+(``sram_write_entry``), loaded with the read pointer and already decoded for
+its macro, so the write data does not wait on an adder and the fan-out of the
+shared pointer. A body read waits while its macro is
 being written, so each single-port macro does at most one access a cycle, and
 writes come first. Two single-port macros cannot take eight words in one cycle,
 so an event counts as buffered when it is written to the head, and the 22-cycle
