@@ -33,6 +33,10 @@ clock_tree_synthesis -sink_clustering_size 8
 # under the lead measured here, so a lead of 0.95 ns keeps about 0.25 ns in
 # hand. The B inputs (address and enables) have over 3 ns to give.
 set read_lead 0.95
+
+# Climb past a tap whose driver already has its fanout of 8
+# The fanout limit binds clock nets too, and a tap's driver counts among its pins.
+set max_clock_fanout 8
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -77,7 +81,7 @@ foreach inst $macros {
     set leaf [$read_pin getNet]
     set tap $leaf
     set levels 0
-    while {$read_clock($name) - [net_arrival $tap] < $read_lead} {
+    while {$read_clock($name) - [net_arrival $tap] < $read_lead || [$tap getITermCount] > $max_clock_fanout} {
       set driver [$tap getFirstOutput]
       if {$driver eq "NULL" || [$driver getInst] eq "NULL"} break
       set input [[$driver getInst] findITerm A]
