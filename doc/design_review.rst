@@ -265,9 +265,8 @@ Review of the 125 MHz speed grade
 The second speed grade keeps the block and its layout and shortens the core
 period to 8.000 ns, so the plan for it was reviewed against the released
 layout, its timing record and the interface. The findings were found by
-reading and arithmetic. Each is entered below with the test or run that covers
-it, both now and once the closure runs and the 125 MHz sign-off have been
-made. All five stay open until their runs pass.
+reading and arithmetic. Each is entered below with the test or run that
+covers it. The closure runs are recorded in ``runs/closure_125.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -285,14 +284,16 @@ made. All five stay open until their runs pass.
        about -0.06 ns at 8.000 ns before the change and about -0.31 ns after
        it.
      - high
-     - ``B_CLK`` gets an earlier branch of its own, or the write data and
-       address are registered beside each macro and the forwarding of
-       pending sums is one entry longer. The readout start does not change.
+     - ``B_CLK`` gets an earlier branch of its own: the clock-tree stage
+       moves it up the tree until it leads its read registers by 0.95 ns,
+       and ``A_CLK`` gets a buffer of its own. The RTL and the readout start
+       do not change.
      - Setup of the bank read and write ends at 8.000 ns, side by side in
-       ``runs/baseline_125.rst`` now, and in the closure runs and the
-       125 MHz sign-off later. The bench's bin-update and readout runs
-       (``+test=banks,readout_held``, ``+test=spectrum,markers``) are
-       unchanged.
+       ``runs/baseline_125.rst`` and ``runs/closure_125.rst`` (runs
+       ``split125-1`` to ``cand-2``), and sign-off's slack check of the
+       125 MHz configuration on the final layout. The bench's bin-update and
+       readout runs (``+test=banks,readout_held``, ``+test=spectrum,markers``)
+       are unchanged and pass.
    * - S2
      - Scaling the low-gain samples by ``G`` before the delay is not exact
        when the gain changes. With ``D`` = 31 and ``G`` going from 0x100 to
@@ -307,8 +308,8 @@ made. All five stay open until their runs pass.
        full-scale codes within the next 31 samples, checked against the
        model: ``+test=settings`` (G from 0x100 to 0x200 at the marker on
        word t, five full-scale codes from 16t+2 to 16t+30), passing at
-       8.771, 8.333 and 8.000 ns, plain and late (``bench-periods-1``), on
-       the RTL now and on the moved register later.
+       8.771, 8.333 and 8.000 ns, plain and late, on the RTL before the move
+       (``bench-periods-1``) and after it (``bench-periods-2``).
    * - S3
      - At 8.000 ns every ``core_clk`` end with less than +0.747 ns at
        8.771 ns fails. The released layout timed at 8.000 ns has 333 such
@@ -322,7 +323,8 @@ made. All five stay open until their runs pass.
      - Each class is fixed at its cause (listed below), and the clock tree is
        budgeted at about 0.1 ns.
      - ``runs/baseline_125.rst`` (the released layout timed at 8.000 ns by
-       class) now, then the closure runs and the 125 MHz sign-off.
+       class), then the closure runs of ``runs/closure_125.rst`` and
+       sign-off's slack check at 8.000 ns on the final layout.
    * - S4
      - A copy of the reset synchroniser's last stage in each region would put
        the 6.65 ns of buffered reset wire into the settling time of the first
@@ -332,12 +334,13 @@ made. All five stay open until their runs pass.
      - medium
      - One synchroniser stays. If recovery falls short, a balanced buffer
        tree is built from ``held``.
-     - Recovery at 8.000 ns in ``runs/baseline_125.rst`` now (+0.057 ns
-       from ``u_core_reset.held`` at the slow corner, run
-       ``grade125-timing-1``), and sign-off's crossings and recovery checks
-       in the 125 MHz sign-off later. The bench's first-access reset runs
-       (``+test=resets,reset_access``) pass at 8.000 ns, plain and late
-       (``bench-periods-1``, ``bench-125-1``).
+     - Recovery at 8.000 ns: +0.057 ns from ``u_core_reset.held`` at the
+       slow corner on the released layout (``grade125-timing-1``), and
+       +1.330 ns on the layout built to 8.000 ns (``split125-1``), with one
+       synchroniser and no buffer tree added. Sign-off's crossings check
+       passed at 8.000 ns (``split125-tll``). The bench's first-access reset
+       runs (``+test=resets,reset_access``) pass at 8.000 ns, plain and late
+       (``bench-periods-1``, ``bench-periods-2``).
    * - S5
      - A testbench valid up to 9.0 ns would contradict the interface. The
        idle link cycle is allowed only among the first nine spectrum words,

@@ -67,7 +67,8 @@ Speed grades
 ------------
 
 One layout serves two speed grades, with ``core_clk`` at 114 MHz (8.771 ns) or
-at 125 MHz (8.000 ns). Release 1.1 is signed off at 114 MHz. The GDS, LEF,
+at 125 MHz (8.000 ns). Release 1.1 is signed off at 114 MHz, on a layout built
+to 8.771 ns. The layout is now built to 8.000 ns and serves both grades. The GDS, LEF,
 netlist, pin order, both SPEF files and all four Liberty models belong to that
 one layout and serve both grades, since their setup, hold and clock-to-output
 arcs do not depend on the period. Only the constraints view differs.
@@ -98,9 +99,9 @@ arcs do not depend on the period. Only the constraints view differs.
 ``make views`` writes both constraints views from ``constraints/func.sdc``,
 each at its grade's core period, and fails when either holds another period.
 The models are written under the constraints of the grade that the layout is
-built to (114 MHz for release 1.1). Their minimum period of ``core_clk``
-includes that grade's setup uncertainty, so it reads 24 ps more than it would
-under the 125 MHz constraints.
+built to (114 MHz for release 1.1, 125 MHz since). Their minimum period of
+``core_clk`` includes that grade's setup uncertainty, which is 24 ps less at
+125 MHz than at 114 MHz.
 
 At 125 MHz the chip must do the following differently. Everything else in
 these notes holds for both grades.
@@ -114,11 +115,12 @@ these notes holds for both grades.
 - When you time the chip on the models, use the 125 MHz period with its
   uncertainty of 0.24 ns, and bound each reset net to the pin by 8.000 ns.
 
-Until the 125 MHz grade is signed off, its views describe the released layout,
-which does not meet 8.000 ns ("Release 1.1 layout at 125 MHz",
-``runs/baseline_125.rst``). The slow functional model of release 1.1 gives
-``core_clk`` a minimum period of 8.647 ns, so a chip timed at 125 MHz on it
-reports the shortfall. Use these views to plan the chip, not to sign it off.
+Release 1.1's views describe a layout that does not meet 8.000 ns ("Release
+1.1 layout at 125 MHz", ``runs/baseline_125.rst``); its slow functional model
+gives ``core_clk`` a minimum period of 8.647 ns. The layout built to
+8.000 ns meets both grades in sign-off's timing checks ("Closure at 125 MHz",
+``runs/closure_125.rst``), but it is not released, so use its views to plan
+the chip until release 2.0 is made.
 
 Pins
 ----

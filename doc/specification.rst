@@ -634,8 +634,9 @@ port, and so are the outline, the pins and their order, the power grid, the
 macros, the clock names, the modes and the port prefixes. ``link_clk`` stays at
 100 MHz and scan shift at 25 MHz in both grades.
 
-One layout serves both grades. It is built to the 114 MHz grade today and will
-be signed off under the limits of both.
+One layout serves both grades. It is built to the 125 MHz grade and signed
+off under the limits of both, since a layout that meets 8.000 ns meets
+8.771 ns with the same hold.
 
 Configurations
 ~~~~~~~~~~~~~~
@@ -674,7 +675,7 @@ the clocks (one core period each) are derived from it. ``constraints/shift.sdc``
 keeps the tester's 40 ns in both grades.
 
 The Makefile reads the same variable from the configuration named by
-``FLOW_CONFIG`` (``signoff/event_processor.toml`` unless you give another) and
+``FLOW_CONFIG`` (``signoff/event_processor_125.toml`` unless you give another) and
 exports it to synthesis, layout, views, the timing record and the bench runs,
 so the layout is built to that configuration's grade. ``make grades``, which
 ``make ci`` runs, checks that each configuration's period agrees with its
@@ -719,12 +720,15 @@ counted in core cycles (the bank queues, the peak-list head and body, the
 The output FIFO is still filled faster than the link drains it, at 125 against
 100 MHz.
 
-The released layout does not meet 8.000 ns. Every ``core_clk`` end with less
-than +0.747 ns at 8.771 ns falls short: 333 ends in ten capture units, worst
--0.622 ns, -37.62 ns in all (run ``grade125-timing-1``). "Release 1.1 layout
-at 125 MHz" (``runs/baseline_125.rst``) gives the figures by class, and
-"Review of the 125 MHz speed grade" in "Design review" gives the fix planned
-for each class.
+Release 1.1's layout, built to 8.771 ns, does not meet 8.000 ns. Every
+``core_clk`` end with less than +0.747 ns at 8.771 ns falls short: 333 ends in
+ten capture units, worst -0.622 ns, -37.62 ns in all (run
+``grade125-timing-1``, ``runs/baseline_125.rst``). Each class was then fixed
+at its cause, in the RTL where a register could move within its unit without
+moving a port's cycle (the stitch lanes, the lane corrector, the bank queues,
+the event slots and the peak-list writes), and in the clock tree for the bank
+reads. "Closure at 125 MHz" (``runs/closure_125.rst``) gives the runs and
+the figures of each step.
 
 Testbench period range
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1063,8 +1067,19 @@ Clock tree
 spreads along the south band to the lanes and north into the pair channels.
 The tree builder spaces the trunk itself, and each leaf buffer drives at most
 eight sinks, because the kit's fanout limit of 8 applies to clock nets too. It
-may spend skew on timing, and it gives the bank macros their clock ahead of
-the registers that capture their read data, which widens the 7.41 ns read path.
+may spend skew on timing.
+
+The clock-tree stage then splits each macro's clock between its read and its
+write. A bank's read port (``B_CLK``) takes 7.84 ns to ``B_DOUT`` at the slow
+corner with its derate, against 7.76 ns of period less uncertainty at
+125 MHz, so it must be clocked well ahead of the ``bin_read`` registers. The
+stage moves ``B_CLK`` up the tree, one buffer at a time, until it leads the
+mean clock of its bank's read registers by 0.95 ns at the tree stage, which
+left each bank's worst read about 0.5 to 0.7 ns less than that in the rebuilds.
+The write port (``A_CLK``) of each bank and peak-list macro gets a buffer of
+its own beside the pin, so the writes lose less of the period to the macros'
+early clock. The B inputs keep over 3 ns of slack, and hold into the A pins
+is repaired with the rest.
 ``link_clk`` enters at the north centre and drives only the link logic in the
 centre channel, so its tree is small.
 
