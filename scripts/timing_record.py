@@ -259,7 +259,9 @@ def trace(netlist, directions, start_nets, forward, limit=400):
     return found
 
 
-STAGES = [("4_cts.def", "cts"), ("5_2_route.def", "groute"), ("5_3_eco.def", "eco"), ("5_4_1.def", "wires")]
+STAGES = [("4_cts.def", "cts"), ("5_2_route.def", "groute"), ("5_3_eco.def", "eco"), ("5_4_1.def", "wires"),
+          ("5_4_wires.def", "wires")]
+STAGE_NAMES = list(dict.fromkeys(stage for _, stage in STAGES))
 
 
 def hold_stages(build):
@@ -862,7 +864,7 @@ def format_holds(rows, delays, examples, skews, slacks, by_stage):
                           for cell in sorted(delays[kind], key=lambda key: -delays[kind][key]))
         skew = f"{sum(skews[kind]) / len(skews[kind]):+.3f}" if skews[kind] else "n/a"
         ordered = sorted(slack for slack, _ in slacks[kind])
-        stage_counts = [str(by_stage[kind][stage]) for _, stage in STAGES]
+        stage_counts = [str(by_stage[kind][stage]) for stage in STAGE_NAMES]
         if ordered:
             median = f"{ordered[len(ordered) // 2]:.3f}"
             needed = sum(1 for slack, delay in slacks[kind] if slack < delay)
@@ -871,10 +873,10 @@ def format_holds(rows, delays, examples, skews, slacks, by_stage):
             median, share = "untimed in func", "n/a"
         table.append([kind, str(count)] + stage_counts + [skew, median, share, cells])
     total = sum(rows.values())
-    stage_totals = [str(sum(by_stage[kind][stage] for kind in rows)) for _, stage in STAGES]
+    stage_totals = [str(sum(by_stage[kind][stage] for kind in rows)) for stage in STAGE_NAMES]
     table.append(["Total", str(total)] + stage_totals + ["", "", "", ""])
     text = rst_table("Hold cells by class (skew: mean capture less launch clock at the fast corner, ns)",
-                     ["Class", "Cells"] + [stage for _, stage in STAGES] +
+                     ["Class", "Cells"] + STAGE_NAMES +
                      ["Skew", "Median slack", "Slack under own delay", "Kinds"], table)
     lines = ["Example of each class (source pin, sink pin):", ""]
     for kind in rows:
