@@ -11,8 +11,9 @@ extracted wires. Overflow is the router's count of tracks over the cut capacity
 without fill. Sign-off rows give its setup and hold slack over all modes and
 corners, with its own extraction. The ``ci-*`` runs were made in a second build
 folder while a sign-off run read the first. A row marked 8.000 ns times the
-layout against the 125 MHz grade's constraints; every other row is at the
-114 MHz grade's 8.771 ns.
+layout against the 125 MHz grade's constraints. From ``rebuild125-1`` on the
+layout is built to 8.000 ns and every row is at 8.000 ns unless it names the
+114 MHz grade (``-se114``); earlier rows are at 8.771 ns.
 
 ==================================  ==========  ==========  =========  ========  ===========  =====  ==========
 Run                                 Stage       WNS (ns)    TNS (ns)   Hold      Overflow     DRC    Area (mm2)
@@ -84,6 +85,19 @@ Run                                 Stage       WNS (ns)    TNS (ns)   Hold     
 ``release-1.1`` (``outline-6``)     sign-off    +0.125      0.00       +0.082    n/a          0      2.88
 ``grade125-timing-1`` (8.000 ns)    sign-off    -0.622      -37.62     +0.082    n/a          n/a    2.88
 ``signoff-11`` (clean, a8b4e8e)     sign-off    +0.125      0.00       +0.082    n/a          0      2.88
+``rebuild125-1`` (8.000 ns)         wires       -0.009      -0.04      +0.082    0            0      n/a
+``split125-1`` (macro clocks)       wires       +0.048      0.00       +0.085    0            0      2.86
+``split125-se125`` (8.000 ns)       sign-off    +0.048      0.00       +0.085    n/a          n/a    2.86
+``split125-se114``                  sign-off    +0.795      0.00       +0.085    n/a          n/a    2.86
+``stitch125-1`` (stitch RTL)        wires       -0.085      -1.30      +0.001    0            0      n/a
+``high125-1`` (high effort)         wires       -0.047      -0.11      +0.050    0            0      n/a
+``merged-1`` (queue RTL)            wires       -0.082      -1.77      +0.088    0            0      n/a
+``merged-2`` (read clock climbs)    wires       +0.079      0.00       +0.084    0            0      n/a
+``cand-1`` (slot, peak RTL)         wires       +0.113      0.00       +0.085    0            0      n/a
+``cand1-se125`` (8.000 ns)          sign-off    +0.113      0.00       +0.085    n/a          n/a    n/a
+``cand-2`` (fanout kept)            wires       +0.061      0.00       +0.080    0            0      n/a
+``cand2-se125`` (8.000 ns)          sign-off    +0.061      0.00       +0.080    n/a          n/a    n/a
+``cand2-se114``                     sign-off    +0.808      0.00       +0.080    n/a          n/a    n/a
 ==================================  ==========  ==========  =========  ========  ===========  =====  ==========
 
 Records:
@@ -137,6 +151,9 @@ Records:
   8.000 ns, by class and capture unit, with what each class needs.
 - ``bench_grades.rst``: the testbench with drifting clocks, bounded phase
   searches and windows from the periods, run at 8.771, 8.333 and 8.000 ns.
+- ``closure_125.rst``: the layout built to 8.000 ns, the macro clocks split
+  between read and write, the RTL fixes of each class and the sign-off runs
+  of the result under both grades.
 - ``signoff_11.rst``: the whole sign-off run with the kit's extra DRC rules
   on a clean checkout whose constraints take the period from the grade.
 
