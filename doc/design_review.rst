@@ -393,6 +393,14 @@ that an earlier ``B_CLK`` branch alone leaves the write of bank 4 0.058 ns
 short, and that the read of peak-list macro 0 has only +0.169 ns to give to
 a later clock, so the pointer copy must gain the rest of its 0.37 ns.
 
+In the closure (``runs/closure_125.rst``) the event slots got a carry-save
+window sum and ``lane_correct`` a threshold test beside the saturation, both
+at their logic-depth cause. ``apex_detect``, ``readout`` and ``compact``
+passed once the layout was built to 8.000 ns, where placement and repair aim
+at that period. The peak-list macros got a registered write entry each and a
+write clock buffer, and the bank writes a write clock buffer of their own
+beside the earlier read clock.
+
 These points of the plan were checked and found sound:
 
 - The bank read needs its macro clock at least 0.39 ns ahead of the
