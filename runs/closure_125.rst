@@ -171,6 +171,13 @@ Sign-off's slack and electrical checks on ``cand-2``::
     PASS  slack        39 of 39 items passed, 384 s
     figures: period_ns=8.771 setup_slack_ns=0.80832 hold_slack_ns=0.079836
 
+Under the 114 MHz configuration the timing, layout and logic groups then
+passed on this layout, 20 checks in 32 minutes (``cand2-tll114``): size,
+placement, structure, grid, antenna, crossings, equiv, parasitics,
+electrical, corners, slack, power (159.1 mW on the workload at the typical
+corner), macros, clocks, constrained, exceptions, sdc, routing, ir (VDD
+0.120%, 1.44 mV; VSS 0.115%, 1.38 mV) and rtl.
+
 The pending row was then removed (commit 37637af). ``make timing-record`` on
 ``cand2-se125``'s extraction agrees with sign-off to the picosecond at both
 corners. Setup by class at 8.000 ns:

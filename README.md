@@ -36,7 +36,7 @@ builds the layout of run `cand-2`.
 
 | Target | Required | Measured | Commit, run |
 |---|---|---|---|
-| Sign-off, 114 MHz | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks (release 1.1's layout); this layout: slack, electrical, timing, layout and logic groups pass, whole run not made | 8d206a3, `release-1.1`; 37637af, `cand2-se114`, `cand2-tll114` |
+| Sign-off, 114 MHz | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks (release 1.1's layout); this layout: the timing, layout and logic groups pass (20 checks), and lock, design, bench, coverage and mutants on its RTL; the whole run is not made | 8d206a3, `release-1.1`; 37637af, `cand2-tll114`, `ci-bench-2` |
 | Sign-off, 125 MHz | SIGNOFF PASS | this layout: slack and electrical pass; whole run: see `runs/closure_125.rst` | 37637af, `cand2-se125`, `signoff-12` |
 | Core and link clock setup at 125 MHz, slow corner with OCV and 3% uncertainty | 8.000 ns and 10 ns, slack >= 0 | +0.061 ns, worst of both clocks (release 1.1's layout: -0.622 ns) | 37637af, `cand2-se125` |
 | Core and link clock setup at 114 MHz | 8.771 ns and 10 ns, slack >= 0 | +0.808 ns (release 1.1: +0.125 ns) | 37637af, `cand2-se114`; 8d206a3, `release-1.1` |
@@ -47,7 +47,7 @@ builds the layout of run `cand-2`.
 | Region densities as placed | at most the densest placement that routed | south 71.2%, pair channels 63.5 to 65.2%, centre 71.6% | 37637af, `cand-2` |
 | Pins | ADC side and core clock south, link side and link clock north | unchanged: 457 pins south, 105 north | 8d206a3, views of `release-1.1`; 37637af, `make check` |
 | Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left free | signals Metal2 to Metal5; Metal1 rails, Metal5 and TopMetal1 straps; no TopMetal2 | 37637af, `make check` |
-| Static IR drop | 3% per rail | 0.17% (VDD 2.01 mV) at 125 MHz on the layout of `split125-1`; release 1.1: 0.13% at 114 MHz | `split125-tll`; 8d206a3, `release-1.1` |
+| Static IR drop | 3% per rail | 0.12% (VDD 1.44 mV) on the 114 MHz workload; 0.17% (VDD 2.01 mV) on the 125 MHz workload on the layout of `split125-1` | 37637af, `cand2-tll114`; `split125-tll` |
 | Sustained spectrum workload, one apex per eight samples | >= 0.125 apexes a sample, 0 queue overflows, 0 dropped apexes | 0.125, 0, 0 | 37637af's RTL, `ci-bench-2`, `bench-periods-2` |
 | Global route overflow | 0 | 0 | 37637af, `cand-2` |
 | Router DRC, kit DRC, LVS | clean | 0 router markers; kit DRC and LVS of this layout in the whole run (`runs/closure_125.rst`); release 1.1 clean | 37637af, `cand-2`; 8d206a3, `release-1.1` |
