@@ -178,6 +178,19 @@ electrical, corners, slack, power (159.1 mW on the workload at the typical
 corner), macros, clocks, constrained, exceptions, sdc, routing, ir (VDD
 0.120%, 1.44 mV; VSS 0.115%, 1.38 mV) and rtl.
 
+The project's own checks passed on the same build: equivalence of the
+synthesized and routed netlists to the RTL, the scan shift simulation (34
+chains, each 96 bits after exactly its length), the reset-state runs, the
+reset domains, the dangling cells, the mutant and threshold proofs, the
+floorplan check and the early constraint check. ``make views`` passed, and
+``make chip-top`` passed with the shift enable's hold at +0.163 ns at the fast
+corner in the block. The bench at 8.771, 8.333 and 8.000 ns, plain and late
+(``bench-periods-2``), passed 72 of 72 runs with both trials failing as they
+must, and sign-off's bench, coverage and mutant checks passed under the
+114 MHz configuration (``ci-bench-2``: lines 99.825%, branches 99.176%,
+mutants 30 of 30 and 20 of 20, against 99.821%, 99.155%, 30 and 20 at
+release 1.1).
+
 The pending row was then removed (commit 37637af). ``make timing-record`` on
 ``cand2-se125``'s extraction agrees with sign-off to the picosecond at both
 corners. Setup by class at 8.000 ns:

@@ -41,7 +41,7 @@ builds the layout of run `cand-2`.
 | Core and link clock setup at 125 MHz, slow corner with OCV and 3% uncertainty | 8.000 ns and 10 ns, slack >= 0 | +0.061 ns, worst of both clocks (release 1.1's layout: -0.622 ns) | 37637af, `cand2-se125` |
 | Core and link clock setup at 114 MHz | 8.771 ns and 10 ns, slack >= 0 | +0.808 ns (release 1.1: +0.125 ns) | 37637af, `cand2-se114`; 8d206a3, `release-1.1` |
 | Hold, slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.080 ns (release 1.1: +0.082 ns) | 37637af, `cand2-se125`, `cand2-se114` |
-| Scan shift at 25 MHz | slack >= 0 in mode shift | release 1.1: +24.7 ns setup, +0.082 ns hold, all 34 chains shift in simulation; this layout: shift mode inside the slack checks above | 8d206a3, `release-1.1`; 37637af, `cand2-se125` |
+| Scan shift at 25 MHz | slack >= 0 in mode shift | this layout: shift mode passes inside the slack checks above, all 34 chains shift in simulation, `scan_en` hold +0.163 ns at the fast corner in the test chip top | 37637af, `cand2-se125`, `make checks`, `make chip-top` |
 | Outline | 4:1, long edges north and south, <= 7 mm2 with SRAMs, frozen at <= 6,410,000 um2 | 5050.08 x 1262.52 um, 6,375,827 um2, unchanged | 37637af, `make check` |
 | Utilization at RTL freeze | 56% | 56.01% (2,157,617 um2 of synthesized cells at freeze); the netlist synthesized at 8.000 ns fills 55.58% | 8d206a3; 37637af, `make check` |
 | Region densities as placed | at most the densest placement that routed | south 71.2%, pair channels 63.5 to 65.2%, centre 71.6% | 37637af, `cand-2` |
@@ -55,10 +55,11 @@ builds the layout of run `cand-2`.
 
 Open items:
 
-- The whole sign-off of the 114 MHz configuration on this layout, the views of
-  this layout (Liberty at both corners for each grade, both SDC views) and the
-  test chip top on them, and release 2.0 (`--release` under each
-  configuration on a clean checkout) have not been run.
+- The whole sign-off of the 114 MHz configuration on this layout and release
+  2.0 (`--release` under each configuration on a clean checkout) have not been
+  run. `make views` and `make chip-top` pass on this layout, but the
+  functional Liberty models are written under the 125 MHz grade's constraints
+  only; a set for each grade is not made yet.
 - The thinnest ends at 125 MHz are inside `baseline` (+0.061 ns, a running
   sum of 29 cells), a bank write (+0.123 ns) and one stitch lane
   (+0.104 ns); `runs/closure_125.rst` gives the class table.
