@@ -192,9 +192,13 @@ $(VIEWS)/check.log: $(BUILD)/6_final.gds flow/views.tcl flow/settings.tcl flow/l
   signoff/event_processor.toml signoff/event_processor_125.toml scripts/pin_order.py scripts/check_views.py tests/cases/views_enable_untimed.py
 	@mkdir -p $(VIEWS)
 	for mode in func shift; do for corner in fast slow; do \
-	  VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) SPEF_FILE=$(BUILD)/5_4_wires_$$corner.spef $(LAYOUT) flow/views.tcl \
-	    > $(VIEWS)/views_$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$${mode}_$$corner.log; exit 1; }; \
+	  CORE_PERIOD_NS=$(PERIOD_114) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) SPEF_FILE=$(BUILD)/5_4_wires_$$corner.spef \
+	    $(LAYOUT) flow/views.tcl > $(VIEWS)/views_$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$${mode}_$$corner.log; exit 1; }; \
 	done; done
+	for corner in fast slow; do \
+	  CORE_PERIOD_NS=$(PERIOD_125) VIEW_GRADE=125 VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) SPEF_FILE=$(BUILD)/5_4_wires_$$corner.spef \
+	    $(LAYOUT) flow/views.tcl > $(VIEWS)/views_func_125_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_func_125_$$corner.log; exit 1; }; \
+	done
 	CORE_PERIOD_NS=$(PERIOD_114) VIEW_CORNER=none VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl \
 	  > $(VIEWS)/views_none.log 2>&1 || { tail -20 $(VIEWS)/views_none.log; exit 1; }
 	CORE_PERIOD_NS=$(PERIOD_125) VIEW_CORNER=none VIEW_SDC_NAME=$(TOP)_125.sdc VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl \

@@ -69,9 +69,13 @@ Speed grades
 One layout serves two speed grades, with ``core_clk`` at 114 MHz (8.771 ns) or
 at 125 MHz (8.000 ns). Release 1.1 is signed off at 114 MHz, on a layout built
 to 8.771 ns. The layout is now built to 8.000 ns and serves both grades. The GDS, LEF,
-netlist, pin order, both SPEF files and all four Liberty models belong to that
-one layout and serve both grades, since their setup, hold and clock-to-output
-arcs do not depend on the period. Only the constraints view differs.
+netlist, pin order, both SPEF files and the scan shift models belong to that
+one layout and serve both grades. Each grade has its own functional models
+and constraints view. The models' setup, hold and clock-to-output arcs are the
+same in both grades, since they do not depend on the period, and only their
+minimum period of ``core_clk`` differs, by the 24 ps of setup uncertainty
+between the grades (7.964 ns against 7.940 ns at the slow corner on the layout
+built to 8.000 ns).
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +92,7 @@ arcs do not depend on the period. Only the constraints view differs.
      - the same files
    * - Liberty, functional
      - ``event_processor_slow.lib``, ``event_processor_fast.lib``
-     - the same files
+     - ``event_processor_125_slow.lib``, ``event_processor_125_fast.lib``
    * - Liberty, scan shift
      - ``event_processor_shift_slow.lib``, ``event_processor_shift_fast.lib``
      - the same files
@@ -96,12 +100,10 @@ arcs do not depend on the period. Only the constraints view differs.
      - ``event_processor.sdc``, ``core_clk`` at 8.771 ns
      - ``event_processor_125.sdc``, ``core_clk`` at 8.000 ns
 
-``make views`` writes both constraints views from ``constraints/func.sdc``,
-each at its grade's core period, and fails when either holds another period.
-The models are written under the constraints of the grade that the layout is
-built to (114 MHz for release 1.1, 125 MHz since). Their minimum period of
-``core_clk`` includes that grade's setup uncertainty, which is 24 ps less at
-125 MHz than at 114 MHz.
+``make views`` writes both constraints views and both sets of functional
+models from ``constraints/func.sdc``, each at its grade's core period, and
+fails when a constraints view holds another period. Release 1.1 has one set
+of functional models, written under the 114 MHz constraints.
 
 At 125 MHz the chip must do the following differently. Everything else in
 these notes holds for both grades.

@@ -58,9 +58,12 @@ if {$corner eq "none"} {
 }
 
 # Name the files of this mode
-# The functional models keep their names. The shift models hold the same cell,
-# so a chip reads one or the other in each of its modes.
-if {$mode eq "func"} {
+# The functional models of the 114 MHz grade keep their names, and those of
+# another grade carry its name (VIEW_GRADE, such as 125). The shift models hold
+# the same cell, so a chip reads one or the other in each of its modes.
+if {$mode eq "func" && [info exists ::env(VIEW_GRADE)]} {
+  set model_name ${design_top}_$::env(VIEW_GRADE)_$corner
+} elseif {$mode eq "func"} {
   set model_name ${design_top}_$corner
 } else {
   set model_name ${design_top}_shift_$corner
@@ -106,7 +109,7 @@ if {$mode eq "shift" && [llength $enable_lines] != 1} {
   error "views: expected scan_en held once in the shift constraints, found [llength $enable_lines]"
 }
 
-set model_sdc $views_dir/model_[expr {$mode eq "func" ? "" : "shift_"}]$corner.sdc
+set model_sdc $views_dir/model_[string range $model_name [string length ${design_top}_] end].sdc
 set model_file [open $model_sdc w]
 puts $model_file [join $model_lines "\n"]
 close $model_file

@@ -8,7 +8,7 @@ import sys
 
 TOP = "event_processor"
 CLOCKS = ["core_clk", "link_clk"]
-MODELS = ["slow", "fast", "shift_slow", "shift_fast"]
+MODELS = ["slow", "fast", "125_slow", "125_fast", "shift_slow", "shift_fast"]
 
 # Scan ports of the shift models and the clocks that they shift on
 SCAN_CLOCKS = {"scan_core": "core_clk", "scan_link": "link_clk"}
@@ -172,6 +172,7 @@ def main():
         "gds": f"{TOP}.gds", "lef": f"{TOP}.lef", "netlist": f"{TOP}.v", "sdc": f"{TOP}.sdc",
         **{f"sdc {name}": name for name in grades if name != f"{TOP}.sdc"},
         "pins": f"{TOP}_pins.csv", "slow": f"{TOP}_slow.lib", "fast": f"{TOP}_fast.lib",
+        "125_slow": f"{TOP}_125_slow.lib", "125_fast": f"{TOP}_125_fast.lib",
         "shift_slow": f"{TOP}_shift_slow.lib", "shift_fast": f"{TOP}_shift_fast.lib",
         "spef_slow": f"{TOP}_slow.spef", "spef_fast": f"{TOP}_fast.spef",
     }
@@ -218,7 +219,7 @@ def main():
 
     # Compare clock-to-output between the corners
     outputs = {name for name, direction in ports.items() if direction == "output"}
-    for prefix in ("", "shift_"):
+    for prefix in ("", "125_", "shift_"):
         slow, fast = output_delays[prefix + "slow"], output_delays[prefix + "fast"]
         common = sorted(set(slow) & set(fast))
         label = f"{prefix.rstrip('_')} lib" if prefix else "lib"

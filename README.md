@@ -57,9 +57,8 @@ Open items:
 
 - The whole sign-off of the 114 MHz configuration on this layout and release
   2.0 (`--release` under each configuration on a clean checkout) have not been
-  run. `make views` and `make chip-top` pass on this layout, but the
-  functional Liberty models are written under the 125 MHz grade's constraints
-  only; a set for each grade is not made yet.
+  run. `make views`, which now writes functional Liberty models for each
+  grade, and `make chip-top` pass on this layout.
 - The thinnest ends at 125 MHz are inside `baseline` (+0.061 ns, a running
   sum of 29 cells), a bank write (+0.123 ns) and one stitch lane
   (+0.104 ns); `runs/closure_125.rst` gives the class table.
@@ -115,7 +114,7 @@ the design. `build/` holds every result and is never committed.
 | `make mutant-proofs` | patched copies of the accumulation control proved against the RTL from reset |
 | `make correct-proofs` | the corrector's threshold test proved equal to its compare after the saturation, and a copy without the case of a threshold of 0x7fff shown to differ |
 | `make gds` | fill and the merged GDS |
-| `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners in functional mode and in scan shift, netlist, SPEF, the SDC of each grade and pin order |
+| `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners in functional mode for each grade and in scan shift, netlist, SPEF, the SDC of each grade and pin order |
 | `make bench-sim` | every bench run in the team's four-state simulator, then again with synchronisers that resolve late |
 | `make chip-top` | the hand-off views read by a test chip top: supply straps, a routed net to each edge, the abstract against the GDS and DEF, the models against the block's own port timing in functional mode and in scan shift |
 | `make signoff` | the whole sign-off run on the routed block under the 125 MHz and then the 114 MHz configuration, with the kit's extra DRC rules, then the project's checks, the views and the test chip top |
