@@ -191,6 +191,11 @@ must, and sign-off's bench, coverage and mutant checks passed under the
 mutants 30 of 30 and 20 of 20, against 99.821%, 99.155%, 30 and 20 at
 release 1.1).
 
+The layout keeps release 1.1's outline, pins, grid and macros: the die area,
+the PINS and SPECIALNETS sections and the macros' placements of its final DEF
+are identical to release 1.1's, and so is the pin order that ``make views``
+writes.
+
 The pending row was then removed (commit 37637af). ``make timing-record`` on
 ``cand2-se125``'s extraction agrees with sign-off to the picosecond at both
 corners. Setup by class at 8.000 ns:
