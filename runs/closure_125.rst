@@ -272,9 +272,25 @@ What the fixes moved:
 - Power and IR drop at 8.000 ns were measured on ``split125-1`` (170.4 mW,
   0.167%); the whole sign-off run of ``cand-2`` gives them for this layout.
 
+Whole sign-off at 125 MHz
+-------------------------
+
+``signoff run signoff/event_processor_125.toml --record`` ran on the build of
+``cand-2`` (run ``signoff-12``, eight jobs, started at commit 37637af). These
+checks passed, in the order they finished::
+
+    PASS  lock, design, size, structure, placement, equiv, crossings,
+          antenna, bench (16 of 16), grid, coverage, parasitics, electrical,
+          corners, slack (39 of 39), lvs (11 of 11), power, exceptions,
+          clocks, constrained, sdc, routing, ir, rtl, macros,
+          gatesim (24 of 24), mutants (2 of 2)
+
+DRC, with the kit's extra rules, was still running after three hours, on the
+longest of its extra decks, when this record was written.
+
 Not checked
 -----------
 
 The wires-stage figures are the flow's own forecast; the sign-off figures
-above are sign-off's. The whole sign-off runs of ``cand-2`` are recorded
-below as they finish.
+above are sign-off's. The whole run of the 114 MHz configuration on
+``cand-2`` was not made.

@@ -25,9 +25,10 @@ and add no cycle at any port (stitch lanes, lane corrector, bank queues, event
 slots, peak-list writes). On that layout (commit 37637af, run `cand-2`)
 sign-off's slack and electrical checks pass under both configurations, and its
 timing, layout and logic groups under the 114 MHz one. A whole sign-off run
-of the 125 MHz configuration is recorded in `runs/closure_125.rst` with its
-verdict. The whole run of the 114 MHz configuration, the hand-off views of
-this layout and release 2.0 are still to be made, so `signoff/pending` is
+of the 125 MHz configuration on this layout passed every check that finished
+(all but DRC, `signoff-12`); its verdict is recorded in
+`runs/closure_125.rst` only if it finished. The whole run of the 114 MHz
+configuration and release 2.0 are still to be made, so `signoff/pending` is
 empty but no figure below for this layout is a whole sign-off's.
 
 The table gives each target against the measured figure, with the commit and
@@ -37,7 +38,7 @@ builds the layout of run `cand-2`.
 | Target | Required | Measured | Commit, run |
 |---|---|---|---|
 | Sign-off, 114 MHz | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks (release 1.1's layout); this layout: the timing, layout and logic groups pass (20 checks), and lock, design, bench, coverage and mutants on its RTL; the whole run is not made | 8d206a3, `release-1.1`; 37637af, `cand2-tll114`, `ci-bench-2` |
-| Sign-off, 125 MHz | SIGNOFF PASS | this layout: slack and electrical pass; whole run: see `runs/closure_125.rst` | 37637af, `cand2-se125`, `signoff-12` |
+| Sign-off, 125 MHz | SIGNOFF PASS | this layout: every check of the whole run passed but DRC, which had not finished when this was written (`runs/closure_125.rst`) | 37637af, `cand2-se125`, `signoff-12` |
 | Core and link clock setup at 125 MHz, slow corner with OCV and 3% uncertainty | 8.000 ns and 10 ns, slack >= 0 | +0.061 ns, worst of both clocks (release 1.1's layout: -0.622 ns) | 37637af, `cand2-se125` |
 | Core and link clock setup at 114 MHz | 8.771 ns and 10 ns, slack >= 0 | +0.808 ns (release 1.1: +0.125 ns) | 37637af, `cand2-se114`; 8d206a3, `release-1.1` |
 | Hold, slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.080 ns (release 1.1: +0.082 ns) | 37637af, `cand2-se125`, `cand2-se114` |
