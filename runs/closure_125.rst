@@ -285,8 +285,17 @@ checks passed, in the order they finished::
           clocks, constrained, sdc, routing, ir, rtl, macros,
           gatesim (24 of 24), mutants (2 of 2)
 
-DRC, with the kit's extra rules, was still running after three hours, on the
-longest of its extra decks, when this record was written.
+DRC with the kit's extra rules passed last, after 14,447 s, and the run took
+241 minutes in all::
+
+    PASS  drc          3 of 3 items passed, 14447 s
+    figures: ... power_mw=173.07 period_ns=8 setup_slack_ns=0.061321 hold_slack_ns=0.079836 ...
+    SIGNOFF PASS event_processor_125: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+IR drop is 0.132% on VDD (1.58 mV) and 0.121% on VSS, and power 173.1 mW on
+the workload at 8.000 ns (macros from their typical-only model, an estimate).
+The run renewed the 125 MHz rows of ``runs/signoff.csv``; its 114 MHz rows
+are still those of ``signoff-11`` on release 1.1's layout.
 
 Not checked
 -----------

@@ -24,12 +24,12 @@ clock-tree stage, and five RTL changes that move a register within its unit
 and add no cycle at any port (stitch lanes, lane corrector, bank queues, event
 slots, peak-list writes). On that layout (commit 37637af, run `cand-2`)
 sign-off's slack and electrical checks pass under both configurations, and its
-timing, layout and logic groups under the 114 MHz one. A whole sign-off run
-of the 125 MHz configuration on this layout passed every check that finished
-(all but DRC, `signoff-12`); its verdict is recorded in
-`runs/closure_125.rst` only if it finished. The whole run of the 114 MHz
-configuration and release 2.0 are still to be made, so `signoff/pending` is
-empty but no figure below for this layout is a whole sign-off's.
+timing, layout and logic groups under the 114 MHz one. The whole sign-off
+run of the 125 MHz configuration on this layout gives **SIGNOFF PASS**, 29
+checks passed, with the kit's extra DRC rules, in 241 minutes (run
+`signoff-12`, `runs/closure_125.rst`). The whole run of the 114 MHz
+configuration and release 2.0 are still to be made, so this layout is not
+signed off under both grades and is not released.
 
 The table gives each target against the measured figure, with the commit and
 run that made it. Figures of this layout are at commit 37637af, whose flow
@@ -38,7 +38,7 @@ builds the layout of run `cand-2`.
 | Target | Required | Measured | Commit, run |
 |---|---|---|---|
 | Sign-off, 114 MHz | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks (release 1.1's layout); this layout: the timing, layout and logic groups pass (20 checks), and lock, design, bench, coverage and mutants on its RTL; the whole run is not made | 8d206a3, `release-1.1`; 37637af, `cand2-tll114`, `ci-bench-2` |
-| Sign-off, 125 MHz | SIGNOFF PASS | this layout: every check of the whole run passed but DRC, which had not finished when this was written (`runs/closure_125.rst`) | 37637af, `cand2-se125`, `signoff-12` |
+| Sign-off, 125 MHz | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, whole run with the kit's extra DRC rules | 37637af, `signoff-12` |
 | Core and link clock setup at 125 MHz, slow corner with OCV and 3% uncertainty | 8.000 ns and 10 ns, slack >= 0 | +0.061 ns, worst of both clocks (release 1.1's layout: -0.622 ns) | 37637af, `cand2-se125` |
 | Core and link clock setup at 114 MHz | 8.771 ns and 10 ns, slack >= 0 | +0.808 ns (release 1.1: +0.125 ns) | 37637af, `cand2-se114`; 8d206a3, `release-1.1` |
 | Hold, slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.080 ns (release 1.1: +0.082 ns) | 37637af, `cand2-se125`, `cand2-se114` |
@@ -48,10 +48,10 @@ builds the layout of run `cand-2`.
 | Region densities as placed | at most the densest placement that routed | south 71.2%, pair channels 63.5 to 65.2%, centre 71.6% | 37637af, `cand-2` |
 | Pins | ADC side and core clock south, link side and link clock north | unchanged: 457 pins south, 105 north | 8d206a3, views of `release-1.1`; 37637af, `make check` |
 | Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left free | signals Metal2 to Metal5; Metal1 rails, Metal5 and TopMetal1 straps; no TopMetal2 | 37637af, `make check` |
-| Static IR drop | 3% per rail | 0.12% (VDD 1.44 mV) on the 114 MHz workload; 0.17% (VDD 2.01 mV) on the 125 MHz workload on the layout of `split125-1` | 37637af, `cand2-tll114`; `split125-tll` |
+| Static IR drop | 3% per rail | 0.13% (VDD 1.58 mV) on the 125 MHz workload (173.1 mW, macros from a typical-only model, an estimate); 0.12% (1.44 mV) on the 114 MHz workload | 37637af, `signoff-12`, `cand2-tll114` |
 | Sustained spectrum workload, one apex per eight samples | >= 0.125 apexes a sample, 0 queue overflows, 0 dropped apexes | 0.125, 0, 0 | 37637af's RTL, `ci-bench-2`, `bench-periods-2` |
 | Global route overflow | 0 | 0 | 37637af, `cand-2` |
-| Router DRC, kit DRC, LVS | clean | 0 router markers; kit DRC and LVS of this layout in the whole run (`runs/closure_125.rst`); release 1.1 clean | 37637af, `cand-2`; 8d206a3, `release-1.1` |
+| Router DRC, kit DRC, LVS | clean | 0 router markers; kit DRC with extra rules clean (862 rules); LVS clean | 37637af, `cand-2`, `signoff-12` |
 | Testbench at both grades | every run passes at any core period from 7.5 to 8.8 ns | 72 of 72 runs at 8.771, 8.333 and 8.000 ns, plain and late, both phase-search trials fail as they must; lines 99.825%, branches 99.176%, mutants 30 of 30 and 20 of 20 | 37637af's RTL, `bench-periods-2`, `ci-bench-2` |
 
 Open items:
