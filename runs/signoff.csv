@@ -2,19 +2,19 @@ name,figure,value
 event_processor,bench_apexes_per_sample,0.125
 event_processor,bench_dropped_apexes,0
 event_processor,bench_queue_overflows,0
-event_processor,cell_area_um2,2.8778e+06
+event_processor,cell_area_um2,2.86538e+06
 event_processor,core_area_um2,6.26594e+06
 event_processor,die_area_um2,6.37583e+06
-event_processor,excepted_endpoints,27540
+event_processor,excepted_endpoints,27052
 event_processor,exceptions,16
-event_processor,hold_slack_ns,0.081665
+event_processor,hold_slack_ns,0.079836
 event_processor,max_delays_ns,48.771
 event_processor,period_ns,8.771
-event_processor,power_mw,159.759
-event_processor,setup_slack_ns,0.124549
-event_processor,synth_cells,113717
-event_processor,timed_endpoints,133426
-event_processor,wire_length_um,1.15658e+07
+event_processor,power_mw,159.139
+event_processor,setup_slack_ns,0.808321
+event_processor,synth_cells,113969
+event_processor,timed_endpoints,132074
+event_processor,wire_length_um,1.13373e+07
 event_processor_125,bench_apexes_per_sample,0.125
 event_processor_125,bench_dropped_apexes,0
 event_processor_125,bench_queue_overflows,0
