@@ -290,10 +290,11 @@ covers it. The closure runs are recorded in ``runs/closure_125.rst``.
        do not change.
      - Setup of the bank read and write ends at 8.000 ns, side by side in
        ``runs/baseline_125.rst`` and ``runs/closure_125.rst`` (runs
-       ``split125-1`` to ``cand-2``), and sign-off's slack check of the
-       125 MHz configuration on the final layout. The bench's bin-update and
-       readout runs (``+test=banks,readout_held``, ``+test=spectrum,markers``)
-       are unchanged and pass.
+       ``split125-1`` to ``cand-2``). Closed by the whole sign-off run of
+       the 125 MHz configuration on ``cand-2`` (``signoff-12``: setup
+       +0.061 ns, bank reads +0.406 ns and writes +0.123 ns at worst). The
+       bench's bin-update and readout runs (``+test=banks,readout_held``,
+       ``+test=spectrum,markers``) are unchanged and pass.
    * - S2
      - Scaling the low-gain samples by ``G`` before the delay is not exact
        when the gain changes. With ``D`` = 31 and ``G`` going from 0x100 to
@@ -309,7 +310,10 @@ covers it. The closure runs are recorded in ``runs/closure_125.rst``.
        model: ``+test=settings`` (G from 0x100 to 0x200 at the marker on
        word t, five full-scale codes from 16t+2 to 16t+30), passing at
        8.771, 8.333 and 8.000 ns, plain and late, on the RTL before the move
-       (``bench-periods-1``) and after it (``bench-periods-2``).
+       (``bench-periods-1``) and after it (``bench-periods-2``). Closed by
+       ``bench-sim-125`` and ``bench-sim-114``, the four-state runs of the
+       final RTL at 8.000 and 8.771 ns, plain and late, in which the
+       assertions on the per-lane gain and delay copies hold.
    * - S3
      - At 8.000 ns every ``core_clk`` end with less than +0.747 ns at
        8.771 ns fails. The released layout timed at 8.000 ns has 333 such
@@ -323,8 +327,9 @@ covers it. The closure runs are recorded in ``runs/closure_125.rst``.
      - Each class is fixed at its cause (listed below), and the clock tree is
        budgeted at about 0.1 ns.
      - ``runs/baseline_125.rst`` (the released layout timed at 8.000 ns by
-       class), then the closure runs of ``runs/closure_125.rst`` and
-       sign-off's slack check at 8.000 ns on the final layout.
+       class), then the closure runs of ``runs/closure_125.rst``. Closed by
+       ``signoff-12`` (slack 39 of 39 items, +0.061 ns, no failing end) and,
+       at 114 MHz on the same layout, ``rec114`` (+0.808 ns).
    * - S4
      - A copy of the reset synchroniser's last stage in each region would put
        the 6.65 ns of buffered reset wire into the settling time of the first
@@ -336,9 +341,10 @@ covers it. The closure runs are recorded in ``runs/closure_125.rst``.
        tree is built from ``held``.
      - Recovery at 8.000 ns: +0.057 ns from ``u_core_reset.held`` at the
        slow corner on the released layout (``grade125-timing-1``), and
-       +1.330 ns on the layout built to 8.000 ns (``split125-1``), with one
-       synchroniser and no buffer tree added. Sign-off's crossings check
-       passed at 8.000 ns (``split125-tll``). The bench's first-access reset
+       +1.330 ns on the layout built to 8.000 ns (``split125-1``) and
+       +1.518 ns on ``cand-2``, with one synchroniser and no buffer tree
+       added. Closed by ``signoff-12``, whose slack and crossings checks
+       pass at 8.000 ns. The bench's first-access reset
        runs (``+test=resets,reset_access``) pass at 8.000 ns, plain and late
        (``bench-periods-1``, ``bench-periods-2``).
    * - S5
@@ -353,7 +359,9 @@ covers it. The closure runs are recorded in ``runs/closure_125.rst``.
      - The bench at 8.771, 8.333 and 8.000 ns, plain and with late
        synchronisers (``make bench-periods``, run ``bench-periods-1``: 72 of
        72), and sign-off's bench runs of both configurations (``bench-114-1``,
-       ``bench-125-1``), all passing; ``runs/bench_grades.rst``.
+       ``bench-125-1``), all passing; ``runs/bench_grades.rst``. Closed on
+       the final RTL by ``bench-periods-2`` (72 of 72) and by the bench
+       checks of ``signoff-12`` and ``rec114`` (16 of 16 items each).
 
 The classes of S3 and the fix planned for each:
 

@@ -67,10 +67,11 @@ Speed grades
 ------------
 
 One layout serves two speed grades, with ``core_clk`` at 114 MHz (8.771 ns) or
-at 125 MHz (8.000 ns). Release 1.1 is signed off at 114 MHz, on a layout built
-to 8.771 ns. The layout is now built to 8.000 ns and serves both grades. The GDS, LEF,
+at 125 MHz (8.000 ns). The layout is built to 8.000 ns. The GDS, LEF,
 netlist, pin order, both SPEF files and the scan shift models belong to that
-one layout and serve both grades. Each grade has its own functional models
+one layout and serve both grades, so the chip changes only the functional
+models and the constraints view when it changes grade. Release 1.1 is an
+earlier layout, built to 8.771 ns and signed off at 114 MHz only. Each grade has its own functional models
 and constraints view. The models' setup, hold and clock-to-output arcs are the
 same in both grades, since they do not depend on the period, and only their
 minimum period of ``core_clk`` differs, by the 24 ps of setup uncertainty
@@ -120,9 +121,13 @@ these notes holds for both grades.
 Release 1.1's views describe a layout that does not meet 8.000 ns ("Release
 1.1 layout at 125 MHz", ``runs/baseline_125.rst``); its slow functional model
 gives ``core_clk`` a minimum period of 8.647 ns. The layout built to
-8.000 ns meets both grades in sign-off's timing checks ("Closure at 125 MHz",
-``runs/closure_125.rst``), but it is not released, so use its views to plan
-the chip until release 2.0 is made.
+8.000 ns passes the whole sign-off of the 125 MHz configuration (run
+``signoff-12``) and the timing, layout, logic and function groups of the
+114 MHz one (run ``rec114``), as "Closure at 125 MHz" in
+``runs/closure_125.rst`` records. It becomes release 2.0 when the release
+runs of both configurations on one clean checkout pass, as
+``runs/release_2_0.rst`` will record. Until that file gives SIGNOFF PASS
+under both, use these views to plan the chip.
 
 Pins
 ----

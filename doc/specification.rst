@@ -991,7 +991,9 @@ are in ``flow/region_limits.tcl``.
      - 73.1%
 
 The placed figures are from run ``outline-5``, the layout of ``signoff-9``
-(``runs/frozen_outline.rst``).
+(``runs/frozen_outline.rst``). The layout built to 8.000 ns (run ``cand-2``)
+places the south band at 71.2%, the pair channels at 63.5 to 65.2% and the
+centre channel at 71.6%.
 
 Pins
 ~~~~
@@ -1083,12 +1085,33 @@ is repaired with the rest.
 ``link_clk`` enters at the north centre and drives only the link logic in the
 centre channel, so its tree is small.
 
-In the signed-off layout (run ``signoff-9``) the mean clock arrival at the
-registers is 2.34 ns at the slow corner, the arrivals spread by 0.78 ns with
-the bank macros included, and the largest slew at a register clock pin is
-79 ps. In the clock tree run ``cts-3``
-(``runs/clock_tree_route.rst``) the bank macros got their clock about 0.9 ns
-ahead of the registers that capture their read data.
+On the layout built to 8.000 ns (run ``cand-2``, timed from sign-off's
+extraction in its timing record, ``runs/closure_125.rst``) the 26,169
+flip-flops see the core clock from 2.238 to 2.869 ns at the slow corner, a
+mean of 2.418 ns and a spread of 0.631 ns. With the macros' clock pins the
+spread is 1.815 ns, from bank 6's ``B_CLK`` at 1.054 ns. The largest slew at a
+clock pin is 76.5 ps at the typical corner (run ``signoff-12``, whose bar is
+150 ps). Each bank's read clock and write clock stand as follows, with the
+levels that ``B_CLK`` climbed at the tree stage and its lead there:
+
+====  ==============  ===========  ==========  ===========  ==========
+Bank  Levels climbed  Lead, tree   ``B_CLK``   Lead, final  ``A_CLK``
+====  ==============  ===========  ==========  ===========  ==========
+0     3               1.074        1.185       1.102        1.711
+1     3               1.067        1.187       1.124        1.762
+2     3               0.946        1.398       0.962        2.012
+3     4               1.087        1.170       1.252        2.014
+4     3               0.949        1.439       1.003        2.023
+5     4               1.113        1.241       1.188        2.023
+6     5               1.342        1.054       1.392        2.086
+7     5               1.337        1.058       1.360        1.976
+====  ==============  ===========  ==========  ===========  ==========
+
+Times are in ns at the slow corner, and a lead is the mean clock of the bank's
+``bin_read`` registers less ``B_CLK``. Each of the ten write clock buffers
+(``clkbuf_write_*``, one ``sg13g2_buf_4`` a macro) sits 8 or 9 levels down
+the tree. The two peak-list macros see ``A_CLK`` at
+1.734 and 1.735 ns, and the clock gates see the clock from 1.160 to 1.962 ns.
 
 Size
 ----
@@ -1104,5 +1127,6 @@ reach a size.
 
 The first synthesis at ``SLOTS`` = 8 gave 113,971 cells (run ``place-4``), and
 the signed-off netlist has 113,717 (run ``signoff-9``), since synthesis no
-longer keeps cells that drive nothing. That is the nearest
+longer keeps cells that drive nothing. Synthesis at 8.000 ns gives 113,969 by
+sign-off's count (run ``signoff-12``). That is the nearest
 count to the 110,000-cell estimate within the range, so ``SLOTS`` stays at 8.

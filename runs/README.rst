@@ -100,6 +100,7 @@ Run                                 Stage       WNS (ns)    TNS (ns)   Hold     
 ``cand2-se114``                     sign-off    +0.808      0.00       +0.080    n/a          n/a    n/a
 ``cand2-tll114`` (20 checks)        sign-off    +0.808      0.00       +0.080    n/a          n/a    2.87
 ``signoff-12`` (``cand-2``, whole)   sign-off    +0.061      0.00       +0.080    n/a          0      2.87
+``rec114`` (25 checks)              sign-off    +0.808      0.00       +0.080    n/a          n/a    2.87
 ==================================  ==========  ==========  =========  ========  ===========  =====  ==========
 
 Records:

@@ -294,12 +294,42 @@ DRC with the kit's extra rules passed last, after 14,447 s, and the run took
 
 IR drop is 0.132% on VDD (1.58 mV) and 0.121% on VSS, and power 173.1 mW on
 the workload at 8.000 ns (macros from their typical-only model, an estimate).
-The run renewed the 125 MHz rows of ``runs/signoff.csv``; its 114 MHz rows
-are still those of ``signoff-11`` on release 1.1's layout.
+The run renewed the 125 MHz rows of ``runs/signoff.csv``.
+
+The 114 MHz grade on the same layout
+------------------------------------
+
+``signoff run signoff/event_processor.toml --only
+function,logic,layout,timing --record`` ran on the same build (run
+``rec114``, 52 minutes). It renewed all 16 figures of the 114 MHz rows of
+``runs/signoff.csv``, which were still those of ``signoff-11`` on release
+1.1's layout. Its 25 checks passed::
+
+    PASS  slack        39 of 39 items passed, 1164 s
+    PASS  gatesim      24 of 24 items passed, 2403 s
+    PASS  power        4 of 4 items passed, 2461 s
+    PASS  ir           2 of 2 items passed, 3084 s
+    figures: ... power_mw=159.14 period_ns=8.771 setup_slack_ns=0.80832 hold_slack_ns=0.079836 ...
+    SIGNOFF PARTIAL event_processor (not signed off): 25 passed; not applicable: frozen, record; not run: lock, drc, lvs, rebuilt, levels, goals, faults
+
+The decks and project groups were left out of ``rec114``. The GDS is the one
+that ``signoff-12`` passed DRC and LVS on.
+
+Four-state bench on the final RTL
+---------------------------------
+
+``make bench-sim`` ran every bench run of the design description in the
+four-state simulator, then each again with synchronisers that resolve late,
+at 8.000 ns (run ``bench-sim-125``, 1 min 51 s) and at 8.771 ns
+(``bench-sim-114``, ``FLOW_CONFIG=signoff/event_processor.toml``, about
+2 minutes). All 24 runs of each passed. These are the only runs that evaluate
+the assertions that each duplicated register equals what it replaces: the
+per-lane gain and delay copies of the stitch lanes, the bank queues'
+matches, the sweep read copies and the peak-list write entries. None failed.
 
 Not checked
 -----------
 
 The wires-stage figures are the flow's own forecast; the sign-off figures
 above are sign-off's. The whole run of the 114 MHz configuration on
-``cand-2`` was not made.
+``cand-2`` was not made before the release runs.

@@ -15,21 +15,19 @@ macros in the frozen 4:1 outline of 5050.08 x 1262.52 um (6.376 mm2).
 
 ![Routed layout](runs/layout.png)
 
-**The current layout is not signed off.** Release 1.1 (commit 8d206a3) is the
-signed-off release, at 114 MHz only, on a layout built to 8.771 ns
-(`runs/release_1_1.rst`, whole run `signoff-11` in `runs/signoff_11.rst`).
-Since then the layout is built to 8.000 ns, with the fixes of
+**Release 2.0 candidate.** The layout is built to 8.000 ns, with the fixes of
 `runs/closure_125.rst`: the macro clocks split between read and write in the
 clock-tree stage, and five RTL changes that move a register within its unit
 and add no cycle at any port (stitch lanes, lane corrector, bank queues, event
-slots, peak-list writes). On that layout (commit 37637af, run `cand-2`)
-sign-off's slack and electrical checks pass under both configurations, and its
-timing, layout and logic groups under the 114 MHz one. The whole sign-off
-run of the 125 MHz configuration on this layout gives **SIGNOFF PASS**, 29
-checks passed, with the kit's extra DRC rules, in 241 minutes (run
-`signoff-12`, `runs/closure_125.rst`). The whole run of the 114 MHz
-configuration and release 2.0 are still to be made, so this layout is not
-signed off under both grades and is not released.
+slots, peak-list writes). The whole sign-off run of the 125 MHz configuration
+on it gives **SIGNOFF PASS**, 29 checks passed, with the kit's extra DRC
+rules, in 241 minutes (run `signoff-12`). Under the 114 MHz configuration
+the function, logic, layout and timing groups pass on it, 25 checks (run
+`rec114`). Release 2.0 is made when the release runs of both configurations
+(`signoff run ... --release`) pass on a clean checkout of one commit;
+`runs/release_2_0.rst` records them. Until that file gives SIGNOFF PASS under
+both, release 1.1 (commit 8d206a3, 114 MHz only, on a layout built to
+8.771 ns, `runs/release_1_1.rst`) is the signed-off release.
 
 The table gives each target against the measured figure, with the commit and
 run that made it. Figures of this layout are at commit 37637af, whose flow
@@ -37,29 +35,28 @@ builds the layout of run `cand-2`.
 
 | Target | Required | Measured | Commit, run |
 |---|---|---|---|
-| Sign-off, 114 MHz | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks (release 1.1's layout); this layout: the timing, layout and logic groups pass (20 checks), and lock, design, bench, coverage and mutants on its RTL; the whole run is not made | 8d206a3, `release-1.1`; 37637af, `cand2-tll114`, `ci-bench-2` |
+| Sign-off, 114 MHz | SIGNOFF PASS | this layout: the function, logic, layout and timing groups pass, 25 checks; the decks on the same GDS pass in `signoff-12`; the whole and release runs are not yet made (release 1.1's layout: SIGNOFF PASS with the release bars, 30 checks) | 37637af, `rec114`; 8d206a3, `release-1.1` |
 | Sign-off, 125 MHz | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, whole run with the kit's extra DRC rules | 37637af, `signoff-12` |
-| Core and link clock setup at 125 MHz, slow corner with OCV and 3% uncertainty | 8.000 ns and 10 ns, slack >= 0 | +0.061 ns, worst of both clocks (release 1.1's layout: -0.622 ns) | 37637af, `cand2-se125` |
-| Core and link clock setup at 114 MHz | 8.771 ns and 10 ns, slack >= 0 | +0.808 ns (release 1.1: +0.125 ns) | 37637af, `cand2-se114`; 8d206a3, `release-1.1` |
-| Hold, slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.080 ns (release 1.1: +0.082 ns) | 37637af, `cand2-se125`, `cand2-se114` |
+| Core and link clock setup at 125 MHz, slow corner with OCV and 3% uncertainty | 8.000 ns and 10 ns, slack >= 0 | +0.061 ns, worst of both clocks (release 1.1's layout: -0.622 ns) | 37637af, `signoff-12` |
+| Core and link clock setup at 114 MHz | 8.771 ns and 10 ns, slack >= 0 | +0.808 ns (release 1.1: +0.125 ns) | 37637af, `rec114`; 8d206a3, `release-1.1` |
+| Hold, slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.080 ns under both grades, 7,490 hold cells (release 1.1: +0.082 ns) | 37637af, `signoff-12`, `rec114` |
 | Scan shift at 25 MHz | slack >= 0 in mode shift | this layout: shift mode passes inside the slack checks above, all 34 chains shift in simulation, `scan_en` hold +0.163 ns at the fast corner in the test chip top | 37637af, `cand2-se125`, `make checks`, `make chip-top` |
 | Outline | 4:1, long edges north and south, <= 7 mm2 with SRAMs, frozen at <= 6,410,000 um2 | 5050.08 x 1262.52 um, 6,375,827 um2, unchanged | 37637af, `make check` |
 | Utilization at RTL freeze | 56% | 56.01% (2,157,617 um2 of synthesized cells at freeze); the netlist synthesized at 8.000 ns fills 55.58% | 8d206a3; 37637af, `make check` |
 | Region densities as placed | at most the densest placement that routed | south 71.2%, pair channels 63.5 to 65.2%, centre 71.6% | 37637af, `cand-2` |
 | Pins | ADC side and core clock south, link side and link clock north | unchanged: 457 pins south, 105 north | 8d206a3, views of `release-1.1`; 37637af, `make check` |
 | Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left free | signals Metal2 to Metal5; Metal1 rails, Metal5 and TopMetal1 straps; no TopMetal2 | 37637af, `make check` |
-| Static IR drop | 3% per rail | 0.13% (VDD 1.58 mV) on the 125 MHz workload (173.1 mW, macros from a typical-only model, an estimate); 0.12% (1.44 mV) on the 114 MHz workload | 37637af, `signoff-12`, `cand2-tll114` |
+| Static IR drop | 3% per rail | 0.13% (VDD 1.58 mV) on the 125 MHz workload (173.1 mW); 0.12% on the 114 MHz workload (159.1 mW); macros from a typical-only model, so both are estimates | 37637af, `signoff-12`, `rec114` |
 | Sustained spectrum workload, one apex per eight samples | >= 0.125 apexes a sample, 0 queue overflows, 0 dropped apexes | 0.125, 0, 0 | 37637af's RTL, `ci-bench-2`, `bench-periods-2` |
 | Global route overflow | 0 | 0 | 37637af, `cand-2` |
 | Router DRC, kit DRC, LVS | clean | 0 router markers; kit DRC with extra rules clean (862 rules); LVS clean | 37637af, `cand-2`, `signoff-12` |
-| Testbench at both grades | every run passes at any core period from 7.5 to 8.8 ns | 72 of 72 runs at 8.771, 8.333 and 8.000 ns, plain and late, both phase-search trials fail as they must; lines 99.825%, branches 99.176%, mutants 30 of 30 and 20 of 20 | 37637af's RTL, `bench-periods-2`, `ci-bench-2` |
+| Testbench at both grades | every run passes at any core period from 7.5 to 8.8 ns | 72 of 72 runs at 8.771, 8.333 and 8.000 ns, plain and late, both phase-search trials fail as they must; lines 99.825%, branches 99.176%, mutants 30 of 30 and 20 of 20; in the four-state simulator 24 of 24 runs at 8.000 and at 8.771 ns, with the duplicated-register assertions | 37637af's RTL, `bench-periods-2`, `ci-bench-2`, `bench-sim-125`, `bench-sim-114` |
 
 Open items:
 
-- The whole sign-off of the 114 MHz configuration on this layout and release
-  2.0 (`--release` under each configuration on a clean checkout) have not been
-  run. `make views`, which now writes functional Liberty models for each
-  grade, and `make chip-top` pass on this layout.
+- Release 2.0: the release runs of both configurations on a clean checkout.
+  The whole run of the 114 MHz configuration on this layout is made only as
+  its release run; `rec114` left out the decks and project groups.
 - The thinnest ends at 125 MHz are inside `baseline` (+0.061 ns, a running
   sum of 29 cells), a bank write (+0.123 ns) and one stitch lane
   (+0.104 ns); `runs/closure_125.rst` gives the class table.
@@ -70,7 +67,8 @@ Limits of the verification, as run:
   `ci-bench-2`: lines 99.825%, branches 99.176%, mutants 30 of 30 and 20 of
   20). Each duplicated register has an assertion that it equals what it
   replaces, which only the four-state simulator evaluates (`make
-  bench-sim`); sign-off's bench builds without assertions.
+  bench-sim`, runs `bench-sim-125` and `bench-sim-114`, all passing);
+  sign-off's bench builds without assertions.
 - The peak-list drops are checked word by word when the buffer fills into a
   held output; with the output running, drops are checked as a total. The 18
   words kept past the buffer in an empty held output are checked for order and
