@@ -287,7 +287,7 @@ ci-flow: wires
 ci-bench:
 	signoff run signoff/event_processor.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench -j 8
 
-ci: grades ci-bench ci-bench-125 bench-periods ci-flow mutant-proofs correct-proofs
+ci: grades ci-bench ci-bench-125 bench-periods ci-flow mutant-proofs correct-proofs slot-sum-proofs
 
 # The 125 MHz grade's lock, design description and bench
 ci-bench-125:
@@ -320,6 +320,20 @@ clean-flow:
 	rm -rf $(BUILD)
 
 include tools/checks.mk
+
+# The window sum of the event slot against its form before the carry-save adders
+# The first patch restores that form and must prove equal to the RTL. The
+# second leaves the carry words unshifted and must differ at the area of a
+# valid bin event.
+SLOT_FILES := rtl/ep_pkg.sv rtl/clock_gate.sv rtl/event_slot.sv
+SLOT_SUM_PROOF = sh scripts/slot_sum_proof.sh
+.PHONY: slot-sum-proofs
+slot-sum-proofs:
+	$(RUN_CHECK) "window sum proof" $(CHECKS)/slot_sum/split_sum.log 900 \
+	  $(SLOT_SUM_PROOF) $(CHECKS)/slot_sum/split_sum tests/cases/event_slot_split_sum.patch $(SLOT_FILES)
+	! $(RUN_CHECK) "window sum proof" $(CHECKS)/slot_sum/unshifted_carry.log 900 \
+	  $(SLOT_SUM_PROOF) $(CHECKS)/slot_sum/unshifted_carry tests/cases/event_slot_unshifted_carry.patch $(SLOT_FILES)
+	grep 'window sum proof: FAIL, the patched slot differs at bin_fields in step 3' $(CHECKS)/slot_sum/unshifted_carry.log
 
 # Asynchronous clears from their own domain only, in the synthesized and routed netlists,
 # and once on a netlist that takes a reset across domains
