@@ -18,7 +18,7 @@ TOOL_VERSIONS = $(SYNTHESIS_TOOL) --version 2>&1 | head -1; $(LAYOUT_TOOL) -vers
 # Fail early when a tool of the flow is missing
 .PHONY: tools-check
 tools-check:
-	@for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR) $(EQUIVALENCE_TOOL) signoff openroad verilator yosys klayout; do \
+	@for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR) $(EQUIVALENCE_TOOL) signoff openroad verilator yosys sby yosys-abc z3 klayout; do \
 	  command -v $$tool >/dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
 	  echo "tools: $$tool found"; \
 	done
