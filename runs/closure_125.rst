@@ -327,6 +327,22 @@ the assertions that each duplicated register equals what it replaces: the
 per-lane gain and delay copies of the stitch lanes, the bank queues'
 matches, the sweep read copies and the peak-list write entries. None failed.
 
+Window sum proof
+----------------
+
+``make slot-sum-proofs`` (in ``make ci``) proves the event slot's carry-save
+window sum equal to the form it replaced, the two split sums of 18 bits added
+in stage 2, over every input sequence: every field of each valid bin and
+peak event is compared, and every valid flag on each cycle. The proof reads
+the clock gates as open, so it covers the sum and not the gating, and starts
+registers without reset at zero, which no valid event can carry with the
+gates open. ABC's signal correspondence (two frames) decides it ahead of
+``pdr``, in 8 s. A copy whose carry words are not shifted fails at a valid
+bin event in step 3, in 2 s::
+
+    window sum proof: PASS, the patched slot equals the RTL at every valid event (7 s)
+    window sum proof: FAIL, the patched slot differs at bin_fields in step 3, peak_fields in step 5 after 1 s
+
 Not checked
 -----------
 

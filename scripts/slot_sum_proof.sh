@@ -22,7 +22,7 @@ fail() {
 for tool in sby yosys yosys-abc z3 patch timeout; do
   command -v $tool > /dev/null || fail "$tool is not installed"
 done
-yosys -m slang -p 'help read_slang' > /dev/null 2>&1 || fail "the slang front end of yosys is not installed"
+yosys -p 'help read_slang' > /dev/null 2>&1 || fail "the slang front end of yosys is not installed"
 [ -f "$patch_file" ] || fail "patch $patch_file not found"
 for file in "$@"; do
   [ -f "$file" ] || fail "RTL file $file not found"

@@ -101,7 +101,7 @@ the design. `build/` holds every result and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: the grades' agreement, sign-off's lock, design, bench, coverage and mutant checks (and the 125 MHz grade's lock, design and bench), the bench at three core periods, the flow at full size through detailed routing and its ECO, the early constraint check, the floorplan and routed-design checks, and the project's equivalence, scan shift, reset-state, reset-domain, dangling-cell, mutant-proof and threshold-proof checks |
+| `make ci` | the landing checks: the grades' agreement, sign-off's lock, design, bench, coverage and mutant checks (and the 125 MHz grade's lock, design and bench), the bench at three core periods, the flow at full size through detailed routing and its ECO, the early constraint check, the floorplan and routed-design checks, and the project's equivalence, scan shift, reset-state, reset-domain, dangling-cell, mutant-proof, threshold-proof and window-sum-proof checks |
 | `make synth` | synthesis of the full block |
 | `make check` | the floorplan and scan targets on the placed design: utilization at freeze from the frozen netlist's area and this netlist's fill, region densities, keep-outs, pins, chains |
 | `make congestion-map` | a picture of the global route's demand (`runs/congestion.png`) |
@@ -112,6 +112,7 @@ the design. `build/` holds every result and is never committed.
 | `make dangling` | no cell of the synthesized netlist whose outputs drive nothing |
 | `make mutant-proofs` | patched copies of the accumulation control proved against the RTL from reset |
 | `make correct-proofs` | the corrector's threshold test proved equal to its compare after the saturation, and a copy without the case of a threshold of 0x7fff shown to differ |
+| `make slot-sum-proofs` | the event slot's carry-save window sum proved equal to its former split sums at every valid event, and a copy with unshifted carry words shown to differ |
 | `make gds` | fill and the merged GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners in functional mode for each grade and in scan shift, netlist, SPEF, the SDC of each grade and pin order |
 | `make bench-sim` | every bench run in the team's four-state simulator, then again with synchronisers that resolve late |
