@@ -67,6 +67,17 @@ and the pin order) and its check passed in 55 s. ``make chip-top`` then
 passed on those views in 4 minutes, with ``scan_en`` hold at +0.163 ns at the
 fast corner in the block and +0.161 ns on the model.
 
+Landing checks
+--------------
+
+``.ci/run`` ran on a fresh clone of 242dbb3 with an empty HOME and an empty
+build folder, and passed in 105 minutes: the grades' agreement, sign-off's
+lock, design, bench, coverage and mutant checks at 114 MHz and lock, design
+and bench at 125 MHz, the bench at 8.771, 8.333 and 8.000 ns, the flow
+through the wires stage, and the project's checks and proofs, among them
+the window sum proof (equal in 7 s, and the unshifted carry copy failing at
+a valid bin event in step 3).
+
 Not checked in the release runs
 -------------------------------
 
