@@ -488,8 +488,8 @@ Peak-list buffer
 ~~~~~~~~~~~~~~~~
 
 The peak-list buffer is one FIFO of 1,024 words. Its head is a flop stage of 16
-entries (twice the next power of two at or above ``SLOTS``) that accepts up to
-``SLOTS`` words in one cycle. Its body is the two 512x64 macros, entry ``e`` in
+entries at every ``SLOTS`` from 3 to 8 that accepts up to ``SLOTS`` words in one
+cycle. Its body is the two 512x64 macros, entry ``e`` in
 macro ``e[0]``. The head moves up to two words a cycle into the body, one into
 each macro. Its read pointer and the body's write pointer advance together, so
 even head entries always go to macro 0 and odd ones to macro 1, and each macro

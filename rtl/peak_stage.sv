@@ -16,8 +16,10 @@ module peak_stage
 
   localparam int COLUMN_BITS = $clog2(SLOTS);
   localparam int COLUMNS = 1 << COLUMN_BITS;
-  localparam int HEAD_BITS = COLUMN_BITS + 1;
+  // The head holds 16 words at every SLOTS, and twice the columns if more
+  localparam int HEAD_BITS = (COLUMN_BITS + 1 > 4) ? COLUMN_BITS + 1 : 4;
   localparam int HEAD = 1 << HEAD_BITS;
+  localparam int ENTRY_BITS = HEAD_BITS - 1;
   localparam int QUEUE = 4;
   localparam int CAPACITY = 1024;
 
@@ -130,7 +132,7 @@ module peak_stage
   // read pointer equals the low bits of the body write pointer, so even head
   // entries always go to macro 0 and odd ones to macro 1.
   logic [HEAD_BITS-1:0]          head_read_next;
-  logic [1:0][COLUMN_BITS-1:0]   sram_write_entry;
+  logic [1:0][ENTRY_BITS-1:0]    sram_write_entry;
   logic [1:0]                    sram_read;
   logic [1:0][8:0]               sram_write_address;
   logic [1:0][8:0]               sram_address;
@@ -211,7 +213,7 @@ module peak_stage
     end else begin
       head_write_pointer <= head_write_pointer + HEAD_BITS'(accepted);
       head_read_pointer <= head_read_next;
-      sram_write_entry[0] <= head_read_next[HEAD_BITS-1:1] + COLUMN_BITS'(head_read_next[0]);
+      sram_write_entry[0] <= head_read_next[HEAD_BITS-1:1] + ENTRY_BITS'(head_read_next[0]);
       sram_write_entry[1] <= head_read_next[HEAD_BITS-1:1];
       head_count <= head_count + (HEAD_BITS + 1)'(accepted) - (HEAD_BITS + 1)'(drain);
       body_write_pointer <= body_write_pointer + 11'(drain);
@@ -268,7 +270,7 @@ module peak_stage
 
   write_entry_even: assert property (
     @(posedge clk) disable iff (!rst_n)
-    sram_write_entry[0] == head_read_pointer[HEAD_BITS-1:1] + COLUMN_BITS'(head_read_pointer[0])
+    sram_write_entry[0] == head_read_pointer[HEAD_BITS-1:1] + ENTRY_BITS'(head_read_pointer[0])
   ) else $error("peak_stage: macro 0 write entry %0d, head read pointer %0d", sram_write_entry[0], head_read_pointer);
 
   write_entry_odd: assert property (
