@@ -89,6 +89,24 @@ reset-state-bad:
 	  $(addprefix $(CHECKS)/reset_bad/,$(RTL_FILES)) tb/reset_state_tb.sv --top reset_state_tb --seed $(RESET_SEED) +period_ns=$(CORE_PERIOD_NS)
 	grep 'reset state: FAIL, [1-9][0-9]* checks with an unknown control output' $(CHECKS)/reset_bad/reset.log
 
+# The peak-list head of a block built with SLOTS = 3: a burst of 30 peak words
+# in 10 cycles, inside the 2n + 14 bound, must reach link_out whole with no
+# peak-list drop. Then once on a copy of the RTL with the head of 8 words that
+# twice the columns gives at SLOTS = 3, which must lose four words.
+PEAK_HEAD_BENCH := tests/cases/peak_head_burst_tb.sv
+.PHONY: peak-head
+peak-head:
+	$(RUN_CHECK) "peak head" $(CHECKS)/peak_head/head_16.log 300 \
+	  $(POPPY_FOUR_STATE) -DFUNCTIONAL $(CELL_MODEL_FILES) $(MACRO_MODEL_FILES) \
+	  $(RTL_FILES) $(PEAK_HEAD_BENCH) --top peak_head_burst_tb
+	rm -rf $(CHECKS)/peak_head/head_8 && mkdir -p $(CHECKS)/peak_head/head_8
+	cp --parents $(RTL_FILES) $(CHECKS)/peak_head/head_8
+	patch -s -p0 -d $(CHECKS)/peak_head/head_8 < tests/cases/peak_stage_head_8.patch
+	! $(RUN_CHECK) "peak head" $(CHECKS)/peak_head/head_8.log 300 \
+	  $(POPPY_FOUR_STATE) -DFUNCTIONAL $(CELL_MODEL_FILES) $(MACRO_MODEL_FILES) \
+	  $(addprefix $(CHECKS)/peak_head/head_8/,$(RTL_FILES)) $(PEAK_HEAD_BENCH) --top peak_head_burst_tb
+	grep 'peak head: SLOTS 3, 26 peak words of 30, PEAK_DROPS 4' $(CHECKS)/peak_head/head_8.log
+
 # Run the shift check on a copy of the netlist with one clock gate closed in test mode
 scan-shift-bad: $(ROUTE_NETLIST)
 	mkdir -p $(CHECKS)/scan_bad
