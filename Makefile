@@ -287,7 +287,7 @@ ci-flow: wires
 ci-bench:
 	signoff run signoff/event_processor.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench -j 8
 
-ci: grades ci-bench ci-bench-125 bench-periods ci-flow mutant-proofs correct-proofs slot-sum-proofs
+ci: grades ci-bench ci-bench-125 bench-periods ci-flow mutant-proofs correct-proofs slot-sum-proofs peak-head
 
 # The 125 MHz grade's lock, design description and bench
 ci-bench-125:
