@@ -1053,9 +1053,10 @@ pins are joined to ``VDD``.
 
 The static IR drop limit is 3% of the supply on each rail at the typical
 corner, for the drop from the chip's supply pads to any cell. The chip and the
-block share it, because their drops add. The block's own share, and the
-TopMetal2 strap pitch that the chip must keep over the block, are given in
-"Event processor integration notes".
+block share it, because their drops add: the block's own grid, from the
+crossings with the chip's straps down to the cell rails, is held to 2% on each
+rail, and the chip keeps 1%. The TopMetal2 strap pitch that the chip must keep
+over the block is given in "Event processor integration notes".
 
 Fed only where the chip's TopMetal2 straps cross the block's TopMetal1 straps
 (seven crossings a strap at the widest pitch that the integration notes

@@ -6,8 +6,9 @@ kit = "ihp-sg13g2"
 # Planned size ceiling, twice the 110,000-cell estimate
 cells = 220000
 
+# Static IR drop: the block's share of the 3% from the chip's pads, the chip keeping 1%
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 2
 
 # Signals on Metal1 to Metal5, grid up to TopMetal1, TopMetal2 left to the chip
 [routing]
