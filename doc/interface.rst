@@ -52,7 +52,8 @@ is no valid or ready on the sample side, and the block never stalls it.
 
 Both output and input streams use valid/ready handshakes. A word moves in a
 cycle where valid and ready are both high. Once ``link_out_valid`` is high it
-stays high, with the same data, kind and last, until the word is taken.
+stays high, with the same data, kind and last, until the word is taken. The
+same holds for ``link_in_valid`` and ``link_in_data``.
 
 ``scan_en`` and ``test_mode`` are held low in functional operation. The scan
 ports have no function in that mode, and ``scan_core_out`` and
@@ -131,7 +132,9 @@ one a cycle. In each cycle a queue first retires its oldest event and then
 takes that cycle's new events for its bank in sample order while it has room.
 The events that find no room are dropped and counted as queue overflows of
 that bank, in the cycle they are refused. The events of one sample word reach
-the queues in the same cycle, one sample word a cycle.
+the queues in the same cycle, one sample word a cycle. A random workload at one
+apex per eight samples overflows no queue, but a periodic one can: at W = 1,
+apexes at samples 1, 8, 19, 26, 37, 44, 55 and 62 of every 64 all go to bank 1.
 
 Modes
 -----
@@ -194,19 +197,21 @@ sent as one packet: 4096 spectrum words, in bin order, then seven status words.
 Each bin is cleared as it is read, so the next accumulation starts from zero.
 
 At the ports, the end of the skipped span follows the ``link_clk`` edge that
-takes status word 6, with ``link_out_ready`` high:
+takes status word 6. With ``link_out_ready`` held high through the packet:
 
 - A marker word taken by the block more than 17 Tl + 10 Tc before that edge
   starts a skipped extraction.
 - A marker word taken less than 4 Tl + 10 Tc before that edge, or later,
   starts the next accumulation.
 - A marker word in between does either.
+- A skipped extraction whose marker word was taken more than 17 Tl + 17 Tc
+  before that edge is counted in the packet's status words. A later one is
+  counted there or in the next status packet.
 
-A skipped extraction whose marker word was taken more than 17 Tl + 17 Tc
-before that edge is counted in the packet's status words. A later one is
-counted there or in the next status packet. The 4 Tl are the crossing of the
-output FIFO with no word ahead of status word 6, and the 17 Tl the crossing
-with 16 words ahead.
+The 4 Tl are the crossing of the output FIFO with no word ahead of status
+word 6, and the 17 Tl the crossing with 16 words ahead. With any other pattern
+of ``link_out_ready``, a marker word taken at or after that edge starts the
+next accumulation.
 
 =====================================  ==================  ========  ========
 Marker word taken before the edge      Bound               114 MHz   125 MHz
@@ -217,7 +222,9 @@ counted in this packet, if more than   17 Tl + 17 Tc       319.1 ns  306.0 ns
 =====================================  ==================  ========  ========
 
 A marker while the block is in spectrum mode but the bank clear after a core
-reset has not finished also starts a skipped extraction.
+reset has not finished also starts a skipped extraction. That is a marker on
+any of words 0 to 1011, counting the first word taken after the reset as word
+0. From word 1012 a marker can start an accumulation.
 
 Readout start
 ~~~~~~~~~~~~~
@@ -329,7 +336,8 @@ independent of the register counters. A word that is discarded during a link
 reset after its packet's counts were captured (its own status words, for
 example) is counted in the next status packet.
 
-If the core is reset while a spectrum packet is open at the link side, the
+If the core is reset while a spectrum packet is open at the link side (from
+its first word until its status word 6 reaches ``link_out``), the
 link side closes the packet with seven status words. Word 0 has only the
 truncated bit set, words 1 to 6 are zero, and word 6 has ``last`` high. A word
 that waits on ``link_out`` when the reset reaches the link side stays there
@@ -338,7 +346,8 @@ and is taken before the seven status words.
 Order
 ~~~~~
 
-Peak words leave in the order of their apexes. A response is sent between
+Peak words leave in the order of their apexes. Peak words of apexes before an
+accumulation leave before its spectrum packet. A response is sent between
 packets, never inside a spectrum packet, and it may come before or after peak
 words whose apexes arrive while the request is processed: that order is free.
 Responses leave in the order of their requests.
@@ -417,7 +426,7 @@ data        the 32-bit write value, for a write only
 
 Every request gets exactly one response word with the tag and address of its
 header. The response data is the register value after a write, or the read
-value. A header with any other opcode, or with bits 27:24 not zero, takes no
+value. A response with status 1, 2 or 5 carries data 0. A header with any other opcode, or with bits 27:24 not zero, takes no
 data word and is answered with status 2. Requests are served one at a time, in
 order. ``link_in_ready`` is low while a request is being served and while
 either domain is in reset.
@@ -461,6 +470,9 @@ Address  Name             Type  Reset       Fields
 0x1B     ``OUT_DROPS``    RC    0           output words dropped during a link reset
 =======  ===============  ====  ==========  ==================================================
 
+``STATE`` bits 0 and 31:16 follow spectrum accumulations only. Bits 31:16 keep
+the count through the readout, and read 0 after it and in peak-list mode.
+
 RW registers read back the last value written. A write whose value is outside
 the stated range is refused with status 3. The reset threshold 0x7FFF can never
 be exceeded, so after a reset no apex is found until ``THRESHOLD`` is lowered
@@ -482,13 +494,14 @@ cleared by the commit.
 
 ``D``, ``G``, ``p`` and ``T`` are the per-extraction settings. The active values
 when a marker word enters the block apply to the whole extraction that it
-starts. ``MODE`` and ``EXTRACTIONS`` are the accumulation settings. The active
+starts. Until the first marker after a core reset, samples are stitched with
+the reset values D = 0 and G = 0x100. ``MODE`` and ``EXTRACTIONS`` are the
+accumulation settings. The active
 values when the marker word that starts an accumulation enters the block apply
 to the whole accumulation (in peak-list mode, every marker starts one), so one
 spectrum has one bin width and one count. A commit in the middle of an
 accumulation or a readout therefore changes the accumulation settings from the
-first marker after the status packet. The extraction count is compared with
-greater or equal, so lowering ``E`` never stretches an accumulation.
+first marker after the status packet.
 
 A commit whose response has left the block before a marker word enters applies
 at that marker. A commit that is in flight while the marker word enters applies

@@ -373,10 +373,10 @@ retires one. The two-field map ``b[2:0] ^ b[5:3]`` fails in the
 same way for a spacing of 64/7 samples: bins 0, 9, 18, 27, 36, 45, 54 and 64
 all map to bank 0, which is 1.75 events a cycle.
 
-The four-field map still has periodic patterns that send every apex to one
-bank. At ``W`` = 1, apexes at samples 1, 8, 19, 26, 37, 44, 55 and 62 of every
-64 all go to bank 1 at the required mean rate and will overflow any queue. Such
-a pattern is a stated limit of the map. It is tested for an exact overflow
+The four-field map still has periodic patterns at the required mean rate that
+send every apex to one bank, which retires one event a cycle, so they overflow
+any queue ("Event processor interface", Spectrum bins, gives one). Such a
+pattern is a stated limit of the map. It is tested for an exact overflow
 count and is not part of the sustained workload target.
 
 Queue depth
@@ -390,7 +390,9 @@ with a margin.
 The backlog is the fill of a queue after the writes of a cycle, with one
 event retired a cycle, each apex placed at its nearest sample and binned from
 its position. ``scripts/bank_map_sweep.py`` gives the worst backlog over 16
-phases of each fixed spacing:
+phases of each fixed spacing (the first apex at j/16 of the spacing, j = 0 to
+15, positions truncated to 1/256 sample, over one extraction of 8192 W + 16
+samples):
 
 .. list-table::
    :header-rows: 1
@@ -626,11 +628,11 @@ and fails on one that another domain drives.
 Speed grades
 ------------
 
-The block has two speed grades. The 114 MHz grade (``core_clk`` at 8.771 ns)
-is the one released and signed off. The 125 MHz grade (8.000 ns) serves an
-ADC pair at 2.0 GS/s, which delivers 16 samples on every core cycle. Both
-grades are the same block. The function is the same cycle for cycle at every
-port, and so are the outline, the pins and their order, the power grid, the
+The block has two speed grades, both released and signed off on one layout:
+the 114 MHz grade (``core_clk`` at 8.771 ns) and the 125 MHz grade
+(8.000 ns), which serves an ADC pair at 2.0 GS/s that delivers 16 samples on
+every core cycle. Both grades are the same block. The function is the same
+cycle for cycle at every port, and so are the outline, the pins and their order, the power grid, the
 macros, the clock names, the modes and the port prefixes. ``link_clk`` stays at
 100 MHz and scan shift at 25 MHz in both grades.
 
