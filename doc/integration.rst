@@ -120,14 +120,10 @@ these notes holds for both grades.
 
 Release 1.1's views describe a layout that does not meet 8.000 ns ("Release
 1.1 layout at 125 MHz", ``runs/baseline_125.rst``); its slow functional model
-gives ``core_clk`` a minimum period of 8.647 ns. The layout built to
-8.000 ns passes the whole sign-off of the 125 MHz configuration (run
-``signoff-12``) and the timing, layout, logic and function groups of the
-114 MHz one (run ``rec114``), as "Closure at 125 MHz" in
-``runs/closure_125.rst`` records. It becomes release 2.0 when the release
-runs of both configurations on one clean checkout pass, as
-``runs/release_2_0.rst`` will record. Until that file gives SIGNOFF PASS
-under both, use these views to plan the chip.
+gives ``core_clk`` a minimum period of 8.647 ns. These views are those of
+release 2.0 (commit 242dbb3), the layout built to 8.000 ns, signed off under
+both grades (runs ``release-2.0-125`` and ``release-2.0-114``,
+``runs/release_2_0.rst``).
 
 Pins
 ----

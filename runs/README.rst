@@ -101,6 +101,8 @@ Run                                 Stage       WNS (ns)    TNS (ns)   Hold     
 ``cand2-tll114`` (20 checks)        sign-off    +0.808      0.00       +0.080    n/a          n/a    2.87
 ``signoff-12`` (``cand-2``, whole)   sign-off    +0.061      0.00       +0.080    n/a          0      2.87
 ``rec114`` (25 checks)              sign-off    +0.808      0.00       +0.080    n/a          n/a    2.87
+``release-2.0-125`` (``cand-2``)    sign-off    +0.061      0.00       +0.080    n/a          0      2.87
+``release-2.0-114`` (``cand-2``)    sign-off    +0.808      0.00       +0.080    n/a          0      2.87
 ==================================  ==========  ==========  =========  ========  ===========  =====  ==========
 
 Records:
@@ -159,6 +161,8 @@ Records:
   of the result under both grades.
 - ``signoff_11.rst``: the whole sign-off run with the kit's extra DRC rules
   on a clean checkout whose constraints take the period from the grade.
+- ``release_2_0.rst``: release 2.0 of commit 242dbb3 from a clean checkout,
+  the release runs of both grades.
 
 The layout in ``build/flow`` is ``wires-1``: the flow rebuilt from synthesis on
 commit 9aa2eee, with the ``wires`` stage after the ECO. Its whole sign-off run

@@ -15,19 +15,20 @@ macros in the frozen 4:1 outline of 5050.08 x 1262.52 um (6.376 mm2).
 
 ![Routed layout](runs/layout.png)
 
-**Release 2.0 candidate.** The layout is built to 8.000 ns, with the fixes of
-`runs/closure_125.rst`: the macro clocks split between read and write in the
-clock-tree stage, and five RTL changes that move a register within its unit
-and add no cycle at any port (stitch lanes, lane corrector, bank queues, event
-slots, peak-list writes). The whole sign-off run of the 125 MHz configuration
-on it gives **SIGNOFF PASS**, 29 checks passed, with the kit's extra DRC
-rules, in 241 minutes (run `signoff-12`). Under the 114 MHz configuration
-the function, logic, layout and timing groups pass on it, 25 checks (run
-`rec114`). Release 2.0 is made when the release runs of both configurations
-(`signoff run ... --release`) pass on a clean checkout of one commit;
-`runs/release_2_0.rst` records them. Until that file gives SIGNOFF PASS under
-both, release 1.1 (commit 8d206a3, 114 MHz only, on a layout built to
-8.771 ns, `runs/release_1_1.rst`) is the signed-off release.
+**Release 2.0 is commit 242dbb3**, signed off under both grades. The layout
+is built to 8.000 ns, with the fixes of `runs/closure_125.rst`: the macro
+clocks split between read and write in the clock-tree stage, and five RTL
+changes that move a register within its unit and add no cycle at any port
+(stitch lanes, lane corrector, bank queues, event slots, peak-list writes).
+On a clean checkout of 242dbb3 the release runs of both configurations
+(`signoff run ... --release`) give **SIGNOFF PASS**, 30 checks each (runs
+`release-2.0-125` and `release-2.0-114`, `runs/release_2_0.rst`). The whole
+run of the 125 MHz configuration, with the kit's extra DRC rules, passes on
+the same GDS, 29 checks (run `signoff-12`).
+
+After release 2.0 the peak-list head holds 16 words at every `SLOTS` (it held
+8 at `SLOTS` = 3 and 4; the netlist synthesized at `SLOTS` = 8 is unchanged),
+and both grades' limits hold the static IR drop to the block's 2% share.
 
 The table gives each target against the measured figure, with the commit and
 run that made it. Figures of this layout are at commit 37637af, whose flow
@@ -35,8 +36,8 @@ builds the layout of run `cand-2`.
 
 | Target | Required | Measured | Commit, run |
 |---|---|---|---|
-| Sign-off, 114 MHz | SIGNOFF PASS | this layout: the function, logic, layout and timing groups pass, 25 checks; the decks on the same GDS pass in `signoff-12`; the whole and release runs are not yet made (release 1.1's layout: SIGNOFF PASS with the release bars, 30 checks) | 37637af, `rec114`; 8d206a3, `release-1.1` |
-| Sign-off, 125 MHz | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, whole run with the kit's extra DRC rules | 37637af, `signoff-12` |
+| Sign-off, 114 MHz | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release run on a clean checkout | 242dbb3, `release-2.0-114` |
+| Sign-off, 125 MHz | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release run on a clean checkout; SIGNOFF PASS, 29 checks, whole run with the kit's extra DRC rules on the same GDS | 242dbb3, `release-2.0-125`; 37637af, `signoff-12` |
 | Core and link clock setup at 125 MHz, slow corner with OCV and 3% uncertainty | 8.000 ns and 10 ns, slack >= 0 | +0.061 ns, worst of both clocks (release 1.1's layout: -0.622 ns) | 37637af, `signoff-12` |
 | Core and link clock setup at 114 MHz | 8.771 ns and 10 ns, slack >= 0 | +0.808 ns (release 1.1: +0.125 ns) | 37637af, `rec114`; 8d206a3, `release-1.1` |
 | Hold, slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.080 ns under both grades, 7,490 hold cells (release 1.1: +0.082 ns) | 37637af, `signoff-12`, `rec114` |
@@ -46,17 +47,19 @@ builds the layout of run `cand-2`.
 | Region densities as placed | at most the densest placement that routed | south 71.2%, pair channels 63.5 to 65.2%, centre 71.6% | 37637af, `cand-2` |
 | Pins | ADC side and core clock south, link side and link clock north | unchanged: 457 pins south, 105 north | 8d206a3, views of `release-1.1`; 37637af, `make check` |
 | Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left free | signals Metal2 to Metal5; Metal1 rails, Metal5 and TopMetal1 straps; no TopMetal2 | 37637af, `make check` |
-| Static IR drop | 3% per rail | 0.13% (VDD 1.58 mV) on the 125 MHz workload (173.1 mW); 0.12% on the 114 MHz workload (159.1 mW); macros from a typical-only model, so both are estimates | 37637af, `signoff-12`, `rec114` |
-| Sustained spectrum workload, one apex per eight samples | >= 0.125 apexes a sample, 0 queue overflows, 0 dropped apexes | 0.125, 0, 0 | 37637af's RTL, `ci-bench-2`, `bench-periods-2` |
+| Static IR drop | 2% per rail, the block's share of the 3% from the chip's pads | 0.13% (VDD 1.58 mV) on the 125 MHz workload (173.1 mW); 0.12% on the 114 MHz workload (159.1 mW); macros from a typical-only model, so both are estimates | 37637af, `signoff-12`, `rec114` |
+| Sustained spectrum workload, one apex per eight samples | >= 0.125 apexes a sample, 0 queue overflows, 0 dropped apexes | 0.125, 0, 0 on a random workload: two apexes a 16-sample word at distinct, non-adjacent lanes drawn uniformly from 1 to 15, 21 extractions at W = 1 (the bank map sweep's random gaps, 2 plus a geometric draw or uniform from 2 to 14, reach a backlog of at most 10 of 16); a periodic pattern at this rate can overflow bank 1 (interface, Spectrum bins) | 37637af's RTL, `ci-bench-2`, `bench-periods-2` |
 | Global route overflow | 0 | 0 | 37637af, `cand-2` |
 | Router DRC, kit DRC, LVS | clean | 0 router markers; kit DRC with extra rules clean (862 rules); LVS clean | 37637af, `cand-2`, `signoff-12` |
 | Testbench at both grades | every run passes at any core period from 7.5 to 8.8 ns | 72 of 72 runs at 8.771, 8.333 and 8.000 ns, plain and late, both phase-search trials fail as they must; lines 99.825%, branches 99.176%, mutants 30 of 30 and 20 of 20; in the four-state simulator 24 of 24 runs at 8.000 and at 8.771 ns, with the duplicated-register assertions | 37637af's RTL, `bench-periods-2`, `ci-bench-2`, `bench-sim-125`, `bench-sim-114` |
 
 Open items:
 
-- Release 2.0: the release runs of both configurations on a clean checkout.
-  The whole run of the 114 MHz configuration on this layout is made only as
-  its release run; `rec114` left out the decks and project groups.
+- Sign-off of both configurations on the commit that carries the 16-word
+  head and the 2% IR limit. The whole run of the 114 MHz configuration with
+  the kit's extra DRC rules is not made on this layout; its release run
+  leaves those rules out above 10,000 cells, and they pass on the same GDS in
+  `signoff-12`.
 - The thinnest ends at 125 MHz are inside `baseline` (+0.061 ns, a running
   sum of 29 cells), a bank write (+0.123 ns) and one stitch lane
   (+0.104 ns); `runs/closure_125.rst` gives the class table.
@@ -69,6 +72,9 @@ Limits of the verification, as run:
   replaces, which only the four-state simulator evaluates (`make
   bench-sim`, runs `bench-sim-125` and `bench-sim-114`, all passing);
   sign-off's bench builds without assertions.
+- The testbench builds the block at `SLOTS` = 8 only. At `SLOTS` = 3 one
+  directed burst is run (`make peak-head`); `SLOTS` = 4 to 7 are not
+  simulated in `make ci`.
 - The peak-list drops are checked word by word when the buffer fills into a
   held output; with the output running, drops are checked as a total. The 18
   words kept past the buffer in an empty held output are checked for order and
@@ -101,7 +107,7 @@ the design. `build/` holds every result and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: the grades' agreement, sign-off's lock, design, bench, coverage and mutant checks (and the 125 MHz grade's lock, design and bench), the bench at three core periods, the flow at full size through detailed routing and its ECO, the early constraint check, the floorplan and routed-design checks, and the project's equivalence, scan shift, reset-state, reset-domain, dangling-cell, mutant-proof, threshold-proof and window-sum-proof checks |
+| `make ci` | the landing checks: the grades' agreement, sign-off's lock, design, bench, coverage and mutant checks (and the 125 MHz grade's lock, design and bench), the bench at three core periods, the flow at full size through detailed routing and its ECO, the early constraint check, the floorplan and routed-design checks, and the project's equivalence, scan shift, reset-state, reset-domain, dangling-cell, mutant-proof, threshold-proof, window-sum-proof and peak-list head checks |
 | `make synth` | synthesis of the full block |
 | `make check` | the floorplan and scan targets on the placed design: utilization at freeze from the frozen netlist's area and this netlist's fill, region densities, keep-outs, pins, chains |
 | `make congestion-map` | a picture of the global route's demand (`runs/congestion.png`) |
@@ -113,6 +119,7 @@ the design. `build/` holds every result and is never committed.
 | `make mutant-proofs` | patched copies of the accumulation control proved against the RTL from reset |
 | `make correct-proofs` | the corrector's threshold test proved equal to its compare after the saturation, and a copy without the case of a threshold of 0x7fff shown to differ |
 | `make slot-sum-proofs` | the event slot's carry-save window sum proved equal to its former split sums at every valid event, and a copy with unshifted carry words shown to differ |
+| `make peak-head` | a block built with `SLOTS` = 3 takes a burst of 30 peak words in 10 cycles without loss, and a copy with the former 8-word head is shown to lose four |
 | `make gds` | fill and the merged GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners in functional mode for each grade and in scan shift, netlist, SPEF, the SDC of each grade and pin order |
 | `make bench-sim` | every bench run in the team's four-state simulator, then again with synchronisers that resolve late |
