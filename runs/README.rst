@@ -103,6 +103,8 @@ Run                                 Stage       WNS (ns)    TNS (ns)   Hold     
 ``rec114`` (25 checks)              sign-off    +0.808      0.00       +0.080    n/a          n/a    2.87
 ``release-2.0-125`` (``cand-2``)    sign-off    +0.061      0.00       +0.080    n/a          0      2.87
 ``release-2.0-114`` (``cand-2``)    sign-off    +0.808      0.00       +0.080    n/a          0      2.87
+``release-2.1-125`` (``cand-2``)    sign-off    +0.061      0.00       +0.080    n/a          0      2.87
+``release-2.1-114`` (``cand-2``)    sign-off    +0.808      0.00       +0.080    n/a          0      2.87
 ==================================  ==========  ==========  =========  ========  ===========  =====  ==========
 
 Records:
@@ -163,6 +165,10 @@ Records:
   on a clean checkout whose constraints take the period from the grade.
 - ``release_2_0.rst``: release 2.0 of commit 242dbb3 from a clean checkout,
   the release runs of both grades.
+- ``release_2_1.rst``: release 2.1 of commit bc803ed, the peak-list head of
+  16 words at every ``SLOTS`` on the same layout, the routed netlist's
+  equivalence to the mended RTL and the release runs of both grades under
+  the 2% IR limit.
 
 The layout in ``build/flow`` is ``wires-1``: the flow rebuilt from synthesis on
 commit 9aa2eee, with the ``wires`` stage after the ECO. Its whole sign-off run

@@ -15,51 +15,49 @@ macros in the frozen 4:1 outline of 5050.08 x 1262.52 um (6.376 mm2).
 
 ![Routed layout](runs/layout.png)
 
-**Release 2.0 is commit 242dbb3**, signed off under both grades. The layout
-is built to 8.000 ns, with the fixes of `runs/closure_125.rst`: the macro
-clocks split between read and write in the clock-tree stage, and five RTL
-changes that move a register within its unit and add no cycle at any port
-(stitch lanes, lane corrector, bank queues, event slots, peak-list writes).
-On a clean checkout of 242dbb3 the release runs of both configurations
-(`signoff run ... --release`) give **SIGNOFF PASS**, 30 checks each (runs
-`release-2.0-125` and `release-2.0-114`, `runs/release_2_0.rst`). The whole
-run of the 125 MHz configuration, with the kit's extra DRC rules, passes on
-the same GDS, 29 checks (run `signoff-12`).
-
-After release 2.0 the peak-list head holds 16 words at every `SLOTS` (it held
-8 at `SLOTS` = 3 and 4; the netlist synthesized at `SLOTS` = 8 is unchanged),
-and both grades' limits hold the static IR drop to the block's 2% share.
+**Release 2.1 is commit bc803ed**, signed off under both grades: on a clean
+checkout of it the release runs of both configurations (`signoff run ...
+--release`) give **SIGNOFF PASS**, 30 checks each (runs `release-2.1-125` and
+`release-2.1-114`, `runs/release_2_1.rst`). The layout is built to
+8.000 ns, with the fixes of `runs/closure_125.rst`: the macro clocks split
+between read and write in the clock-tree stage, and five RTL changes that
+move a register within its unit and add no cycle at any port (stitch lanes,
+lane corrector, bank queues, event slots, peak-list writes). It is the layout
+of release 2.0 (commit 242dbb3, `runs/release_2_0.rst`), byte for byte: 2.1
+gives the peak-list head 16 words at every `SLOTS`, which leaves the netlist
+at `SLOTS` = 8 unchanged, and signs off under limits that hold the static IR
+drop to the block's 2% share. The whole run of the 125 MHz configuration,
+with the kit's extra DRC rules, passes on the same GDS, 29 checks (run
+`signoff-12`).
 
 The table gives each target against the measured figure, with the commit and
-run that made it. Figures of this layout are at commit 37637af, whose flow
-builds the layout of run `cand-2`.
+run that made it. Commits 37637af, 242dbb3 and bc803ed build the same layout,
+that of run `cand-2`.
 
 | Target | Required | Measured | Commit, run |
 |---|---|---|---|
-| Sign-off, 114 MHz | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release run on a clean checkout | 242dbb3, `release-2.0-114` |
-| Sign-off, 125 MHz | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release run on a clean checkout; SIGNOFF PASS, 29 checks, whole run with the kit's extra DRC rules on the same GDS | 242dbb3, `release-2.0-125`; 37637af, `signoff-12` |
-| Core and link clock setup at 125 MHz, slow corner with OCV and 3% uncertainty | 8.000 ns and 10 ns, slack >= 0 | +0.061 ns, worst of both clocks (release 1.1's layout: -0.622 ns) | 37637af, `signoff-12` |
-| Core and link clock setup at 114 MHz | 8.771 ns and 10 ns, slack >= 0 | +0.808 ns (release 1.1: +0.125 ns) | 37637af, `rec114`; 8d206a3, `release-1.1` |
-| Hold, slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.080 ns under both grades, 7,490 hold cells (release 1.1: +0.082 ns) | 37637af, `signoff-12`, `rec114` |
+| Sign-off, 114 MHz | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release run on a clean checkout | bc803ed, `release-2.1-114` |
+| Sign-off, 125 MHz | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release run on a clean checkout; SIGNOFF PASS, 29 checks, whole run with the kit's extra DRC rules on the same GDS | bc803ed, `release-2.1-125`; 37637af, `signoff-12` |
+| Core and link clock setup at 125 MHz, slow corner with OCV and 3% uncertainty | 8.000 ns and 10 ns, slack >= 0 | +0.061 ns, worst of both clocks (release 1.1's layout: -0.622 ns) | bc803ed, `release-2.1-125` |
+| Core and link clock setup at 114 MHz | 8.771 ns and 10 ns, slack >= 0 | +0.808 ns (release 1.1: +0.125 ns) | bc803ed, `release-2.1-114`; 8d206a3, `release-1.1` |
+| Hold, slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.080 ns under both grades, 7,490 hold cells (release 1.1: +0.082 ns) | bc803ed, `release-2.1-125`, `release-2.1-114`; hold cells: 37637af, `cand-2` |
 | Scan shift at 25 MHz | slack >= 0 in mode shift | this layout: shift mode passes inside the slack checks above, all 34 chains shift in simulation, `scan_en` hold +0.163 ns at the fast corner in the test chip top | 37637af, `cand2-se125`, `make checks`, `make chip-top` |
 | Outline | 4:1, long edges north and south, <= 7 mm2 with SRAMs, frozen at <= 6,410,000 um2 | 5050.08 x 1262.52 um, 6,375,827 um2, unchanged | 37637af, `make check` |
 | Utilization at RTL freeze | 56% | 56.01% (2,157,617 um2 of synthesized cells at freeze); the netlist synthesized at 8.000 ns fills 55.58% | 8d206a3; 37637af, `make check` |
 | Region densities as placed | at most the densest placement that routed | south 71.2%, pair channels 63.5 to 65.2%, centre 71.6% | 37637af, `cand-2` |
 | Pins | ADC side and core clock south, link side and link clock north | unchanged: 457 pins south, 105 north | 8d206a3, views of `release-1.1`; 37637af, `make check` |
 | Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left free | signals Metal2 to Metal5; Metal1 rails, Metal5 and TopMetal1 straps; no TopMetal2 | 37637af, `make check` |
-| Static IR drop | 2% per rail, the block's share of the 3% from the chip's pads | 0.13% (VDD 1.58 mV) on the 125 MHz workload (173.1 mW); 0.12% on the 114 MHz workload (159.1 mW); macros from a typical-only model, so both are estimates | 37637af, `signoff-12`, `rec114` |
+| Static IR drop | 2% per rail, the block's share of the 3% from the chip's pads | 0.13% (VDD 1.58 mV) on the 125 MHz workload (173.1 mW); 0.12% on the 114 MHz workload (159.1 mW); macros from a typical-only model, so both are estimates | bc803ed, `release-2.1-125`, `release-2.1-114` |
 | Sustained spectrum workload, one apex per eight samples | >= 0.125 apexes a sample, 0 queue overflows, 0 dropped apexes | 0.125, 0, 0 on a random workload: two apexes a 16-sample word at distinct, non-adjacent lanes drawn uniformly from 1 to 15, 21 extractions at W = 1 (the bank map sweep's random gaps, 2 plus a geometric draw or uniform from 2 to 14, reach a backlog of at most 10 of 16); a periodic pattern at this rate can overflow bank 1 (interface, Spectrum bins) | 37637af's RTL, `ci-bench-2`, `bench-periods-2` |
 | Global route overflow | 0 | 0 | 37637af, `cand-2` |
 | Router DRC, kit DRC, LVS | clean | 0 router markers; kit DRC with extra rules clean (862 rules); LVS clean | 37637af, `cand-2`, `signoff-12` |
-| Testbench at both grades | every run passes at any core period from 7.5 to 8.8 ns | 72 of 72 runs at 8.771, 8.333 and 8.000 ns, plain and late, both phase-search trials fail as they must; lines 99.825%, branches 99.176%, mutants 30 of 30 and 20 of 20; in the four-state simulator 24 of 24 runs at 8.000 and at 8.771 ns, with the duplicated-register assertions | 37637af's RTL, `bench-periods-2`, `ci-bench-2`, `bench-sim-125`, `bench-sim-114` |
+| Testbench at both grades | every run passes at any core period from 7.5 to 8.8 ns | 72 of 72 runs at 8.771, 8.333 and 8.000 ns, plain and late, both phase-search trials fail as they must; lines 99.825%, branches 99.176%, mutants 30 of 30 and 20 of 20; in the four-state simulator 24 of 24 runs at 8.000 and at 8.771 ns, with the duplicated-register assertions | 37637af's RTL, `bench-periods-2`, `ci-bench-2`, `bench-sim-125`, `bench-sim-114`; the same coverage and mutant figures: bc803ed, `release-2.1-114` |
 
 Open items:
 
-- Sign-off of both configurations on the commit that carries the 16-word
-  head and the 2% IR limit. The whole run of the 114 MHz configuration with
-  the kit's extra DRC rules is not made on this layout; its release run
-  leaves those rules out above 10,000 cells, and they pass on the same GDS in
-  `signoff-12`.
+- The whole run of the 114 MHz configuration with the kit's extra DRC rules
+  is not made on this layout; its release run leaves those rules out above
+  10,000 cells, and they pass on the same GDS in `signoff-12`.
 - The thinnest ends at 125 MHz are inside `baseline` (+0.061 ns, a running
   sum of 29 cells), a bank write (+0.123 ns) and one stitch lane
   (+0.104 ns); `runs/closure_125.rst` gives the class table.
