@@ -90,6 +90,25 @@ the hand-off views and its check passed, and ``make chip-top`` then passed on
 those views, with ``scan_en`` hold at +0.163 ns at the fast corner in the
 block and +0.161 ns on the model, as in release 2.0.
 
+Landing checks
+--------------
+
+On a fresh clone of e8473d6 (the record of the release runs, which changes
+only documents after bc803ed) with an empty HOME and an empty build folder,
+``.ci/run`` ran with every other environment variable cleared. The grades'
+agreement, ``ci-bench`` (lock, design, bench 16 of 16, mutants, coverage),
+``ci-bench-125`` and ``bench-periods`` (72 runs and both trials) passed in
+53 minutes; synthesis then stopped because ``FLOW_HOME``, which the flow
+settings read from the machine's environment, was cleared. In the same
+clone, with the machine's environment and the empty HOME, ``make
+tools-check`` and the remaining targets of ``make ci`` (``ci-flow``,
+``mutant-proofs``, ``correct-proofs``, ``slot-sum-proofs``, ``peak-head``)
+passed in 24 minutes: the flow through the wires stage, the routed
+netlist's equivalence to the RTL (216 s), scan shift, reset state, reset
+domains, dangling cells, the proofs, and the peak-list head burst (passing
+on the RTL, failing on the 8-word copy with 26 of 30 words and
+``PEAK_DROPS`` 4).
+
 Not checked in the release runs
 -------------------------------
 
