@@ -23,8 +23,9 @@ checkout of it the release runs of both configurations (`signoff run ...
 between read and write in the clock-tree stage, and five RTL changes that
 move a register within its unit and add no cycle at any port (stitch lanes,
 lane corrector, bank queues, event slots, peak-list writes). It is the layout
-of release 2.0 (commit 242dbb3, `runs/release_2_0.rst`), byte for byte: 2.1
-gives the peak-list head 16 words at every `SLOTS`, which leaves the netlist
+of release 2.0 (commit 242dbb3, `runs/release_2_0.rst`), with the same DEF
+byte for byte and the same GDS apart from its write dates: 2.1 gives the
+peak-list head 16 words at every `SLOTS`, which leaves the netlist
 at `SLOTS` = 8 unchanged, and signs off under limits that hold the static IR
 drop to the block's 2% share. The whole run of the 125 MHz configuration,
 with the kit's extra DRC rules, passes on the same GDS, 29 checks (run
