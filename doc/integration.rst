@@ -123,9 +123,8 @@ Release 1.1's views describe a layout that does not meet 8.000 ns ("Release
 gives ``core_clk`` a minimum period of 8.647 ns. These views are those of
 release 2.1 (commit bc803ed), signed off under both grades (runs
 ``release-2.1-125`` and ``release-2.1-114``, ``runs/release_2_1.rst``). Its
-layout, built to 8.000 ns, is that of release 2.0 (commit 242dbb3), with the
-same DEF byte for byte and the same GDS apart from its write dates, so the
-views of either release describe one layout.
+layout, built to 8.000 ns, comes from the same netlist and flow inputs as
+that of release 2.0 (commit 242dbb3), and its sign-off figures are the same.
 
 Pins
 ----

@@ -1,8 +1,8 @@
 Release 2.1
 ===========
 
-Release 2.1 is commit bc803ed: release 2.0's layout, with the peak-list head
-of 16 words at every ``SLOTS`` and both grades' limits holding the static IR
+Release 2.1 is commit bc803ed: release 2.0's netlist and flow, with the
+peak-list head of 16 words at every ``SLOTS`` and both grades' limits holding the static IR
 drop to the block's 2% share. One GDS, LEF, netlist, SPEF and pin order serve
 both speed grades, with ``core_clk`` at 125 MHz (8.000 ns) or at 114 MHz
 (8.771 ns). Release 2.0 stays named at commit 242dbb3.
@@ -38,8 +38,14 @@ A fresh clone of the project at bc803ed, with the locked files copied
 minutes. Its synthesized netlist, routed DEF and final DEF are byte for byte
 those of a build of f46ff66 made from an empty folder the same day, and
 ``make same-layout`` found its GDS identical to that build's in all
-22,969,088 records, with the write dates left out. The layout is therefore
-the one that release 2.0 signed off. Both release runs read that checkout and
+22,969,088 records, with the write dates left out. The flow inputs of
+f46ff66 are those of 242dbb3, so the layout is built as release 2.0's was;
+the DEF of release 2.0's build was not kept, so the two were not compared
+file by file, and every sign-off figure below equals release 2.0's. For the
+next comparison, the SHA-256 of this build's ``synth.v`` is
+``8d221f68138453cf480ccd518daa97918fdcc9729c4fdf0ae3fc438ac54ce842`` and
+that of ``6_final.def`` is
+``736ce77aa7b17ec2a7147da4933ef060e1e9e5ad62fc6a454b3d3077f0b1da87``. Both release runs read that checkout and
 build, one after the other.
 
 Release runs
@@ -76,7 +82,7 @@ IR drop, VSS (limit 2%)            0.121% (1.45 mV)      0.115% (1.38 mV)
 power (mW)                         173.1                 159.1
 =================================  ====================  ====================
 
-The figures are those of release 2.0, as the layout is. The worst setup end
+The figures are those of release 2.0. The worst setup end
 of both grades is inside ``baseline`` (``word_sum[0]`` to ``running[77]``),
 and the worst hold end is a bank clear address at the fast corner. Power is
 on the bench's workload at the typical corner, and the SRAM macros have only

@@ -22,18 +22,18 @@ checkout of it the release runs of both configurations (`signoff run ...
 8.000 ns, with the fixes of `runs/closure_125.rst`: the macro clocks split
 between read and write in the clock-tree stage, and five RTL changes that
 move a register within its unit and add no cycle at any port (stitch lanes,
-lane corrector, bank queues, event slots, peak-list writes). It is the layout
-of release 2.0 (commit 242dbb3, `runs/release_2_0.rst`), with the same DEF
-byte for byte and the same GDS apart from its write dates: 2.1 gives the
-peak-list head 16 words at every `SLOTS`, which leaves the netlist
-at `SLOTS` = 8 unchanged, and signs off under limits that hold the static IR
-drop to the block's 2% share. The whole run of the 125 MHz configuration,
+lane corrector, bank queues, event slots, peak-list writes). Its flow
+inputs are those of release 2.0 (commit 242dbb3, `runs/release_2_0.rst`),
+its synthesized netlist is unchanged, and every sign-off figure equals
+release 2.0's: 2.1 gives the peak-list head 16 words at every `SLOTS`, which
+leaves the netlist at `SLOTS` = 8 as it was, and signs off under limits that
+hold the static IR drop to the block's 2% share. The whole run of the 125 MHz configuration,
 with the kit's extra DRC rules, passes on the same GDS, 29 checks (run
 `signoff-12`).
 
 The table gives each target against the measured figure, with the commit and
-run that made it. Commits 37637af, 242dbb3 and bc803ed build the same layout,
-that of run `cand-2`.
+run that made it. Commits 37637af, 242dbb3 and bc803ed build the layout of
+run `cand-2` from the same netlist and flow inputs.
 
 | Target | Required | Measured | Commit, run |
 |---|---|---|---|
